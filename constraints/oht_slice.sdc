@@ -1,0 +1,86 @@
+# ============================================================================
+# oht_slice.sdc  Slice constraints for every mode
+# ============================================================================
+# Units are ps and fF, as in the ASAP7 standard-cell Liberty.
+
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1000
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable is static in each mode, so its value is fixed here.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they carry twice the cell derate.
+set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# ----------------------------------------------------------------------------
+# Fabric port
+# ----------------------------------------------------------------------------
+
+# The top's 500 ps budget plus 100 ps for its input buffer band.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 600 [get_ports {fab_tvalid fab_tdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fab_tvalid fab_tdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Backward indication
+# ----------------------------------------------------------------------------
+
+# The top registers the word again right above the slice.
+set_output_delay {*}$outside -max 550 [get_ports {bi_tvalid bi_tdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {bi_tvalid bi_tdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Top interfaces: events, traces, configuration, defects, BIST, reset
+# ----------------------------------------------------------------------------
+
+set top_inputs [get_ports {rst_n ev_tready tti_tready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] tim_defect[*] bist_run}]
+set top_outputs [get_ports {ev_tvalid ev_tdata[*] tti_tvalid tti_tdata[*] cfg_ack cfg_rdata[*] bist_done bist_fail[*]}]
+
+set_input_delay {*}$outside -max 500 $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max 500 $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs

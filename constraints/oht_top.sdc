@@ -1,0 +1,129 @@
+# ============================================================================
+# oht_top.sdc  Top constraints for every mode
+# ============================================================================
+# Units are ps and fF, as in the ASAP7 standard-cell Liberty.
+
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1000
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable is static in each mode. The BIST select is a register, so no
+# mode fixes it and its paths stay timed at speed.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set clock_ports [get_ports {clk pclk}]
+set data_inputs [lsearch -inline -all -not -exact [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]] [get_ports pclk]]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The trace and defect RAMs have a typical view only, so they carry twice the cell derate.
+set typical_only [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# ----------------------------------------------------------------------------
+# Core ports
+# ----------------------------------------------------------------------------
+
+set core_clock [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set fabric_budget 5000
+  set event_budget 5000
+  set bi_budget 5000
+  set core_budget 5000
+} else {
+  set fabric_budget 500
+  set event_budget 400
+  set bi_budget 450
+  set core_budget 500
+}
+
+set fabric_ports [get_ports {fab*_tvalid fab*_tdata[*]}]
+set_input_delay {*}$core_clock -max $fabric_budget $fabric_ports
+set_input_delay {*}$core_clock -min 0 $fabric_ports
+
+set event_ports [get_ports {ev_tvalid ev_tdata[*]}]
+set_output_delay {*}$core_clock -max $event_budget $event_ports
+set_output_delay {*}$core_clock -min 0 $event_ports
+
+set bi_ports [get_ports {bi*_tvalid bi*_tdata[*]}]
+set_output_delay {*}$core_clock -max $bi_budget $bi_ports
+set_output_delay {*}$core_clock -min 0 $bi_ports
+
+set_input_delay {*}$core_clock -max $core_budget [get_ports {ev_tready rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ev_tready rst_n}]
+
+# ----------------------------------------------------------------------------
+# APB ports
+# ----------------------------------------------------------------------------
+
+set apb_clock [at_mean_arrival pclk]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+
+set_input_delay {*}$apb_clock -max 4500 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 4500 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+
+# The APB request, acknowledge and resets cross through two-stage
+# synchronisers, and the held transfer fields are sampled only after the
+# synchronised request. One core period bounds every such path.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold has no meaning across unrelated clocks, and the bound above stays.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset pins
+# ----------------------------------------------------------------------------
+
+# Each reset pin feeds only its two-stage synchroniser, so one core period
+# bounds it in place of a synchronous budget.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The synchroniser resolves any phase, so the pins have no hold requirement.
+set_false_path -hold -from [get_ports {rst_n presetn}]

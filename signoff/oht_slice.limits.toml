@@ -1,0 +1,27 @@
+# oht_slice: the slice partition, placed four times in oht_top
+kind = "block"
+kit = "asap7"
+cells = 50000                    # twice the planned 25,000
+
+[limits]
+ir_drop_pct = 0.5                # the slice's share of 2.4% at full load (3% at 1.25 times full load)
+
+[routing]
+top_layer = "M5"                 # slice signals use M1 to M5
+top_supply_layer = "M6"          # the slice's grid runs through M6
+
+[power.macro_mw]                 # SRAM power as specified, added to each instance
+fakeregfile_64x64 = 1.0
+fakeram7_128x64 = 0.9
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
