@@ -1,0 +1,1580 @@
+// ============================================================================
+// oht_tb.sv  Self-checking testbench of oht_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module oht_tb;
+
+  import oht_pkg::*;
+  import oht_ref_pkg::*;
+  import oht_tb_pkg::*;
+
+  // ==========================================================================
+  // Figures of the specification
+  // ==========================================================================
+
+  localparam int     CORE_RESET_CYCLES = 40;
+  localparam int     APB_RESET_CYCLES  = 4;
+  localparam int     RESET_ACT_CYCLES  = 12;
+  localparam int     RESET_EXIT_CYCLES = 12;
+  localparam int     SLICE_INIT_CYCLES = 128;
+  localparam int     BDI_BOUND_CYCLES  = 400;
+  localparam int     TIM_SETTLE_CYCLES = 10;
+  localparam int     APB_TIMEOUT       = 8000;
+  localparam longint WATCHDOG_CYCLES   = 2_000_000;
+
+  localparam int ADDRESS_ID          = 'h0000;
+  localparam int ADDRESS_BIST_CTRL   = 'h0004;
+  localparam int ADDRESS_BIST_STATUS = 'h0008;
+  localparam int ADDRESS_ECC_INJECT  = 'h000C;
+  localparam int ADDRESS_ECC_STATUS  = 'h0010;
+  localparam int ID_VALUE            = 32'h0D7A_0100;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  real          period_ns   = 1.0;
+  logic         clk         = 1'b1;
+  logic         pclk        = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         presetn     = 1'b0;
+  logic [3:0]   fab_tvalid  = '0;
+  logic [511:0] fab_tdata [SLICES];
+  logic         ev_tvalid;
+  logic         ev_tready   = 1'b1;
+  logic [63:0]  ev_tdata;
+  logic [3:0]   bi_tvalid;
+  logic [11:0]  bi_tdata [SLICES];
+  logic         psel        = 1'b0;
+  logic         penable     = 1'b0;
+  logic         pwrite      = 1'b0;
+  logic [15:0]  paddr       = '0;
+  logic [31:0]  pwdata      = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  logic [7:0]   scan_out;
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) fab_tdata[s] = '0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b0;
+      #(period_ns / 2.0) clk = 1'b1;
+    end
+  end
+
+  // APB clock, 10.03 ns with a phase that never meets a clk edge
+  initial begin
+    #3.3;
+    forever #5.015 pclk = ~pclk;
+  end
+
+  oht_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .fab0_tvalid (fab_tvalid[0]),
+    .fab0_tdata  (fab_tdata[0]),
+    .fab1_tvalid (fab_tvalid[1]),
+    .fab1_tdata  (fab_tdata[1]),
+    .fab2_tvalid (fab_tvalid[2]),
+    .fab2_tdata  (fab_tdata[2]),
+    .fab3_tvalid (fab_tvalid[3]),
+    .fab3_tdata  (fab_tdata[3]),
+    .ev_tvalid   (ev_tvalid),
+    .ev_tready   (ev_tready),
+    .ev_tdata    (ev_tdata),
+    .bi0_tvalid  (bi_tvalid[0]),
+    .bi0_tdata   (bi_tdata[0]),
+    .bi1_tvalid  (bi_tvalid[1]),
+    .bi1_tdata   (bi_tdata[1]),
+    .bi2_tvalid  (bi_tvalid[2]),
+    .bi2_tdata   (bi_tdata[2]),
+    .bi3_tvalid  (bi_tvalid[3]),
+    .bi3_tdata   (bi_tdata[3]),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  oht_ref_top      model;
+  oht_event_board  board;
+  oht_traffic      traffic [SLICES];
+  bit [512:0]      script  [SLICES][$];
+
+  string           test_name;
+  longint          cycle;
+  bit              checking;
+  longint          quiet_until;
+  bit              traffic_on;
+  bit              blind;
+  longint          blind_cells [SLICES];
+  longint          offered     [SLICES];
+  int              ready_percent;
+  int              ready_stretch;
+  bit              ev_stalled;
+  bit [63:0]       ev_stalled_data;
+  longint          ev_last_valid;
+
+  // Full-load window
+  bit              window_open;
+  bit [3:0]        window_mask;
+  longint          window_first;
+  longint          window_last;
+  longint          window_cells;
+  real             window_from_ns;
+  real             window_to_ns;
+
+  // APB
+  longint          apb_start;
+  longint          apb_end;
+  bit              apb_aborted;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    $fatal(1, "%s", message);
+  endfunction
+
+  // ==========================================================================
+  // Cycle loop: output checks, then the next cells
+  // ==========================================================================
+
+  function automatic void feed(int s, bit [511:0] data);
+    cell_result_t result;
+    int           g;
+    offered[s]++;
+    if (blind) begin
+      blind_cells[s]++;
+      return;
+    end
+    result = model.present(s, data, cycle);
+    g = s * CONTEXTS + (cell_context(data) % CONTEXTS);
+    if (result.accepted) board.occurrence(g, cycle, result.event_flags);
+    while (model.trace_events.size() > 0) begin
+      board.trace_event(model.trace_events.pop_front(), model.trace_event_cycle.pop_front());
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    string message;
+    if (!checking || cycle < quiet_until) begin
+      for (int s = 0; s < SLICES; s++) model.bi[s].skip(cycle);
+      ev_stalled = 1'b0;
+      return;
+    end
+
+    // Backward indication
+    for (int s = 0; s < SLICES; s++) begin
+      message = model.bi[s].check(cycle, bi_tvalid[s], bi_tdata[s]);
+      if (message != "") fail($sformatf("BI port %0d: %s", s, message));
+    end
+
+    // Event port
+    if (ev_stalled && (!ev_tvalid || ev_tdata != ev_stalled_data))
+      fail($sformatf("event %016h withdrawn or changed while ev_tready was low", ev_stalled_data));
+    if (ev_tvalid) ev_last_valid = cycle;
+    if (ev_tvalid && ev_tready) begin
+      message = board.accept(cycle, ev_tdata);
+      if (message != "") fail(message);
+      if (ev_tdata[63:61] == 3'd4 && ev_tdata[60:56] == 5'(KIND_TIM)) begin
+        int g;
+        g = int'(ev_tdata[55:48]);
+        model.bi[g / CONTEXTS].tim_seen(g % CONTEXTS, ev_tdata[0], cycle + TIM_SETTLE_CYCLES);
+      end
+    end
+    ev_stalled      = ev_tvalid && !ev_tready;
+    ev_stalled_data = ev_tdata;
+  endfunction
+
+  always @(posedge clk) begin
+    bit [511:0] data;
+    bit         valid [SLICES];
+    bit         all_valid;
+
+    check_outputs();
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) fail("watchdog: the run did not finish");
+
+    // Cells of the new cycle
+    all_valid = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      valid[s] = 1'b0;
+      data     = '0;
+      if (script[s].size() > 0) begin
+        bit [512:0] entry;
+        entry    = script[s].pop_front();
+        valid[s] = entry[512];
+        data     = entry[511:0];
+      end else if (traffic_on && traffic[s].active()) begin
+        valid[s] = traffic[s].next(data);
+      end
+      fab_tvalid[s] <= valid[s];
+      fab_tdata[s]  <= valid[s] ? data : fab_tdata[s];
+      if (valid[s]) feed(s, data);
+      if (window_mask[s]) all_valid &= valid[s];
+    end
+
+    // Full-load window
+    if (window_open && all_valid) begin
+      if (window_first < 0) begin
+        window_first   = cycle;
+        window_from_ns = $realtime;
+      end else if (window_last != cycle - 1) begin
+        fail("a port had no cell inside the full-load window");
+      end
+      window_last  = cycle;
+      window_cells += SLICES;
+      window_to_ns = $realtime + period_ns;
+    end
+
+    // Event port back-pressure: long stalls with short openings
+    if (ready_percent >= 100) begin
+      ev_tready <= 1'b1;
+    end else if (ready_stretch > 0) begin
+      ready_stretch--;
+    end else if (ev_tready) begin
+      ev_tready     <= 1'b0;
+      ready_stretch  = $urandom_range(3000, 500);
+    end else begin
+      ev_tready     <= 1'b1;
+      ready_stretch  = $urandom_range(40, 1);
+    end
+  end
+
+  // ==========================================================================
+  // Addresses
+  // ==========================================================================
+
+  function automatic int slice_address(int s, int cfg);
+    return 'h8000 + s * 'h1000 + cfg * 4;
+  endfunction
+
+  function automatic int counter_address(int s, int c, int k);
+    return slice_address(s, c * 4 + k);
+  endfunction
+
+  function automatic int ctx_cfg_address(int s, int c);
+    return slice_address(s, 'h100 + c);
+  endfunction
+
+  function automatic int status_address(int s, int i);
+    return slice_address(s, 'h140 + i);
+  endfunction
+
+  function automatic int defect_address(int g);
+    return 'h400 + g * 4;
+  endfunction
+
+  function automatic int expected_address(int g, int w);
+    return 'h2000 + (g * 8 + w) * 4;
+  endfunction
+
+  function automatic int received_address(int g, int w);
+    return 'h4000 + (g * 8 + w) * 4;
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Inputs change a quarter period after the clk edge or 1 ns after the pclk edge
+  task automatic core_drive_delay();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic apb_drive_delay();
+    #1;
+  endtask
+
+  // One transfer; a low presetn abandons it
+  task automatic apb(input bit write, input int address, input bit [31:0] data,
+                     output bit [31:0] read_data, output bit error);
+    int waited;
+    read_data   = '0;
+    error       = 1'b0;
+    apb_aborted = 1'b0;
+    @(posedge pclk);
+    apb_start = cycle;
+    apb_drive_delay();
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = 16'(address);
+    pwdata  = data;
+    @(posedge pclk);
+    apb_drive_delay();
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (pready) break;
+      waited++;
+      if (waited > APB_TIMEOUT) fail($sformatf("APB access to %04h never completed", address));
+    end
+    read_data = prdata;
+    error     = pslverr;
+    apb_end   = cycle;
+    apb_drive_delay();
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_write(int address, bit [31:0] data);
+    bit [31:0] unused;
+    bit        error;
+    apb(1'b1, address, data, unused, error);
+    if (error) fail($sformatf("APB write to %04h returned pslverr", address));
+  endtask
+
+  task automatic apb_read(int address, output bit [31:0] data);
+    bit error;
+    apb(1'b0, address, '0, data, error);
+    if (error) fail($sformatf("APB read of %04h returned pslverr", address));
+  endtask
+
+  task automatic apb_expect(int address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %04h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic apb_expect_range(int address, bit [31:0] low, bit [31:0] high, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data < low || data > high)
+      fail($sformatf("%s at %04h reads %0d, expected %0d to %0d", what, address, data, low, high));
+  endtask
+
+  // ==========================================================================
+  // Resets, initialisation and provisioning
+  // ==========================================================================
+
+  // Core reset: the model restarts and outputs are judged again once it acts
+  task automatic core_reset_begin();
+    @(posedge clk);
+    core_drive_delay();
+    rst_n = 1'b0;
+    quiet_until = cycle + RESET_ACT_CYCLES;
+    model.reset();
+    board.reset();
+    blind = 1'b1;
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_begin();
+    cycles(length);
+    core_drive_delay();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(int length);
+    @(posedge pclk);
+    apb_drive_delay();
+    presetn = 1'b0;
+    psel    = 1'b0;
+    penable = 1'b0;
+    repeat (length) @(posedge pclk);
+    apb_drive_delay();
+    presetn = 1'b1;
+  endtask
+
+  // Accesses to the counters and the trace RAM are held until initialisation ends
+  task automatic wait_ready();
+    bit [31:0] data;
+    for (int s = 0; s < SLICES; s++) apb_read(counter_address(s, 0, 0), data);
+    apb_read(expected_address(0, 0), data);
+    model.set_ready(1'b1);
+    blind = 1'b0;
+  endtask
+
+  task automatic provision(int s, int c, bit enable);
+    apb_write(ctx_cfg_address(s, c), 32'(enable));
+    model.configure(s, c, enable, apb_start, apb_end);
+  endtask
+
+  task automatic start(bit provision_all);
+    checking = 1'b0;
+    rst_n    = 1'b0;
+    presetn  = 1'b0;
+    repeat (2 * APB_RESET_CYCLES) @(posedge pclk);
+    cycles(CORE_RESET_CYCLES);
+    model.reset();
+    board.reset();
+    blind = 1'b1;
+    core_drive_delay();
+    rst_n = 1'b1;
+    @(posedge pclk);
+    apb_drive_delay();
+    presetn = 1'b1;
+    quiet_until = cycle + 2;
+    checking = 1'b1;
+    wait_ready();
+    if (provision_all) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CONTEXTS; c++) provision(s, c, 1'b1);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  function automatic void push(int s, bit [511:0] data);
+    script[s].push_back({1'b1, data});
+  endfunction
+
+  function automatic void push_idle(int s, int count);
+    for (int i = 0; i < count; i++) script[s].push_back('0);
+  endfunction
+
+  function automatic void push_stream(int s, oht_stream stream, int count);
+    for (int i = 0; i < count; i++) push(s, stream.next_cell());
+  endfunction
+
+  // Cells from the cursor up to the end of the frame that holds it
+  function automatic void push_to_frame_end(int s, oht_stream stream);
+    int f;
+    f = stream.frame;
+    while (stream.frame == f) push(s, stream.next_cell());
+  endfunction
+
+  task automatic wait_scripts();
+    for (int s = 0; s < SLICES; s++) begin
+      while (script[s].size() > 0) @(posedge clk);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    @(posedge clk);
+    traffic_on = 1'b0;
+    for (int s = 0; s < SLICES; s++) traffic[s].clear();
+  endtask
+
+  // Everything queued has left the design and been judged
+  task automatic drain();
+    int quiet;
+    stop_traffic();
+    wait_scripts();
+    ready_percent = 100;
+    ready_stretch = 0;
+    cycles(1600);
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk);
+      quiet = ev_tvalid ? 0 : quiet + 1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!model.bi[s].idle()) fail($sformatf("BI port %0d still owes check words after the drain", s));
+      if (model.bi[s].unsent(cycle) != 0) fail($sformatf("BI port %0d never sent %0d BDI changes", s, model.bi[s].unsent(cycle)));
+    end
+    begin
+      string message;
+      message = board.drained();
+      if (message != "") fail(message);
+    end
+  endtask
+
+  // ==========================================================================
+  // Register checks against the model
+  // ==========================================================================
+
+  task automatic check_status_values(int s, output bit [31:0] value [8]);
+    longint expected_sum;
+    longint read_sum;
+    for (int i = 0; i < 8; i++) apb_read(status_address(s, i), value[i]);
+    for (int i = STATUS_LATE; i < 8; i++) begin
+      if (value[i] != model.slices[s].status[i])
+        fail($sformatf("slice %0d status counter %0d reads %0d, expected %0d", s, i, value[i], model.slices[s].status[i]));
+    end
+    expected_sum = longint'(model.slices[s].status[0]) + model.slices[s].status[1] + model.slices[s].status[2];
+    read_sum     = longint'(value[0]) + value[1] + value[2];
+    for (int i = 0; i < 3; i++) begin
+      if (value[i] < model.slices[s].status[i] || value[i] > model.slices[s].status[i] + blind_cells[s])
+        fail($sformatf("slice %0d status counter %0d reads %0d, expected %0d (and up to %0d cells unseen)",
+                       s, i, value[i], model.slices[s].status[i], blind_cells[s]));
+    end
+    if (read_sum < expected_sum || read_sum > expected_sum + blind_cells[s])
+      fail($sformatf("slice %0d counts %0d cells in all, expected %0d", s, read_sum, expected_sum));
+  endtask
+
+  task automatic check_status(int s);
+    bit [31:0] value [8];
+    check_status_values(s, value);
+  endtask
+
+  task automatic check_counters(int s, int c);
+    for (int k = 0; k < 4; k++)
+      apb_expect(counter_address(s, c, k), model.slices[s].counter[c][k], $sformatf("counter %0d of context %0d.%0d", k, s, c));
+  endtask
+
+  task automatic check_context(int s, int c);
+    int g;
+    g = s * CONTEXTS + c;
+    apb_expect(ctx_cfg_address(s, c), model.slices[s].ctx_cfg_word(c), $sformatf("CTX_CFG of %0d.%0d", s, c));
+    apb_expect(defect_address(g), model.trace.defect_word(g), $sformatf("DEFECT of context %0d", g));
+  endtask
+
+  task automatic check_received(int g);
+    for (int w = 0; w < 8; w++)
+      apb_expect(received_address(g, w), model.trace.received_word(g, w), $sformatf("TTI_RECEIVED of context %0d", g));
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  function automatic void print_latency();
+    int latency;
+    int count;
+    latency = 0;
+    count   = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.bi[s].latency_max > latency) latency = model.bi[s].latency_max;
+      count += model.bi[s].latency_count;
+    end
+    if (count == 0) fail("no BIP-8 check reached the BI ports");
+    $display("FIGURE bi_latency_cycles %0d", latency);
+  endfunction
+
+  function automatic void print_window();
+    $display("FIGURE from_ns %0d", longint'(window_from_ns));
+    $display("FIGURE to_ns %0d", longint'(window_to_ns));
+  endfunction
+
+  // ==========================================================================
+  // Stream set-up
+  // ==========================================================================
+
+  function automatic oht_stream new_stream(int s, int c, int frame, int position);
+    oht_stream stream;
+    stream = new(s, c, frame, position);
+    return stream;
+  endfunction
+
+  // Line-rate streams with occasional BIP-8 errors and BEI
+  function automatic void add_line_traffic(int s, int count, int first_context);
+    for (int i = 0; i < count; i++) begin
+      oht_stream stream;
+      int        c;
+      int        frame;
+      c      = (first_context + i * 5) % CONTEXTS;
+      frame  = $urandom_range(65535);
+      stream = new_stream(s, c, frame, $urandom_range(FRAME_BYTES - 1));
+      for (int f = 0; f < 16; f++) begin
+        if ($urandom_range(3) == 0) stream.error_mask[frame_add(frame, f)] = 8'($urandom_range(255));
+        if ($urandom_range(3) == 0) stream.stat[frame_add(frame, f)] = {4'($urandom_range(15)), 4'b0001};
+      end
+      traffic[s].add(stream);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  bit [511:0] lanes [8][$];
+
+  // Round-robin over the non-empty lanes onto port s
+  function automatic void push_lanes(int s);
+    bit more;
+    more = 1'b1;
+    while (more) begin
+      more = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        if (lanes[i].size() > 0) begin
+          push(s, lanes[i].pop_front());
+          more = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit holds(bit [511:0] data, int frame, int position);
+    int first;
+    first = (cell_row(data) - 1) * ROW_BYTES + cell_column(data) - 1;
+    return cell_frame(data) == frame && first <= position && position < first + LANES;
+  endfunction
+
+  function automatic int overhead_position(int column);
+    return (PM_ROW - 1) * ROW_BYTES + column - 1;
+  endfunction
+
+  function automatic bit [511:0] overhead_cell(oht_stream stream, int frame);
+    stream.to_overhead(frame);
+    return stream.next_cell();
+  endfunction
+
+  // Line traffic on provisioned contexts first + 5i
+  task automatic provision_line(int s, int count, int first_context);
+    for (int i = 0; i < count; i++) provision(s, (first_context + i * 5) % CONTEXTS, 1'b1);
+  endtask
+
+  // Queues and pipelines empty, without dropping the traffic streams
+  task automatic settle();
+    bit saved;
+    saved = traffic_on;
+    traffic_on = 1'b0;
+    wait_scripts();
+    cycles(1600);
+    while (ev_tvalid) @(posedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!model.bi[s].idle()) fail($sformatf("BI port %0d still owes check words", s));
+    end
+    traffic_on = saved;
+  endtask
+
+  task automatic check_all_status();
+    for (int s = 0; s < SLICES; s++) check_status(s);
+  endtask
+
+  function automatic int ones(int count);
+    bit [7:0] mask;
+    mask = '0;
+    for (int i = 0; i < count && i < 8; i++) mask[(i * 3) % 8] = 1'b1;
+    return int'(mask);
+  endfunction
+
+  // ==========================================================================
+  // full and quarter: line rate, the throughput and power workload
+  // ==========================================================================
+
+  localparam int LOAD_CYCLES = 20000;
+
+  task automatic test_full(bit quarter);
+    bit [31:0] value [8];
+    longint    drops;
+    real       gbps;
+
+    start(1'b1);
+    for (int s = 0; s < (quarter ? 1 : SLICES); s++) add_line_traffic(s, 12, s * 3);
+    window_mask = quarter ? 4'b0001 : 4'b1111;
+    window_open = 1'b1;
+    @(posedge clk);
+    traffic_on = 1'b1;
+    cycles(LOAD_CYCLES);
+    stop_traffic();
+    window_open = 1'b0;
+    drain();
+
+    drops = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      check_status_values(s, value);
+      drops += longint'(value[STATUS_DROP_HEADER]) + value[STATUS_DROP_INIT] + value[STATUS_LATE];
+      check_counters(s, s * 3);
+      check_counters(s, (s * 3 + 25) % CONTEXTS);
+    end
+    if (window_first < 0) fail("the ports never carried a cell together");
+    gbps = real'(window_cells - drops) * 448.0 / (window_to_ns - window_from_ns);
+    if (!quarter) $display("FIGURE odu_gbps %0.1f", gbps);
+    print_window();
+  endtask
+
+  // ==========================================================================
+  // idle: all contexts provisioned, no cells, queues drained
+  // ==========================================================================
+
+  localparam int IDLE_CYCLES = 4000;
+
+  task automatic test_idle();
+    oht_stream stream;
+    start(1'b1);
+    stream = new_stream(0, 0, 100, 0);
+    push_to_frame_end(0, stream);
+    push_to_frame_end(0, stream);
+    push_stream(0, stream, 140);
+    drain();
+    window_from_ns = $realtime;
+    cycles(IDLE_CYCLES);
+    window_to_ns = $realtime;
+    check_all_status();
+    print_window();
+  endtask
+
+  // ==========================================================================
+  // window: reordering, losses, jumps, wrap, late cells and provisioning
+  // ==========================================================================
+
+  task automatic test_window();
+    oht_stream  stream [24];
+    bit [511:0] data;
+    bit [511:0] held;
+    int         used [4][$];
+
+    start(1'b0);
+    used[0] = '{1, 2, 6};
+    used[1] = '{7, 12, 14};
+    used[2] = '{3, 4, 5, 13};
+    used[3] = '{8, 9, 10, 11, 15, 17};
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (used[s][i]) provision(s, used[s][i], 1'b1);
+    end
+
+    // Port 0: local reordering, a lost cell, a first frame of 40,000
+    stream[1] = new_stream(0, 1, 500, 1000);
+    repeat (5 * 274) lanes[0].push_back(stream[1].next_cell());
+    for (int i = 0; i + 6 < lanes[0].size(); i += 3) begin
+      int j;
+      j = i + $urandom_range(6, 1);
+      data        = lanes[0][i];
+      lanes[0][i] = lanes[0][j];
+      lanes[0][j] = data;
+    end
+    stream[2] = new_stream(0, 2, 7000, 0);
+    repeat (5 * 274) lanes[1].push_back(stream[2].next_cell());
+    lanes[1].delete(400);
+    stream[6] = new_stream(0, 6, 40000, 0);
+    repeat (5 * 274) lanes[2].push_back(stream[6].next_cell());
+    push_lanes(0);
+
+    // Port 1: two checks from one cell, a late cell, a discarded BIP-8
+    stream[7] = new_stream(1, 7, 1000, 15168);
+    stream[7].error_mask[1003] = 8'h01;
+    stream[7].error_mask[1004] = 8'h03;
+    held = '0;
+    while (!(stream[7].frame == 1004 && stream[7].position > overhead_position(PM_STAT_COL))) begin
+      data = stream[7].next_cell();
+      if (cell_frame(data) == 1001 && cell_row(data) == 4 && cell_column(data) == 3801) held = data;
+      else lanes[0].push_back(data);
+    end
+    if (held == '0) fail("no cell starts at row 4 column 3801");
+    lanes[0].push_back(held);
+    repeat (2 * 274) lanes[0].push_back(stream[7].next_cell());
+
+    stream[12] = new_stream(1, 12, 2000, 0);
+    repeat (3 * 274) lanes[1].push_back(stream[12].next_cell());
+    stream[18] = new_stream(1, 12, 1999, 5000);
+    lanes[1].push_back(stream[18].next_cell());
+    repeat (3 * 274) lanes[1].push_back(stream[12].next_cell());
+
+    stream[14] = new_stream(1, 14, 3000, 0);
+    held = '0;
+    while (stream[14].frame != 3004) begin
+      data = stream[14].next_cell();
+      if (holds(data, 3002, overhead_position(PM_BIP_COL))) held = data;
+      else lanes[2].push_back(data);
+    end
+    lanes[2].push_back(stream[14].next_cell());
+    lanes[2].push_back(held);
+    repeat (2 * 274) lanes[2].push_back(stream[14].next_cell());
+    push_lanes(1);
+
+    // Port 2: a jump of 1008 frames, the 2^16 wrap, a jump across it, a restart
+    stream[3] = new_stream(2, 3, 100, 0);
+    repeat (3 * 274) lanes[0].push_back(stream[3].next_cell());
+    stream[3].jump(1111, 0);
+    repeat (3 * 274) lanes[0].push_back(stream[3].next_cell());
+    stream[4] = new_stream(2, 4, 65533, 0);
+    repeat (5 * 274) lanes[1].push_back(stream[4].next_cell());
+    stream[5] = new_stream(2, 5, 65528, 0);
+    repeat (3 * 274) lanes[2].push_back(stream[5].next_cell());
+    stream[5].jump(8, 0);
+    repeat (3 * 274) lanes[2].push_back(stream[5].next_cell());
+    stream[13] = new_stream(2, 13, 30000, 0);
+    repeat (3 * 274) lanes[3].push_back(stream[13].next_cell());
+    stream[13].jump(10000, 0);
+    repeat (3 * 274) lanes[3].push_back(stream[13].next_cell());
+    push_lanes(2);
+
+    // Port 3: one context back to back, then pairs and triples
+    stream[8] = new_stream(3, 8, 5000, 0);
+    push_stream(3, stream[8], 3 * 274 + 140);
+    stream[9]  = new_stream(3, 9, 6000, 0);
+    stream[10] = new_stream(3, 10, 6100, 0);
+    repeat (3 * 274) begin
+      lanes[0].push_back(stream[9].next_cell());
+      lanes[1].push_back(stream[10].next_cell());
+    end
+    push_lanes(3);
+    stream[17] = new_stream(3, 17, 6200, 0);
+    repeat (3 * 274) begin
+      lanes[0].push_back(stream[9].next_cell());
+      lanes[1].push_back(stream[10].next_cell());
+      lanes[2].push_back(stream[17].next_cell());
+    end
+    push_lanes(3);
+
+    // Port 3: context 11 cleared and context 16 provisioned in mid-stream
+    stream[11] = new_stream(3, 11, 7000, 0);
+    stream[15] = new_stream(3, 15, 7100, 0);
+    stream[16] = new_stream(3, 16, 7200, 0);
+    repeat (300) begin
+      lanes[0].push_back(stream[11].next_cell());
+      lanes[1].push_back(stream[15].next_cell());
+      lanes[2].push_back(stream[16].next_cell());
+    end
+    push_lanes(3);
+    push_stream(3, stream[15], 800);
+    while (script[3].size() > 780) @(posedge clk);
+    provision(3, 11, 1'b1);
+    provision(3, 16, 1'b1);
+    if (script[3].size() < 20) fail("provisioning took longer than the gap in the stream");
+    repeat (3 * 274) begin
+      lanes[0].push_back(stream[11].next_cell());
+      lanes[1].push_back(stream[15].next_cell());
+      lanes[2].push_back(stream[16].next_cell());
+    end
+    push_lanes(3);
+
+    drain();
+    check_all_status();
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (used[s][i]) check_counters(s, used[s][i]);
+    end
+    check_context(1, 7);
+  endtask
+
+  // ==========================================================================
+  // pm: persistence, BEI, BIP-8 errors, the in-phase burst
+  // ==========================================================================
+
+  task automatic test_pm();
+    oht_stream  stream [SLICES][CONTEXTS];
+    bit [511:0] held;
+    bit [31:0]  counter_before [SLICES][8];
+    bit [31:0]  value;
+    int         bdi_bits [24] = '{1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+    int         run_bits [24] = '{1, 1, 0, 1, 1, 1, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    bit [2:0]   codes [4] = '{3'b001, 3'b111, 3'b110, 3'b101};
+
+    start(1'b1);
+
+    // Persistence and far-end errors, one overhead cell per frame
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < 6; c++) stream[s][c] = new_stream(s, c, 0, 0);
+      for (int j = 0; j < 24; j++) begin
+        int f;
+        f = 352 + j;
+        stream[s][0].stat[f] = {4'd0, 1'(bdi_bits[j]), 3'b001};
+        for (int k = 1; k < 4; k++) stream[s][k].stat[f] = {5'd0, run_bits[j] ? codes[k] : 3'b001};
+        stream[s][4].stat[f] = {4'(j % 16), 4'b0001};
+        stream[s][5].stat[f] = {5'd0, j < 3 ? 3'b111 : j < 6 ? 3'b101 : 3'b001};
+        for (int c = 0; c < 6; c++) begin
+          push(s, overhead_cell(stream[s][c], f));
+          push_idle(s, 1);
+        end
+      end
+    end
+    wait_scripts();
+
+    // Three multiframes of trace on contexts 56 to 63
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 6; c < CONTEXTS; c++) stream[s][c] = new_stream(s, c, 0, 0);
+    end
+    for (int m = 0; m < 3; m++) begin
+      for (int i = 0; i < (m < 2 ? 32 : 29); i++) begin
+        for (int c = 56; c < CONTEXTS; c++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            push(s, overhead_cell(stream[s][c], 640 + 64 * m + i));
+            push_idle(s, 8);
+          end
+        end
+      end
+    end
+
+    // Frame 797 of every context in phase, AIS on contexts 8 to 15, errors in 799
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        stream[s][c].jump(797, 0);
+        stream[s][c].error_mask[799] = 8'(ones(c % 9));
+        if (c >= 8 && c < 16) begin
+          stream[s][c].stat[797] = 8'h07;
+          stream[s][c].stat[798] = 8'h07;
+          stream[s][c].stat[799] = 8'h07;
+        end else if (c >= 16 && c < 32) begin
+          stream[s][c].stat[799] = {4'(c % 16), 4'b0001};
+        end
+      end
+      for (int i = 0; i < 274; i++) begin
+        for (int c = 0; c < CONTEXTS; c++) push(s, stream[s][c].next_cell());
+      end
+      for (int c = 0; c < CONTEXTS; c++) push(s, overhead_cell(stream[s][c], 798));
+      push_idle(s, 700);
+    end
+    wait_scripts();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 1; c <= 4; c++) begin
+        counter_before[s][2 * (c - 1)]     = model.slices[s].counter[c][1];
+        counter_before[s][2 * (c - 1) + 1] = model.slices[s].counter[c + 16][3];
+      end
+    end
+
+    // The burst: 64 checks in 64 cycles, dTIM changes of 56 to 63 behind it
+    held = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        int c;
+        c = (i + 56) % CONTEXTS;
+        if (s == 0 && c == 55) held = overhead_cell(stream[s][c], 799);
+        else push(s, overhead_cell(stream[s][c], 799));
+      end
+    end
+    wait_scripts();
+
+    // Counter reads while the increments drain
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 1; c <= 4; c++) begin
+        apb_read(counter_address(s, c, 1), value);
+        if (value != counter_before[s][2 * (c - 1)] && value != model.slices[s].counter[c][1])
+          fail($sformatf("NE errors of %0d.%0d read %0d during the drain, expected %0d or %0d",
+                         s, c, value, counter_before[s][2 * (c - 1)], model.slices[s].counter[c][1]));
+        apb_read(counter_address(s, c + 16, 3), value);
+        if (value != counter_before[s][2 * (c - 1) + 1] && value != model.slices[s].counter[c + 16][3])
+          fail($sformatf("BEI total of %0d.%0d read %0d during the drain", s, c + 16, value));
+      end
+    end
+    drain();
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < 6; c++) check_context(s, c);
+      foreach (counter_before[s][i]) check_counters(s, i + 1);
+      check_counters(s, 20);
+      check_context(s, 9);
+      check_context(s, 60);
+    end
+    check_received(60);
+    check_all_status();
+
+    // First cell after a long idle
+    cycles(3000);
+    push(0, held);
+    drain();
+    check_counters(0, 55);
+    check_status(0);
+  endtask
+
+  // ==========================================================================
+  // trace: acceptance, expected trace, dTIM and BDI, SEC-DED
+  // ==========================================================================
+
+  task automatic run_multiframes(oht_stream stream [SLICES][4], int first, int count, int skip_context, int skip_index);
+    for (int m = first; m < first + count; m++) begin
+      for (int i = 0; i < 32; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            if (m == skip_context / 100 && c == skip_context % 100 && i == skip_index) continue;
+            push(s, overhead_cell(stream[s][c], 64 * m + i));
+            push_idle(s, 8);
+          end
+        end
+      end
+    end
+    wait_scripts();
+    cycles(800);
+  endtask
+
+  task automatic write_expected_trace(int s, int c, oht_stream stream);
+    int g;
+    g = s * CONTEXTS + c;
+    for (int w = 0; w < 8; w++) begin
+      bit [31:0] word;
+      word = {stream.trace[4 * w + 3], stream.trace[4 * w + 2], stream.trace[4 * w + 1], stream.trace[4 * w]};
+      apb_write(expected_address(g, w), word);
+      model.write_expected(g, w, word);
+    end
+  endtask
+
+  task automatic test_trace();
+    oht_stream stream [SLICES][4];
+    oht_stream line;
+    bit [31:0] data;
+    bit        error;
+    int        g;
+
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        provision(s, c, 1'b1);
+        stream[s][c] = new_stream(s, c, 0, 0);
+        stream[s][c].set_trace(8'(16 * s + 4 * c + 1));
+      end
+      write_expected_trace(s, 0, stream[s][0]);
+      write_expected_trace(s, 1, stream[s][1]);
+    end
+
+    // Acceptance: dTIM on contexts 2 and 3 whose expected trace is empty
+    run_multiframes(stream, 0, 3, -1, -1);
+    for (int s = 0; s < SLICES; s++) write_expected_trace(s, 2, stream[s][2]);
+    run_multiframes(stream, 3, 1, -1, -1);
+
+    // A new trace on context 1 and a skipped index on context 0
+    for (int s = 0; s < SLICES; s++) stream[s][1].set_trace(8'hA0 + 8'(s));
+    run_multiframes(stream, 4, 1, 400, 17);
+    run_multiframes(stream, 5, 2, -1, -1);
+
+    // One check for the latency figure
+    provision(2, 30, 1'b1);
+    line = new_stream(2, 30, 20, 0);
+    push_stream(2, line, 2 * 274 + 140);
+    drain();
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < 4; c++) check_context(s, c);
+    end
+    check_received(1);
+    check_received(3 * CONTEXTS + 2);
+
+    // SEC-DED on a context without traffic
+    g = 200;
+    apb_write(expected_address(g, 0), 32'h1357_9BDF);
+    apb_expect(expected_address(g, 0), 32'h1357_9BDF, "expected trace");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS");
+    apb_write(ADDRESS_ECC_INJECT, 32'h1);
+    apb_expect(ADDRESS_ECC_INJECT, 32'h1, "ECC_INJECT");
+    apb_write(expected_address(g, 1), 32'h2468_ACE0);
+    apb_expect(ADDRESS_ECC_INJECT, 32'h0, "ECC_INJECT after the write");
+    apb_expect(expected_address(g, 1), 32'h2468_ACE0, "corrected trace word");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0000_0001, "ECC_STATUS after one single error");
+    apb_write(ADDRESS_ECC_INJECT, 32'h2);
+    apb_write(expected_address(g, 2), 32'h0F0F_F0F0);
+    apb_expect(expected_address(g, 2), 32'h0F0F_F0F0, "corrected trace word");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0000_0002, "ECC_STATUS after two single errors");
+    apb_write(ADDRESS_ECC_INJECT, 32'h3);
+    apb_write(expected_address(g, 3), 32'hDEAD_BEEF);
+    apb(1'b0, expected_address(g, 3), '0, data, error);
+    if (!error) fail("a double error read without pslverr");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0001_0002, "ECC_STATUS after a double error");
+    apb_write(ADDRESS_ECC_STATUS, 32'h0);
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS after clearing");
+    apb_write(expected_address(g, 3), 32'hDEAD_BEEF);
+    apb_expect(expected_address(g, 3), 32'hDEAD_BEEF, "rewritten trace word");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS after the rewrite");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Write CTX_CFG 40 of slice s and reset the core k cycles into the transfer
+  task automatic reset_during_write(int s, int k, bit apb_too);
+    bit [31:0] data;
+    bit        error;
+    longint    asserted;
+    longint    released;
+    bit        expect_one;
+    bit        either;
+
+    asserted = -1;
+    released = -1;
+    fork
+      apb(1'b1, ctx_cfg_address(s, 40), 32'h1, data, error);
+      begin
+        wait (psel);
+        cycles(k);
+        asserted = cycle;
+        core_reset_begin();
+        if (apb_too) begin
+          @(posedge pclk);
+          apb_drive_delay();
+          presetn = 1'b0;
+        end
+        cycles(CORE_RESET_CYCLES);
+        core_drive_delay();
+        rst_n = 1'b1;
+        released = cycle;
+        if (apb_too) begin
+          repeat (APB_RESET_CYCLES) @(posedge pclk);
+          apb_drive_delay();
+          presetn = 1'b1;
+        end
+      end
+    join
+
+    // Access in the first cycle after the reset
+    apb(1'b0, ctx_cfg_address(s, 40), '0, data, error);
+    if (error) fail("the first access after a core reset returned pslverr");
+    expect_one = !apb_aborted && !error && apb_end > released + 4;
+    either     = apb_end >= released - 40 && apb_end <= released + 4;
+    if (apb_too) expect_one = 1'b0;
+    if (!either && data[0] != expect_one)
+      fail($sformatf("CTX_CFG after a core reset %0d cycles into a write reads %0d, expected %0d", k, data[0], expect_one));
+    if (data[0]) provision(s, 40, 1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    oht_stream stream;
+
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      provision_line(s, 2, s * 7);
+      add_line_traffic(s, 2, s * 7);
+    end
+    traffic_on = 1'b1;
+    cycles(3000);
+
+    // Reset in mid-traffic, then an access in its first cycle
+    core_reset_begin();
+    for (int s = 0; s < SLICES; s++) blind_cells[s] = 0;
+    cycles(CORE_RESET_CYCLES);
+    core_drive_delay();
+    rst_n = 1'b1;
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a core reset");
+    traffic_on = 1'b0;
+    wait_ready();
+    for (int s = 0; s < SLICES; s++) provision_line(s, 2, s * 7);
+    traffic_on = 1'b1;
+    cycles(5000);
+    settle();
+    check_all_status();
+
+    // Cells in reset are not taken; cells during initialisation are counted
+    traffic_on = 1'b0;
+    core_reset_begin();
+    for (int s = 0; s < SLICES; s++) begin
+      blind_cells[s] = 0;
+      model.slices[s].in_reset = 1'b1;
+    end
+    blind = 1'b0;
+    cycles(RESET_ACT_CYCLES);
+    stream = new_stream(0, 0, 9, 0);
+    for (int s = 0; s < SLICES; s++) push_stream(s, stream, 20);
+    cycles(CORE_RESET_CYCLES - RESET_ACT_CYCLES);
+    core_drive_delay();
+    rst_n = 1'b1;
+    cycles(RESET_EXIT_CYCLES);
+    for (int s = 0; s < SLICES; s++) begin
+      model.slices[s].in_reset = 1'b0;
+      push_stream(s, stream, 60);
+    end
+    cycles(60 + 3 * SLICE_INIT_CYCLES);
+    for (int s = 0; s < SLICES; s++) begin
+      model.slices[s].mem_ready = 1'b1;
+      push_stream(s, stream, 50);
+    end
+    wait_scripts();
+    wait_ready();
+    check_all_status();
+
+    // Reset in every cycle of an APB write
+    for (int k = 0; k < 72; k++) reset_during_write(k % SLICES, k, 1'b0);
+    wait_ready();
+
+    // Traffic again after the last reset
+    for (int s = 0; s < SLICES; s++) provision_line(s, 2, s * 7);
+    traffic_on = 1'b1;
+    cycles(5000);
+    drain();
+    check_all_status();
+  endtask
+
+  // presetn alone, k pclk cycles into a transfer; the next access starts with the release
+  task automatic apb_reset_during(int k, bit write, int address, bit [31:0] first, bit [31:0] second);
+    bit [31:0] data;
+    bit        error;
+    bit [31:0] old_value;
+    old_value = model.trace.expected_word((address - 'h2000) / 32, ((address - 'h2000) / 4) % 8);
+    fork
+      apb(write, address, first, data, error);
+      begin
+        wait (psel);
+        repeat (k) @(posedge pclk);
+        apb_drive_delay();
+        presetn = 1'b0;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+      end
+    join
+    if (!write && !apb_aborted && !error && data != old_value)
+      fail($sformatf("read %0d pclk cycles before an APB reset returned %08h, expected %08h", k, data, old_value));
+    if (write && !apb_aborted && error)
+      fail("a write completed with pslverr around an APB reset");
+
+    // First transfer starts in the cycle presetn rises
+    apb_drive_delay();
+    presetn = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = 16'(address);
+    apb_first(data, error);
+    if (error) fail("the first access after an APB reset returned pslverr");
+    if (data != old_value && !(write && data == first))
+      fail($sformatf("word %04h reads %08h after an APB reset %0d cycles into a transfer, expected %08h or %08h",
+                     address, data, k, old_value, first));
+    apb_write(address, second);
+    cycles(300);
+    apb_expect(address, second, "word written after an APB reset");
+    model.trace.write_expected((address - 'h2000) / 32, ((address - 'h2000) / 4) % 8, second);
+  endtask
+
+  // Access phase of a transfer whose setup phase the caller has driven
+  task automatic apb_first(output bit [31:0] data, output bit error);
+    int waited;
+    @(posedge pclk);
+    apb_drive_delay();
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready) break;
+      waited++;
+      if (waited > APB_TIMEOUT) fail("the first access after an APB reset never completed");
+    end
+    data  = prdata;
+    error = pslverr;
+    apb_drive_delay();
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic test_reset_apb();
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      provision_line(s, 2, s * 7);
+      add_line_traffic(s, 2, s * 7);
+    end
+    traffic_on = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      apb_reset_during(k, 1'b1, expected_address(250, k % 8), 32'hA500_0000 + k, 32'h5A00_0000 + k);
+      apb_reset_during(k, 1'b0, expected_address(251, k % 8), 32'h0, 32'h3C00_0000 + k);
+    end
+    cycles(2000);
+    drain();
+    check_all_status();
+    for (int s = 0; s < SLICES; s++) check_counters(s, s * 7);
+    for (int w = 0; w < 8; w++) apb_expect(expected_address(250, w), model.trace.expected_word(250, w), "expected trace");
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] data;
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      provision_line(s, 2, s * 7);
+      add_line_traffic(s, 2, s * 7);
+    end
+    traffic_on = 1'b1;
+    cycles(3000);
+
+    // Both resets in each cycle of a write, with traffic running
+    for (int k = 0; k < 72; k += 3) begin
+      reset_during_write(k % SLICES, k, 1'b1);
+      traffic_on = 1'b0;
+    end
+    wait_ready();
+
+    // Overlapping resets, one released before the other
+    @(posedge clk);
+    core_drive_delay();
+    rst_n = 1'b0;
+    quiet_until = cycle + RESET_ACT_CYCLES;
+    model.reset();
+    board.reset();
+    blind = 1'b1;
+    @(posedge pclk);
+    apb_drive_delay();
+    presetn = 1'b0;
+    cycles(CORE_RESET_CYCLES);
+    core_drive_delay();
+    rst_n = 1'b1;
+    repeat (2 * APB_RESET_CYCLES) @(posedge pclk);
+    apb_drive_delay();
+    presetn = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = 16'(ADDRESS_ID);
+    begin
+      bit error;
+      apb_first(data, error);
+      if (error || data != ID_VALUE) fail($sformatf("first read after both resets gave %08h error %0b", data, error));
+    end
+    wait_ready();
+    for (int s = 0; s < SLICES; s++) provision_line(s, 2, s * 7);
+    traffic_on = 1'b1;
+    cycles(5000);
+    drain();
+    check_all_status();
+  endtask
+
+  // ==========================================================================
+  // mbist: all 15 macros with traffic present
+  // ==========================================================================
+
+  task automatic test_mbist();
+    bit [31:0] value;
+    int        polls;
+
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      provision_line(s, 3, s * 11);
+      add_line_traffic(s, 3, s * 11);
+    end
+    traffic_on = 1'b1;
+    cycles(3000);
+
+    // Start under traffic; cells after the write completes are dropped
+    blind = 1'b1;
+    quiet_until = 64'h7FFF_FFFF_FFFF;
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    model.bist(cycle);
+    board.reset();
+    blind = 1'b0;
+    quiet_until = cycle + 100;
+    cycles(3000);
+    traffic_on = 1'b0;
+    apb_read(ADDRESS_BIST_STATUS, value);
+    if (value[17] != 1'b1 || value[16] != 1'b0) fail($sformatf("BIST_STATUS reads %08h while BIST runs", value));
+    apb_expect(ADDRESS_BIST_CTRL, 32'h1, "BIST_CTRL while BIST runs");
+
+    polls = 0;
+    do begin
+      cycles(5000);
+      apb_read(ADDRESS_BIST_STATUS, value);
+      polls++;
+      if (polls > 40) fail("BIST never finished");
+    end while (!value[16]);
+    if (value != 32'h0001_0000) fail($sformatf("BIST_STATUS reads %08h at the end, expected 00010000", value));
+    apb_expect(ADDRESS_BIST_CTRL, 32'h0, "BIST_CTRL after BIST");
+    wait_ready();
+
+    // Traffic after BIST
+    traffic_on = 1'b1;
+    cycles(6000);
+    drain();
+    check_all_status();
+    for (int s = 0; s < SLICES; s++) check_counters(s, s * 11);
+  endtask
+
+  // ==========================================================================
+  // backpressure: long ev_tready stalls, events coalesce
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    start(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      provision_line(s, 8, s);
+      add_line_traffic(s, 8, s);
+      traffic[s].loss_per_mille = 4;
+      foreach (traffic[s].streams[i]) begin
+        int f;
+        f = traffic[s].streams[i].frame;
+        for (int j = 0; j < 16; j += 4) begin
+          if ($urandom_range(2) == 0) begin
+            for (int n = 0; n < 3; n++) traffic[s].streams[i].stat[frame_add(f, j + n)] = 8'h07;
+          end
+        end
+      end
+    end
+    ready_percent = 0;
+    traffic_on = 1'b1;
+    cycles(24000);
+    drain();
+    $display("backpressure: %0d events for the slices, %0d cells lost on purpose",
+             board.events, traffic[0].lost + traffic[1].lost + traffic[2].lost + traffic[3].lost);
+    check_all_status();
+    for (int s = 0; s < SLICES; s++) check_counters(s, s);
+  endtask
+
+  // ==========================================================================
+  // config: register map, drops, counter access during traffic and initialisation
+  // ==========================================================================
+
+  task automatic test_config();
+    int         unmapped [10] = '{'h0014, 'h0100, 'h03FC, 'h0800, 'h1000, 'h1FFC, 'h6000, 'h7FFC, 'hC000, 'hFFFC};
+    oht_stream  stream [CONTEXTS];
+    oht_stream  line;
+    bit [31:0]  value;
+    bit [31:0]  first_read;
+    bit [511:0] data;
+
+    start(1'b0);
+
+    // Fixed and unmapped registers
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID");
+    apb_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    foreach (unmapped[i]) begin
+      apb_expect(unmapped[i], 32'h0, "unmapped address");
+      apb_write(unmapped[i], 32'hFFFF_FFFF);
+      apb_expect(unmapped[i], 32'h0, "unmapped address after a write");
+    end
+    apb_expect(ADDRESS_BIST_CTRL, 32'h0, "BIST_CTRL");
+    apb_expect(ADDRESS_BIST_STATUS, 32'h0, "BIST_STATUS");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS");
+    apb_write(ADDRESS_ECC_INJECT, 32'h2);
+    apb_expect(ADDRESS_ECC_INJECT, 32'h2, "ECC_INJECT");
+    apb_write(expected_address(10, 0), 32'h8000_0001);
+    apb_expect(ADDRESS_ECC_INJECT, 32'h0, "ECC_INJECT after a trace write");
+    apb_expect(expected_address(10, 0), 32'h8000_0001, "corrected trace word");
+    apb_expect(ADDRESS_ECC_STATUS, 32'h1, "ECC_STATUS");
+    apb_write(ADDRESS_ECC_STATUS, 32'h1234_5678);
+    apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS after a write");
+
+    // Read-write and read-only words
+    for (int i = 0; i < 6; i++) begin
+      int g;
+      int w;
+      g = (i * 53) % TRACE_CONTEXTS;
+      w = (i * 3) % 8;
+      apb_write(expected_address(g, w), 32'hC0DE_0000 + i);
+      model.write_expected(g, w, 32'hC0DE_0000 + i);
+      apb_write(received_address(g, w), 32'hFFFF_FFFF);
+      apb_write(defect_address(g), 32'hFFFF_FFFF);
+    end
+    for (int i = 0; i < 6; i++) begin
+      int g;
+      int w;
+      g = (i * 53) % TRACE_CONTEXTS;
+      w = (i * 3) % 8;
+      apb_expect(expected_address(g, w), 32'hC0DE_0000 + i, "expected trace");
+      apb_expect(received_address(g, w), 32'h0, "received trace after a write");
+      apb_expect(defect_address(g), 32'h0, "DEFECT after a write");
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      apb_write(ctx_cfg_address(s, 5 + s), 32'hFFFF_FFFF);
+      model.configure(s, 5 + s, 1'b1, apb_start, apb_end);
+      apb_expect(ctx_cfg_address(s, 5 + s), 32'h1, "CTX_CFG after writing ones");
+      apb_write(status_address(s, STATUS_CELLS), 32'h55);
+      apb_write(counter_address(s, 7, s), 32'h1234_5600 + s);
+      model.slices[s].counter[7][s] = 32'h1234_5600 + s;
+      check_counters(s, 7);
+      apb_expect(slice_address(s, 'h148), 32'h0, "unused slice address");
+      apb_expect(slice_address(s, 'h3FF), 32'h0, "unused slice address");
+    end
+    check_all_status();
+
+    // Dropped cells: unprovisioned contexts and bad headers
+    line = new_stream(1, 9, 50, 0);
+    push(1, line.next_cell());
+    push(1, line.next(16'd64));
+    push(1, line.next(16'd100));
+    push(1, line.next(16'hFFFF));
+    for (int i = 0; i < 4; i++) begin
+      data = line.next(16'd6);
+      case (i)
+        0: data[47:32] = 16'd0;
+        1: data[47:32] = 16'd5;
+        2: data[63:48] = 16'd0;
+        3: data[63:48] = 16'd3825;
+      endcase
+      push(1, data);
+    end
+    wait_scripts();
+    check_all_status();
+
+    // Counter written while far-end increments of 64 contexts drain
+    for (int c = 0; c < CONTEXTS; c++) begin
+      provision(2, c, 1'b1);
+      stream[c] = new_stream(2, c, 0, 0);
+      stream[c].stat[40] = 8'h51;
+    end
+    for (int c = 0; c < CONTEXTS; c++) push(2, overhead_cell(stream[c], 40));
+    while (script[2].size() > 16) @(posedge clk);
+    apb_write(counter_address(2, 63, 3), 32'd1000);
+    apb_read(counter_address(2, 63, 3), first_read);
+    if (first_read != 1000 && first_read != 1005) fail($sformatf("BEI total written during increments reads %0d", first_read));
+    cycles(1000);
+    apb_read(counter_address(2, 63, 3), value);
+    if (value != 1000 && value != 1005) fail($sformatf("BEI total written during increments settles at %0d", value));
+    if (first_read == 1005 && value != 1005) fail("BEI total went back after the increment was added");
+    $display("config: counter written during increments settled at %0d", value);
+    model.slices[2].counter[63][3] = value;
+    check_counters(2, 63);
+    check_counters(2, 62);
+
+    // A check for the latency figure
+    line = new_stream(2, 0, 20, 0);
+    push_stream(2, line, 2 * 274 + 140);
+    drain();
+    check_all_status();
+
+    // Accesses during initialisation are held, not lost
+    core_reset_begin();
+    for (int s = 0; s < SLICES; s++) blind_cells[s] = 0;
+    cycles(CORE_RESET_CYCLES);
+    core_drive_delay();
+    rst_n = 1'b1;
+    apb_write(counter_address(1, 3, 2), 32'd77);
+    apb_write(expected_address(5, 1), 32'hCAFE_F00D);
+    wait_ready();
+    model.slices[1].counter[3][2] = 77;
+    model.write_expected(5, 1, 32'hCAFE_F00D);
+    check_counters(1, 3);
+    apb_expect(expected_address(5, 1), 32'hCAFE_F00D, "expected trace written during initialisation");
+    check_all_status();
+  endtask
+
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    cycle         = 0;
+    checking      = 1'b0;
+    quiet_until   = 0;
+    traffic_on    = 1'b0;
+    blind         = 1'b1;
+    ready_percent = 100;
+    ready_stretch = 0;
+    ev_stalled    = 1'b0;
+    ev_last_valid = 0;
+    window_open   = 1'b0;
+    window_mask   = 4'b1111;
+    window_first  = -1;
+    window_last   = -1;
+    window_cells  = 0;
+    apb_aborted   = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      blind_cells[s] = 0;
+      offered[s]     = 0;
+      traffic[s]     = new();
+    end
+    model = new();
+    board = new();
+    for (int s = 0; s < SLICES; s++) model.bi[s].bdi_bound = BDI_BOUND_CYCLES;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "full";
+
+    case (test_name)
+      "full":         test_full(1'b0);
+      "quarter":      test_full(1'b1);
+      "idle":         test_idle();
+      "window":       test_window();
+      "pm":           test_pm();
+      "trace":        test_trace();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "reset_both":   test_reset_both();
+      "mbist":        test_mbist();
+      "backpressure": test_backpressure();
+      "config":       test_config();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    print_latency();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
