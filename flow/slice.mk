@@ -1,0 +1,107 @@
+# ============================================================================
+# slice.mk  Settings and stages of the oht_slice partition
+# ============================================================================
+
+SLICE_BUILD       := $(BUILD_DIR)/oht_slice
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_RTL         ?= rtl/common/oht_pkg.sv \
+                     $(filter-out rtl/common/oht_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                     $(sort $(wildcard rtl/mem/*.sv)) \
+                     $(sort $(wildcard rtl/slice/*.sv))
+SLICE_MACROS      := fakeregfile_64x64 fakeram7_128x64
+SLICE_MACRO_LIBS  := $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
+SLICE_MACRO_LEFS  := $(foreach m,$(SLICE_MACROS),$(LEF_DIR)/$(m).lef)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+SLICE_SDC         ?= constraints/oht_slice.sdc constraints/oht_slice_scan.sdc
+SIGNOFF_MODE      ?= func
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is square and sized for the utilisation after the clock tree
+# and repair, which add about 15% to the scan netlist's cell area.
+SLICE_UTILIZATION := 48
+SLICE_GROWTH      := 1.15
+SLICE_KEEPOUT     := 10.0
+SLICE_MAX_LAYER   := M5
+SLICE_SUPPLY_PIN  := M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+SLICE_DENSITY     := 0.62
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+SLICE_ENV = DESIGN=oht_slice LEVEL=slice LEVEL_BUILD=$(SLICE_BUILD) \
+            RTL_FILES="$(SLICE_RTL)" BLACKBOX_LIBS="$(SLICE_MACRO_LIBS)" \
+            MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+            SDC_FILES="$(SLICE_SDC)" SIGNOFF_MODE=$(SIGNOFF_MODE) \
+            UTILIZATION=$(SLICE_UTILIZATION) GROWTH=$(SLICE_GROWTH) \
+            KEEPOUT=$(SLICE_KEEPOUT) MAX_LAYER=$(SLICE_MAX_LAYER) \
+            SUPPLY_PIN_LAYER=$(SLICE_SUPPLY_PIN) PLACE_DENSITY=$(SLICE_DENSITY) \
+            FLOORPLAN_TCL=$(SCRIPTS)/floorplan_slice.tcl PDN_TCL=$(SCRIPTS)/pdn_slice.tcl
+
+SLICE_SETTINGS    := flow/config.mk flow/slice.mk
+SLICE_OR_COMMON   := $(SCRIPTS)/common.tcl $(SLICE_SETTINGS)
+
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-global slice-place slice-abstract
+
+slice-synth:
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 1_synth \
+	  $(addprefix -i ,$(SLICE_RTL) $(SLICE_MACRO_LIBS) flow/yosys/synth.tcl $(SLICE_SETTINGS)) \
+	  -v RTL_FILES -o $(SLICE_BUILD)/1_synth.v -- $(YOSYS) -c flow/yosys/synth.tcl
+	@cat $(SLICE_BUILD)/reports/synth_units.txt
+
+slice-scan: slice-synth
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 2_scan \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/1_synth.sha $(SCRIPTS)/scan_swap.tcl $(SLICE_OR_COMMON)) \
+	  -o $(SLICE_BUILD)/2_scan.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/scan_swap.tcl
+
+slice-floorplan: slice-scan
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 3_floorplan \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/2_scan.sha $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan_slice.tcl $(SLICE_OR_COMMON)) \
+	  -o $(SLICE_BUILD)/3_floorplan.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/floorplan.tcl
+
+slice-pdn: slice-floorplan
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 4_pdn \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/3_floorplan.sha $(SCRIPTS)/pdn_slice.tcl $(SLICE_OR_COMMON)) \
+	  -o $(SLICE_BUILD)/4_pdn.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/pdn_slice.tcl
+
+slice-global: slice-pdn
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 5_1_global \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
+	  -o $(SLICE_BUILD)/5_1_global.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_place.tcl
+
+slice-place: slice-global
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 5_2_place \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_1_global.sha $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
+	  -o $(SLICE_BUILD)/5_place.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/place.tcl
+	@cat $(SLICE_BUILD)/reports/place_summary.txt
+
+slice-abstract: slice-place
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 9_abstract \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
+	  -o $(SLICE_BUILD)/abstract/oht_slice.lef \
+	  -o $(SLICE_BUILD)/abstract/oht_slice_ss.lib -o $(SLICE_BUILD)/abstract/oht_slice_ff.lib \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/abstract.tcl
+
+# Interactive session on a checkpoint, or a script run on it
+CHECKPOINT ?= 5_place
+RUN        ?=
+
+.PHONY: slice-open
+slice-open:
+	env $(SLICE_ENV) CHECKPOINT=$(CHECKPOINT) RUN=$(RUN) $(OPENROAD) -no_splash $(SCRIPTS)/open.tcl
