@@ -1,0 +1,161 @@
+// ============================================================================
+// oht_event_buffer.sv  Per-context coalescing events drained round-robin
+// ============================================================================
+
+module oht_event_buffer (
+  input  logic        clk_root,
+  input  logic        scan_en,
+  input  logic        rst_n,
+  input  logic        mem_ready,
+  input  logic        evt_valid,
+  input  logic [5:0]  evt_context,
+  input  logic [9:0]  evt_flags,
+  input  logic        cnt_overflow,
+  input  logic [5:0]  cnt_overflow_context,
+  input  logic        tti_overflow,
+  input  logic [5:0]  tti_overflow_context,
+  output logic        ev_tvalid,
+  input  logic        ev_tready,
+  output logic [15:0] ev_tdata,
+  output logic        busy
+);
+
+  logic [9:0]  entry_flags [64];
+  logic [63:0] entry_clock;
+  logic [63:0] entry_write;
+  logic [63:0] pending;
+  logic        clear_all;
+  logic        write_valid;
+  logic [5:0]  write_context;
+  logic [63:0] write_onehot;
+  logic [9:0]  write_read;
+  logic        write_keeps;
+  logic [9:0]  write_value;
+
+  logic        grant_live;
+  logic [5:0]  grant;
+  logic [63:0] grant_onehot;
+  logic        load;
+  logic [9:0]  grant_flags;
+
+  // ==========================================================================
+  // Write port
+  // ==========================================================================
+
+  // Every source in one cycle reports the same cell: the PM event leaves
+  // stage B at the edge where the counter and trace overflows of that cell
+  // are registered. One write port therefore serves all three.
+  assign clear_all     = !rst_n | !mem_ready;
+  assign write_valid   = evt_valid | cnt_overflow | tti_overflow;
+  assign write_context = evt_valid    ? evt_context
+                       : cnt_overflow ? cnt_overflow_context
+                       :                tti_overflow_context;
+  assign write_onehot  = write_valid ? (64'd1 << write_context) : 64'd0;
+
+  always_ff @(posedge clk_root) begin
+    if (rst_n) begin
+      assert (!(evt_valid && cnt_overflow && evt_context != cnt_overflow_context));
+      assert (!(evt_valid && tti_overflow && evt_context != tti_overflow_context));
+    end
+  end
+
+  always_comb begin
+    write_read = '0;
+    for (int c = 0; c < 64; c++) begin
+      write_read = write_read | (write_onehot[c] ? entry_flags[c] : '0);
+    end
+  end
+
+  // Sticky flags add to those still waiting, unless they leave in this cycle
+  assign write_keeps = |(pending & write_onehot & ~(load ? grant_onehot : 64'd0));
+
+  always_comb begin
+    write_value      = write_read;
+    write_value[5:0] = write_keeps ? write_read[5:0] : 6'd0;
+    if (evt_valid) begin
+      write_value[9:6] = evt_flags[9:6];
+      write_value[5:0] = write_value[5:0] | evt_flags[5:0];
+    end
+    if (cnt_overflow || tti_overflow) begin
+      write_value[0] = 1'b1;
+    end
+    if (clear_all) begin
+      write_value = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  assign entry_write = {64{clear_all}} | write_onehot;
+
+  for (genvar c = 0; c < 64; c++) begin : g_entry
+    logic [9:0] entry;
+
+    oht_clock_gate u_gate (
+      .clk       (clk_root),
+      .enable    (entry_write[c]),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clock[c])
+    );
+
+    always_ff @(posedge entry_clock[c]) begin
+      entry <= write_value;
+    end
+
+    assign entry_flags[c] = entry;
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (clear_all) begin
+      pending <= '0;
+    end else begin
+      pending <= (pending & ~(load ? grant_onehot : 64'd0)) | write_onehot;
+    end
+  end
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+
+  oht_pm_round_robin u_arbiter (
+    .clk          (clk_root),
+    .rst_n        (rst_n),
+    .request      (pending),
+    .served       (load),
+    .grant_live   (grant_live),
+    .grant        (grant),
+    .grant_onehot (grant_onehot)
+  );
+
+  always_comb begin
+    grant_flags = '0;
+    for (int c = 0; c < 64; c++) begin
+      grant_flags = grant_flags | (grant_onehot[c] ? entry_flags[c] : '0);
+    end
+  end
+
+  assign load = grant_live & (!ev_tvalid | ev_tready);
+
+  // The output register is cleared by reset alone, so an event that is
+  // offered stays offered until it is taken.
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
+      ev_tvalid <= 1'b0;
+    end else if (load) begin
+      ev_tvalid <= 1'b1;
+    end else if (ev_tready) begin
+      ev_tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (load) begin
+      ev_tdata <= {grant, grant_flags};
+    end
+  end
+
+  assign busy = (|pending) | ev_tvalid;
+
+endmodule
