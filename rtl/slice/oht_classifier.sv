@@ -39,17 +39,26 @@ module oht_classifier
   localparam int TTI_WRAP_FIRST_COLUMN  = ROW_BYTES + PM_TTI_COL - LANES + 1;
   localparam int BIP_WRAP_FIRST_COLUMN  = ROW_BYTES + PM_BIP_COL - LANES + 1;
   localparam int STAT_WRAP_FIRST_COLUMN = ROW_BYTES + PM_STAT_COL - LANES + 1;
+  // Block of 128 columns that holds every threshold near the end of a row
+  localparam int HIGH_BASE              = WRAP_FIRST_COLUMN / 128 * 128;
 
   logic             clk_stage2;
   logic             clk_stage3;
 
+  logic             low_block;
+  logic             high_block;
+  logic [8:0]       high_at_least;
+  logic [15:0]      low_at_least;
   logic [LANES-1:0] lane_wraps;
   logic [LANES-1:0] lane_opu;
   logic [LANES-1:0] mask0;
   logic [LANES-1:0] mask1;
   logic             last_row;
   logic             next_frame;
-  logic [5:0]       own_row_count;
+  logic             before_opu;
+  logic             wraps;
+  logic             opu_after_wrap;
+  logic [5:0]       bytes_left;
   logic [5:0]       next_row_count;
   logic [5:0]       count0;
   logic [5:0]       count1;
@@ -77,7 +86,19 @@ module oht_classifier
   logic [7:0]       parity0;
   logic [7:0]       parity1;
   logic [463:0]     pm_source;
+  logic [271:0]     pm_shift32;
+  logic [143:0]     pm_shift16;
+  logic [79:0]      pm_shift8;
+  logic [47:0]      pm_shift4;
+  logic [31:0]      pm_shift2;
   logic [23:0]      pm_window;
+
+  // Column >= threshold, for a threshold in the block from HIGH_BASE
+  function automatic logic column_at_least(input int threshold);
+    int offset;
+    offset = threshold - HIGH_BASE;
+    return high_block & (high_at_least[offset / 16 + 1] | (high_at_least[offset / 16] & low_at_least[offset % 16]));
+  endfunction
 
   // ==========================================================================
   // Stage clock gates
@@ -101,11 +122,31 @@ module oht_classifier
   // Stage 2: lane masks
   // ==========================================================================
 
+  // Column decode
+  // Every threshold below lies in columns 2 to 15 or in the block of 128
+  // columns from HIGH_BASE, so each compare is built from two small
+  // thermometer codes instead of a 12-bit comparator. The compares rely on
+  // the column being 1 to 3824, which the ingress checks for every valid cell.
+  assign low_block  = s1_column[11:4] == 8'd0;
+  assign high_block = s1_column[11:7] == 5'(HIGH_BASE / 128);
+
+  assign high_at_least[0] = 1'b1;
+  assign high_at_least[8] = 1'b0;
+  assign low_at_least[0]  = 1'b1;
+
+  for (genvar index = 1; index < 8; index++) begin : g_high_thermometer
+    assign high_at_least[index] = s1_column[6:4] >= 3'(index);
+  end
+
+  for (genvar index = 1; index < 16; index++) begin : g_low_thermometer
+    assign low_at_least[index] = s1_column[3:0] >= 4'(index);
+  end
+
   assign last_row = s1_row == 3'(ROWS);
 
-  // Every lane compares the start column against its own constants. Lane k
-  // wraps when column >= ROW_BYTES + 1 - k and holds an OPU byte when the
-  // column it lands on is OPU_FIRST_COL or more.
+  // Lane masks
+  // Lane k wraps when column >= ROW_BYTES + 1 - k and holds an OPU byte when
+  // the column it lands on is OPU_FIRST_COL or more.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int WRAP_FROM     = ROW_BYTES + 1 - lane;
     localparam int OPU_FROM      = OPU_FIRST_COL - lane;
@@ -115,38 +156,42 @@ module oht_classifier
     logic next_row_opu;
 
     if (OPU_FROM > 1) begin : g_overhead
-      assign own_row_opu = s1_column >= 12'(OPU_FROM);
+      assign own_row_opu = !low_block | low_at_least[OPU_FROM];
     end else begin : g_payload
       assign own_row_opu = 1'b1;
     end
 
-    assign lane_wraps[lane] = s1_column >= 12'(WRAP_FROM);
-    assign next_row_opu     = s1_column >= 12'(WRAP_OPU_FROM);
+    assign lane_wraps[lane] = column_at_least(WRAP_FROM);
+    assign next_row_opu     = column_at_least(WRAP_OPU_FROM);
     assign lane_opu[lane]   = lane_wraps[lane] ? next_row_opu : own_row_opu;
     assign mask0[lane]      = lane_opu[lane] & !(lane_wraps[lane] & last_row);
     assign mask1[lane]      = lane_opu[lane] & lane_wraps[lane] & last_row;
   end
 
-  assign next_frame = last_row & (s1_column >= 12'(WRAP_FIRST_COLUMN));
+  assign next_frame = last_row & column_at_least(WRAP_FIRST_COLUMN);
 
   // OPU byte counts
   // The masks are contiguous runs of lanes, so their population counts
   // follow from the start column by a subtraction.
+  assign before_opu      = low_block & !low_at_least[OPU_FIRST_COL];
+  assign wraps           = column_at_least(WRAP_FIRST_COLUMN);
+  assign opu_after_wrap  = column_at_least(OPU_WRAP_FIRST_COLUMN);
+  assign bytes_left      = 6'(6'(ROW_BYTES + 1) - s1_column[5:0]);
+  assign next_row_count  = opu_after_wrap ? 6'(s1_column[5:0] - 6'(OPU_WRAP_FIRST_COLUMN - 1)) : 6'd0;
+
   always_comb begin
-    if (s1_column < 12'(OPU_FIRST_COL)) begin
-      own_row_count = 6'(s1_column + 12'(LANES - OPU_FIRST_COL));
-    end else if (s1_column < 12'(WRAP_FIRST_COLUMN)) begin
-      own_row_count = 6'(LANES);
+    if (before_opu) begin
+      count0 = 6'(s1_column[3:0]) + 6'(LANES - OPU_FIRST_COL);
+    end else if (!wraps) begin
+      count0 = 6'(LANES);
+    end else if (opu_after_wrap & !last_row) begin
+      count0 = 6'(LANES - OPU_FIRST_COL + 1);
     end else begin
-      own_row_count = 6'(12'(ROW_BYTES + 1) - s1_column);
+      count0 = bytes_left;
     end
   end
 
-  assign next_row_count = (s1_column >= 12'(OPU_WRAP_FIRST_COLUMN))
-                        ? 6'(s1_column - 12'(OPU_WRAP_FIRST_COLUMN - 1))
-                        : 6'd0;
-  assign count0         = last_row ? own_row_count : own_row_count + next_row_count;
-  assign count1         = last_row ? next_row_count : 6'd0;
+  assign count1 = last_row ? next_row_count : 6'd0;
 
   // PM bytes of row 3
   // stat_lane is the lane of column 12. Columns 11 and 10 sit one and two
@@ -154,13 +199,13 @@ module oht_classifier
   assign pm_row          = s1_row == 3'(PM_ROW);
   assign pm_previous_row = s1_row == 3'(PM_ROW - 1);
 
-  assign tti_here  = (pm_row & (s1_column <= 12'(PM_TTI_COL)))
-                   | (pm_previous_row & (s1_column >= 12'(TTI_WRAP_FIRST_COLUMN)));
-  assign bip_here  = (pm_row & (s1_column <= 12'(PM_BIP_COL)))
-                   | (pm_previous_row & (s1_column >= 12'(BIP_WRAP_FIRST_COLUMN)));
-  assign stat_here = (pm_row & (s1_column <= 12'(PM_STAT_COL)))
-                   | (pm_previous_row & (s1_column >= 12'(STAT_WRAP_FIRST_COLUMN)));
-  assign stat_lane = 6'((pm_row ? 12'(PM_STAT_COL) : 12'(ROW_BYTES + PM_STAT_COL)) - s1_column);
+  assign tti_here  = (pm_row & low_block & !low_at_least[PM_TTI_COL + 1])
+                   | (pm_previous_row & column_at_least(TTI_WRAP_FIRST_COLUMN));
+  assign bip_here  = (pm_row & low_block & !low_at_least[PM_BIP_COL + 1])
+                   | (pm_previous_row & column_at_least(BIP_WRAP_FIRST_COLUMN));
+  assign stat_here = (pm_row & low_block & !low_at_least[PM_STAT_COL + 1])
+                   | (pm_previous_row & column_at_least(STAT_WRAP_FIRST_COLUMN));
+  assign stat_lane = 6'((pm_row ? 6'(PM_STAT_COL) : 6'(ROW_BYTES + PM_STAT_COL)) - s1_column[5:0]);
 
   // Stage-2 register
   always_ff @(posedge clk_root) begin
@@ -207,9 +252,17 @@ module oht_classifier
     assign parity1[bit_index] = ^frame1_bits;
   end
 
-  // Two zero bytes below lane 0 let the window start at lane -2
-  assign pm_source = {s2_payload, 16'h0000};
-  assign pm_window = 24'(pm_source >> {s2_stat_lane, 3'b000});
+  // PM byte window
+  // Two zero bytes below lane 0 let the window start at lane -2. The shift
+  // runs from the widest step to the narrowest, so each step keeps only the
+  // bytes that the later steps can still reach.
+  assign pm_source  = {s2_payload, 16'h0000};
+  assign pm_shift32 = s2_stat_lane[5] ? 272'(pm_source >> 256) : pm_source[271:0];
+  assign pm_shift16 = s2_stat_lane[4] ? pm_shift32[271:128] : pm_shift32[143:0];
+  assign pm_shift8  = s2_stat_lane[3] ? pm_shift16[143:64] : pm_shift16[79:0];
+  assign pm_shift4  = s2_stat_lane[2] ? pm_shift8[79:32] : pm_shift8[47:0];
+  assign pm_shift2  = s2_stat_lane[1] ? pm_shift4[47:16] : pm_shift4[31:0];
+  assign pm_window  = s2_stat_lane[0] ? pm_shift2[31:8] : pm_shift2[23:0];
 
   // Stage-3 register
   always_ff @(posedge clk_root) begin
