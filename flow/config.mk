@@ -6,7 +6,7 @@ PLATFORM_DIR    := /opt/orfs/flow/platforms/asap7
 LIB_DIR         := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR         := $(PLATFORM_DIR)/lef
 
-BUILD_DIR       := build/flow
+BUILD_DIR       ?= build
 SCRIPTS         := flow/scripts
 STAGE           := $(SCRIPTS)/stage.sh
 
@@ -37,6 +37,7 @@ SYNTH_SEQ_LIB   := $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_SYNTH)_SS_nldm_220123.lib
 GATE_LIB        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 LIBS_SS         := $(foreach vt,$(VT_ALL),$(call vt_libs,$(vt),SS))
 LIBS_FF         := $(foreach vt,$(VT_ALL),$(call vt_libs,$(vt),FF))
+LIBS_TT         := $(foreach vt,$(VT_ALL),$(call vt_libs,$(vt),TT))
 
 SITE            := asap7sc7p5t
 TAP_CELL        := TAPCELL_ASAP7_75t_R
@@ -66,5 +67,5 @@ SLVT_CAP_PCT    := 25
 
 export PLATFORM_DIR THREADS TECH_LEF CELL_LEFS SITE TAP_CELL
 export TIE_HI TIE_LO PORT_BUFFER SCAN_LOCKUP DONT_USE SYNTH_DONT_USE
-export SYNTH_LIBS SYNTH_SEQ_LIB GATE_LIB ABC_DELAY LIBS_SS LIBS_FF
+export SYNTH_LIBS SYNTH_SEQ_LIB GATE_LIB ABC_DELAY LIBS_SS LIBS_FF LIBS_TT
 export MIN_LAYER SLVT_CAP_PCT

@@ -62,7 +62,7 @@ SLICE_OR_COMMON   := $(SCRIPTS)/common.tcl $(SLICE_SETTINGS)
 slice-synth:
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 1_synth \
 	  $(addprefix -i ,$(SLICE_RTL) $(SLICE_MACRO_LIBS) flow/yosys/synth.tcl $(SLICE_SETTINGS)) \
-	  -v RTL_FILES -o $(SLICE_BUILD)/1_synth.v -- $(YOSYS) -c flow/yosys/synth.tcl
+	  -v RTL_FILES -o $(SLICE_BUILD)/synth/oht_slice.v -- $(YOSYS) -c flow/yosys/synth.tcl
 	@cat $(SLICE_BUILD)/reports/synth_units.txt
 
 slice-scan: slice-synth
@@ -82,21 +82,24 @@ slice-pdn: slice-floorplan
 
 slice-global: slice-pdn
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 5_1_global \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/constraints.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
 	  -o $(SLICE_BUILD)/5_1_global.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_place.tcl
 
 slice-place: slice-global
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 5_2_place \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_1_global.sha $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_1_global.sha $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/constraints.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
 	  -o $(SLICE_BUILD)/5_place.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/place.tcl
 	@cat $(SLICE_BUILD)/reports/place_summary.txt
 
+SLICE_VIEWS       := $(SLICE_BUILD)/views
+SLICE_VIEW_RUN     = env $(SLICE_ENV) CHECKPOINT=5_place $(OPENROAD) -no_splash -exit $(SCRIPTS)/abstract.tcl
+
 slice-abstract: slice-place
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 9_abstract \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) -v SDC_FILES -v SIGNOFF_MODE \
-	  -o $(SLICE_BUILD)/abstract/oht_slice.lef \
-	  -o $(SLICE_BUILD)/abstract/oht_slice_ss.lib -o $(SLICE_BUILD)/abstract/oht_slice_ff.lib \
-	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/abstract.tcl
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/abstract.tcl $(SCRIPTS)/constraints.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) \
+	  -v SDC_FILES -o $(SLICE_VIEWS)/oht_slice.lef -o $(SLICE_VIEWS)/oht_slice_slow.lib \
+	  -o $(SLICE_VIEWS)/oht_slice_typical.lib -o $(SLICE_VIEWS)/oht_slice_fast.lib \
+	  -- bash -c 'CORNERS=ss VIEW=slow $(SLICE_VIEW_RUN) && CORNERS=tt VIEW=typical $(SLICE_VIEW_RUN) && CORNERS=ff VIEW=fast $(SLICE_VIEW_RUN)'
 
 # Interactive session on a checkpoint, or a script run on it
 CHECKPOINT ?= 5_place

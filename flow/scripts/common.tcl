@@ -29,12 +29,15 @@ proc env_list {name} {
 # The second read warns that the library exists but still serves its corner.
 suppress_message STA 1140
 
-define_corners ss ff
-foreach lib [concat $::env(LIBS_SS) [env_list MACRO_LIBS] [env_list BLOCK_LIBS_SS]] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(LIBS_FF) [env_list MACRO_LIBS] [env_list BLOCK_LIBS_FF]] {
-  read_liberty -corner ff $lib
+# Slow and fast corners by default. Views of a block are written one corner
+# to a session, since a second corner taints the first one's arcs.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
+  foreach lib [concat $::env(LIBS_$suffix) [env_list MACRO_LIBS] [env_list BLOCK_LIBS_$suffix]] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 proc apply_dont_use {} {
@@ -61,6 +64,11 @@ proc open_checkpoint {name} {
   read_db $::build/$name.odb
   apply_dont_use
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the grid
+  # analysis. These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
 # Tracks exist from the floorplan on
@@ -70,14 +78,4 @@ proc set_layers {} {
 
 proc save_checkpoint {name} {
   write_db $::build/$name.odb
-}
-
-proc read_constraints {} {
-  foreach sdc $::env(SDC_FILES) {
-    read_sdc $sdc
-  }
-
-  # The flow leaves scan_en free, so that its tree is buffered and both
-  # shift and capture paths are repaired. Sign-off holds it in each mode.
-  unset_case_analysis [get_ports scan_en]
 }

@@ -2,7 +2,6 @@
 # floorplan_slice.tcl  Slice outline, keep-out, macros, pins, ingress gate
 # ============================================================================
 
-set row_height 0.27
 set margin     1.08
 set m5_offset  0.012
 set m5_pitch   0.048
@@ -28,10 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 # A square core holding the scan netlist's cells, grown by the tree and
-# repair, and the macros at the planned utilisation, in whole rows
+# repair, and the macros at the planned utilisation. The side is a multiple
+# of 2.16 um (whole sites, rows and M5 tracks), so that every copy of the
+# slice lands on the top's grids.
 set core_side [expr {sqrt(($cell_area * $::env(GROWTH) + $macro_area) / ($::env(UTILIZATION) / 100.0))}]
-set core_side [expr {ceil($core_side / $row_height) * $row_height}]
-set side      [expr {$core_side + 2 * $margin}]
+set side      [expr {ceil(($core_side + 2 * $margin) / 2.16) * 2.16}]
 set far       [expr {$side - $margin}]
 
 initialize_floorplan -site $::env(SITE) -die_area "0 0 $side $side" -core_area "$margin $margin $far $far"

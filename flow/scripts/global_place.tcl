@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/constraints.tcl
 open_checkpoint 4_pdn
 set_layers
 read_constraints

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/constraints.tcl
 open_checkpoint 5_1_global
 set_layers
 read_constraints

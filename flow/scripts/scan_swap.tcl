@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
-read_netlist $build/1_synth.v
+read_netlist $build/synth/$design.v
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -106,4 +106,5 @@ close $channel
 log [exec cat $reports/synth_units.txt]
 
 tee -o $reports/synth_stat.txt stat {*}$liberty_args
-write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+file mkdir $build/synth
+write_verilog -noattr -noexpr -nohex -nodec $build/synth/$design.v
