@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test.sh  Landing tests of both levels
+# ============================================================================
+# Each step runs to its end even when an earlier one failed, and the closing
+# line counts them. A step that cannot run counts as failed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+OUT=build/test
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED (log: $OUT/$name.log)"
+  fi
+  tail -n 5 "$OUT/$name.log"
+}
+
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  if [ $status -ne 0 ]; then
+    return $status
+  fi
+  if grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" "$log.out"; then
+    return 1
+  fi
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench, mutants
+# ----------------------------------------------------------------------------
+
+step slice_function signoff_step "$OUT/slice_function" run signoff/oht_slice.toml -j "$THREADS" \
+  --only lock,design,bench --out build/signoff/ci_slice_function
+step top_function signoff_step "$OUT/top_function" run signoff/oht_top.toml -j "$THREADS" \
+  --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+# ----------------------------------------------------------------------------
+# Flow through global placement of the slice, and the top's synthesis
+# ----------------------------------------------------------------------------
+
+step slice_flow make THREADS="$THREADS" ci-flow
+step top_synth make THREADS="$THREADS" top-synth
+
+# ----------------------------------------------------------------------------
+# Early constraint checks of both levels
+# ----------------------------------------------------------------------------
+
+step slice_early signoff_step "$OUT/slice_early" run signoff/oht_slice.toml -j "$THREADS" \
+  --early build/oht_slice/place/oht_slice_gpl.odb
+step top_early signoff_step "$OUT/top_early" run signoff/oht_top.toml -j "$THREADS" \
+  --early build/oht_top/synth/oht_top.v
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+step floorplan make THREADS="$THREADS" check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "test: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
