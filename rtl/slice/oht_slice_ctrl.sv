@@ -112,7 +112,8 @@ module oht_slice_ctrl (
   logic [6:0]  cnt_engine_addr;
   logic [63:0] cnt_engine_wr_data;
 
-  logic        cfg_req_q;
+  logic        cfg_pending;
+  logic        cfg_start;
   logic        cfg_we_q;
   logic [9:0]  cfg_addr_q;
   logic [31:0] cfg_wdata_q;
@@ -330,13 +331,20 @@ module oht_slice_ctrl (
   // Configuration access
   // ==========================================================================
 
+  // A request is taken from the port reset rather than the pipelined one and
+  // waits in cfg_pending until the slice leaves reset. An access issued in the
+  // first cycles after rst_n rises is then answered instead of lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_req_q <= 1'b0;
-    end else begin
-      cfg_req_q <= cfg_req;
+    if (!rst_n_in) begin
+      cfg_pending <= 1'b0;
+    end else if (cfg_req) begin
+      cfg_pending <= 1'b1;
+    end else if (rst_n) begin
+      cfg_pending <= 1'b0;
     end
   end
+
+  assign cfg_start = cfg_pending & rst_n;
 
   always_ff @(posedge clk) begin
     if (cfg_req) begin
@@ -368,15 +376,15 @@ module oht_slice_ctrl (
       provisioned <= '0;
       prov_clear  <= 1'b0;
     end else begin
-      prov_clear <= cfg_req_q & cfg_we_q & ctx_cfg_access & cfg_wdata_q[0];
-      if (cfg_req_q & cfg_we_q & ctx_cfg_access) begin
+      prov_clear <= cfg_start & cfg_we_q & ctx_cfg_access & cfg_wdata_q[0];
+      if (cfg_start & cfg_we_q & ctx_cfg_access) begin
         provisioned[cfg_addr_q[5:0]] <= cfg_wdata_q[0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_req_q) begin
+    if (cfg_start) begin
       prov_context <= cfg_addr_q[5:0];
     end
   end
@@ -384,7 +392,7 @@ module oht_slice_ctrl (
   // Counter access
   // A counter access waits in cnt_held until the memories are ready, because
   // the counter RAM belongs to initialisation and BIST until then.
-  assign cnt_req   = (cnt_held | (cfg_req_q & counter_access)) & mem_ready;
+  assign cnt_req   = (cnt_held | (cfg_start & counter_access)) & mem_ready;
   assign cnt_we    = cfg_we_q;
   assign cnt_addr  = cfg_addr_q[7:0];
   assign cnt_wdata = cfg_wdata_q;
@@ -394,7 +402,7 @@ module oht_slice_ctrl (
       cnt_held <= 1'b0;
       cnt_wait <= 1'b0;
     end else begin
-      cnt_held <= (cnt_held | (cfg_req_q & counter_access)) & !mem_ready;
+      cnt_held <= (cnt_held | (cfg_start & counter_access)) & !mem_ready;
       if (cnt_req) begin
         cnt_wait <= 1'b1;
       end else if (cnt_ack) begin
@@ -403,21 +411,21 @@ module oht_slice_ctrl (
     end
   end
 
-  assign cfg_busy = cfg_req_q | cnt_held | cnt_wait | prov_clear;
+  assign cfg_busy = cfg_pending | cnt_held | cnt_wait | prov_clear;
 
   // Response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= (cfg_req_q & !counter_access) | cnt_ack;
+      cfg_ack <= (cfg_start & !counter_access) | (cnt_wait & cnt_ack);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cnt_ack) begin
+    if (cnt_wait & cnt_ack) begin
       cfg_rdata <= cnt_rdata;
-    end else if (cfg_req_q) begin
+    end else if (cfg_start) begin
       cfg_rdata <= register_rdata;
     end
   end
