@@ -18,22 +18,17 @@ module oht_mbist_ctrl (
 );
 
   logic [4:0]  done_q;
-  logic [4:0]  done_previous;
   logic [14:0] fail_q;
-  logic [4:0]  finished;
-  logic [4:0]  unit_done;
-  logic        all_finished;
+  logic        all_done;
   logic        busy_next;
   logic [4:0]  run_q;
 
-  // Unit done and fail, registered on arrival
+  // Unit status, registered on arrival
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_q        <= '0;
-      done_previous <= '0;
+      done_q <= '0;
     end else begin
-      done_q        <= bist_done;
-      done_previous <= done_q;
+      done_q <= bist_done;
     end
   end
 
@@ -41,16 +36,14 @@ module oht_mbist_ctrl (
     fail_q <= bist_fail_in;
   end
 
-  // A unit has finished on the rising edge of its done, which holds for a
-  // level that stays up until bist_run falls and for a one-cycle pulse.
-  assign unit_done    = done_q & ~done_previous;
-  assign all_finished = &finished;
+  // Each unit holds its done and fail bits from the end of its test until
+  // bist_run falls.
+  assign all_done  = &done_q;
+  assign busy_next = busy ? !all_done : start;
 
   // Run registers
   // One copy per unit, each placed beside the unit that it drives. Each has
   // its own process marked keep to stop synthesis from merging them.
-  assign busy_next = busy ? !all_finished : start;
-
   for (genvar unit = 0; unit < 5; unit++) begin : g_run
     (* keep *) always_ff @(posedge clk) begin
       run_q[unit] <= rst_n && busy_next;
@@ -59,30 +52,22 @@ module oht_mbist_ctrl (
 
   assign bist_run = run_q;
 
-  // Run sequence
+  // Status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy     <= 1'b0;
-      done     <= 1'b0;
-      finished <= '0;
-      fail     <= '0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail <= '0;
     end else if (!busy) begin
       if (start) begin
-        busy     <= 1'b1;
-        done     <= 1'b0;
-        finished <= '0;
-        fail     <= '0;
+        busy <= 1'b1;
+        done <= 1'b0;
+        fail <= '0;
       end
-    end else if (all_finished) begin
+    end else if (all_done) begin
       busy <= 1'b0;
       done <= 1'b1;
-    end else begin
-      finished <= finished | unit_done;
-      for (int unit = 0; unit < 5; unit++) begin
-        if (unit_done[unit] && !finished[unit]) begin
-          fail[3*unit +: 3] <= fail_q[3*unit +: 3];
-        end
-      end
+      fail <= fail_q;
     end
   end
 
