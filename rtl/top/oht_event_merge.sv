@@ -42,11 +42,9 @@ module oht_event_merge (
 
   logic [SOURCES-1:0]              head_valid;
   logic [SOURCES-1:0][ENTRY_W-1:0] head_entry;
-  logic [SOURCES-1:0]              spare_valid;
-  logic [SOURCES-1:0][ENTRY_W-1:0] spare_entry;
 
-  logic [SOURCES-1:0]              request;
   logic [SOURCES-1:0]              masked_request;
+  logic [SOURCES-1:0]              winner;
   logic [SOURCES-1:0]              grant;
   logic [SOURCES-1:0]              priority_mask;
   logic                            dfct_free;
@@ -79,34 +77,25 @@ module oht_event_merge (
   // Input buffers
   // ==========================================================================
 
-  // Two entries per source, so that every ready seen by a source comes
-  // straight from a register.
+  // One entry per source, whose ready is the register's own empty flag. A
+  // source is then taken at most every other cycle, and at most six events
+  // reach the port between a source handing over an event and that event.
   for (genvar s = 0; s < SOURCES; s++) begin : g_input
-    logic load;
-    logic take;
-
-    assign source_ready[s] = !spare_valid[s];
-    assign load            = source_valid[s] && !spare_valid[s];
-    assign take            = grant[s];
+    assign source_ready[s] = !head_valid[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid[s]  <= 1'b0;
-        spare_valid[s] <= 1'b0;
-      end else if (!head_valid[s] || take) begin
-        head_valid[s]  <= spare_valid[s] || load;
-        spare_valid[s] <= 1'b0;
-      end else if (load) begin
-        spare_valid[s] <= 1'b1;
+        head_valid[s] <= 1'b0;
+      end else if (!head_valid[s]) begin
+        head_valid[s] <= source_valid[s];
+      end else if (grant[s]) begin
+        head_valid[s] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if ((!head_valid[s] || take) && (spare_valid[s] || load)) begin
-        head_entry[s] <= spare_valid[s] ? spare_entry[s] : source_entry[s];
-      end
-      if (load) begin
-        spare_entry[s] <= source_entry[s];
+      if (!head_valid[s] && source_valid[s]) begin
+        head_entry[s] <= source_entry[s];
       end
     end
   end
@@ -115,36 +104,37 @@ module oht_event_merge (
   // Round-robin arbiter
   // ==========================================================================
 
-  // A defect change also needs room in the dfct register.
+  // The winner is chosen among all waiting sources, and nothing moves while
+  // it cannot. A defect change that waits on the dfct register then holds
+  // the other sources back instead of letting them pass it, which keeps the
+  // bound of six events.
   assign dfct_free   = !dfct_valid || dfct_ready;
   assign merge_ready = !skid_valid;
 
-  for (genvar s = 0; s < SOURCES; s++) begin : g_request
-    assign request[s] = head_valid[s] && merge_ready && (dfct_free || !head_entry[s][ENTRY_W-1]);
-  end
-
   // priority_mask marks the sources at and above the one that has priority.
-  assign masked_request = request & priority_mask;
-  assign grant          = (masked_request != '0) ? (masked_request & (~masked_request + 1'b1))
-                                                 : (request & (~request + 1'b1));
-  assign merge_fire     = grant != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_mask <= '1;
-    end else if (merge_fire) begin
-      priority_mask <= ~((grant << 1) - 1'b1);
-    end
-  end
+  assign masked_request = head_valid & priority_mask;
+  assign winner         = (masked_request != '0) ? (masked_request & (~masked_request + 1'b1))
+                                                 : (head_valid & (~head_valid + 1'b1));
 
   always_comb begin
     merge_source = '0;
     merge_entry  = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (grant[s]) begin
+      if (winner[s]) begin
         merge_source = 3'(s);
         merge_entry  = head_entry[s];
       end
+    end
+  end
+
+  assign merge_fire = (head_valid != '0) && merge_ready && (dfct_free || !merge_entry[ENTRY_W-1]);
+  assign grant      = merge_fire ? winner : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '1;
+    end else if (merge_fire) begin
+      priority_mask <= ~((winner << 1) - 1'b1);
     end
   end
 
