@@ -92,11 +92,12 @@ slice-place: slice-global
 	@cat $(SLICE_BUILD)/reports/place_summary.txt
 
 SLICE_VIEWS       := $(SLICE_BUILD)/views
-SLICE_VIEW_RUN     = env $(SLICE_ENV) CHECKPOINT=5_place $(OPENROAD) -no_splash -exit $(SCRIPTS)/abstract.tcl
+SLICE_VIEWS_FROM  ?= 5_place
+SLICE_VIEW_RUN     = env $(SLICE_ENV) CHECKPOINT=$(SLICE_VIEWS_FROM) $(OPENROAD) -no_splash -exit $(SCRIPTS)/abstract.tcl
 
 slice-abstract: slice-place
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 9_abstract \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/abstract.tcl $(SCRIPTS)/constraints.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) \
+	  $(addprefix -i ,$(SLICE_BUILD)/$(SLICE_VIEWS_FROM).odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/constraints.tcl $(SLICE_SDC) $(SLICE_OR_COMMON)) \
 	  -v SDC_FILES -o $(SLICE_VIEWS)/oht_slice.lef -o $(SLICE_VIEWS)/oht_slice_slow.lib \
 	  -o $(SLICE_VIEWS)/oht_slice_typical.lib -o $(SLICE_VIEWS)/oht_slice_fast.lib \
 	  -- bash -c 'CORNERS=ss VIEW=slow $(SLICE_VIEW_RUN) && CORNERS=tt VIEW=typical $(SLICE_VIEW_RUN) && CORNERS=ff VIEW=fast $(SLICE_VIEW_RUN)'

@@ -210,10 +210,11 @@ foreach keepout $keepouts {
   }
   expect {[llength $rows] == 0} "no row in the keep-out of $owner"
 
-  # Every routing layer is closed over it, so that no later stage routes there
+  # Every layer of the level is closed over it, so that no later stage
+  # routes there
   set open {}
   foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [layer_number [dict get $target supply_layer]]} continue
     set closed 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
@@ -225,9 +226,7 @@ foreach keepout $keepouts {
       lappend open [$layer getName]
     }
   }
-  if {$level eq "slice"} {
-    expect {[llength $open] == 0} "routing obstruction over the keep-out of $owner on every layer, open: $open"
-  }
+  expect {[llength $open] == 0} "routing obstruction over the keep-out of $owner on every layer, open: $open"
 }
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,38 @@ set views $build/views
 file mkdir $views
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $views/${design}_$::env(VIEW).lib
 
-if {$::env(VIEW) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+if {$::env(VIEW) ne "slow"} {
+  exit
 }
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# The block uses nothing above its supply pins, so its abstract would leave
+# the monitor keep-out open there. Close it on every higher layer.
+set block   [ord::get_db_block]
+set die     [$block getDieArea]
+set dbu     [$block getDbUnitsPerMicron]
+set keepout [expr {$::env(KEEPOUT) * $dbu}]
+set box     [format "%.3f %.3f %.3f %.3f" [expr {([$die xMax] - $keepout) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {([$die yMin] + $keepout) / $dbu}]]
+set pin_level [[[ord::get_db_tech] findLayer $::env(SUPPLY_PIN_LAYER)] getRoutingLevel]
+set closure {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $pin_level} {
+    append closure "    LAYER [$layer getName] ;\n     RECT $box ;\n"
+  }
+}
+
+set channel [open $views/$design.lef]
+set lef [read $channel]
+close $channel
+if {![regsub {\n  OBS\n} $lef "\n  OBS\n$closure" lef]} {
+  error "the abstract has no obstruction section"
+}
+set channel [open $views/$design.lef w]
+puts -nonewline $channel $lef
+close $channel

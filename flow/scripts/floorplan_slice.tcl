@@ -42,14 +42,16 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # The south-east corner is kept for a process and voltage monitor: no cells,
-# and an obstruction on every routing layer so that no wire or strap enters.
+# and an obstruction on every layer of the slice so that no wire or strap
+# enters. The abstract closes the layers above as well.
 set keepout [expr {double($::env(KEEPOUT))}]
 set keepout_box [list [expr {$side - $keepout}] 0 $side $keepout]
 create_blockage -region $keepout_box
 
 set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $::env(SUPPLY_PIN_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
     odb::dbObstruction_create $block $layer {*}[lmap value $keepout_box {expr {round($value * $dbu)}}]
   }
 }
