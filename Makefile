@@ -4,10 +4,11 @@
 
 include flow/config.mk
 include flow/slice.mk
+include flow/top.mk
 
 .DEFAULT_GOAL := slice-place
 
-.PHONY: model ci-flow ci-checks-selftest check-floorplan check-floorplan-selftest
+.PHONY: model ci-flow ci-checks-selftest check-floorplan check-floorplan-top check-floorplan-selftest
 
 model:
 	$(MAKE) -C model/murphi
@@ -35,8 +36,14 @@ ci-checks-selftest:
 	@grep -q "^FAIL  .* constraint objects match nothing" $(SLICE_BUILD)/logs/ci_checks_selftest.log
 	@echo "ci_checks rejects a constraint on a missing port, as it must"
 
+CHECK_TOP    = env CHECK_LEVEL=top CHECK_DB=$(TOP_BUILD)/$(CHECK_STAGE).odb \
+               $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
 check-floorplan:
 	CHECK_SETTINGS="flow/config.mk flow/slice.mk" $(CHECK_SLICE)
+
+check-floorplan-top:
+	CHECK_SETTINGS="flow/config.mk flow/top.mk" $(CHECK_TOP)
 
 # The check must reject a setting that breaks one rule
 check-floorplan-selftest:

@@ -20,7 +20,7 @@ set targets {
     max_layer     M7
     supply_layer  M9
     south         {fab*}
-    macros        {fakeram7_2048x39 {S} fakeram7_256x32 {S}}
+    macros        {fakeram7_2048x39 {S S} fakeram7_256x32 {S}}
   }
 }
 
@@ -264,8 +264,36 @@ foreach bterm [$block getBTerms] {
 expect {[llength $wrong_side] == 0} "fabric pins on the south edge, the rest on the north [lrange $wrong_side 0 3]"
 expect {[llength $too_high] == 0} "no pin above [dict get $target max_layer] [lrange $too_high 0 3]"
 
+# At the top each backward indication lies above its own slice, the event
+# port in the middle third and APB in the west quarter
+if {$level eq "top"} {
+  proc pin_x {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set misplaced {}
+  foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $blocks] index {0 1 2 3} {
+    set box [$inst getBBox]
+    foreach bterm [$block getBTerms] {
+      if {[string match "bi${index}_*" [$bterm getName]] && ([pin_x [$bterm getName]] < [$box xMin] || [pin_x [$bterm getName]] > [$box xMax])} {
+        lappend misplaced [$bterm getName]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set x [expr {double([pin_x [$bterm getName]]) / [$die dx]}]
+    if {[string match ev_* [$bterm getName]] && ($x < 1.0 / 3 || $x > 2.0 / 3)} {
+      lappend misplaced [$bterm getName]
+    }
+    if {[regexp {^(p[a-z]+|paddr.*|pwdata.*|prdata.*)$} [$bterm getName]] && $x > 0.25} {
+      lappend misplaced [$bterm getName]
+    }
+  }
+  expect {[llength $misplaced] == 0} "BI above its slice, events in the middle, APB at the west end [lrange $misplaced 0 3]"
+}
+
 set sorted [lsort -integer -index 2 $order]
-set expected [lsort -integer -index 1 [lsort -integer -index 0 $order]]
+set expected [lsort -integer -index 0 [lsort -integer -index 1 $order]]
 expect {$sorted eq $expected} "fabric pins run west to east in port and byte-lane order"
 
 # ----------------------------------------------------------------------------

@@ -25,12 +25,17 @@ set cells      0
 set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0
+set block_area 0.0
 set units      {}
 set flavours   {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock] && $name in [env_list HARD_BLOCKS]} {
+    set block_area [expr {$block_area + $area}]
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     continue
@@ -56,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $block_area}]
 set utilisation [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
 # ----------------------------------------------------------------------------
@@ -73,6 +78,9 @@ puts $channel [format "%-28s %12d" "cells (no taps)" $cells]
 puts $channel [format "%-28s %12.1f" "cell area (um2)" $cell_area]
 puts $channel [format "%-28s %12.1f" "macro area (um2)" $macro_area]
 puts $channel [format "%-28s %12.1f" "core area (um2)" $core_area]
+if {$block_area > 0} {
+  puts $channel "  core area and utilisation count outside the hardened blocks"
+}
 puts $channel [format "%-28s %12.1f" "utilisation (%)" $utilisation]
 puts $channel ""
 puts $channel "Vt mix"

@@ -79,8 +79,8 @@ if {![dict exists $domains clk]} {
   error "no scan flop on clk"
 }
 
-# Core flops first, then the APB flops, so that at most one change of clock
-# falls inside each chain.
+# APB flops first, then the core flops, so that every chain ends on clk and
+# a chain changes clock at most twice, each time through a lockup latch.
 proc by_location {insts} {
   set keyed {}
   foreach inst $insts {
@@ -90,7 +90,7 @@ proc by_location {insts} {
 }
 
 set ordered {}
-foreach root [concat clk [lsearch -all -inline -not -exact [dict keys $domains] clk]] {
+foreach root [concat [lsearch -all -inline -not -exact [dict keys $domains] clk] clk] {
   set keyed [lsort -integer -index 0 [by_location [dict get $domains $root]]]
   set size  [expr {int(ceil(double([llength $keyed]) / $chain_count))}]
 
@@ -171,14 +171,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$previous_inst ne ""} {
         set launch [[$previous_inst findITerm CLK] getNet]
       }
-      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+      set name scan_lockup_${chain}_$lockups
+      set latch [odb::dbInst_create $block $lockup_master $name]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect $launch
-      set previous_net [new_net scan_lockup_${chain}_q]
+      set previous_net [new_net ${name}_q]
       [$latch findITerm Q] connect $previous_net
       place_beside $latch $inst
       incr lockups
-      puts $listing "$chain\t$position\tscan_lockup_$chain\tlatch"
+      puts $listing "$chain\t$position\t$name\tlatch"
       incr position
     }
 

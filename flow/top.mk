@@ -1,0 +1,114 @@
+# ============================================================================
+# top.mk  Settings and stages of the oht_top level
+# ============================================================================
+
+TOP_BUILD         := $(BUILD_DIR)/oht_top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TOP_RTL           ?= rtl/common/oht_pkg.sv \
+                     $(filter-out rtl/common/oht_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                     $(sort $(wildcard rtl/mem/*.sv)) \
+                     $(sort $(wildcard rtl/top/*.sv))
+TOP_MACROS        := fakeram7_2048x39 fakeram7_256x32
+TOP_MACRO_LIBS    := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)
+TOP_MACRO_LEFS    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef)
+
+# The slice enters as its abstract and timing views
+TOP_BLOCK_LEF     := $(SLICE_VIEWS)/oht_slice.lef
+TOP_BLOCK_SLOW    := $(SLICE_VIEWS)/oht_slice_slow.lib
+TOP_BLOCK_FAST    := $(SLICE_VIEWS)/oht_slice_fast.lib
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+TOP_SDC           ?= constraints/oht_top.sdc constraints/oht_top_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilisation counts the top's cells and macros over the die less the slices.
+# Channels and the input buffer band are whole multiples of 0.432 um, which
+# keeps every slice on the top's site and M5 track grids.
+TOP_UTILIZATION   := 55
+TOP_GROWTH        := 1.15
+TOP_CHANNEL       := 4.32
+TOP_BAND          := 4.32
+TOP_KEEPOUT       := 10.0
+TOP_MAX_LAYER     := M7
+TOP_SUPPLY_PIN    := M9
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+TOP_BUMP_PITCH    := 50.0
+TOP_BUMP_PAD      := 20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+TOP_DENSITY       := 0.65
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+TOP_ENV = DESIGN=oht_top LEVEL=top LEVEL_BUILD=$(TOP_BUILD) \
+          RTL_FILES="$(TOP_RTL)" BLACKBOX_LIBS="$(TOP_MACRO_LIBS) $(TOP_BLOCK_SLOW)" \
+          MACRO_LIBS="$(TOP_MACRO_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" BLOCK_LEFS="$(TOP_BLOCK_LEF)" \
+          BLOCK_LIBS_SS="$(TOP_BLOCK_SLOW)" BLOCK_LIBS_FF="$(TOP_BLOCK_FAST)" \
+          SDC_FILES="$(TOP_SDC)" SIGNOFF_MODE=$(SIGNOFF_MODE) \
+          UTILIZATION=$(TOP_UTILIZATION) GROWTH=$(TOP_GROWTH) CHANNEL=$(TOP_CHANNEL) BAND=$(TOP_BAND) \
+          KEEPOUT=$(TOP_KEEPOUT) MAX_LAYER=$(TOP_MAX_LAYER) SUPPLY_PIN_LAYER=$(TOP_SUPPLY_PIN) \
+          BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) PLACE_DENSITY=$(TOP_DENSITY) \
+          HARD_BLOCKS=oht_slice FLOORPLAN_TCL=$(SCRIPTS)/floorplan_top.tcl PDN_TCL=$(SCRIPTS)/pdn_top.tcl
+
+TOP_SETTINGS      := flow/config.mk flow/top.mk
+TOP_OR_COMMON     := $(SCRIPTS)/common.tcl $(TOP_SETTINGS)
+TOP_VIEWS_IN      := $(TOP_BLOCK_LEF) $(TOP_BLOCK_SLOW) $(TOP_BLOCK_FAST)
+
+.PHONY: top-synth top-scan top-floorplan top-pdn top-global top-place top-open
+
+top-synth: slice-abstract
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 1_synth \
+	  $(addprefix -i ,$(TOP_RTL) $(TOP_MACRO_LIBS) $(TOP_BLOCK_SLOW) flow/yosys/synth.tcl $(TOP_SETTINGS)) \
+	  -v RTL_FILES -o $(TOP_BUILD)/synth/oht_top.v -- $(YOSYS) -c flow/yosys/synth.tcl
+	@cat $(TOP_BUILD)/reports/synth_units.txt
+
+top-scan: top-synth
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 2_scan \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/1_synth.sha $(TOP_VIEWS_IN) $(SCRIPTS)/scan_swap.tcl $(TOP_OR_COMMON)) \
+	  -o $(TOP_BUILD)/2_scan.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/scan_swap.tcl
+
+top-floorplan: top-scan
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 3_floorplan \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/2_scan.sha $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan_top.tcl $(TOP_OR_COMMON)) \
+	  -o $(TOP_BUILD)/3_floorplan.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/floorplan.tcl
+
+top-pdn: top-floorplan
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 4_pdn \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/3_floorplan.sha $(SCRIPTS)/pdn_top.tcl $(TOP_OR_COMMON)) \
+	  -o $(TOP_BUILD)/4_pdn.odb -o $(TOP_BUILD)/oht_top_bumps.txt \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/pdn_top.tcl
+
+top-global: top-pdn
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 5_1_global \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/constraints.tcl $(TOP_SDC) $(TOP_OR_COMMON)) \
+	  -v SDC_FILES -v SIGNOFF_MODE \
+	  -o $(TOP_BUILD)/5_1_global.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_place.tcl
+
+top-place: top-global
+	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 5_2_place \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_1_global.sha $(SCRIPTS)/place.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/constraints.tcl $(TOP_SDC) $(TOP_OR_COMMON)) \
+	  -v SDC_FILES -v SIGNOFF_MODE \
+	  -o $(TOP_BUILD)/5_place.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/place.tcl
+	@cat $(TOP_BUILD)/reports/place_summary.txt
+
+top-open:
+	env $(TOP_ENV) CHECKPOINT=$(CHECKPOINT) RUN=$(RUN) $(OPENROAD) -no_splash $(SCRIPTS)/open.tcl
