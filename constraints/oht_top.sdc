@@ -97,13 +97,16 @@ set_input_delay {*}$core_clock -min 0 [get_ports {ev_tready rst_n}]
 # ----------------------------------------------------------------------------
 
 set apb_clock [at_mean_arrival pclk]
-set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
 set_input_delay {*}$apb_clock -max 4500 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+set_input_delay {*}$apb_clock -max $core_budget [get_ports presetn]
+set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
@@ -122,8 +125,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous reset pins
 # ----------------------------------------------------------------------------
 
-# Each reset pin feeds only its two-stage synchroniser, so one core period
-# bounds it in place of a synchronous budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Each reset pin feeds only its two-stage synchroniser, so one period of the
+# mode bounds it, outside delay included, in place of a synchronous budget.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The synchroniser resolves any phase, so the pins have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}]
