@@ -1,0 +1,775 @@
+==========================================
+burzil-oht ODU Overhead Terminator
+==========================================
+
+------------------------------------------
+Specification
+------------------------------------------
+
+1 Design
+========
+
+burzil-oht terminates the ODU path monitoring overhead of the four fabric
+ports of a 1.6 Tb/s packet-optical switch. It is built in ASAP7 (asap7sc7p5t in
+its R, L and SL flavours, with the platform's fakeram7 and fakeregfile macros)
+for a core clock of 1.000 GHz at the SS corner (0.63 V, 100 C).
+
+The design is a hierarchy of one slice partition, ``oht_slice``, hardened once
+and placed four times (``u_slice0`` to ``u_slice3`` from west to east), and the
+top level ``oht_top``. Each slice taps one fabric port. It places every byte of
+every cell in its ODU frame, accumulates BIP-8 over the OPU area of each frame,
+checks it against the BIP-8 carried two frames later, processes the PM
+overhead, keeps error counters and sends a backward indication (BI) to the
+transmit framer. The top merges the events of the slices onto one stream to
+the OAM block, keeps the trail traces and defect state of all 256 contexts,
+gives software access over APB3 and runs memory BIST on all 15 macros.
+
+The names below are fixed because the sign-off configurations and the locked
+limits use them.
+
+==================  ===========================================================
+Item                Name
+==================  ===========================================================
+Top level           ``oht_top``
+Partition           ``oht_slice``, instances ``u_slice0`` to ``u_slice3``
+Clocks              ``clk`` (core, 1.000 ns), ``pclk`` (APB, 10 ns)
+Resets              ``rst_n`` (core), ``presetn`` (APB), both active low
+Modes               ``func``, ``shift``, ``mbist``
+Window size         ``WINDOW`` = 4 frames per context (3 supported)
+==================  ===========================================================
+
+The ports, registers and word formats are given in the interface
+specification. This document gives the behaviour behind them and the physical
+plan.
+
+2 Cells and Byte Placement
+==========================
+
+A fabric cell is one beat of ``fab_tdata``, qualified by ``fab_tvalid`` alone,
+with no back-pressure. It holds an 8-byte header and 56 ODU bytes, so a slice
+at one cell per cycle carries 56 x 8 bit x 1.0 GHz = 448 Gb/s of ODU traffic.
+
+The header fields are placed as follows.
+
+==========  ==========  ===========================================
+Bits        Field       Range accepted
+==========  ==========  ===========================================
+15:0        context     0 to 63
+31:16       frame       0 to 65535, wraps
+47:32       row         1 to 4, of payload byte 0
+63:48       column      1 to 3824, of payload byte 0
+==========  ==========  ===========================================
+
+Payload byte k (k = 0 to 55) is ``fab_tdata[64+8k +: 8]``. The bytes follow in
+row-major order. After column 3824 a cell continues at column 1 of the next
+row, and after row 4 at row 1 of frame number + 1 (modulo 2^16). A cell
+therefore touches one frame or two. A cell whose context is 64 or more, whose
+row or column is out of range, or whose context is not provisioned is dropped
+and counted in DROP_HEADER. While the slice initialises or tests its memories,
+every cell is dropped and counted in DROP_INIT instead.
+
+The classifier sorts each byte by its row and column as follows.
+
+==========  ===================  ==========================================
+Bytes       Place                Use
+==========  ===================  ==========================================
+OPU         columns 15 to 3824   BIP-8 of the frame, 15,240 bytes per frame
+TTI         row 3, column 10     trace byte, index = frame mod 64
+BIP-8       row 3, column 11     received BIP-8 of frame - 2
+STAT        row 3, column 12     BEI in bits 7:4, BDI in bit 3, STAT in 2:0
+==========  ===================  ==========================================
+
+Bit 7 of a byte is bit 1 of G.709. The classifier forms two partial BIP-8
+values and two OPU byte counts per cell, one for frame f (of payload byte 0)
+and one for frame f + 1, and flags whether the cell reaches frame f + 1. A
+frame has 15,296 bytes and spans 273.1 cells.
+
+3 Context Window
+================
+
+3.1 Window State
+----------------
+
+For each of its 64 contexts a slice keeps a window of ``WINDOW`` frame slots,
+a 16-bit base frame number (the oldest frame held) and a base-valid bit. Each
+slot holds 31 bits, packed as {rx_valid, rx_bip[7:0], count[13:0],
+parity[7:0]}. Slots 0 and 1 are in regfile 0 and slots 2 and 3 in regfile 1.
+At ``WINDOW`` 4 the base numbers are registers. At ``WINDOW`` 3 the base and a
+2-bit head (the slot of the base frame) sit in bits 48:31 of regfile 1. The
+base-valid bits are registers at either size.
+
+At ``WINDOW`` 4 frame g uses slot g mod 4, which stays correct across the wrap
+because 4 divides 2^16. At ``WINDOW`` 3 the slot is counted from the head,
+(head + g - base) mod 3, because 2^16 is not a multiple of 3 and frames 65535
+and 0 would otherwise share slot 0 (counterexample M-2 in section 15).
+
+A slot whose frame has been checked is marked with a count of 3FFF hex and
+takes no more bytes.
+
+3.2 Placing a Cell
+------------------
+
+Let f be the frame of payload byte 0, t the newest frame that the cell
+touches (f + 1 when it reaches the next frame, else f), and
+d = (f - base) mod 2^16. The first rule that matches, in the order of the
+table, is applied.
+
+===============================  ===================================================
+Condition                        Action
+===============================  ===================================================
+base-valid = 0                   base = t - (WINDOW - 1), all slots empty, apply
+d >= 2^16 - WINDOW               late: the cell is dropped and counted in LATE
+2^15 <= d < 2^16 - WINDOW        restart: retire every slot, base = t - (WINDOW - 1),
+                                 apply
+d + (t - f) < WINDOW             apply
+otherwise                        advance: base = t - (WINDOW - 1), retire the slots
+                                 that leave, apply
+===============================  ===================================================
+
+A late cell is one whose first frame lies 1 to ``WINDOW`` frames below the
+base. Its PM bytes are dropped with it. Because t sets the new base, both
+frames of a cell that reaches f + 1 are held after an advance.
+
+Applying a cell XORs parity0 into the slot of f and adds count0 to its count,
+and does the same for f + 1 with parity1 and count1 when the cell reaches it.
+A BIP-8 byte is the received BIP-8 of frame f - 2. When f - 2 is held after
+placement, the byte and rx_valid are written to its slot. Otherwise the byte is
+counted in RX_DISCARD.
+
+3.3 Checks
+----------
+
+A check runs on a slot when its count reaches 15,240 and its received BIP-8 is
+present, in whichever order they arrive. The result is the number of bit
+errors, popcount(parity XOR rx_bip), from 0 to 8. The slot is then marked as
+checked. A cell can complete two checks. A reordered cell that closes frame f
+and carries the last missing OPU bytes of f + 1 completes f and f + 1 (for
+example the cell at row 4 column 3801 of frame f, with 24 OPU bytes of f and
+18 bytes of f + 1). A cell with the BIP-8 byte lies in row 3, so it can
+complete f - 2 and, when reordered, f. No cell completes three. The older
+frame is always check 0.
+
+3.4 Incomplete Frames
+---------------------
+
+A slot that leaves the window unchecked while its count is not zero is retired
+as an incomplete frame, counted in INCOMPLETE and given no BEI. A slot that
+holds only a received BIP-8 is emptied without a count, because after a start,
+a restart or a jump it belongs to a frame that was never received
+(counterexample M-3). A frame that can never complete therefore costs exactly
+one incomplete frame, and the context goes on with the next frames.
+
+The cost of each disturbance follows from these rules and is given below. The
+frame protocol model (section 15) checks that each such frame is counted once
+and that no other frame is.
+
+==========================  ====================================================
+Disturbance                 Frames counted incomplete
+==========================  ====================================================
+Mid-frame start             1, or 0 when the first cell covers row 1 column 15
+Lost cell                   1, or 2 when it spans two frames or holds the BIP-8
+                            byte
+Frame-number jump           2 (f - 1 and f), or 3 when the jump comes before
+                            row 3 column 11 of f
+Late cell                   the frames whose bytes it held, 1 or 2
+Provisioning clear          none, the frames held are discarded
+==========================  ====================================================
+
+A jump costs two frames at least because the BIP-8 of frames f - 1 and f
+travels in frames f + 1 and f + 2, which the old source never sends.
+
+3.5 Reorder Tolerance
+---------------------
+
+A cell is accepted unless a cell of its context that touches frame f +
+``WINDOW`` or later has already arrived. The received BIP-8 is the tightest
+case, because it lies two frames after the frame that it checks. The BIP-8 byte
+of frame g sits 2 x 3824 + 10 = 7658 bytes into frame g + 2, and it must
+arrive before any byte of frame g + ``WINDOW``. A cell that overtakes it by k
+cells starts 56k bytes later and touches frame g + ``WINDOW`` when
+
+    56k + 55 >= (WINDOW - 2) x 15,296 - 7658
+
+which at ``WINDOW`` 4 is 56k >= 22,879. The tolerance at each size is given
+below, for the worst cell and for a cell without the BIP-8 byte.
+
+==========  ===================  =====================  =====================
+WINDOW      Worst case, bytes    Worst case, cells      Other cells
+==========  ===================  =====================  =====================
+4           22,848               408                    818
+3           7,560                135                    545
+==========  ===================  =====================  =====================
+
+Within this tolerance no cell is dropped and every complete frame is checked.
+
+3.6 Limits of the Window Rules
+------------------------------
+
+The window decides on frame numbers alone, so some cases cannot be told apart.
+They lie outside the reorder tolerance and are specified as follows.
+
+* A cell delayed by 2 x ``WINDOW`` frames or more, including a cell overtaken
+  across a frame-number jump of that size, restarts the window. The frames
+  held at that moment are retired incomplete, and the frame of the stale cell
+  can be counted a second time when the next cell restarts the window again
+  (counterexample M-1).
+* A backward jump of fewer than 2 x ``WINDOW`` frames below the newest frame
+  held looks like late cells. Its first frames are dropped as late, and later
+  bytes can fall into slots of the old frames (counterexample M-5).
+* A forward jump of one or two frames looks like lost frames. The received
+  BIP-8 of the new source is then compared with frames f - 1 and f of the old
+  one, and up to two checks can report errors that are not there
+  (counterexample M-4).
+
+3.7 Initialisation and Provisioning
+-----------------------------------
+
+Initialisation clears every base-valid bit. A write of CTX_CFG with bit 0 = 1
+issues a provisioning clear of that context, which clears its base-valid bit
+and discards its window, so the next cell of the context loads the base. This
+also serves a fresh context whose first frame number is 40,000 or any other
+value, because no base is assumed before the first cell.
+
+4 Update Pipeline
+=================
+
+4.1 Stages
+----------
+
+Edge k is the clock edge at which stage k loads. A cell presented at the slice
+port in cycle 0 is in the stage-1 register after edge 1. The stages are as
+follows.
+
+=======  ======  ==================  ===================================================
+Stage    Edge    Unit                Work
+=======  ======  ==================  ===================================================
+1        1       ingress             cell register beside the south edge, header checks
+2        2       classifier          lane masks, row and frame, context read issued
+3        3       classifier, engine  BIP-8 trees, counts, PM bytes, read data registered
+4        4       context engine      bypass select, placement, slot update, checks
+5        5       PM processor        BI word, counter, trace and event entries
+6        6       top                 BI register beside the north edge
+=======  ======  ==================  ===================================================
+
+The BI latency from the top's fabric port to its BI port is therefore 6 cycles
+without contention, against a limit of 12. A second check from one cell
+leaves one cycle later or, while newer check words fill the port, in the first
+cycle without one.
+
+4.2 Context Word Timing
+-----------------------
+
+The fakeregfile_64x64 has no output register. A word read at edge E appears
+about 218 ps after E and is replaced at the next read, so the read is issued at
+edge 2 with the stage-1 context and the data is registered at edge 3. The new
+word is written at edge 5 from the stage-4 register. A read and a write of one
+address at the same edge return the old word.
+
+Consecutive cells of one context must see each other's updates. When a cell is
+updated (between edges 3 and 4), the results of the three cells ahead of it are
+not yet in its read data. They are the result in stage 4, the one written at
+edge 4, and the one written at edge 3, which was the edge of its own read. The
+engine keeps these three results with their base, base-valid bits and
+contexts, and the youngest one of the same context replaces the read data. For
+a cell without such a result, base-valid is taken from its register and
+registered with the read data.
+
+4.3 Provisioning Clear in Flight
+--------------------------------
+
+A clear of context c at edge E removes base-valid from the register of c and
+from every result of c that is in stage 4 or in the bypass after edge E,
+including the result computed in the cycle before E. A cell of c that was read
+before E but is updated after it must see an empty window. Sampling base-valid
+with the read and clearing only the register loses the clear for such a cell
+(counterexample M-6). A result of c computed before E must not set base-valid
+again when it is written one edge after the clear (counterexample M-7). Cells
+updated before E keep their results, so their checks and counts still reach
+the PM processor.
+
+5 PM Processing and Backward Indication
+=======================================
+
+5.1 Defects and Errors
+----------------------
+
+The PM processor keeps the defect persistence of each context in registers.
+dBDI is set after 5 consecutive frames with BDI = 1 and cleared after 5 with
+BDI = 0. dAIS, dOCI and dLCK are set after 3 consecutive frames with STAT 111,
+110 and 101 and cleared after 3 frames without that value. Frames are counted
+by their STAT bytes in arrival order. A BEI of 1 to 8 counts one far-end block
+error and adds its value to the BEI total. BEI values 0 and 9 to 15 count as
+none. A check with one or more errors counts one near-end block error and adds
+its errors to the BIP-8 violation count.
+
+5.2 BI Word
+-----------
+
+The BI port carries one word per cycle at most. Its BDI is dAIS, dOCI, dLCK or
+``tim_defect`` of the context. The PM processor keeps the BDI last sent for
+each context, and a context whose BDI differs from it is pending. Words are
+sent in this priority:
+
+1. the first check word of the cell now in stage 4;
+2. a queued second check, from a 64-entry queue;
+3. a BDI word (BEI valid = 0) for the next pending context in round-robin
+   order.
+
+Every word sets the BDI last sent of its context to the BDI it carries, so a
+check word also clears a pending change.
+
+5.3 Delay of a BDI Change
+-------------------------
+
+In any interval of T cycles a context can complete at most T/272 checks from
+its share of the cells plus ``WINDOW`` checks of frames already held, so the
+slice sends at most T/272 + 256 check words. All 64 contexts can be pending at
+once, and round-robin serves a given context after at most 63 others. The last
+change leaves when T - T/272 - 256 >= 64, that is within 322 cycles, and the
+change detection and the BI registers add 3. A change of a defect or of
+``tim_defect`` is therefore seen at the top's BI port within 325 cycles. This
+bound is derived and has not been measured.
+
+6 Buffering
+===========
+
+Counter updates, trace bytes and events are buffered per context, because with
+all 64 contexts in phase each can arrive for all 64 contexts within 64 cycles.
+At line rate the slice carries one cell per cycle, and a context reaches a new
+frame at most once per 273 cycles, whatever the mix of context rates. The
+bounds below hold for every mix.
+
+=================  ======================  ==============  ==================================
+Stream             Storage                 Drain           Worst case at line rate
+=================  ======================  ==============  ==================================
+Counter updates    accumulator per         4 cycles per    256 cycles to drain 64 contexts,
+                   context, saturating     context         at most 3 checks and 2 STAT bytes
+                                                           added meanwhile
+Trace bytes        one byte per context,   one byte per    512 cycles to drain 64 bytes, the
+                   one shared spare        8 cycles        spare is needed only by a context
+                                                           above 53% of line rate
+Events             one coalescing entry    one per cycle   none lost, the flags are ORed
+                   per context
+Second checks      64 entries and a head   one per free    at most 64 waiting
+                   register                BI cycle
+=================  ======================  ==============  ==================================
+
+The accumulator fields are 2 bits of near-end block errors, 5 of BIP-8
+errors, 2 of far-end block errors and 5 of BEI. An accumulator that would
+exceed a field saturates, and the loss is counted in OVERFLOW and flagged in
+the event of its context. A trace byte that finds its slot and the spare full
+is counted in the same way. At line rate neither can happen, because a context
+at full rate adds at most 3 checks (24 errors) and 2 STAT bytes while it
+waits.
+
+7 Memories
+==========
+
+7.1 Macros
+----------
+
+Each slice has two fakeregfile_64x64 (``u_regfile0``, ``u_regfile1``) for the
+window and one fakeram7_128x64 (``u_ram_counters``) for the counters. The top
+has two fakeram7_2048x39 (``u_ram_received``, ``u_ram_expected``) for the
+traces, with SEC-DED, and one fakeram7_256x32 (``u_ram_defect``). Each macro
+sits behind a wrapper that holds its clock gate and the multiplexer between
+its functional port and the test port used by initialisation and BIST.
+
+The kit's simulation models cannot be used (the regfile has the wrong ports,
+the 128x64 is an empty stub, and the others OR each write into the old word),
+so the project keeps its own behavioural model of each macro, true to its
+Liberty and LEF.
+
+7.2 Initialisation and BIST
+---------------------------
+
+After reset and after every BIST, each word is written to its empty value
+before traffic is accepted. The slice writes zero to the regfiles in the first
+64 cycles and to the counter RAM in 128 cycles. The top writes the two trace
+RAMs (encoded zero) and the defect RAM in 2,048 cycles. Cells are dropped and
+counted while a slice is not ready, and register accesses to a memory are held
+until it is.
+
+BIST runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
+down) at core rate, one operation per cycle and 10 operations per word, on all
+15 macros in parallel. Its length per macro is given below.
+
+==================  ======  ==================
+Macro               Words   BIST cycles
+==================  ======  ==================
+fakeregfile_64x64   64      640
+fakeram7_128x64     128     1,280
+fakeram7_256x32     256     2,560
+fakeram7_2048x39    2,048   20,480
+==================  ======  ==================
+
+A BIST therefore takes about 20,500 cycles, followed by 2,048 cycles of
+initialisation at the top. Memory contents after BIST are undefined, so the
+windows, counters, traces and defect words restart empty.
+
+8 Clocks and Gating
+===================
+
+8.1 Clocks
+----------
+
+``clk`` is the core clock at 1.000 ns in ``func`` and ``mbist`` and 10 ns in
+``shift``. ``pclk`` is 10 ns in every mode and asynchronous to ``clk``. The
+only crossings are the APB handshake and the reset synchronisers at the top.
+The BIST select inside each wrapper switches at core rate, so no mode holds it
+by case analysis and its paths to the wrappers are timed at 1 ns in both
+directions. ``scan_en`` is held at 0 in ``func`` and ``mbist`` and at 1 in
+``shift``.
+
+8.2 Gates
+---------
+
+Every clock gate is an ICGx2 cell behind ``oht_clock_gate``, with ``scan_en``
+as its test enable. Every gate whose registers take a reset value includes
+reset in its enable, so a synchronous reset reaches every such register. The
+gates of data words without reset (queue entries, trace slots, base numbers,
+accumulators) are enabled by their own write alone.
+
+The gates and their enable terms are listed below.
+
+=================  ==================  =====================================================
+Gate               Place               Enable
+=================  ==================  =====================================================
+ingress data       slice, south band   ``fab_tvalid`` or reset
+root               slice               stage-1, stage-2 and stage-3 valids, stage-4 valid
+                                       and bypass results, any PM buffer or queue not
+                                       empty, any pending BDI change, a counter update or
+                                       access in flight, a ``tim_defect`` change, a
+                                       configuration request, ``bist_run``,
+                                       initialisation, reset
+stage 2, stage 3   slice classifier    previous stage valid or reset
+status counters    slice               any status increment or reset
+BIST               slice               BIST running or starting, or reset
+entry gates        slice PM, buffers   write of that entry, and reset where it has one
+macro clocks       every wrapper       access enable of that port
+trace pipeline     top trace unit      any operation in flight or reset
+dTIM registers     top trace unit      a dTIM update, initialisation or reset
+=================  ==================  =====================================================
+
+The ingress data gate sits on the clock pin's own tree, because ``fab_tvalid``
+arrives too late to open a gate below the root gate. The root gate is enabled
+from the registered stage-1 valid, in time for stage 2. With no cells and
+every queue drained, only the ungated group (ingress valid, activity
+detection, configuration, status and control), the gates and the tree above
+them toggle.
+
+9 Resets
+========
+
+Both resets are active low and synchronous after the top's synchronisers,
+because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` passes
+a two-stage synchroniser on ``clk`` and a two-stage pipeline placed beside each
+slice, and each slice registers it twice more. ``presetn`` passes a two-stage
+synchroniser on ``pclk``. Each side of the APB handshake also receives the
+other domain's reset through a reset synchroniser.
+
+9.1 Core Reset Alone
+--------------------
+
+A core reset clears every core register, including the provisioning bits, the
+status counters, the PM state and the event and trace buffers. After it ends
+each slice initialises its memories for 128 cycles and the top for 2,048
+cycles. Every context is then unprovisioned, the counters and defect words are
+zero, and the expected traces are empty and must be written again. Cells that
+arrive during reset are ignored, and cells during initialisation are counted in
+DROP_INIT. An APB transfer in progress completes with ``pslverr`` once the core
+side shows its request cleared, so no access is performed after it was
+reported failed. A transfer that starts during a core reset waits with
+``pready`` low and is performed after the reset.
+
+9.2 APB Reset Alone
+-------------------
+
+An APB reset clears the ``pclk`` side of the bridge. A transfer in progress is
+abandoned. An access that the core side has already started still completes,
+and its response is dropped. The core state, counters, traces and traffic are
+not affected. The next transfer is taken only after the core side has shown
+its acknowledge low.
+
+9.3 Minimum Lengths
+-------------------
+
+Each reset must last long enough for its synchronisers and pipelines, for the
+other domain's synchroniser, and for every clock gate to open. The minimum
+lengths are as follows.
+
+=================  =================  ==========================================================
+Reset              Minimum            Derivation
+=================  =================  ==========================================================
+``rst_n``          34 ``clk`` cycles  2 (synchroniser) + up to 10 to the next ``pclk`` edge + 20
+                                      (two ``pclk`` stages) + 2 so the ``pclk`` side sees it held
+``presetn``        4 ``pclk`` cycles  2 (synchroniser) + 2 so the ``clk`` side takes it through
+                                      its own two stages within the same ``pclk`` cycles
+slice ``rst_n``    2 ``clk`` cycles   1 for the gate latches to open + 1 for the registers
+=================  =================  ==========================================================
+
+The slice reset reaches the registers 4 cycles after the top's synchronised
+reset, and slice initialisation starts when it ends. These lengths are derived
+from the synchroniser chains. The testbench runs ``reset_core``, ``reset_apb``
+and ``reset_both`` apply each reset at its minimum length, alone and together.
+
+10 Scan
+=======
+
+Every flip-flop is a scan flip-flop. The flow swaps them to SDFH cells and
+stitches eight chains per level. Chains do not mix ``clk`` and ``pclk`` without
+a lockup latch and never end on the first stage of a synchroniser. In the RTL
+the slices' chains run in series from ``scan_in`` through ``u_slice0`` to
+``u_slice3``, and the flow adds the top's own chains between
+``u_slice3.scan_out`` and ``scan_out``. Scan shift runs at 10 ns on both
+clocks with ``scan_en`` at 1.
+
+11 Floorplan
+============
+
+11.1 Slice
+----------
+
+The slice outline is square at 48% utilisation of cells and macros. The macros
+are two fakeregfile_64x64 of 8.36 x 28.0 um and one fakeram7_128x64 of
+16.72 x 21.6 um, 829.3 um2 in all. The plan estimated 4,500 um2 of cells after
+clock tree and repair, which gave
+
+    side = sqrt((4,500 + 829.3) / 0.48) = 105.4 um
+
+The first synthesis (``make slice-synth``) gave 5,389.6 um2 of cells and taps.
+Grown by 15% for the tree and repair, this sets
+
+    core side = sqrt((5,389.6 x 1.15 + 829.3) / 0.48) = 121.0 um
+
+and with a 2.16 um margin on a 2.16 um grid the die is 123.12 um square. The
+first placement (``make slice-place``) reached 44.1% with 5,552.3 um2 of
+cells.
+
+The 10 x 10 um keep-out at the south-east corner, beside the fabric port, is
+reserved for a process and voltage monitor. It has no cells and no wires on any
+layer, supply straps included, and the slice abstract carries the blockage on
+every layer. The fabric pins are spread along the south edge in byte-lane
+order, clear of the keep-out. The classifier and parity trees lie in a band
+along the south edge, the context engine and its regfiles in the middle, and
+the PM processor, the counter RAM and the interfaces to the top along the north
+edge. Each macro faces its pin edge (left, M4) towards the logic that uses it,
+with room for about five hold buffers on each input. Slice signals use M1 to
+M5. The grid is M1 and M2 rails with M5 and M6 straps, and the M6 straps are
+the slice's supply pins.
+
+11.2 Top
+--------
+
+The top is about 3:1. The four slices sit in a row along the south edge in
+orientation R0, above a band of 4.32 um that holds the top's fabric input
+buffers, with channels of 4.32 um (at most 10 um). The two fakeram7_2048x39 are
+166.6 um tall, more than the die height, so they are turned 90 degrees
+(166.6 x 20.33 um) and lie side by side above the slices with their pins facing
+south. The fakeram7_256x32 (42.0 um tall) is turned beside them
+(42.0 x 8.36 um). On a turned macro the M4 supply pins run north to south and
+are joined from crossing M6 straps. The top's logic fills the strip between the
+macros and the slices' north edges. The event port is at the middle of the
+north edge, each BI port above its slice and APB near the west end.
+
+The width is set by the slices and the height by the stack of band, slice,
+turned RAMs and the strip for the north port buffers.
+
+    core width  = 4 x 123.12 + 3 x 4.32 = 505.44 um
+
+    core height = 4.32 + 123.12 + 20.33 + 4.32 + 10.0 = 162.09 um, 164.16 um on the grid
+
+With 2.16 um margins the die is 509.76 x 168.48 um (3.03:1). The plan assumed
+105 um slices and gave about 440 x 146 um. Utilisation outside the slices
+counts the top's cells and macros over the die area less the slices. At the
+first synthesis (``make top-synth``) it is (1,216.2 + 7,125.1) / 22,339 = 37%,
+below the 55% target, because the stack and not the cell area sets the height.
+The target stays pending until the top's logic or outline changes.
+
+Top signals use M1 to M7, and M8 and M9 carry only power. The top's straps are
+cut around each slice keep-out, and no bump lies over one.
+
+12 Power Grid and IR Drop
+=========================
+
+VDD and VSS bumps alternate at 50 um pitch in both directions over the whole
+top. Each bump feeds the M9 straps of its net beneath its pad, and the IR
+analysis takes as sources the points of those straps under the pad (about 20
+um), not one point per bump. The top's grid is M1 and M2 rails, M5 and M6
+straps in its own area, M7 straps over the whole die (joining the slices' M6
+pins), and M8 and M9 straps.
+
+Static drop scales with current, so the limit of 3% per rail at 1.25 times
+full-load power is 3% / 1.25 = 2.4% at full-load power. The drops of the two
+levels add, and the limit is shared as follows.
+
+=========  ============  ==========================================
+Level      Share         Path
+=========  ============  ==========================================
+top        1.9%          bumps, M9 to M7 and the top's own grid
+slice      0.5%          M6 pins down to the rails
+total      2.4%          at full load
+=========  ============  ==========================================
+
+Full load is all four ports at line rate. Each SRAM counts at exactly the
+stated power of 1.0 mW (64x64), 0.9 mW (128x64), 2.0 mW (2048x39) and 0.6 mW
+(256x32), which is 2.9 mW per slice and 4.6 mW for the top's own macros. The
+fakeram views state 1.345 pJ for each clock edge, so power analysis reads a
+run-time copy of each view without its power tables and adds the stated
+figure. The fakeram views also have typical-only timing models. Every power and
+IR figure that includes SRAM power, and every timing figure through a macro,
+is an estimate.
+
+13 Slice Port Budgets
+=====================
+
+The slice's ports are timed against budgets derived from the top's floorplan
+and its own port budgets, counted from the mean clock arrival at the port
+registers.
+
+==============================  ======  =================================================
+Slice ports                     Budget  Derivation
+==============================  ======  =================================================
+``fab_tvalid``, ``fab_tdata``   600 ps  top input 500 ps + 100 ps for the band buffer and
+                                        the few um to the slice pin directly above
+``bi_tvalid``, ``bi_tdata``     550 ps  the top registers the word again above the slice,
+                                        which leaves 450 ps for the strip wire and setup
+all other inputs and outputs    500 ps  registers of the top's units, half the cycle each
+==============================  ======  =================================================
+
+The top's own budgets are 500 ps on the fabric inputs, 400 ps on the event
+port, 450 ps on the BI ports and 4.5 ns each way on APB.
+
+14 Size Plan
+============
+
+The plan and the first synthesis of each level (``make slice-synth`` and
+``make top-synth``) are compared below. The synthesis figures replace the
+plan.
+
+=====  ===========================  ======  ================================
+Level  Unit                         Plan    First synthesis
+=====  ===========================  ======  ================================
+slice  ingress                       1,500   1,127
+slice  byte classifier               6,500   3,904
+slice  context engine                5,500   6,407
+slice  PM processor and buffers      8,500  13,180 (PM, counters, trace)
+slice  events, configuration, BIST   3,000   6,054 (events, control)
+slice  wrappers and glue                 0     603
+slice  total                        25,000  31,275
+top    APB bridge and registers      3,000   1,262
+top    trace unit, defect state      4,000   6,447
+top    event merge                   4,000     643
+top    MBIST, BI, reset              5,000     372
+top    total                        16,000   8,724
+=====  ===========================  ======  ================================
+
+The design comes to 4 x 31,275 + 8,724 = 133,824 cells. The slice is above
+25,000 at either window size, so ``WINDOW`` stays at 4, which gives the larger
+reorder tolerance. No synthesis at ``WINDOW`` 3 has been run.
+
+15 Verification
+===============
+
+15.1 Models
+-----------
+
+The window protocol and the update pipeline were model-checked with rumur
+before the context engine's RTL, at the smallest size at which requests
+collide. ``make -C model/murphi`` builds and runs both with two threads.
+
+``oht_frame_protocol.m`` checks the window rules of section 3 on two contexts.
+A frame is scaled to 7 byte positions (position 3 is the BIP-8 byte, five are
+OPU bytes) and a cell to 3, so cells meet every phase and some reach two
+frames. Frame numbers wrap at 32, the first frame number is near the wrap or
+more than half the modulus away from 0, and context 0 starts at any phase. The
+fabric may hold one cell back and release it at any later time, lose one cell,
+and make one jump (3 or 4 frames forward, 12 back). Parity is the set of OPU
+positions received, so a byte counted twice or into the wrong frame is seen.
+Any cell that a slot does not expect is an error. The invariants are that every
+complete frame is checked exactly once against its own BIP-8, that a frame is
+retired incomplete only when it cannot complete, and that no in-order cell is
+dropped as late.
+
+``oht_context_pipeline.m`` checks section 4 cycle by cycle on two contexts. It
+holds the regfile as one memory with the read at edge 2, data at edge 3 and
+the write at edge 5, a read and a write of one address at one edge returning
+the old word, the base registers, the base-valid bits and the three bypass
+results. A frame is 5 positions and a cell 2. Each run holds one cell back and
+adds a lost cell, a jump or a provisioning clear of either context at any
+edge. The word that the pipeline selects must equal a reference updated
+atomically, every check must see its own parity and BIP-8, and every complete
+frame must be reported.
+
+The results of ``make -C model/murphi`` on the project machine are listed
+below.
+
+======================  ==========  =======  ==============================================
+Model                   States      Time     Cases reached (cover statements)
+======================  ==========  =======  ==============================================
+oht_frame_protocol      1,826,928   40 s     late, restart, RX_DISCARD, incomplete, two
+                                             checks from one cell, checks on both contexts
+oht_context_pipeline    8,479,943   177 s    two checks from one cell, oldest bypass
+                                             result, read and write of one word at one
+                                             edge, cleared bypass results
+======================  ==========  =======  ==============================================
+
+The pipeline model leaves out a jump, a loss and a clear in the same run, more
+than one held cell per run, and a mid-frame start of context 0 other than one
+byte in (context 1 always starts in mid-frame). These cuts keep the run under
+five minutes. The PM processor beyond the check words is not modelled.
+
+15.2 Findings
+-------------
+
+Each counterexample that the models gave, and the rule or limit that answers
+it, is listed below. The design review table carries them as DR-17 to DR-23.
+
+=====  ==========================================================  ========================
+No.    Counterexample (trace summary)                              Answer
+=====  ==========================================================  ========================
+M-1    A cell is held back, the source jumps 8 frames back (of     3.6, outside the reorder
+       16), the first new cell loads the window, and the held      tolerance
+       cell restarts it and retires the new frame, which is later
+       counted a second time
+M-2    ``WINDOW`` 3 with the slot g mod 3, first frame 14 of 16:   3.1, slot counted from
+       frames 15 and 0 land in slot 0                              the head
+M-3    Slots with only a received BIP-8 counted as incomplete:     3.4, only slots with
+       the first cell's BIP-8 marks frame f - 2, never received,   bytes are counted
+       and that frame is later counted incomplete
+M-4    A jump of 2 frames at a frame boundary: the BIP-8 of the    3.6, specified limit
+       new source checks the old frame f
+M-5    A jump of 7 frames back (of 32): the first new cell is      3.6, specified limit
+       dropped as late although it is in order
+M-6    Base-valid sampled with the read: a cell is read, its       4.3
+       context is cleared one edge later, and the cell updates
+       the old window
+M-7    A clear while a cell of the context is in stage 3: its      4.3
+       result sets base-valid again one edge later
+M-8    Two bypass results only: two cells of one context 3 cycles  4.2, three results
+       apart, the second updates a stale word
+M-9    One check result per cell to stage 5: a reordered cell      3.3, two results
+       completes frames f and f + 1, and f + 1 is never reported
+M-10   Base at 0 with no base-valid bit: a context starting at     3.2, base-valid
+       frame 14 of 16 drops every cell as late
+=====  ==========================================================  ========================
+
+M-6 to M-9 were found by editing the pipeline model into the rule that was
+rejected and running it again. M-8 and M-9 confirm that the third bypass
+result and the second check result are needed. M-10 reproduces the fault that
+base-valid answers. Two choices were made while writing the models: a
+provisioning clear starts the frame accounting of its context afresh, and the
+pipeline model takes base-valid from its register for a cell without a bypass
+result, as section 4.2 states.
+
+15.3 Testbench
+--------------
+
+The testbench is self-checking at the top level against the reference model
+and is written from this specification. Its twelve runs are ``full``,
+``quarter``, ``idle``, ``window``, ``pm``, ``trace``, ``reset_core``,
+``reset_apb``, ``reset_both``, ``mbist``, ``backpressure`` and ``config``.
+Each prints ``FIGURE bi_latency_cycles N`` and the full run also prints
+``FIGURE odu_gbps N``. Each counterexample above needs a case in the ``window``
+run (M-1 to M-5, M-9, M-10) or the ``config`` run (M-6, M-7), and M-8 is
+covered by back-to-back cells of one context at gaps of 0 to 3 cycles.
