@@ -49,16 +49,9 @@ A fabric cell is one beat of ``fab_tdata``, qualified by ``fab_tvalid`` alone,
 with no back-pressure. It holds an 8-byte header and 56 ODU bytes, so a slice
 at one cell per cycle carries 56 x 8 bit x 1.0 GHz = 448 Gb/s of ODU traffic.
 
-The header fields are placed as follows.
-
-==========  ==========  ===========================================
-Bits        Field       Range accepted
-==========  ==========  ===========================================
-15:0        context     0 to 63
-31:16       frame       0 to 65535, wraps
-47:32       row         1 to 4, of payload byte 0
-63:48       column      1 to 3824, of payload byte 0
-==========  ==========  ===========================================
+The header holds the context, the frame number, and the row and column of
+payload byte 0, laid out as given in the interface specification, section
+4.1.
 
 Payload byte k (k = 0 to 55) is ``fab_tdata[64+8k +: 8]``. The bytes follow in
 row-major order. After column 3824 a cell continues at column 1 of the next

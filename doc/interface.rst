@@ -1,0 +1,329 @@
+==========================================
+burzil-oht ODU Overhead Terminator
+==========================================
+
+------------------------------------------
+Interface Specification
+------------------------------------------
+
+1 Overview
+==========
+
+``oht_top`` receives four fabric ports of 64-byte cells, sends one backward
+indication (BI) port per fabric port to the transmit framer, merges events
+onto one stream to the OAM block and gives software access over APB3. Each
+fabric port is served by one ``oht_slice``, which talks to the top over the
+ports listed in section 3. All ports of a level are synchronous to ``clk``
+except the APB ports, which are synchronous to ``pclk``. Behaviour behind the
+ports is given in the specification.
+
+2 Top Ports
+===========
+
+The ports of ``oht_top`` are listed below. Budgets count from the mean clock
+arrival at the port registers.
+
+=====================================  ======  =====  ==============  =======================================
+Port                                   Dir     Clock  Budget          Function
+=====================================  ======  =====  ==============  =======================================
+``clk``                                in             1.000 ns        core clock (10 ns in ``shift``)
+``rst_n``                              in                             core reset, active low, at least 34 cycles
+``pclk``                               in             10 ns           APB clock, asynchronous to ``clk``
+``presetn``                            in                             APB reset, active low, at least 4 cycles
+``fabN_tvalid`` (N = 0 to 3)           in      clk    500 ps          cell valid, no back-pressure
+``fabN_tdata[511:0]``                  in      clk    500 ps          cell (section 4.1)
+``ev_tvalid``                          out     clk    400 ps          event valid
+``ev_tready``                          in      clk    500 ps          event ready
+``ev_tdata[63:0]``                     out     clk    400 ps          event word (section 4.4)
+``biN_tvalid`` (N = 0 to 3)            out     clk    450 ps          BI word valid, one per cycle at most
+``biN_tdata[11:0]``                    out     clk    450 ps          BI word (section 4.2)
+``psel``, ``penable``, ``pwrite``      in      pclk   4.5 ns          APB3 control
+``paddr[15:0]``, ``pwdata[31:0]``      in      pclk   4.5 ns          APB3 address and write data
+``prdata[31:0]``                       out     pclk   4.5 ns          APB3 read data
+``pready``, ``pslverr``                out     pclk   4.5 ns          APB3 completion and error
+``scan_en``                            in             50% of 10 ns    1 in ``shift``, 0 otherwise
+``scan_in[7:0]``, ``scan_out[7:0]``    in/out         50% of 10 ns    scan chains
+=====================================  ======  =====  ==============  =======================================
+
+Port ``fabN`` and ``biN`` belong to slice N, counted from west to east. The
+fabric ports lie on the south edge under their slices, and the event, BI and
+APB ports on the north edge.
+
+3 Slice Ports
+=============
+
+The ports of ``oht_slice`` are listed below. Their budgets are derived in the
+specification, section 13.
+
+=======================================  ======  ======  ================================================
+Port                                     Dir     Budget  Function
+=======================================  ======  ======  ================================================
+``clk``                                  in              core clock
+``rst_n``                                in      500 ps  reset from the top's pipeline, at least 2 cycles
+``fab_tvalid``, ``fab_tdata[511:0]``     in      600 ps  fabric cell
+``bi_tvalid``, ``bi_tdata[11:0]``        out     550 ps  BI word, registered again by the top
+``ev_tvalid``, ``ev_tdata[15:0]``        out     500 ps  slice event word (section 4.3)
+``ev_tready``                            in      500 ps  event ready
+``tti_tvalid``, ``tti_tdata[18:0]``      out     500 ps  trace byte (section 4.5)
+``tti_tready``                           in      500 ps  trace byte ready
+``cfg_req``, ``cfg_we``                  in      500 ps  configuration request, one-cycle pulse
+``cfg_addr[9:0]``, ``cfg_wdata[31:0]``   in      500 ps  configuration address and write data
+``cfg_ack``, ``cfg_rdata[31:0]``         out     500 ps  configuration response, one-cycle pulse
+``tim_defect[63:0]``                     in      500 ps  dTIM of each context, level
+``bist_run``                             in      500 ps  BIST request, level
+``bist_done``                            out     500 ps  BIST ended, held while ``bist_run`` is 1
+``bist_fail[2:0]``                       out     500 ps  {counter RAM, regfile 1, regfile 0}
+``scan_en``                              in              scan enable
+``scan_in[7:0]``, ``scan_out[7:0]``      in/out          chains, stitched by the flow
+=======================================  ======  ======  ================================================
+
+``ev`` and ``tti`` transfer a word when valid and ready are both 1 at a rising
+edge. A word offered on ``ev_tdata`` or ``tti_tdata``
+stays offered, unchanged, until it is taken.
+
+4 Word Formats
+==============
+
+4.1 Fabric Cell
+---------------
+
+A cell is one beat of ``fab_tdata``, taken when ``fab_tvalid`` is 1. Its
+fields are placed as follows.
+
+==============  ==========  ================================================
+Bits            Field       Content
+==============  ==========  ================================================
+15:0            context     0 to 63 are served, 64 and above are dropped
+31:16           frame       ODU frame number of payload byte 0, wraps at 2^16
+47:32           row         row of payload byte 0, 1 to 4
+63:48           column      column of payload byte 0, 1 to 3824
+64+8k+7:64+8k   byte k      payload byte k, k = 0 to 55, row-major order
+==============  ==========  ================================================
+
+4.2 BI Word
+-----------
+
+The BI word is laid out as follows.
+
+==========  ==========  =====================================================
+Bits        Field       Content
+==========  ==========  =====================================================
+11:6        context     context of the slice
+5:2         BEI         errors of the check, 0 to 8, and 0 in a BDI word
+1           BDI         dAIS, dOCI, dLCK or ``tim_defect`` of the context
+0           BEI valid   1 for a check word, 0 for a word that reports BDI only
+==========  ==========  =====================================================
+
+4.3 Slice Event Word
+--------------------
+
+A slice keeps one pending event per context. Bits 5 to 0 are ORed in and
+cleared when the event is taken, and bits 9 to 6 carry the latest defect
+values. Events are sent round-robin over the contexts.
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+15:10       context
+9           dAIS, current
+8           dOCI, current
+7           dLCK, current
+6           dBDI, current
+5           a defect changed since the context's last event
+4           near-end block error since the last event
+3           far-end block error (BEI 1 to 8) since the last event
+2           incomplete frame since the last event
+1           late cell since the last event
+0           counter accumulator or trace buffer overflow since the last event
+==========  ================================================================
+
+4.4 Top Event Word
+------------------
+
+The top merges the four slices and the trace unit round-robin onto
+``ev_tdata``. Its word is laid out as follows.
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+63:61       source: 0 to 3 slice, 4 trace unit
+60:56       kind: 0 slice event, 1 dTIM changed, 2 trace accepted
+55:48       global context {slice[1:0], context[5:0]}
+47:10       0
+9:0         slice event bits 9:0, or for kind 1 bit 0 = new dTIM
+==========  ================================================================
+
+A slice event with bit 5 set is also written into the defect word of its
+context (section 6), and it is taken from the slice only when both the event
+port and that write can take it.
+
+4.5 Trace Byte
+--------------
+
+A slice sends trace bytes of indices 0 to 31 (SAPI and DAPI) to the top. Each
+trace byte is sent as one word in the layout below.
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+18:13       context
+12:8        index, frame number mod 64, 0 to 31
+7:0         TTI byte, row 3 column 10
+==========  ================================================================
+
+5 APB
+=====
+
+5.1 Transfers
+-------------
+
+The APB3 slave takes a transfer in its access phase (``psel`` and ``penable``
+at 1). It holds the transfer, passes it to the core through a four-phase
+handshake and raises ``pready`` when the core's answer has crossed back
+through the two ``pclk`` synchroniser stages. A transfer waits with
+``pready`` low while the core is in reset, initialises or runs BIST, and is
+performed afterwards. ``paddr[1:0]`` are ignored.
+
+``pslverr`` is 1 with ``pready`` in two cases: a read of a trace word with an
+uncorrectable error, and a transfer cut by a core reset. A transfer cut by a
+core reset ends only after the core side has shown its request cleared, so an
+access reported as failed is never performed. Unmapped addresses read 0 and
+ignore writes, and writes to read-only registers are ignored, all with
+``pslverr`` at 0.
+
+5.2 Register Map
+----------------
+
+The APB register map is given below. Addresses are byte addresses.
+
+=================  ==================  ======  ========================================================
+Address            Name                Access  Content
+=================  ==================  ======  ========================================================
+0x0000             ID                  RO      0x0D7A0100
+0x0004             BIST_CTRL           RW      bit 0: write 1 starts BIST of all 15 macros, reads 1
+                                               while it runs; a write while it runs is ignored
+0x0008             BIST_STATUS         RO      bits 14:0 fail (slice s at bits 3s+2:3s = {counter
+                                               RAM, regfile 1, regfile 0}, bits 14:12 = {defect RAM,
+                                               expected trace RAM, received trace RAM}), bit 16 done
+                                               since the last start, bit 17 busy
+0x000C             ECC_INJECT          RW      bits 1:0 flip data bit 0 or 1 of the next APB write
+                                               to the expected trace RAM, then clear
+0x0010             ECC_STATUS          RW      bits 15:0 corrected single errors, bits 31:16
+                                               uncorrectable errors, both trace RAMs, saturating;
+                                               any write clears both
+0x0400 to 0x07FC   DEFECT[256]         RO      defect word of global context paddr[9:2] (section 6)
+0x2000 to 0x3FFC   TTI_EXPECTED[2048]  RW      expected trace, word {context[7:0], word[2:0]} =
+                                               paddr[12:2], byte j of the word = trace byte 4 x word
+                                               + j in bits 8j+7:8j
+0x4000 to 0x5FFC   TTI_RECEIVED[2048]  RO      last received multiframe, same layout
+0x8000 to 0xBFFC   SLICE s             RW      slice s = paddr[13:12], configuration word
+                                               ``cfg_addr`` = paddr[11:2] (section 7)
+=================  ==================  ======  ========================================================
+
+6 Defect Word
+=============
+
+Each global context has one defect word, read at DEFECT. Bits 3:0 are written
+from the slices' events and the trace fields by the trace unit.
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+0           dAIS
+1           dOCI
+2           dLCK
+3           dBDI
+4           dTIM
+5           a trace has been accepted
+7:6         consecutive identical multiframes, 0 to 3
+8           the current multiframe differs from the stored one
+9           the current multiframe differs from the expected trace
+14:10       next expected index
+31:15       0
+==========  ================================================================
+
+A multiframe is indices 0 to 31 in order. At index 31, with no index skipped
+since index 0, the count increments (saturating at 3) if bit 8 is 0 and is set
+to 1 otherwise. When the count reaches 3 the trace is accepted (bit 5) and
+dTIM takes the value of bit 9. A skipped index marks the multiframe as
+differing. A change of dTIM is sent as a top event of kind 1 and drives
+``tim_defect`` of the slice. An acceptance is sent as kind 2.
+
+7 Slice Configuration
+=====================
+
+7.1 Protocol
+------------
+
+``cfg_req`` is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` valid in the same cycle. The slice answers with a one-cycle
+``cfg_ack`` and, for a read, ``cfg_rdata`` in the same cycle. A register
+access is answered two cycles after the request. A counter access is answered
+when its RAM operation ends, some cycles later. The
+requester issues no new request before the acknowledge. A request that arrives
+while the slice's reset pipeline is still low is held and answered after the
+reset.
+
+7.2 Configuration Map
+---------------------
+
+The slice configuration map is given below. Addresses are word addresses.
+
+===============  ============  ======  ============================================================
+``cfg_addr``     Name          Access  Content
+===============  ============  ======  ============================================================
+0x000 to 0x0FF   COUNTER       RW      {context[5:0], k[1:0]}, k = 0 near-end block errors, 1
+                                       BIP-8 errors, 2 far-end block errors, 3 BEI total,
+                                       32 bits, wrapping
+0x100 to 0x13F   CTX_CFG       RW      bit 0 provisioned, a write with bit 0 = 1 also clears the
+                                       context's window and PM state; bits 4:1 read {dBDI, dLCK,
+                                       dOCI, dAIS}
+0x140            CELLS         RO      cells accepted
+0x141            DROP_HEADER   RO      cells dropped for the header or an unprovisioned context
+0x142            DROP_INIT     RO      cells dropped during initialisation or BIST
+0x143            LATE          RO      late cells dropped
+0x144            INCOMPLETE    RO      frames retired unchecked
+0x145            RX_DISCARD    RO      received BIP-8 bytes for frames no longer held
+0x146            OVERFLOW      RO      accumulator and trace buffer overflows
+0x147            CHECKS        RO      BIP-8 checks done
+===============  ============  ======  ============================================================
+
+The status counters at 0x140 to 0x147 are 32 bits, wrap, and are cleared by
+reset only. Other addresses read 0 and ignore writes.
+
+8 Requests on One Resource
+==========================
+
+Where two requests can meet on one address or resource, the outcome is as
+listed below.
+
+=========================================  ==========================================================
+Requests                                   Outcome
+=========================================  ==========================================================
+Counter update and APB read of the same    The read returns the RAM value. Increments still in the
+counter                                    context's accumulator are not included and are added by
+                                           a later drain, within 256 cycles at line rate.
+Counter update and APB write of the same   The written value is stored, and increments still
+counter                                    pending are added to it afterwards.
+Expected-trace write and a trace byte of   Operations are done in grant order, and an access is
+the same context                           granted before a byte waiting in the same cycle. A byte
+                                           granted after the write is compared with the new word,
+                                           one granted before with the old. The multiframe in
+                                           progress can mix both, and dTIM follows the new trace
+                                           from the next complete multiframe.
+cfg access during initialisation or BIST   Counter accesses are held, with ``cfg_ack`` deferred,
+                                           until the memories are ready. CTX_CFG and status
+                                           accesses are answered at once. Trace and defect
+                                           accesses at the top are held until the trace unit is
+                                           initialised.
+Two checks in one cycle (one cell)         The first check word leaves at once, the second from the
+                                           queue in the next cycle without a newer check word. Both
+                                           are counted in CHECKS and in the counters.
+Provisioning write and cells of that       Cells updated before the clear keep their results. Cells
+context in flight                          updated after it see an empty window.
+ECC_STATUS write and a new ECC event in    The clear wins and the event is not counted.
+the same cycle
+BIST_CTRL start while BIST runs            Ignored.
+BI word: check, queued check and BDI       A new check word goes first, then a queued second check,
+change in one cycle                        then a BDI word, round-robin over pending contexts.
+=========================================  ==========================================================
