@@ -168,47 +168,51 @@ module oht_pm_processor (
     end
   end
 
+  // Only a cell with a STAT byte moves the counts, so events of other cells
+  // report the stored defects.
   always_comb begin
     next_state = a_state;
 
-    if (a_bdi_in != a_state.bdi) begin
-      next_state.bdi_count = a_state.bdi_count + 3'd1;
-      if (a_state.bdi_count == 3'd4) begin
-        next_state.bdi       = a_bdi_in;
+    if (a_update) begin
+      if (a_bdi_in != a_state.bdi) begin
+        next_state.bdi_count = a_state.bdi_count + 3'd1;
+        if (a_state.bdi_count == 3'd4) begin
+          next_state.bdi       = a_bdi_in;
+          next_state.bdi_count = '0;
+        end
+      end else begin
         next_state.bdi_count = '0;
       end
-    end else begin
-      next_state.bdi_count = '0;
-    end
 
-    if ((a_stat == STAT_AIS) != a_state.ais) begin
-      next_state.ais_count = a_state.ais_count + 2'd1;
-      if (a_state.ais_count == 2'd2) begin
-        next_state.ais       = !a_state.ais;
+      if ((a_stat == STAT_AIS) != a_state.ais) begin
+        next_state.ais_count = a_state.ais_count + 2'd1;
+        if (a_state.ais_count == 2'd2) begin
+          next_state.ais       = !a_state.ais;
+          next_state.ais_count = '0;
+        end
+      end else begin
         next_state.ais_count = '0;
       end
-    end else begin
-      next_state.ais_count = '0;
-    end
 
-    if ((a_stat == STAT_OCI) != a_state.oci) begin
-      next_state.oci_count = a_state.oci_count + 2'd1;
-      if (a_state.oci_count == 2'd2) begin
-        next_state.oci       = !a_state.oci;
+      if ((a_stat == STAT_OCI) != a_state.oci) begin
+        next_state.oci_count = a_state.oci_count + 2'd1;
+        if (a_state.oci_count == 2'd2) begin
+          next_state.oci       = !a_state.oci;
+          next_state.oci_count = '0;
+        end
+      end else begin
         next_state.oci_count = '0;
       end
-    end else begin
-      next_state.oci_count = '0;
-    end
 
-    if ((a_stat == STAT_LCK) != a_state.lck) begin
-      next_state.lck_count = a_state.lck_count + 2'd1;
-      if (a_state.lck_count == 2'd2) begin
-        next_state.lck       = !a_state.lck;
+      if ((a_stat == STAT_LCK) != a_state.lck) begin
+        next_state.lck_count = a_state.lck_count + 2'd1;
+        if (a_state.lck_count == 2'd2) begin
+          next_state.lck       = !a_state.lck;
+          next_state.lck_count = '0;
+        end
+      end else begin
         next_state.lck_count = '0;
       end
-    end else begin
-      next_state.lck_count = '0;
     end
   end
 
