@@ -264,7 +264,9 @@ module oht_counter_store (
   end
 
   always_ff @(posedge clk_root) begin
-    if (op_active && op_counter_access && op_last) begin
+    if (!rst_n) begin
+      cnt_rdata <= '0;
+    end else if (op_active && op_counter_access && op_last) begin
       cnt_rdata <= read_half;
     end
   end

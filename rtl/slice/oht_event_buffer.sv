@@ -151,7 +151,9 @@ module oht_event_buffer (
   end
 
   always_ff @(posedge clk_root) begin
-    if (load) begin
+    if (!rst_n) begin
+      ev_tdata <= '0;
+    end else if (load) begin
       ev_tdata <= {grant, grant_flags};
     end
   end

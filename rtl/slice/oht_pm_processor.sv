@@ -431,7 +431,11 @@ module oht_pm_processor (
   end
 
   always_ff @(posedge clk_root) begin
-    bi_tdata <= {word_context, word_bei, word_bdi, send_new | send_queue};
+    if (!rst_n) begin
+      bi_tdata <= '0;
+    end else if (word_valid) begin
+      bi_tdata <= {word_context, word_bei, word_bdi, send_new | send_queue};
+    end
   end
 
   // Every word records the BDI that it carried

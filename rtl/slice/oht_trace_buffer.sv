@@ -165,7 +165,9 @@ module oht_trace_buffer (
   end
 
   always_ff @(posedge clk_root) begin
-    if (load_spare) begin
+    if (!rst_n) begin
+      tti_tdata <= '0;
+    end else if (load_spare) begin
       tti_tdata <= {spare_context, spare_data};
     end else if (load_slot) begin
       tti_tdata <= {grant, grant_data};
