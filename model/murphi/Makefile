@@ -2,7 +2,7 @@
 # Makefile  Builds and runs the Murphi models with rumur
 # ============================================================================
 
-MODELS  := oht_frame_protocol oht_context_pipeline
+MODELS  := oht_frame_protocol oht_frame_protocol_window3 oht_context_pipeline
 BUILD   ?= $(CURDIR)/../../build/murphi
 THREADS ?= 2
 
@@ -20,6 +20,16 @@ all: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# The frame protocol again at a window of 3, where 2^16 is not a multiple of
+# the window and the slot must be counted from the head. At this size no cell
+# can complete two checks, so that cover is removed.
+$(BUILD)/oht_frame_protocol_window3.m: oht_frame_protocol.m | $(BUILD)
+	sed -e 's/^  WINDOW:       4;/  WINDOW:       3;/' -e '/two checks from one cell/d' $< > $@
+	grep -q "^  WINDOW:       3;" $@
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

@@ -46,6 +46,7 @@ type
   engine_r: record
     base_valid: boolean;
     base:       frame_t;
+    head:       slot_t;
     slots:      array [slot_t] of slot_r;
   end;
 
@@ -148,15 +149,19 @@ begin
   return (abs + offset) % MODULUS;
 end;
 
-function slot_of(frame: frame_t): slot_t;
-begin
-  return frame % WINDOW;
-end;
-
 function distance(frame: frame_t; base: frame_t): frame_t;
 begin
   return (frame + MODULUS - base) % MODULUS;
 end;
+
+-- The slot is counted from the head, the slot of the base frame. At a window
+-- of 4 the head is always base mod 4, which gives the slot frame mod 4.
+function slot_of(c: context_t; frame: frame_t): slot_t;
+begin
+  return (engine[c].head + distance(frame, engine[c].base)) % WINDOW;
+end;
+
+
 
 -- ============================================================================
 -- Frame history kept beside the engine
@@ -222,10 +227,11 @@ begin
   else
     for k: slot_t do
       if k < steps then
-        retire_slot(c, slot_of((engine[c].base + k) % MODULUS));
+        retire_slot(c, slot_of(c, (engine[c].base + k) % MODULUS));
       endif;
     endfor;
   endif;
+  engine[c].head := (engine[c].head + steps) % WINDOW;
   engine[c].base := new_base;
 end;
 
@@ -250,7 +256,7 @@ end;
 procedure add_bytes(c: context_t; cell: cell_r; abs: absolute_t; frame: frame_t);
 var s: slot_t;
 begin
-  s := slot_of(frame);
+  s := slot_of(c, frame);
   assert engine[c].slots[s].count != CHECKED "bytes for a frame already checked";
   if isundefined(engine[c].slots[s].owner) then
     engine[c].slots[s].owner := abs;
@@ -289,6 +295,7 @@ begin
   if !engine[c].base_valid then
     engine[c].base_valid := true;
     engine[c].base := (top + MODULUS - (WINDOW - 1)) % MODULUS;
+    engine[c].head := engine[c].base % WINDOW;
   else
     d := distance(f, engine[c].base);
     if d >= MODULUS - WINDOW then
@@ -307,6 +314,7 @@ begin
         retire_slot(c, k);
       endfor;
       engine[c].base := (top + MODULUS - (WINDOW - 1)) % MODULUS;
+      engine[c].head := engine[c].base % WINDOW;
     elsif distance(top, engine[c].base) >= WINDOW then
       advance(c, (top + MODULUS - (WINDOW - 1)) % MODULUS);
     endif;
@@ -326,7 +334,7 @@ begin
   if carries_bip(cell.start) then
     target := (f + MODULUS - 2) % MODULUS;
     if distance(target, engine[c].base) < WINDOW then
-      s := slot_of(target);
+      s := slot_of(c, target);
       assert engine[c].slots[s].count != CHECKED "BIP-8 for a frame already checked";
       assert !engine[c].slots[s].rx_valid "second BIP-8 for one frame";
       engine[c].slots[s].rx_valid := true;
@@ -339,9 +347,9 @@ begin
   endif;
 
   -- closes, older frame first
-  try_check(c, slot_of(f), checks);
+  try_check(c, slot_of(c, f), checks);
   if next then
-    try_check(c, slot_of(top), checks);
+    try_check(c, slot_of(c, top), checks);
   endif;
   assert checks <= 2 "more than two checks from one cell";
   cover checks = 2 "two checks from one cell";
@@ -497,6 +505,7 @@ ruleset phase0: 0..POSITIONS-1; high0: boolean; high1: boolean do
       undefine held[c];
       engine[c].base_valid := false;
       undefine engine[c].base;
+      undefine engine[c].head;
       for s: slot_t do
         clear_slot(engine[c].slots[s]);
       endfor;
