@@ -140,7 +140,8 @@ and carries the last missing OPU bytes of f + 1 completes f and f + 1 (for
 example the cell at row 4 column 3801 of frame f, with 24 OPU bytes of f and
 18 bytes of f + 1). A cell with the BIP-8 byte lies in row 3, so it can
 complete f - 2 and, when reordered, f. No cell completes three. The older
-frame is always check 0.
+frame is always check 0. At ``WINDOW`` 3 no cell completes two checks, because
+the BIP-8 of f + 1 travels in f + 3, which moves f out of the window.
 
 3.4 Incomplete Frames
 ---------------------
@@ -669,7 +670,8 @@ reorder tolerance. No synthesis at ``WINDOW`` 3 has been run.
 
 The window protocol and the update pipeline were model-checked with rumur
 before the context engine's RTL, at the smallest size at which requests
-collide. ``make -C model/murphi`` builds and runs both with two threads.
+collide. ``make -C model/murphi`` builds and runs both with two threads, the frame
+protocol at ``WINDOW`` 4 and again at 3.
 
 ``oht_frame_protocol.m`` checks the window rules of section 3 on two contexts.
 A frame is scaled to 7 byte positions (position 3 is the BIP-8 byte, five are
@@ -697,15 +699,18 @@ frame must be reported.
 The results of ``make -C model/murphi`` on the project machine are listed
 below.
 
-======================  ==========  =======  ==============================================
-Model                   States      Time     Cases reached (cover statements)
-======================  ==========  =======  ==============================================
-oht_frame_protocol      1,826,928   40 s     late, restart, RX_DISCARD, incomplete, two
-                                             checks from one cell, checks on both contexts
-oht_context_pipeline    8,479,943   177 s    two checks from one cell, oldest bypass
-                                             result, read and write of one word at one
-                                             edge, cleared bypass results
-======================  ==========  =======  ==============================================
+===========================  ==========  =======  ==========================================
+Model                        States      Time     Cases reached (cover statements)
+===========================  ==========  =======  ==========================================
+oht_frame_protocol           1,826,928   41 s     late, restart, RX_DISCARD, incomplete, two
+                                                  checks from one cell, checks on both
+                                                  contexts
+oht_frame_protocol, WINDOW 3 1,651,644   35 s     late, restart, RX_DISCARD, incomplete,
+                                                  checks on both contexts
+oht_context_pipeline         8,479,943   167 s    two checks from one cell, oldest bypass
+                                                  result, read and write of one word at one
+                                                  edge, cleared bypass results
+===========================  ==========  =======  ==========================================
 
 The pipeline model leaves out a jump, a loss and a clear in the same run, more
 than one held cell per run, and a mid-frame start of context 0 other than one
