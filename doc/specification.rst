@@ -699,18 +699,18 @@ frame must be reported.
 The results of ``make -C model/murphi`` on the project machine are listed
 below.
 
-===========================  ==========  =======  ==========================================
-Model                        States      Time     Cases reached (cover statements)
-===========================  ==========  =======  ==========================================
-oht_frame_protocol           1,826,928   41 s     late, restart, RX_DISCARD, incomplete, two
-                                                  checks from one cell, checks on both
-                                                  contexts
-oht_frame_protocol, WINDOW 3 1,651,644   35 s     late, restart, RX_DISCARD, incomplete,
-                                                  checks on both contexts
-oht_context_pipeline         8,479,943   167 s    two checks from one cell, oldest bypass
-                                                  result, read and write of one word at one
-                                                  edge, cleared bypass results
-===========================  ==========  =======  ==========================================
+=============================  ==========  =======  ==========================================
+Model                          States      Time     Cases reached (cover statements)
+=============================  ==========  =======  ==========================================
+oht_frame_protocol             1,826,928   41 s     late, restart, RX_DISCARD, incomplete, two
+                                                    checks from one cell, checks on both
+                                                    contexts
+oht_frame_protocol, WINDOW 3   1,651,644   35 s     late, restart, RX_DISCARD, incomplete,
+                                                    checks on both contexts
+oht_context_pipeline           8,479,943   167 s    two checks from one cell, oldest bypass
+                                                    result, read and write of one word at one
+                                                    edge, cleared bypass results
+=============================  ==========  =======  ==========================================
 
 The pipeline model leaves out a jump, a loss and a clear in the same run, more
 than one held cell per run, and a mid-frame start of context 0 other than one
