@@ -161,8 +161,6 @@ begin
   return (engine[c].head + distance(frame, engine[c].base)) % WINDOW;
 end;
 
-
-
 -- ============================================================================
 -- Frame history kept beside the engine
 -- ============================================================================
