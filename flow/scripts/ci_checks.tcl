@@ -13,8 +13,9 @@ set failures {}
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Every object that the SDC names must exist
-tee -file $reports/ci_sdc.txt read_constraints
+# Every object that the SDC names must exist. The SDC is read as sign-off
+# reads it, with scan_en held in the mode.
+tee -file $reports/ci_sdc.txt {read_constraints 1}
 set channel [open $reports/ci_sdc.txt]
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found} [read $channel]]
 close $channel

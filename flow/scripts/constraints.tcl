@@ -2,9 +2,12 @@
 # constraints.tcl  Reads the level's SDC for the flow
 # ============================================================================
 
-proc read_constraints {} {
+proc read_constraints {{as_written 0}} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
+  }
+  if {$as_written} {
+    return
   }
 
   # The flow leaves scan_en free, so that its tree is buffered and shift
