@@ -118,6 +118,7 @@ package oht_ref_pkg;
   class oht_ref_level;
 
     bit     settled;
+    longint settled_cycle;
     bit     value_queue [$];
     longint low_queue   [$];
     longint high_queue  [$];
@@ -127,7 +128,8 @@ package oht_ref_pkg;
     endfunction
 
     function void clear(bit value);
-      settled = value;
+      settled       = value;
+      settled_cycle = -1;
       value_queue.delete();
       low_queue.delete();
       high_queue.delete();
@@ -142,7 +144,8 @@ package oht_ref_pkg;
     // Fold the changes that are certainly applied by cycle now
     function void advance(longint now);
       while (value_queue.size() > 0 && high_queue[0] < now) begin
-        settled = value_queue.pop_front();
+        settled       = value_queue.pop_front();
+        settled_cycle = high_queue[0];
         void'(low_queue.pop_front());
         void'(high_queue.pop_front());
       end
@@ -179,7 +182,7 @@ package oht_ref_pkg;
     endfunction
 
     function longint last_high();
-      return high_queue.size() > 0 ? high_queue[$] : -1;
+      return high_queue.size() > 0 ? high_queue[$] : settled_cycle;
     endfunction
 
   endclass
@@ -213,6 +216,7 @@ package oht_ref_pkg;
     bit          d_ais   [CONTEXTS];
     bit          d_oci   [CONTEXTS];
     bit          d_lck   [CONTEXTS];
+    bit          report  [CONTEXTS];
 
     // Counters, {ne blocks, ne errors, fe blocks, bei total}
     int unsigned counter [CONTEXTS][4];
@@ -264,6 +268,7 @@ package oht_ref_pkg;
       d_ais[c] = 1'b0;
       d_oci[c] = 1'b0;
       d_lck[c] = 1'b0;
+      report[c] = 1'b0;
     endfunction
 
     // CTX_CFG write
@@ -272,6 +277,7 @@ package oht_ref_pkg;
       if (enable) begin
         clear_window(c);
         clear_persistence(c);
+        report[c] = 1'b1;
       end
     endfunction
 
@@ -295,14 +301,13 @@ package oht_ref_pkg;
     // Window
     // ------------------------------------------------------------------------
 
-    // Retire slot i: a touched frame that was never checked is incomplete
+    // Retire slot i: a frame with bytes that was never checked is incomplete.
+    // A slot that holds only a received BIP-8 is not counted.
     function int retire_slot(int c, int i);
-      bit touched;
-      bit checked;
-      touched = slot_count[c][i] > 0 || slot_rx_valid[c][i];
-      checked = slot_checked[c][i];
+      bit incomplete;
+      incomplete = slot_count[c][i] > 0 && !slot_checked[c][i];
       clear_slot(c, i);
-      return (touched && !checked) ? 1 : 0;
+      return incomplete ? 1 : 0;
     endfunction
 
     // Move the window so that frame base + steps is the oldest
@@ -421,23 +426,23 @@ package oht_ref_pkg;
       end
       result.tti_index = frame % 64;
 
-      // Window position of the newest frame that the cell touches
+      // Window: lateness and restart from the cell's frame, advance from
+      // the newest frame that the cell touches
       newest = next_frame ? frame_add(frame, 1) : frame;
       if (!base_valid[c]) begin
         base_valid[c] = 1'b1;
         for (int i = 0; i < WINDOW; i++) clear_slot(c, i);
         base[c] = frame_add(newest, -(WINDOW - 1));
-      end
-      distance = frame_add(newest, -base[c]);
-      if (distance >= FRAME_MODULO - WINDOW) begin
-        result.late = 1'b1;
-      end else if (distance >= HALF_MODULO) begin
-        result.incomplete += advance(c, WINDOW);
-        base[c] = frame_add(newest, -(WINDOW - 1));
-      end else if (distance >= WINDOW) begin
-        result.incomplete += advance(c, distance - (WINDOW - 1));
-      end else if (next_frame && distance == 0) begin
-        result.late = 1'b1;
+      end else begin
+        distance = frame_add(frame, -base[c]);
+        if (distance >= FRAME_MODULO - WINDOW) begin
+          result.late = 1'b1;
+        end else if (distance >= HALF_MODULO) begin
+          result.incomplete += advance(c, WINDOW);
+          base[c] = frame_add(newest, -(WINDOW - 1));
+        end else if (frame_add(newest, -base[c]) >= WINDOW) begin
+          result.incomplete += advance(c, frame_add(newest, -base[c]) - (WINDOW - 1));
+        end
       end
       if (result.late) begin
         status[STATUS_LATE]++;
@@ -506,7 +511,10 @@ package oht_ref_pkg;
         persist(d_oci[c], run_oci[c], result.stat_byte[2:0] == 3'b110, 3);
         persist(d_lck[c], run_lck[c], result.stat_byte[2:0] == 3'b101, 3);
       end
-      if (defects(c) != defects_before) result.event_flags[FLAG_DEFECT] = 1'b1;
+      // The first STAT byte after a provisioning clear reports the defects,
+      // so that the top's copy learns the cleared state
+      if (defects(c) != defects_before || (result.stat_valid && report[c])) result.event_flags[FLAG_DEFECT] = 1'b1;
+      if (result.stat_valid) report[c] = 1'b0;
       result.bdi_changed = defect_bdi_changed(defects_before, defects(c));
       if (result.incomplete > 0) result.event_flags[FLAG_INCOMPLETE] = 1'b1;
       result.event_flags[9:6] = {d_ais[c], d_oci[c], d_lck[c], d_bdi[c]};
@@ -546,6 +554,7 @@ package oht_ref_pkg;
     int        count            [TRACE_CONTEXTS];
     bit        differs_stored   [TRACE_CONTEXTS];
     bit        differs_expected [TRACE_CONTEXTS];
+    bit        skipped          [TRACE_CONTEXTS];
     int        next_index       [TRACE_CONTEXTS];
     bit        tim              [TRACE_CONTEXTS];
     bit [3:0]  slice_defects    [TRACE_CONTEXTS];
@@ -567,6 +576,7 @@ package oht_ref_pkg;
         count[g]            = 0;
         differs_stored[g]   = 1'b0;
         differs_expected[g] = 1'b0;
+        skipped[g]          = 1'b0;
         next_index[g]       = 0;
         tim[g]              = 1'b0;
         slice_defects[g]    = '0;
@@ -604,21 +614,26 @@ package oht_ref_pkg;
     function void trace_byte(int g, int index, bit [7:0] value, ref trace_event_t events [$]);
       trace_event_t event_record;
       bit           tim_before;
-      bit           accepted_before;
+      int           count_before;
       if (index == 0) begin
         differs_stored[g]   = 1'b0;
         differs_expected[g] = 1'b0;
+        skipped[g]          = 1'b0;
       end else if (index != next_index[g]) begin
         differs_stored[g] = 1'b1;
+        skipped[g]        = 1'b1;
       end
       if (value != received[g][index]) differs_stored[g] = 1'b1;
       if (value != expected[g][index]) differs_expected[g] = 1'b1;
       received[g][index] = value;
       next_index[g] = (index + 1) % 32;
       if (index == 31) begin
-        tim_before      = tim[g];
-        accepted_before = accepted[g];
-        if (!differs_stored[g]) begin
+        tim_before   = tim[g];
+        count_before = count[g];
+        // A multiframe with a skipped index breaks the run of identical ones
+        if (skipped[g]) begin
+          count[g] = 0;
+        end else if (!differs_stored[g]) begin
           if (count[g] < 3) count[g]++;
         end else begin
           count[g] = 1;
@@ -627,7 +642,7 @@ package oht_ref_pkg;
           accepted[g] = 1'b1;
           tim[g] = differs_expected[g];
         end
-        if (accepted[g] && !accepted_before) begin
+        if (count[g] == 3 && count_before < 3) begin
           event_record = '{ctx: g, kind: KIND_ACCEPTED, value: 1'b1};
           events.push_back(event_record);
         end

@@ -222,7 +222,7 @@ package oht_tb_pkg;
     function new();
       latency_min    = 6;
       latency_in     = 12;
-      depth          = 10;
+      depth          = 16;
       flags_required = 1'b1;
       events         = 0;
       trace_events_seen = 0;
