@@ -147,7 +147,8 @@ spread_pins $north $side $margin $far
 # ----------------------------------------------------------------------------
 
 # fab_tvalid arrives too late to open a gate far from its pin, so the clock
-# gate that it enables is held in a small region right above the pin.
+# gate that it enables is placed in the first row right above the pin and
+# held there. A fence of one cell makes the global placer diverge.
 set gates {}
 set nets  [list [[$block findBTerm fab_tvalid] getNet]]
 for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
@@ -174,11 +175,21 @@ if {[llength $gates] == 0} {
   error "no clock gate is enabled from fab_tvalid"
 }
 
-set pin_x  [microns [lindex [[[$block findBTerm fab_tvalid] getBBox] xCenter] 0]]
-set region [odb::dbRegion_create $block ingress_gate]
-odb::dbBox_create $region [expr {round(($pin_x - 5.0) * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {round(($pin_x + 5.0) * $dbu)}] [expr {round(($margin + 5.0) * $dbu)}]
+set pin_x [[[$block findBTerm fab_tvalid] getBBox] xCenter]
+set lowest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $pin_x && [$box xMax] > $pin_x && ($lowest eq "" || [$box yMin] < [[$lowest getBBox] yMin])} {
+    set lowest $row
+  }
+}
+set origin [$lowest getOrigin]
+set site_w [[$lowest getSite] getWidth]
+set x [expr {[lindex $origin 0] + (($pin_x - [lindex $origin 0]) / $site_w) * $site_w}]
 foreach gate $gates {
-  $region addInst $gate
-  puts "ingress gate [$gate getName] held beside fab_tvalid"
+  $gate setOrient [$lowest getOrient]
+  $gate setLocation $x [lindex $origin 1]
+  $gate setPlacementStatus FIRM
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  puts "ingress gate [$gate getName] placed above fab_tvalid"
 }
