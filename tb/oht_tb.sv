@@ -14,12 +14,12 @@ module oht_tb;
   // Figures of the specification
   // ==========================================================================
 
-  localparam int     CORE_RESET_CYCLES = 40;
+  localparam int     CORE_RESET_CYCLES = 34;
   localparam int     APB_RESET_CYCLES  = 4;
   localparam int     RESET_ACT_CYCLES  = 12;
   localparam int     RESET_EXIT_CYCLES = 12;
   localparam int     SLICE_INIT_CYCLES = 128;
-  localparam int     BDI_BOUND_CYCLES  = 400;
+  localparam int     BDI_BOUND_CYCLES  = 325;
   localparam int     TIM_SETTLE_CYCLES = 10;
   localparam int     APB_TIMEOUT       = 8000;
   localparam longint WATCHDOG_CYCLES   = 2_000_000;
@@ -776,10 +776,10 @@ module oht_tb;
     int         used [4][$];
 
     start(1'b0);
-    used[0] = '{1, 2, 6};
-    used[1] = '{7, 12, 14};
-    used[2] = '{3, 4, 5, 13};
-    used[3] = '{8, 9, 10, 11, 15, 17};
+    used[0] = '{1, 2, 6, 19, 22};
+    used[1] = '{7, 12, 14, 21};
+    used[2] = '{3, 4, 5, 13, 20};
+    used[3] = '{8, 9, 10, 11, 15, 17, 18};
     for (int s = 0; s < SLICES; s++) begin
       foreach (used[s][i]) provision(s, used[s][i], 1'b1);
     end
@@ -799,6 +799,18 @@ module oht_tb;
     lanes[1].delete(400);
     stream[6] = new_stream(0, 6, 40000, 0);
     repeat (5 * 274) lanes[2].push_back(stream[6].next_cell());
+
+    // Port 0: a first cell with the BIP-8 byte, a held cell across a jump of 8 back
+    stream[19] = new_stream(0, 19, 900, overhead_position(5));
+    repeat (4 * 274) lanes[3].push_back(stream[19].next_cell());
+    stream[22] = new_stream(0, 22, 5000, 0);
+    repeat (2 * 274) lanes[4].push_back(stream[22].next_cell());
+    held = stream[22].next_cell();
+    stream[22].new_source();
+    stream[22].jump(4994, 0);
+    repeat (300) lanes[4].push_back(stream[22].next_cell());
+    lanes[4].push_back(held);
+    repeat (3 * 274) lanes[4].push_back(stream[22].next_cell());
     push_lanes(0);
 
     // Port 1: two checks from one cell, a late cell, a discarded BIP-8
@@ -820,6 +832,12 @@ module oht_tb;
     stream[18] = new_stream(1, 12, 1999, 5000);
     lanes[1].push_back(stream[18].next_cell());
     repeat (3 * 274) lanes[1].push_back(stream[12].next_cell());
+
+    stream[21] = new_stream(1, 21, 4000, 0);
+    repeat (3 * 274) lanes[3].push_back(stream[21].next_cell());
+    stream[21].new_source();
+    stream[21].jump(3997, 0);
+    repeat (4 * 274) lanes[3].push_back(stream[21].next_cell());
 
     stream[14] = new_stream(1, 14, 3000, 0);
     held = '0;
@@ -848,9 +866,16 @@ module oht_tb;
     repeat (3 * 274) lanes[3].push_back(stream[13].next_cell());
     stream[13].jump(10000, 0);
     repeat (3 * 274) lanes[3].push_back(stream[13].next_cell());
+
+    // Port 2: a new source two frames on, right at a frame boundary
+    stream[20] = new_stream(2, 20, 1999, 16);
+    while (!(stream[20].frame == 2001 && stream[20].position == 0)) lanes[4].push_back(stream[20].next_cell());
+    stream[20].new_source();
+    stream[20].jump(2002, 0);
+    repeat (3 * 274) lanes[4].push_back(stream[20].next_cell());
     push_lanes(2);
 
-    // Port 3: one context back to back, then pairs and triples
+    // Port 3: one context back to back, then pairs and fours
     stream[8] = new_stream(3, 8, 5000, 0);
     push_stream(3, stream[8], 3 * 274 + 140);
     stream[9]  = new_stream(3, 9, 6000, 0);
@@ -861,10 +886,12 @@ module oht_tb;
     end
     push_lanes(3);
     stream[17] = new_stream(3, 17, 6200, 0);
+    stream[18] = new_stream(3, 18, 6300, 0);
     repeat (3 * 274) begin
       lanes[0].push_back(stream[9].next_cell());
       lanes[1].push_back(stream[10].next_cell());
       lanes[2].push_back(stream[17].next_cell());
+      lanes[3].push_back(stream[18].next_cell());
     end
     push_lanes(3);
 
@@ -1557,6 +1584,17 @@ module oht_tb;
     wait_scripts();
     check_all_status();
 
+    // A clear while cells of the context are in every stage. The write lands
+    // between the BIP-8 cell and the last cell of frame 300, where the
+    // outcome does not depend on the cycle in which it takes effect.
+    provision(0, 30, 1'b1);
+    line = new_stream(0, 30, 300, 0);
+    push_stream(0, line, 4 * 274);
+    while (script[0].size() > 4 * 274 - 150) @(posedge clk);
+    provision(0, 30, 1'b1);
+    if (script[0].size() < 4 * 274 - 265) fail("the clear did not land inside frame 300");
+    wait_scripts();
+
     // Counter written while far-end increments of 64 contexts drain
     for (int c = 0; c < CONTEXTS; c++) begin
       provision(2, c, 1'b1);
@@ -1576,6 +1614,7 @@ module oht_tb;
     model.slices[2].counter[63][3] = value;
     check_counters(2, 63);
     check_counters(2, 62);
+    check_counters(0, 30);
 
     // A check for the latency figure
     line = new_stream(2, 0, 20, 0);
@@ -1631,7 +1670,10 @@ module oht_tb;
     end
     model = new();
     board = new();
-    for (int s = 0; s < SLICES; s++) model.bi[s].bdi_bound = BDI_BOUND_CYCLES;
+    for (int s = 0; s < SLICES; s++) begin
+      model.bi[s].bdi_bound        = BDI_BOUND_CYCLES;
+      model.bi[s].strict_bei_field = 1'b1;
+    end
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "full";
 

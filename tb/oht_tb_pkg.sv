@@ -43,6 +43,11 @@ package oht_tb_pkg;
       frame_whole = new_position == 0;
     endfunction
 
+    // A new source after a jump: the BIP-8 history of the old one is gone
+    function void new_source();
+      bip.delete();
+    endfunction
+
     function void set_trace(bit [7:0] first_byte);
       for (int i = 0; i < 64; i++) trace[i] = first_byte + 8'(i * 3);
     endfunction
