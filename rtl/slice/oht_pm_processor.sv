@@ -392,8 +392,8 @@ module oht_pm_processor (
     assign queue_memory[c] = entry;
   end
 
-  // Each context can hold at most one check more than it has cells in any
-  // interval, so 64 queued checks and the head register always suffice.
+  // In any interval a context completes at most one check more than it has
+  // cells, so 64 queued checks and the head register always suffice.
   always_ff @(posedge clk_root) begin
     if (rst_n) begin
       assert (!(queue_push && queue_count == 7'd64));
