@@ -5,6 +5,7 @@
 include flow/config.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := slice-place
 

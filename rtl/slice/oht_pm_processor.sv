@@ -73,6 +73,7 @@ module oht_pm_processor (
   logic [63:0]  s4_onehot;
 
   persistence_t state [64];
+  logic [3:0]   entry_defects [64];
   persistence_t state_write;
   logic [63:0]  state_clock;
   logic [63:0]  cleared;
@@ -273,7 +274,8 @@ module oht_pm_processor (
       entry <= state_write;
     end
 
-    assign state[c] = entry;
+    assign state[c]         = entry;
+    assign entry_defects[c] = {entry.bdi, entry.lck, entry.oci, entry.ais};
   end
 
   assign status_onehot = 64'd1 << status_context;
@@ -282,7 +284,7 @@ module oht_pm_processor (
     status_defects = '0;
     for (int c = 0; c < 64; c++) begin
       status_defects = status_defects
-                     | ({4{status_onehot[c] & live[c]}} & {state[c].bdi, state[c].lck, state[c].oci, state[c].ais});
+                     | ({4{status_onehot[c] & live[c]}} & entry_defects[c]);
     end
   end
 
@@ -322,7 +324,7 @@ module oht_pm_processor (
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      bdi_now[c] = (live[c] & (state[c].ais | state[c].oci | state[c].lck)) | tim_q[c];
+      bdi_now[c] = (live[c] & (|entry_defects[c][2:0])) | tim_q[c];
     end
   end
 
