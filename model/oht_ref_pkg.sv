@@ -917,6 +917,16 @@ package oht_ref_pkg;
       held_errors.delete();
     endfunction
 
+    // Last cycle by which every recorded BDI change has surely happened
+    function longint settled_by();
+      longint latest;
+      latest = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (settle_cycle(c) > latest) latest = settle_cycle(c);
+      end
+      return latest;
+    endfunction
+
     function bit idle();
       return arrival_cycle.size() == 0 && held_context.size() == 0;
     endfunction
@@ -945,6 +955,17 @@ package oht_ref_pkg;
     trace_event_t    trace_events [$];
     longint          trace_event_cycle [$];
 
+    // Trace bytes waiting while the trace unit initialises: the word offered
+    // on the slice's trace port, one per context and one shared spare
+    bit              trace_held;
+    bit              trace_offered [SLICES];
+    bit              trace_slot    [SLICES][CONTEXTS];
+    bit              trace_spare   [SLICES];
+    int              held_slice  [$];
+    int              held_context [$];
+    int              held_index  [$];
+    bit [7:0]        held_byte   [$];
+
     // Windows of the design's internal timing, in cycles after the cell
     int              defect_low;
     int              defect_high;
@@ -957,6 +978,7 @@ package oht_ref_pkg;
         bi[s]     = new(s);
       end
       trace       = new();
+      trace_held  = 1'b0;
       defect_low  = BI_LATENCY - 2;
       defect_high = BI_LATENCY + 2;
       tim_low     = BI_LATENCY;
@@ -1005,12 +1027,42 @@ package oht_ref_pkg;
       trace.write_expected(g, w, word);
     endfunction
 
+    function void hold_trace();
+      trace_held = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        trace_offered[s] = 1'b0;
+        trace_spare[s]   = 1'b0;
+        for (int c = 0; c < CONTEXTS; c++) trace_slot[s][c] = 1'b0;
+      end
+    endfunction
+
+    // The trace unit takes the waiting bytes once it is ready
+    function void release_trace(longint now);
+      trace_held = 1'b0;
+      while (held_slice.size() > 0) begin
+        trace_byte(held_slice.pop_front(), held_context.pop_front(), held_index.pop_front(), held_byte.pop_front(), now);
+      end
+    endfunction
+
+    function void trace_byte(int s, int c, int index, bit [7:0] value, longint now);
+      trace_event_t events [$];
+      int           g;
+      bit           tim_before;
+      g = s * CONTEXTS + c;
+      tim_before = trace.tim[g];
+      trace.trace_byte(g, index, value, events);
+      foreach (events[i]) begin
+        trace_events.push_back(events[i]);
+        trace_event_cycle.push_back(now);
+      end
+      if (trace.tim[g] != tim_before) bi[s].tim_change(c, trace.tim[g], now + tim_low, now + tim_high);
+    endfunction
+
     // One cell on fabric port s at cycle now
     function cell_result_t present(int s, bit [511:0] data, longint now);
       cell_result_t result;
       int           c;
       int           g;
-      bit           tim_before;
       result = slices[s].present(data);
       if (!result.accepted || result.late) return result;
       c = cell_context(data);
@@ -1020,15 +1072,21 @@ package oht_ref_pkg;
         bi[s].defect_change(c, slices[s].defect_bdi(c), now + defect_low, now + defect_high);
       if (result.event_flags[FLAG_DEFECT])
         trace.slice_defects[g] = slices[s].defects(c);
-      if (result.tti_valid) begin
-        trace_event_t events [$];
-        tim_before = trace.tim[g];
-        trace.trace_byte(g, result.tti_index, result.tti_byte, events);
-        foreach (events[i]) begin
-          trace_events.push_back(events[i]);
-          trace_event_cycle.push_back(now);
+      if (result.tti_valid && !trace_held) begin
+        trace_byte(s, c, result.tti_index, result.tti_byte, now);
+      end else if (result.tti_valid) begin
+        if (!trace_offered[s] || !trace_slot[s][c] || !trace_spare[s]) begin
+          if (!trace_offered[s])      trace_offered[s]  = 1'b1;
+          else if (!trace_slot[s][c]) trace_slot[s][c] = 1'b1;
+          else                        trace_spare[s]    = 1'b1;
+          held_slice.push_back(s);
+          held_context.push_back(c);
+          held_index.push_back(result.tti_index);
+          held_byte.push_back(result.tti_byte);
+        end else begin
+          slices[s].status[STATUS_OVERFLOW]++;
+          result.event_flags[FLAG_OVERFLOW] = 1'b1;
         end
-        if (trace.tim[g] != tim_before) bi[s].tim_change(c, trace.tim[g], now + tim_low, now + tim_high);
       end
       return result;
     endfunction

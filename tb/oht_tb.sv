@@ -514,6 +514,18 @@ module oht_tb;
     for (int s = 0; s < SLICES; s++) traffic[s].clear();
   endtask
 
+  // Trace bytes and counter updates drain within 512 cycles, and a dTIM
+  // change is waited for until its window has closed
+  task automatic wait_queues();
+    longint latest;
+    cycles(700);
+    latest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.bi[s].settled_by() > latest) latest = model.bi[s].settled_by();
+    end
+    while (cycle <= latest + 20) @(posedge clk);
+  endtask
+
   // Everything queued has left the design and been judged
   task automatic drain();
     int quiet;
@@ -522,7 +534,7 @@ module oht_tb;
     wait_scripts();
     ready_percent = 100;
     ready_stretch = 0;
-    cycles(1600);
+    wait_queues();
     quiet = 0;
     while (quiet < 64) begin
       @(posedge clk);
@@ -684,7 +696,7 @@ module oht_tb;
   task automatic settle();
     traffic_on = 1'b0;
     wait_scripts();
-    cycles(1600);
+    wait_queues();
     while (ev_tvalid) @(posedge clk);
     for (int s = 0; s < SLICES; s++) begin
       if (!model.bi[s].idle()) fail($sformatf("BI port %0d still owes check words", s));
@@ -1449,10 +1461,10 @@ module oht_tb;
 
     polls = 0;
     do begin
-      cycles(5000);
+      cycles(2000);
       apb_read(ADDRESS_BIST_STATUS, value);
       polls++;
-      if (polls > 40) fail("BIST never finished");
+      if (polls > 60) fail("BIST never finished");
     end while (!value[16]);
     if (value != 32'h0001_0000) fail($sformatf("BIST_STATUS reads %08h at the end, expected 00010000", value));
     apb_expect(ADDRESS_BIST_CTRL, 32'h0, "BIST_CTRL after BIST");
@@ -1629,12 +1641,24 @@ module oht_tb;
     core_drive_delay();
     rst_n = 1'b1;
     apb_write(counter_address(1, 3, 2), 32'd77);
-    apb_write(expected_address(5, 1), 32'hCAFE_F00D);
     wait_ready();
     model.slices[1].counter[3][2] = 77;
+
+    // Trace bytes wait while the trace unit initialises: the fourth and
+    // fifth of one context find the port, its slot and the spare taken
+    model.hold_trace();
+    provision(0, 5, 1'b1);
+    line = new_stream(0, 5, 0, 0);
+    for (int f = 0; f < 5; f++) push(0, overhead_cell(line, f));
+    wait_scripts();
+    apb_write(expected_address(5, 1), 32'hCAFE_F00D);
+    model.release_trace(cycle);
     model.write_expected(5, 1, 32'hCAFE_F00D);
     check_counters(1, 3);
     apb_expect(expected_address(5, 1), 32'hCAFE_F00D, "expected trace written during initialisation");
+    drain();
+    check_received(5);
+    check_context(0, 5);
     check_all_status();
   endtask
 
