@@ -293,10 +293,6 @@ package oht_ref_pkg;
       return {27'd0, defects(c), provisioned[c]};
     endfunction
 
-    function bit [31:0] read_counter(int c, int k);
-      return counter[c][k];
-    endfunction
-
     // ------------------------------------------------------------------------
     // Window
     // ------------------------------------------------------------------------
@@ -932,7 +928,7 @@ package oht_ref_pkg;
     endfunction
 
     // Contexts whose last BDI change has not been sent
-    function int unsent(longint now);
+    function int unsent();
       int total;
       total = 0;
       for (int c = 0; c < CONTEXTS; c++) begin

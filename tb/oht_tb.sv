@@ -127,12 +127,10 @@ module oht_tb;
   bit              traffic_on;
   bit              blind;
   longint          blind_cells [SLICES];
-  longint          offered     [SLICES];
   int              ready_percent;
   int              ready_stretch;
   bit              ev_stalled;
   bit [63:0]       ev_stalled_data;
-  longint          ev_last_valid;
 
   // Full-load window
   bit              window_open;
@@ -163,7 +161,6 @@ module oht_tb;
   function automatic void feed(int s, bit [511:0] data);
     cell_result_t result;
     int           g;
-    offered[s]++;
     if (blind) begin
       blind_cells[s]++;
       return;
@@ -193,7 +190,6 @@ module oht_tb;
     // Event port
     if (ev_stalled && (!ev_tvalid || ev_tdata != ev_stalled_data))
       fail($sformatf("event %016h withdrawn or changed while ev_tready was low", ev_stalled_data));
-    if (ev_tvalid) ev_last_valid = cycle;
     if (ev_tvalid && ev_tready) begin
       message = board.accept(cycle, ev_tdata);
       if (message != "") fail(message);
@@ -227,7 +223,8 @@ module oht_tb;
         valid[s] = entry[512];
         data     = entry[511:0];
       end else if (traffic_on && traffic[s].active()) begin
-        valid[s] = traffic[s].next(data);
+        valid[s] = 1'b1;
+        data     = traffic[s].next();
       end
       fab_tvalid[s] <= valid[s];
       fab_tdata[s]  <= valid[s] ? data : fab_tdata[s];
@@ -542,7 +539,7 @@ module oht_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       if (!model.bi[s].idle()) fail($sformatf("BI port %0d still owes check words after the drain", s));
-      if (model.bi[s].unsent(cycle) != 0) fail($sformatf("BI port %0d never sent %0d BDI changes", s, model.bi[s].unsent(cycle)));
+      if (model.bi[s].unsent() != 0) fail($sformatf("BI port %0d never sent %0d BDI changes", s, model.bi[s].unsent()));
     end
     begin
       string message;
@@ -605,13 +602,24 @@ module oht_tb;
   function automatic void print_latency();
     int latency;
     int count;
-    latency = 0;
-    count   = 0;
+    int words;
+    int bdi_words;
+    int delay;
+    latency   = 0;
+    count     = 0;
+    words     = 0;
+    bdi_words = 0;
+    delay     = 0;
     for (int s = 0; s < SLICES; s++) begin
       if (model.bi[s].latency_max > latency) latency = model.bi[s].latency_max;
-      count += model.bi[s].latency_count;
+      if (model.bi[s].bdi_delay_max > delay) delay = model.bi[s].bdi_delay_max;
+      count     += model.bi[s].latency_count;
+      words     += model.bi[s].words_checked;
+      bdi_words += model.bi[s].bdi_words;
     end
     if (count == 0) fail("no BIP-8 check reached the BI ports");
+    $display("%s: %0d check words, %0d BDI words, %0d slice events, %0d trace events, BDI change sent within %0d cycles",
+             test_name, words, bdi_words, board.events, board.trace_events_seen, delay);
     $display("FIGURE bi_latency_cycles %0d", latency);
   endfunction
 
@@ -646,10 +654,6 @@ module oht_tb;
       traffic[s].add(stream);
     end
   endfunction
-
-  // ==========================================================================
-  // Tests
-  // ==========================================================================
 
   // ==========================================================================
   // Test helpers
@@ -1677,7 +1681,6 @@ module oht_tb;
     ready_percent = 100;
     ready_stretch = 0;
     ev_stalled    = 1'b0;
-    ev_last_valid = 0;
     window_open   = 1'b0;
     window_mask   = 4'b1111;
     window_first  = -1;
@@ -1689,7 +1692,6 @@ module oht_tb;
     provisioning  = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       blind_cells[s] = 0;
-      offered[s]     = 0;
       traffic[s]     = new();
     end
     model = new();

@@ -24,13 +24,11 @@ package oht_tb_pkg;
     bit [7:0]  stat         [int];
     bit [7:0]  stat_default;
     bit [7:0]  trace        [64];
-    int        cells;
 
     function new(int slice_index, int ctx_index, int first_frame, int first_position);
       slice        = slice_index;
       ctx          = ctx_index;
       stat_default = 8'h01;
-      cells        = 0;
       for (int i = 0; i < 64; i++) trace[i] = 8'(ctx_index * 7 + i + 1);
       jump(first_frame, first_position);
     endfunction
@@ -100,7 +98,6 @@ package oht_tb_pkg;
       end
       position = p;
       frame    = f;
-      cells++;
       return data;
     endfunction
 
@@ -122,21 +119,12 @@ package oht_tb_pkg;
   class oht_traffic;
 
     oht_stream  streams [$];
-    int         load_percent;
-    int         reorder_span;
-    bit [511:0] reorder_buffer [$];
-    int         next_stream;
-    bit         random_order;
     int         loss_per_mille;
     int         lost;
 
     function new();
       loss_per_mille = 0;
-      lost         = 0;
-      load_percent = 100;
-      reorder_span = 0;
-      next_stream  = 0;
-      random_order = 1'b1;
+      lost           = 0;
     endfunction
 
     function void add(oht_stream stream);
@@ -145,48 +133,21 @@ package oht_tb_pkg;
 
     function void clear();
       streams.delete();
-      reorder_buffer.delete();
-      next_stream = 0;
     endfunction
 
     function bit active();
-      return streams.size() > 0 || reorder_buffer.size() > 0;
+      return streams.size() > 0;
     endfunction
 
-    function bit [511:0] pick();
+    // A stream at random, sometimes losing one of its cells
+    function bit [511:0] next();
       int i;
-      if (random_order) begin
-        i = $urandom_range(streams.size() - 1);
-      end else begin
-        i = next_stream % streams.size();
-        next_stream++;
-      end
+      i = $urandom_range(streams.size() - 1);
       if (loss_per_mille > 0 && $urandom_range(999) < loss_per_mille) begin
         void'(streams[i].next_cell());
         lost++;
       end
       return streams[i].next_cell();
-    endfunction
-
-    // Cell for the next cycle, or none
-    function bit next(output bit [511:0] data);
-      if (streams.size() == 0 || $urandom_range(99) >= load_percent) begin
-        if (reorder_buffer.size() == 0) return 1'b0;
-        data = reorder_buffer.pop_front();
-        return 1'b1;
-      end
-      if (reorder_span == 0) begin
-        data = pick();
-        return 1'b1;
-      end
-      while (reorder_buffer.size() < reorder_span) reorder_buffer.push_back(pick());
-      begin
-        int i;
-        i = $urandom_range(reorder_span - 1);
-        data = reorder_buffer[i];
-        reorder_buffer.delete(i);
-      end
-      return 1'b1;
     endfunction
 
   endclass
