@@ -2,8 +2,8 @@
 # floorplan_top.tcl  Top outline, slice row, turned RAMs, pins, keep-outs
 # ============================================================================
 
-set margin     2.16
-set north_gap  4.32
+set row_height 0.27
+set slice_step 0.432
 set pin_pitch  0.384
 set m5_offset  0.012
 set m5_pitch   0.048
@@ -12,8 +12,12 @@ proc on_m5_track {x} {
   return [expr {$::m5_offset + round(($x - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
 }
 
-proc on_grid {value} {
-  return [expr {ceil($value / 2.16) * 2.16}]
+proc rows_up {value} {
+  return [expr {ceil($value / $::row_height - 1e-6) * $::row_height}]
+}
+
+proc rows_down {value} {
+  return [expr {floor($value / $::row_height + 1e-6) * $::row_height}]
 }
 
 proc insts_of {master_name} {
@@ -33,8 +37,6 @@ proc insts_of {master_name} {
 set slice   [[ord::get_db] findMaster oht_slice]
 set slice_w [microns [$slice getWidth]]
 set slice_h [microns [$slice getHeight]]
-set channel $::env(CHANNEL)
-set band    $::env(BAND)
 
 set cell_area  0.0
 set macro_area 0.0
@@ -49,21 +51,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Four slices in a row with their channels set the width. The height holds
-# the top's cells and RAMs at the planned utilisation outside the slices,
-# and never less than the input band, a slice, the turned RAMs and the strip
-# for the north port buffers.
-set core_w  [expr {4 * $slice_w + 3 * $channel}]
-set needed  [expr {($cell_area * $::env(GROWTH) + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
+# Die area for the top's grown cells and its RAMs at the planned
+# utilisation outside the slices, plus the slices themselves
+set used   [expr {$cell_area * $::env(GROWTH) + $macro_area}]
+set slices [expr {4 * $slice_w * $slice_h}]
+set area   [expr {$used / ($::env(UTILIZATION) / 100.0) + $slices}]
+
+# The channels widen from their minimum only as far as an outline of that
+# area at the planned aspect ratio needs, and stay on the slice grid.
+set channel [expr {(sqrt($::env(ASPECT) * $area) - 4 * $slice_w) / 3}]
+set channel [expr {min(max($channel, $::env(CHANNEL_MIN)), $::env(CHANNEL_MAX))}]
+set channel [expr {floor($channel / $slice_step + 1e-6) * $slice_step}]
+set width   [expr {4 * $slice_w + 3 * $channel}]
+
+# The core stops one row short of the north edge and two short of the south
+# edge, since pdngen drops the rail vias on the die edge and those that
+# would touch the ends of the fabric pins.
+set south   [expr {2 * $row_height}]
+set north   $row_height
+
+# The height holds that area, but never less than the stack of input band,
+# slice, strip and turned RAMs, with a pitch to spare for moving the RAMs
+# onto the tracks. Any extra height goes to the strip.
 set ram     [[ord::get_db] findMaster fakeram7_2048x39]
 set ram_h   [microns [$ram getWidth]]
-set core_h  [expr {max(($needed + 4 * $slice_w * $slice_h) / $core_w, $band + $slice_h + $ram_h + $north_gap + 10.0)}]
-set core_h  [on_grid $core_h]
-set width   [expr {$core_w + 2 * $margin}]
-set height  [expr {$core_h + 2 * $margin}]
+set band    $::env(BAND)
+set stack   [expr {[rows_up [expr {$band + $slice_h + $::env(STRIP)}]] + $ram_h + $m5_pitch}]
+set height  [rows_up [expr {max($area / $width, $stack + $north)}]]
 
 initialize_floorplan -site $::env(SITE) -die_area "0 0 $width $height" \
-  -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
+  -core_area "0 $south $width [expr {$height - $north}]"
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -72,11 +89,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # West to east along the south edge, above the band for the fabric input
 # buffers, all in R0 so that every fabric port faces south
-set slice_y [expr {$margin + $band}]
+set slice_y $band
 set slice_x {}
 set index 0
 foreach name [insts_of oht_slice] {
-  set x [expr {$margin + $index * ($slice_w + $channel)}]
+  set x [expr {$index * ($slice_w + $channel)}]
   place_macro -macro_name $name -location "$x $slice_y" -orientation R0 -exact
   lappend slice_x $x
   incr index
@@ -106,33 +123,43 @@ foreach x $slice_x {
 # RAMs
 # ----------------------------------------------------------------------------
 
-# The trace RAMs are taller than the die, so they lie turned 90 degrees side
-# by side under the north edge, pins facing south to the strip of top logic
-# above the slices. The defect RAM is turned too and stands beside them.
-set defect  [[ord::get_db] findMaster fakeram7_256x32]
-set ram_w   [microns [$ram getHeight]]
+# The trace RAMs are taller than the die, so they lie turned 90 degrees at
+# the two ends of the north edge with their pins facing south. The east one
+# is mirrored, so that both read ports face the room between them, which
+# holds the trace unit. The defect RAM is turned too and stands in that room
+# against the west RAM.
+set defect   [[ord::get_db] findMaster fakeram7_256x32]
+set ram_w    [microns [$ram getHeight]]
 set defect_w [microns [$defect getHeight]]
-set gap     2.16
-set total   [expr {2 * $ram_w + $defect_w + 2 * $gap}]
-set x       [expr {floor(($width - $total) / 2 / 0.432) * 0.432}]
-set bottom  [expr {floor(($height - $margin - $north_gap - $ram_h) / 0.27) * 0.27}]
+set defect_h [microns [$defect getWidth]]
+set gap      2.16
 
 # place_macro does not turn a macro's outline, so the turned RAMs are set
-# directly in the database.
-proc place_turned {name x y} {
+# directly in the database. Each is then moved by less than a pitch, east
+# or west as given and always north, until its pins sit on the M5 and M4
+# tracks.
+proc place_turned {name x y orient direction} {
   set inst [$::block findInst $name]
-  $inst setOrient R90
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  set pin    [[$inst findITerm clk] getBBox]
+  set pitch  [expr {round($::m5_pitch * $::dbu)}]
+  set offset [expr {round($::m5_offset * $::dbu)}]
+  set dx [expr {($offset - [$pin xCenter]) % $pitch}]
+  if {$direction eq "west" && $dx > 0} {
+    set dx [expr {$dx - $pitch}]
+  }
+  set dy [expr {($offset - [$pin yCenter]) % $pitch}]
+  $inst setLocation [expr {round($x * $::dbu) + $dx}] [expr {round($y * $::dbu) + $dy}]
   $inst setPlacementStatus FIRM
 }
 
-foreach name [insts_of fakeram7_2048x39] {
-  place_turned $name $x $bottom
-  set x [expr {$x + $ram_w + $gap}]
-}
-foreach name [insts_of fakeram7_256x32] {
-  place_turned $name $x $bottom
-}
+lassign [insts_of fakeram7_2048x39] west east
+set bottom [rows_down [expr {$height - $north - $ram_h - $m5_pitch}]]
+place_turned $west 0 $bottom R90 east
+place_turned $east [expr {$width - $ram_w}] $bottom MXR90 west
+place_turned [insts_of fakeram7_256x32] [expr {$ram_w + $gap}] \
+  [rows_down [expr {$height - $north - $defect_h - $m5_pitch}]] R90 east
 
 # ----------------------------------------------------------------------------
 # Fabric pins
@@ -199,6 +226,10 @@ pin_group [ports_matching {scan_*}] [expr {[lindex $slice_x 3] + 0.7 * $slice_w}
 # Report
 # ----------------------------------------------------------------------------
 
-set outside [expr {$core_w * $core_h - 4 * $slice_w * $slice_h}]
-puts [format "top %.2f x %.2f um (%.2f:1), slices %.2f um, utilisation outside the slices %.1f %% at synthesis" \
-  $width $height [expr {$width / $height}] $slice_w [expr {100.0 * ($cell_area + $macro_area) / $outside}]]
+set strip   [expr {[microns [[[$block findInst $west] getBBox] yMin]] - $slice_y - $slice_h}]
+set outside [expr {$width * $height - $slices}]
+set inside  [expr {$width * ($height - $south - $north) - $slices}]
+puts [format "top %.3f x %.3f um, aspect %.2f:1, slices %.2f x %.2f um, channels %.3f um, strip %.2f um" \
+  $width $height [expr {$width / $height}] $slice_w $slice_h $channel $strip]
+puts [format "utilisation outside the slices %.1f %% of the die and %.1f %% of the core with cells grown by %.2f" \
+  [expr {100.0 * $used / $outside}] [expr {100.0 * $used / $inside}] $::env(GROWTH)]
