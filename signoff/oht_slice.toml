@@ -73,6 +73,15 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 name  = "fakeram7_128x64"
 model = ["model/macros/fakeram7_128x64.sv"]
 
+# The top's RAMs, met only in the bench that tests the slice where it stands
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["model/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
 # ----------------------------------------------------------------------------
 # Test logic added by the flow
 # ----------------------------------------------------------------------------
