@@ -1,0 +1,22 @@
+====================
+burzil-oht Run Table
+====================
+
+Every run below was made on this machine with the project's own flow, at
+THREADS 8 unless the record says otherwise. The table gives the last stage
+that each run reached and its figures at that stage. Slack is at the SS
+corner in the func mode, with ideal clocks before the clock tree. Hold is
+given once the tree exists. Area is the standard-cell area without taps.
+
+==  ==========  =====  ==============  ========  ========  ======  ========  =====  ==========  ======================
+No  Date        Level  Stage reached   WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)  Record
+==  ==========  =====  ==============  ========  ========  ======  ========  =====  ==========  ======================
+1   2026-12-25  slice  place              +1.0       0.0   n/a     0         n/a    5583.6      r01_slice_first_place
+2   2026-12-25  top    place           -3548.8   -3548.8   n/a     0         n/a    1462.0      r02_top_reset_bound
+3   2026-12-25  slice  place              -0.8      -6.2   n/a     0         n/a    5619.6      r01_slice_first_place
+4   2026-12-25  top    place              +0.3       0.0   n/a     0         n/a    n/a         r03_top_first_place
+5   2026-12-25  slice  place (WINDOW 3)   +0.4       0.0   n/a     0         n/a    4997.2      r04_window_choice
+==  ==========  =====  ==============  ========  ========  ======  ========  =====  ==========  ======================
+
+Overflow is that of a trial global route after placement. DRC is counted
+only after detailed routing.
