@@ -562,9 +562,14 @@ module oht_trace_unit (
   assign stored_byte   = received_word[8*s3_index[1:0] +: 8];
   assign expected_byte = expected_decoded[8*s3_index[1:0] +: 8];
 
+  // Place the byte by a compare at each fixed position. Yosys writes a
+  // variable part-select target out as a select with a negative base, and
+  // the netlist simulation in Verilator reads that select from bit 0.
   always_comb begin
-    received_merged                       = received_word;
-    received_merged[8*s3_index[1:0] +: 8] = s3_byte;
+    for (int position = 0; position < 4; position++) begin
+      received_merged[8*position +: 8] = (s3_index[1:0] == 2'(position)) ? s3_byte
+                                                                          : received_word[8*position +: 8];
+    end
   end
 
   // Trace state
