@@ -7,7 +7,7 @@ package oht_pkg;
   // Sizes
   localparam int CONTEXTS      = 64;
   localparam int SLICES        = 4;
-  localparam int WINDOW        = 4;
+  localparam int WINDOW        = 3;
   localparam int LANES         = 56;
 
   // ODU frame

@@ -58,6 +58,8 @@ module oht_pm_processor (
     logic [1:0] ais_count;
   } persistence_t;
 
+  localparam bit SECOND_CHECK = (oht_pkg::WINDOW > 3);
+
   localparam logic [2:0] STAT_LCK = 3'b101;
   localparam logic [2:0] STAT_OCI = 3'b110;
   localparam logic [2:0] STAT_AIS = 3'b111;
@@ -133,7 +135,8 @@ module oht_pm_processor (
 
   assign cell_ok      = s4_valid & !s4_late;
   assign check_first  = cell_ok & (|s4_check_valid);
-  assign check_second = cell_ok & (&s4_check_valid);
+  // Only a window of four frames lets one cell complete two checks
+  assign check_second = SECOND_CHECK & cell_ok & (&s4_check_valid);
   assign first_errors = s4_check_valid[0] ? s4_check0_errors : s4_check1_errors;
   assign ne_error0    = cell_ok & s4_check_valid[0] & (|s4_check0_errors);
   assign ne_error1    = cell_ok & s4_check_valid[1] & (|s4_check1_errors);
@@ -377,21 +380,28 @@ module oht_pm_processor (
     end
   end
 
-  for (genvar c = 0; c < 64; c++) begin : g_queue
-    oht_clock_gate u_gate (
-      .clk       (clk_root),
-      .enable    (queue_push & (queue_write == 6'(c))),
-      .scan_en   (scan_en),
-      .clk_gated (queue_clock[c])
-    );
+  if (SECOND_CHECK) begin : g_queue_store
+    for (genvar c = 0; c < 64; c++) begin : g_queue
+      oht_clock_gate u_gate (
+        .clk       (clk_root),
+        .enable    (queue_push & (queue_write == 6'(c))),
+        .scan_en   (scan_en),
+        .clk_gated (queue_clock[c])
+      );
 
-    logic [9:0] entry;
+      logic [9:0] entry;
 
-    always_ff @(posedge queue_clock[c]) begin
-      entry <= {s4_context, s4_check1_errors};
+      always_ff @(posedge queue_clock[c]) begin
+        entry <= {s4_context, s4_check1_errors};
+      end
+
+      assign queue_memory[c] = entry;
     end
-
-    assign queue_memory[c] = entry;
+  end else begin : g_no_queue_store
+    assign queue_clock = '0;
+    for (genvar c = 0; c < 64; c++) begin : g_queue
+      assign queue_memory[c] = '0;
+    end
   end
 
   // In any interval a context completes at most one check more than it has
