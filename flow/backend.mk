@@ -1,0 +1,143 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, ECO, GDS and views of both levels
+# ============================================================================
+
+KLAYOUT         ?= klayout
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The fakeram and fakeregfile macros ship no GDS and stay black boxes
+BLACK_BOXES     := fake.*
+
+BACKEND_TCL     := $(SCRIPTS)/common.tcl $(SCRIPTS)/constraints.tcl $(SCRIPTS)/backend.tcl
+
+# Slack at global route (ps) below which detailed routing does not start
+ROUTE_SETUP_FLOOR ?= -40
+ROUTE_HOLD_FLOOR  ?= -10
+
+# The final report also loads the typical corner, where the clock-pin
+# slew limit applies.
+FINAL_CORNERS   := ss tt ff
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+SLICE_FINAL     := $(SLICE_BUILD)/final
+SLICE_BACKEND   := $(BACKEND_TCL) $(SLICE_SDC) $(SLICE_SETTINGS)
+SLICE_STREAM     = $(KLAYOUT) -zz -rd design=oht_slice -rd tech_file=$(KLAYOUT_TECH) \
+                   -rd def_file=$(SLICE_FINAL)/oht_slice.def -rd gds_file=$(SLICE_FINAL)/oht_slice.gds \
+                   -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+                   -rd cell_gds="$(CELL_GDS)" -rd black_boxes="$(BLACK_BOXES)" -r $(SCRIPTS)/stream_gds.py
+SLICE_HANDOFF_RUN   = env $(SLICE_ENV) $(OPENROAD) -no_splash -exit $(SCRIPTS)/views.tcl
+
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-final slice-views
+
+slice-cts: slice-place
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 6_cts \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(SLICE_BACKEND)) -v SIGNOFF_MODE \
+	  -o $(SLICE_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts.tcl
+	@cat $(SLICE_BUILD)/reports/cts_summary.txt
+
+slice-groute: slice-cts
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 7_groute \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(SLICE_BACKEND)) -v SIGNOFF_MODE \
+	  -o $(SLICE_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	@cat $(SLICE_BUILD)/reports/groute_summary.txt
+
+# The router's result depends on its thread count, which the stamp records
+slice-route: slice-groute
+	@env $(SLICE_ENV) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) ROUTE_HOLD_FLOOR=$(ROUTE_HOLD_FLOOR) $(STAGE) $(SLICE_BUILD) 8_route \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/7_groute.sha $(SCRIPTS)/detail_route.tcl $(SLICE_BACKEND)) -v SIGNOFF_MODE -v THREADS \
+	  -o $(SLICE_BUILD)/8_route.odb -o $(SLICE_BUILD)/8_route.spef \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/detail_route.tcl
+	@cat $(SLICE_BUILD)/reports/route_summary.txt
+
+slice-eco: slice-route
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 8_eco \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SLICE_BACKEND)) -v SIGNOFF_MODE -v THREADS \
+	  -o $(SLICE_BUILD)/8_eco.odb -o $(SLICE_BUILD)/8_eco.spef \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
+	@cat $(SLICE_BUILD)/reports/eco_summary.txt
+
+slice-final: slice-eco
+	@env $(SLICE_ENV) CORNERS="$(FINAL_CORNERS)" $(STAGE) $(SLICE_BUILD) 9_final \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_eco.sha $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SLICE_BACKEND)) -v SIGNOFF_MODE -v CORNERS \
+	  -o $(SLICE_FINAL)/oht_slice.odb -o $(SLICE_FINAL)/oht_slice.gds -o $(SLICE_FINAL)/oht_slice.spef \
+	  -o $(SLICE_BUILD)/reports/final.png \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/finish.tcl && $(SLICE_STREAM)'
+	@cat $(SLICE_BUILD)/reports/final_summary.txt
+
+# One session for each corner, because a second corner in the session
+# gives every view the slow corner's clock-to-output. The abstract from the
+# placed database is made first, so that it can never replace these views.
+slice-views: slice-final slice-abstract
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 10_views \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/9_final.sha $(SCRIPTS)/views.tcl $(SLICE_BACKEND)) -v SIGNOFF_MODE \
+	  -o $(SLICE_VIEWS)/oht_slice.lef -o $(SLICE_VIEWS)/oht_slice_slow.lib \
+	  -o $(SLICE_VIEWS)/oht_slice_typical.lib -o $(SLICE_VIEWS)/oht_slice_fast.lib \
+	  -o $(SLICE_VIEWS)/oht_slice.v -o $(SLICE_VIEWS)/oht_slice.spef -o $(SLICE_VIEWS)/oht_slice.sdc \
+	  -- bash -c 'CORNERS=ss VIEW=slow $(SLICE_HANDOFF_RUN) && CORNERS=tt VIEW=typical $(SLICE_HANDOFF_RUN) && \
+	              CORNERS=ff VIEW=fast $(SLICE_HANDOFF_RUN) && CORNERS=tt VIEW=abstract $(SLICE_HANDOFF_RUN)'
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_FINAL       := $(TOP_BUILD)/final
+TOP_BLOCK_TYPICAL := $(SLICE_VIEWS)/oht_slice_typical.lib
+TOP_BACKEND_ENV  = $(TOP_ENV) BLOCK_LIBS_TT="$(TOP_BLOCK_TYPICAL)"
+TOP_BACKEND     := $(BACKEND_TCL) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS_IN) $(TOP_BLOCK_TYPICAL)
+TOP_STREAM       = $(KLAYOUT) -zz -rd design=oht_top -rd tech_file=$(KLAYOUT_TECH) \
+                   -rd def_file=$(TOP_FINAL)/oht_top.def -rd gds_file=$(TOP_FINAL)/oht_top.gds \
+                   -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_BLOCK_LEF)" \
+                   -rd cell_gds="$(CELL_GDS) $(SLICE_FINAL)/oht_slice.gds" -rd black_boxes="$(BLACK_BOXES)" \
+                   -r $(SCRIPTS)/stream_gds.py
+
+.PHONY: top-cts top-groute top-route top-eco top-final
+
+top-cts: top-place
+	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 6_cts \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(TOP_BACKEND)) -v SIGNOFF_MODE \
+	  -o $(TOP_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts.tcl
+	@cat $(TOP_BUILD)/reports/cts_summary.txt
+
+top-groute: top-cts
+	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 7_groute \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(TOP_BACKEND)) -v SIGNOFF_MODE \
+	  -o $(TOP_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	@cat $(TOP_BUILD)/reports/groute_summary.txt
+
+top-route: top-groute
+	@env $(TOP_BACKEND_ENV) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) ROUTE_HOLD_FLOOR=$(ROUTE_HOLD_FLOOR) $(STAGE) $(TOP_BUILD) 8_route \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/7_groute.sha $(SCRIPTS)/detail_route.tcl $(TOP_BACKEND)) -v SIGNOFF_MODE -v THREADS \
+	  -o $(TOP_BUILD)/8_route.odb -o $(TOP_BUILD)/8_route.spef \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/detail_route.tcl
+	@cat $(TOP_BUILD)/reports/route_summary.txt
+
+top-eco: top-route
+	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 8_eco \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(TOP_BACKEND)) -v SIGNOFF_MODE -v THREADS \
+	  -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.spef \
+	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+top-final: top-eco
+	@env $(TOP_BACKEND_ENV) CORNERS="$(FINAL_CORNERS)" $(STAGE) $(TOP_BUILD) 9_final \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_eco.sha $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py \
+	    $(SLICE_FINAL)/oht_slice.gds $(TOP_BACKEND)) -v SIGNOFF_MODE -v CORNERS \
+	  -o $(TOP_FINAL)/oht_top.odb -o $(TOP_FINAL)/oht_top.gds -o $(TOP_FINAL)/oht_top.spef \
+	  -o $(TOP_BUILD)/reports/final.png \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/finish.tcl && $(TOP_STREAM)'
+	@cat $(TOP_BUILD)/reports/final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Every level to GDS
+# ----------------------------------------------------------------------------
+
+# The slice and its views come first, since the top is synthesised, placed
+# and balanced against them.
+.PHONY: signoff-build
+signoff-build:
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-final
