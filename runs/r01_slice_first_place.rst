@@ -1,6 +1,6 @@
-=============================
+==============================
 Run 1 and 3: First Slice Place
-=============================
+==============================
 
 The first full-size synthesis of ``oht_slice`` at WINDOW 4 gave 31,295 cells
 and was placed on a 125.28 um square at 44.3% utilisation (run 1). Setup met

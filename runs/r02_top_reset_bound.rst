@@ -1,6 +1,6 @@
-==============================
+==========================
 Run 2: Top Reset Pin Bound
-==============================
+==========================
 
 The first placement of ``oht_top`` stopped at -3548.8 ps on one path::
 

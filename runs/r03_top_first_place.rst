@@ -1,6 +1,6 @@
-==========================
+======================
 Run 4: First Top Place
-==========================
+======================
 
 ``oht_top`` was placed with the slice's abstract from run 3. The die came
 out at 518.40 x 170.64 um (3.04:1) and setup met at +0.3 ps at SS. The worst

@@ -1,6 +1,6 @@
-========================
+==================
 Run 5: Window Size
-========================
+==================
 
 The first synthesis replaces the planned sizes, and WINDOW is then set to
 bring the slice nearest 25,000 cells. Both sizes were synthesised and placed
