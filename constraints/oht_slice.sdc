@@ -16,9 +16,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-  set clk_period 10000
+  set clk_period     10000
+  set fabric_budget  5000
+  set bi_budget      5000
+  set top_budget     5000
 } else {
-  set clk_period 1000
+  set clk_period     1000
+  set fabric_budget  600
+  set bi_budget      550
+  set top_budget     500
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -60,9 +66,10 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # Fabric port
 # ----------------------------------------------------------------------------
 
-# The top's 500 ps budget plus 100 ps for its input buffer band.
+# The top's 500 ps budget plus 100 ps for its input buffer band, and half
+# the period in shift mode.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 [get_ports {fab_tvalid fab_tdata[*]}]
+set_input_delay {*}$outside -max $fabric_budget [get_ports {fab_tvalid fab_tdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {fab_tvalid fab_tdata[*]}]
 
 # ----------------------------------------------------------------------------
@@ -70,7 +77,7 @@ set_input_delay {*}$outside -min 0 [get_ports {fab_tvalid fab_tdata[*]}]
 # ----------------------------------------------------------------------------
 
 # The top registers the word again right above the slice.
-set_output_delay {*}$outside -max 550 [get_ports {bi_tvalid bi_tdata[*]}]
+set_output_delay {*}$outside -max $bi_budget [get_ports {bi_tvalid bi_tdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bi_tvalid bi_tdata[*]}]
 
 # ----------------------------------------------------------------------------
@@ -80,7 +87,7 @@ set_output_delay {*}$outside -min 0 [get_ports {bi_tvalid bi_tdata[*]}]
 set top_inputs [get_ports {rst_n ev_tready tti_tready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] tim_defect[*] bist_run}]
 set top_outputs [get_ports {ev_tvalid ev_tdata[*] tti_tvalid tti_tdata[*] cfg_ack cfg_rdata[*] bist_done bist_fail[*]}]
 
-set_input_delay {*}$outside -max 500 $top_inputs
+set_input_delay {*}$outside -max $top_budget $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
-set_output_delay {*}$outside -max 500 $top_outputs
+set_output_delay {*}$outside -max $top_budget $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs

@@ -56,7 +56,8 @@ step top_function signoff_step "$OUT/top_function" run signoff/oht_top.toml -j "
   --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 # ----------------------------------------------------------------------------
-# Flow through global placement of the slice, and the top's synthesis
+# Flow through global placement of the slice with its floorplan and scan
+# checks, and the top's synthesis
 # ----------------------------------------------------------------------------
 
 step slice_flow make THREADS="$THREADS" ci-flow
@@ -67,15 +68,9 @@ step top_synth make THREADS="$THREADS" top-synth
 # ----------------------------------------------------------------------------
 
 step slice_early signoff_step "$OUT/slice_early" run signoff/oht_slice.toml -j "$THREADS" \
-  --early build/oht_slice/place/oht_slice_gpl.odb
+  --early build/oht_slice/5_1_global.odb
 step top_early signoff_step "$OUT/top_early" run signoff/oht_top.toml -j "$THREADS" \
   --early build/oht_top/synth/oht_top.v
-
-# ----------------------------------------------------------------------------
-# Floorplan and scan targets
-# ----------------------------------------------------------------------------
-
-step floorplan make THREADS="$THREADS" check-floorplan
 
 echo
 for name in "${failures[@]}"; do
