@@ -35,7 +35,7 @@ Partition           ``oht_slice``, instances ``u_slice0`` to ``u_slice3``
 Clocks              ``clk`` (core, 1.000 ns), ``pclk`` (APB, 10 ns)
 Resets              ``rst_n`` (core), ``presetn`` (APB), both active low
 Modes               ``func``, ``shift``, ``mbist``
-Window size         ``WINDOW`` = 4 frames per context (3 supported)
+Window size         ``WINDOW`` = 3 frames per context (4 supported)
 ==================  ===========================================================
 
 The ports, registers and word formats are given in the interface
@@ -86,15 +86,26 @@ frame has 15,296 bytes and spans 273.1 cells.
 For each of its 64 contexts a slice keeps a window of ``WINDOW`` frame slots,
 a 16-bit base frame number (the oldest frame held) and a base-valid bit. Each
 slot holds 31 bits, packed as {rx_valid, rx_bip[7:0], count[13:0],
-parity[7:0]}. Slots 0 and 1 are in regfile 0 and slots 2 and 3 in regfile 1.
-At ``WINDOW`` 4 the base numbers are registers. At ``WINDOW`` 3 the base and a
-2-bit head (the slot of the base frame) sit in bits 48:31 of regfile 1. The
-base-valid bits are registers at either size.
+parity[7:0]}. The layout of the two regfile words at each window size is
+given below. The base-valid bits are registers at either size.
 
-At ``WINDOW`` 4 frame g uses slot g mod 4, which stays correct across the wrap
-because 4 divides 2^16. At ``WINDOW`` 3 the slot is counted from the head,
-(head + g - base) mod 3, because 2^16 is not a multiple of 3 and frames 65535
-and 0 would otherwise share slot 0 (counterexample M-2 in section 15).
+=========  ==========================================  ==========================================
+Regfile    ``WINDOW`` 3 (as built)                     ``WINDOW`` 4
+=========  ==========================================  ==========================================
+0          slot 0 in 30:0, slot 1 in 61:31             slot 0 in 30:0, slot 1 in 61:31
+1          slot 2 in 30:0, base in 46:31, head in      slot 2 in 30:0, slot 3 in 61:31
+           48:47, 63:49 unused
+registers  base-valid                                  base-valid, base (``oht_context_base_store``)
+=========  ==========================================  ==========================================
+
+At ``WINDOW`` 3 the slots are placed from the head, which is the slot of the
+base frame. Frame g uses slot (head + g - base) mod 3, because 2^16 is not a
+multiple of 3 and frames 65535 and 0 would share slot 0 under g mod 3
+(counterexample M-2 in section 15). When the window advances and keeps some of
+its slots, the head moves to the slot of the new base. When it keeps none
+(first cell, restart, or an advance past every slot) the new base takes slot
+0. At ``WINDOW`` 4 frame g uses slot g mod 4, which stays correct across the
+wrap because 4 divides 2^16.
 
 A slot whose frame has been checked is marked with a count of 3FFF hex and
 takes no more bytes.
@@ -119,9 +130,11 @@ otherwise                        advance: base = t - (WINDOW - 1), retire the sl
                                  that leave, apply
 ===============================  ===================================================
 
-A late cell is one whose first frame lies 1 to ``WINDOW`` frames below the
-base. Its PM bytes are dropped with it. Because t sets the new base, both
-frames of a cell that reaches f + 1 are held after an advance.
+Late and restart are decided on f, the frame of payload byte 0. An advance is
+decided on t, the newest frame that the cell touches. A late cell is one whose
+first frame lies 1 to ``WINDOW`` frames below the base, and its PM bytes are
+dropped with it. Because t sets the new base, both frames of a cell that
+reaches f + 1 are held after an advance.
 
 Applying a cell XORs parity0 into the slot of f and adds count0 to its count,
 and does the same for f + 1 with parity1 and count1 when the cell reaches it.
@@ -135,13 +148,20 @@ counted in RX_DISCARD.
 A check runs on a slot when its count reaches 15,240 and its received BIP-8 is
 present, in whichever order they arrive. The result is the number of bit
 errors, popcount(parity XOR rx_bip), from 0 to 8. The slot is then marked as
-checked. A cell can complete two checks. A reordered cell that closes frame f
-and carries the last missing OPU bytes of f + 1 completes f and f + 1 (for
-example the cell at row 4 column 3801 of frame f, with 24 OPU bytes of f and
-18 bytes of f + 1). A cell with the BIP-8 byte lies in row 3, so it can
-complete f - 2 and, when reordered, f. No cell completes three. The older
-frame is always check 0. At ``WINDOW`` 3 no cell completes two checks, because
-the BIP-8 of f + 1 travels in f + 3, which moves f out of the window.
+checked.
+
+At ``WINDOW`` 3 one cell cannot complete two checks. To close f and f + 1
+together, the BIP-8 of f + 1 must already be held, but it travels in f + 3,
+and its arrival moves f out of the window. To complete f - 2 and f together,
+the BIP-8 of f must be held, but it travels in f + 2, which moves f - 2 out.
+
+At ``WINDOW`` 4 a cell can complete two checks, but never three, and the
+older frame is always check 0. A reordered cell that closes frame f and
+carries the last missing OPU bytes of f + 1 completes both (for example the
+cell at row 4 column 3801 of frame f, with 24 OPU bytes of f and 18 of
+f + 1). A cell with the BIP-8 byte lies in row 3, so it can complete f - 2
+and, when reordered, f. The PM processor's second-check queue (section 5.2)
+is built only at this size.
 
 3.4 Incomplete Frames
 ---------------------
@@ -184,14 +204,17 @@ cells starts 56k bytes later and touches frame g + ``WINDOW`` when
 
     56k + 55 >= (WINDOW - 2) x 15,296 - 7658
 
-which at ``WINDOW`` 4 is 56k >= 22,879. The tolerance at each size is given
-below, for the worst cell and for a cell without the BIP-8 byte.
+with the BIP-8 byte as byte 0 of its cell, which is the worst case. At
+``WINDOW`` 3 this is 56k >= 7,583, so the cell holding the BIP-8 byte can be
+overtaken by up to 135 cells (7,560 bytes). A cell without the BIP-8 byte is limited by the
+last OPU byte of its frame instead, 56k + 55 >= (WINDOW - 1) x 15,296 + 1.
+The tolerance at each size is given below.
 
 ==========  ===================  =====================  =====================
 WINDOW      Worst case, bytes    Worst case, cells      Other cells
 ==========  ===================  =====================  =====================
-4           22,848               408                    818
 3           7,560                135                    545
+4           22,848               408                    818
 ==========  ===================  =====================  =====================
 
 Within this tolerance no cell is dropped and every complete frame is checked.
@@ -246,9 +269,10 @@ Stage    Edge    Unit                Work
 =======  ======  ==================  ===================================================
 
 The BI latency from the top's fabric port to its BI port is therefore 6 cycles
-without contention, against a limit of 12. A second check from one cell
-leaves one cycle later or, while newer check words fill the port, in the first
-cycle without one.
+without contention, against a limit of 12. Every one of the twelve testbench
+runs measures 6 cycles (section 15.3). At ``WINDOW`` 4 a second check from one
+cell leaves one cycle later or, while newer check words fill the port, in the
+first cycle without one.
 
 4.2 Context Word Timing
 -----------------------
@@ -304,8 +328,8 @@ The BI port carries one word per cycle at most. Its BDI is dAIS, dOCI, dLCK or
 each context, and a context whose BDI differs from it is pending. Words are
 sent in this priority:
 
-1. the first check word of the cell now in stage 4;
-2. a queued second check, from a 64-entry queue;
+1. the check word of the cell now in stage 4;
+2. at ``WINDOW`` 4 only, a queued second check from a 64-entry queue;
 3. a BDI word (BEI valid = 0) for the next pending context in round-robin
    order.
 
@@ -315,14 +339,24 @@ check word also clears a pending change.
 5.3 Delay of a BDI Change
 -------------------------
 
-In any interval of T cycles a context can complete at most T/272 checks from
-its share of the cells plus ``WINDOW`` checks of frames already held, so the
-slice sends at most T/272 + 256 check words. All 64 contexts can be pending at
-once, and round-robin serves a given context after at most 63 others. The last
-change leaves when T - T/272 - 256 >= 64, that is within 322 cycles, and the
-change detection and the BI registers add 3. A change of a defect or of
-``tim_defect`` is therefore seen at the top's BI port within 325 cycles. This
-bound is derived and has not been measured.
+The 15,240 OPU bytes of a frame take more than 272 cells, and the slice takes
+at most one cell per cycle. In any interval of T cycles the slice can therefore complete
+at most T/272 checks of frames started in the interval, plus the 64 x
+``WINDOW`` frames already held. All 64 contexts can be pending at once, and
+round-robin serves a given context after at most 63 others. The last change
+leaves when T - T/272 - 64 x ``WINDOW`` >= 64, and the change detection and
+the BI registers add 3 cycles. The derived bound at each size is given below
+with the delay measured by the testbench.
+
+==========  ====================  ===================================================
+WINDOW      Bound (derived)       Measured
+==========  ====================  ===================================================
+3           257 + 3 = 260 cycles  158 cycles, the largest in any run (``pm``)
+4           322 + 3 = 325 cycles  not measured at this size
+==========  ====================  ===================================================
+
+The testbench checks every BDI change against 325 cycles, the bound at
+``WINDOW`` 4.
 
 6 Buffering
 ===========
@@ -336,25 +370,41 @@ bounds below hold for every mix.
 =================  ======================  ==============  ==================================
 Stream             Storage                 Drain           Worst case at line rate
 =================  ======================  ==============  ==================================
-Counter updates    accumulator per         4 cycles per    256 cycles to drain 64 contexts,
-                   context, saturating     context         at most 3 checks and 2 STAT bytes
-                                                           added meanwhile
+Counter updates    accumulator per         4 cycles per    about 330 cycles to drain 64
+                   context, saturating     context         contexts, at most 3 checks and 2
+                                                           STAT bytes added meanwhile
 Trace bytes        one byte per context,   one byte per    512 cycles to drain 64 bytes, the
-                   one shared spare        8 cycles        spare is needed only by a context
-                                                           above 53% of line rate
+                   one shared spare and    8 cycles        spare is needed only by a context
+                   the output register                     above 53% of line rate
 Events             one coalescing entry    one per cycle   none lost, the flags are ORed
                    per context
 Second checks      64 entries and a head   one per free    at most 64 waiting
-                   register                BI cycle
+(``WINDOW`` 4)     register                BI cycle
 =================  ======================  ==============  ==================================
+
+A drain reads and writes both counter words of a context in 4 cycles, and no
+drain starts in a cycle that brings an increment, because the accumulators
+have one port. In a burst of all 64 contexts the increments arrive in 64
+consecutive cycles, so the last context is written about 64 + 64 x 4 = 320
+cycles after the first increment, and the pipeline adds a few more. This
+figure is derived. The trace byte offered on ``tti_tdata`` is held until the
+top takes it. A slice therefore holds up to 66 trace bytes, and one context
+up to three: one in the output register, one in its slot and one in the
+spare.
 
 The accumulator fields are 2 bits of near-end block errors, 5 of BIP-8
 errors, 2 of far-end block errors and 5 of BEI. An accumulator that would
 exceed a field saturates, and the loss is counted in OVERFLOW and flagged in
 the event of its context. A trace byte that finds its slot and the spare full
-is counted in the same way. At line rate neither can happen, because a context
-at full rate adds at most 3 checks (24 errors) and 2 STAT bytes while it
-waits.
+is counted in the same way. At line rate in normal operation neither can
+happen, because a context at full rate adds at most 3 checks (24 errors) and
+2 STAT bytes while it waits.
+
+Trace bytes can overflow after a core reset. The slices accept cells about
+134 cycles after ``rst_n`` rises, but the trace unit takes no trace byte until
+it has initialised its RAMs, about 2,050 cycles after ``rst_n`` rises (section
+7.2). A context that delivers more trace bytes in that time than it can hold
+loses the rest, and each loss is counted and flagged as above.
 
 7 Memories
 ==========
@@ -380,9 +430,13 @@ Liberty and LEF.
 After reset and after every BIST, each word is written to its empty value
 before traffic is accepted. The slice writes zero to the regfiles in the first
 64 cycles and to the counter RAM in 128 cycles. The top writes the two trace
-RAMs (encoded zero) and the defect RAM in 2,048 cycles. Cells are dropped and
-counted while a slice is not ready, and register accesses to a memory are held
-until it is.
+RAMs (encoded zero) in 2,048 cycles and the defect RAM in the first 256 of
+them. Cells are dropped and counted while a slice is not ready, and register
+accesses to a memory are held until it is. Counted from the rising edge of
+``rst_n`` at the top's pin, a slice accepts cells after 2 + 2 + 2 + 128 = 134
+cycles (synchroniser, reset pipeline at the top, reset pipeline in the slice,
+initialisation), and the trace unit takes trace bytes, defect updates and
+accesses after 2 + 2,048 = 2,050 cycles. Both figures are derived.
 
 BIST runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
 down) at core rate, one operation per cycle and 10 operations per word, on all
@@ -418,8 +472,9 @@ directions. ``scan_en`` is held at 0 in ``func`` and ``mbist`` and at 1 in
 8.2 Gates
 ---------
 
-Every clock gate is an ICGx2 cell behind ``oht_clock_gate``, with ``scan_en``
-as its test enable. Every gate whose registers take a reset value includes
+Every clock gate is instantiated as an ICGx2 cell behind ``oht_clock_gate``,
+with ``scan_en`` as its test enable. The clock tree stage upsizes the SRAM
+clock gates. Every gate whose registers take a reset value includes
 reset in its enable, so a synchronous reset reaches every such register. The
 gates of data words without reset (queue entries, trace slots, base numbers,
 accumulators) are enabled by their own write alone.
@@ -441,7 +496,8 @@ status counters    slice               any status increment or reset
 BIST               slice               BIST running or starting, or reset
 entry gates        slice PM, buffers   write of that entry, and reset where it has one
 macro clocks       every wrapper       access enable of that port
-trace pipeline     top trace unit      any operation in flight or reset
+trace pipeline     top trace unit      any operation, byte, update, access or event
+                                       waiting, initialisation, BIST, or reset
 dTIM registers     top trace unit      a dTIM update, initialisation or reset
 =================  ==================  =====================================================
 
@@ -459,8 +515,11 @@ Both resets are active low and synchronous after the top's synchronisers,
 because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` passes
 a two-stage synchroniser on ``clk`` and a two-stage pipeline placed beside each
 slice, and each slice registers it twice more. ``presetn`` passes a two-stage
-synchroniser on ``pclk``. Each side of the APB handshake also receives the
-other domain's reset through a reset synchroniser.
+synchroniser on ``pclk``. The ``pclk`` side of the APB bridge is cleared by
+the APB reset alone. The core side raises its acknowledge during either reset,
+taking the APB reset through a second reset synchroniser on ``clk``. The core
+reset reaches the ``pclk`` side only through that acknowledge, which ends a
+transfer in progress with an error and holds off a new one.
 
 9.1 Core Reset Alone
 --------------------
@@ -471,10 +530,12 @@ each slice initialises its memories for 128 cycles and the top for 2,048
 cycles. Every context is then unprovisioned, the counters and defect words are
 zero, and the expected traces are empty and must be written again. Cells that
 arrive during reset are ignored, and cells during initialisation are counted in
-DROP_INIT. An APB transfer in progress completes with ``pslverr`` once the core
-side shows its request cleared, so no access is performed after it was
-reported failed. A transfer that starts during a core reset waits with
-``pready`` low and is performed after the reset.
+DROP_INIT. An APB transfer in progress completes with ``pslverr``. The reset
+clears the core side's access before the acknowledge carries the error
+across, so no access is performed after it was reported failed. A transfer that starts during a core reset waits with
+``pready`` low and is performed after the reset. The acknowledge stays high
+after the reset until the ``pclk`` side has dropped its request, so a
+transfer cut by the reset is never started again.
 
 9.2 APB Reset Alone
 -------------------
@@ -495,17 +556,30 @@ lengths are as follows.
 =================  =================  ==========================================================
 Reset              Minimum            Derivation
 =================  =================  ==========================================================
-``rst_n``          34 ``clk`` cycles  2 (synchroniser) + up to 10 to the next ``pclk`` edge + 20
-                                      (two ``pclk`` stages) + 2 so the ``pclk`` side sees it held
-``presetn``        4 ``pclk`` cycles  2 (synchroniser) + 2 so the ``clk`` side takes it through
-                                      its own two stages within the same ``pclk`` cycles
-slice ``rst_n``    2 ``clk`` cycles   1 for the gate latches to open + 1 for the registers
+``rst_n``          35 ``clk`` cycles  2 (synchroniser) + up to 10 to the next ``pclk`` edge + 20
+                                      (acknowledge synchroniser on ``pclk``) + 3 (request
+                                      synchroniser on ``clk``, with one cycle for the
+                                      asynchronous sample)
+``presetn``        4 ``pclk`` cycles  2 (synchroniser) + 2 so that the acknowledge raised by the
+                                      ``clk`` side has crossed back before the ``pclk`` side
+                                      leaves reset
+slice ``rst_n``    1 ``clk`` cycle    the gate latches pass the reset term in the low phase of
+                                      the same cycle, so every register sees it at the next edge
 =================  =================  ==========================================================
 
+The ``rst_n`` minimum covers a transfer that the ``pclk`` side takes just
+before it sees the acknowledge raised by the reset. Its request must reach the
+core side while the reset still holds the acknowledge high. With a shorter
+reset the acknowledge can fall first, and the core side would then perform an
+access that the ``pclk`` side has already ended with ``pslverr``. The ``presetn``
+minimum keeps the ``pclk`` side from taking a new transfer while the core side
+still completes an old one, whose response it would otherwise return.
+
 The slice reset reaches the registers 4 cycles after the top's synchronised
-reset, and slice initialisation starts when it ends. These lengths are derived
-from the synchroniser chains. The testbench runs ``reset_core``, ``reset_apb``
-and ``reset_both`` apply each reset at its minimum length, alone and together.
+reset, and slice initialisation starts when it ends. All three lengths are
+derived. The testbench (``reset_core``, ``reset_apb`` and ``reset_both``)
+applies ``rst_n`` for 34 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles,
+alone and together. The four-state reset simulation applies 35 and 4.
 
 10 Scan
 =======
@@ -527,61 +601,105 @@ clocks with ``scan_en`` at 1.
 The slice outline is square at 48% utilisation of cells and macros. The macros
 are two fakeregfile_64x64 of 8.36 x 28.0 um and one fakeram7_128x64 of
 16.72 x 21.6 um, 829.3 um2 in all. The plan estimated 4,500 um2 of cells after
-clock tree and repair, which gave
+clock tree and repair, which gave a side of about 105 um. The floorplan stage
+now derives the side from the scan netlist's cell and tap area A, grown by 15%
+for the tree and repair, with a core margin of 1.08 um on each side and the
+die on a 2.16 um grid (whole sites, rows and M5 tracks), so that every copy of
+the slice lands on the top's grids.
 
-    side = sqrt((4,500 + 829.3) / 0.48) = 105.4 um
+    core side = sqrt((1.15 A + 829.3) / 0.48)
 
-The first synthesis (``make slice-synth``) gave 5,389.6 um2 of cells and taps.
-Grown by 15% for the tree and repair, this sets
+    die side  = 2.16 x ceil((core side + 2 x 1.08) / 2.16)
 
-    core side = sqrt((5,389.6 x 1.15 + 829.3) / 0.48) = 121.0 um
+The outline at each netlist is given below.
 
-and with a 2.16 um margin on a 2.16 um grid the die is 123.12 um square. The
-first placement (``make slice-place``) reached 44.1% with 5,552.3 um2 of
-cells.
+=====================================  =========  ==========  ===========================
+Netlist                                Cells      Die (um)    Run
+=====================================  =========  ==========  ===========================
+``WINDOW`` 4                           32,715     125.28      3
+``WINDOW`` 3 with the second-check     29,719     118.80      5
+queue
+``WINDOW`` 3 as built                  27,747     114.48      7
+=====================================  =========  ==========  ===========================
+
+For the netlist as built A is 4,478.9 um2, so the core side is
+sqrt((1.15 x 4,478.9 + 829.3) / 0.48) = 111.6 um and the die is 114.48 um
+square. Run 7 placed it at 42.7% utilisation, which leaves the rest of the
+48% for the tree, the hold buffers and repair.
 
 The 10 x 10 um keep-out at the south-east corner, beside the fabric port, is
 reserved for a process and voltage monitor. It has no cells and no wires on any
 layer, supply straps included, and the slice abstract carries the blockage on
-every layer. The fabric pins are spread along the south edge in byte-lane
-order, clear of the keep-out. The classifier and parity trees lie in a band
-along the south edge, the context engine and its regfiles in the middle, and
-the PM processor, the counter RAM and the interfaces to the top along the north
-edge. Each macro faces its pin edge (left, M4) towards the logic that uses it,
-with room for about five hold buffers on each input. Slice signals use M1 to
-M5. The grid is M1 and M2 rails with M5 and M6 straps, and the M6 straps are
-the slice's supply pins.
+every layer. The rows under it are shortened, so that no rail or tap enters
+it. The fabric pins are spread along the south edge in byte-lane order, clear
+of the keep-out. The classifier and parity trees lie in a band along the south
+edge, the context engine and its regfiles in the middle, and the PM processor,
+the counter RAM and the interfaces to the top along the north edge. Each macro
+faces its pin edge (left, M4) towards the logic that uses it, with room for
+about five hold buffers on each input. Slice signals use M1 to M5. The grid is
+M1 and M2 rails with M5 and M6 straps, and the M6 straps are the slice's
+supply pins.
 
 11.2 Top
 --------
 
-The top is about 3:1. The four slices sit in a row along the south edge in
-orientation R0, above a band of 4.32 um that holds the top's fabric input
-buffers, with channels of 4.32 um (at most 10 um). The two fakeram7_2048x39 are
+The four slices sit in a row along the south edge in orientation R0, slice N
+at x = N (S + c), above a band of 4.32 um that holds the top's fabric input
+buffers. S is the slice side and c the channel. The two fakeram7_2048x39 are
 166.6 um tall, more than the die height, so they are turned 90 degrees
-(166.6 x 20.33 um) and lie side by side above the slices with their pins facing
-south. The fakeram7_256x32 (42.0 um tall) is turned beside them
-(42.0 x 8.36 um). On a turned macro the M4 supply pins run north to south and
-are joined from crossing M6 straps. The top's logic fills the strip between the
-macros and the slices' north edges. The event port is at the middle of the
-north edge, each BI port above its slice and APB near the west end.
+(166.6 x 20.33 um) and lie at the two ends of the north edge with their pins
+facing south. The west one is turned R90 and the east one MXR90, so that both
+read ports face the trace unit between them. The fakeram7_256x32 (42.0 um
+tall) is turned R90 as well (42.0 x 8.36 um) and stands 2.16 um east of the
+west trace RAM. The room between the two trace RAMs holds the trace unit,
+the event merge and the defect RAM, and the strip below the RAMs holds the
+remaining logic and the hold buffers at the RAM pins. On a turned macro the M4
+supply pins run north to south and are joined from crossing M6 straps. The
+event port is at the middle of the north edge, the core clock and reset 20 um
+east of it, each BI port above its slice, APB above the west part of slice 0
+and scan above the east part of slice 3.
 
-The width is set by the slices and the height by the stack of band, slice,
-turned RAMs and the strip for the north port buffers.
+The outline is derived from the utilisation target. The die area is the
+top's cells (the scan netlist's cell area grown by 30%) and macros over 55%, plus the four
+slices. The channel c is the one that makes an outline of that area 3:1 wide,
+but at least 0.432 um and at most 10 um, on a 0.432 um grid. The height holds that
+area, but never less than the stack of band, slice, strip and turned RAM with
+one M5 pitch (0.048 um) to spare, and is rounded up to whole rows of
+0.27 um. The core stops one row short
+of the north edge and two short of the south edge.
 
-    core width  = 4 x 123.12 + 3 x 4.32 = 505.44 um
+    width  = 4 S + 3 c
 
-    core height = 4.32 + 123.12 + 20.33 + 4.32 + 10.0 = 162.09 um, 164.16 um on the grid
+    height = max(area / width, rows(4.32 + S + 6.21) + 20.33 + 0.048 + 0.27)
 
-With 2.16 um margins the die is 509.76 x 168.48 um (3.03:1). The plan assumed
-105 um slices and gave about 440 x 146 um. Utilisation outside the slices
-counts the top's cells and macros over the die area less the slices. At the
-first synthesis (``make top-synth``) it is (1,216.2 + 7,125.1) / 22,339 = 37%,
-below the 55% target, because the stack and not the cell area sets the height.
-The target stays pending until the top's logic or outline changes.
+The outline follows the slice. Run 6 placed the top on the ``WINDOW`` 4 slice
+of run 3, where the stack sets the height. Run 8 placed it on the ``WINDOW`` 3
+slice of run 7, where the area sets the height and the extra height goes to
+the strip. In both the channel stays at its minimum. The placed outlines are
+compared below.
 
-Top signals use M1 to M7, and M8 and M9 carry only power. The top's straps are
-cut around each slice keep-out, and no bump lies over one.
+=======================================  ======================  ======================
+Figure                                   Run 6                   Run 8
+=======================================  ======================  ======================
+Slice side S                             125.28 um               114.48 um
+Die                                      502.416 x 156.600 um    459.216 x 148.500 um
+Aspect                                   3.21:1                  3.09:1
+Channels                                 0.432 um                0.432 um
+Strip between slices and trace RAMs      6.24 um                 8.93 um
+Utilisation outside the slices, core     55.8%                   56.0%
+Utilisation outside the slices, die      54.4%                   54.7%
+=======================================  ======================  ======================
+
+The strip of run 6 is 6.24 um rather than 6.21 um because each turned RAM is
+moved north onto the tracks. The utilisation over the die is derived from
+that over the core, since the core leaves out the three rows of margin.
+
+The monitor keep-out of slice N lies from (N (S + c) + S - 10, 4.32) to
+(N (S + c) + S, 14.32) um. In run 6 this is (115.28 + 125.712 N, 4.32) to
+(125.28 + 125.712 N, 14.32) um, and in run 8 (104.48 + 114.912 N, 4.32) to
+(114.48 + 114.912 N, 14.32) um. Top signals use M1 to M7, and M8 and
+M9 carry only power. The top closes every routing layer over each keep-out,
+its straps are cut around it, and no bump lies over one.
 
 12 Power Grid and IR Drop
 =========================
@@ -637,30 +755,40 @@ port, 450 ps on the BI ports and 4.5 ns each way on APB.
 14 Size Plan
 ============
 
-The plan and the first synthesis of each level (``make slice-synth`` and
-``make top-synth``) are compared below. The synthesis figures replace the
-plan.
+The first synthesis sets ``WINDOW`` to bring the slice nearest the planned
+25,000 cells. It gave 32,715 cells at ``WINDOW`` 4 (run 3) and 29,719 at
+``WINDOW`` 3 (run 5). Both are above 25,000, so ``WINDOW`` is 3, the nearer.
+At that size the base frame number moves into the regfile word and the 64
+base registers go, which takes the context engine from 6,407 to 3,386 cells,
+and the reorder tolerance falls from 408 to 135 cells. Because one cell can no
+longer complete two checks, the second-check queue is then built only at
+``WINDOW`` 4, which removes about 1,970 cells from the PM processor.
 
-=====  ===========================  ======  ================================
-Level  Unit                         Plan    First synthesis
-=====  ===========================  ======  ================================
+The plan is compared below with the synthesis of the design as built (runs 7
+and 8).
+
+=====  ===========================  ======  ======================================
+Level  Unit                         Plan    Synthesis, ``WINDOW`` 3
+=====  ===========================  ======  ======================================
 slice  ingress                       1,500   1,127
 slice  byte classifier               6,500   3,904
-slice  context engine                5,500   6,407
-slice  PM processor and buffers      8,500  13,180 (PM, counters, trace)
-slice  events, configuration, BIST   3,000   6,054 (events, control)
+slice  context engine                5,500   3,386
+slice  PM processor and buffers      8,500  12,048 (PM 4,417, counters 3,903,
+                                                   trace 3,728)
+slice  events, configuration, BIST   3,000   6,679 (events 3,443, control 3,236)
 slice  wrappers and glue                 0     603
-slice  total                        25,000  31,275
+slice  total                        25,000  27,747
 top    APB bridge and registers      3,000   1,262
-top    trace unit, defect state      4,000   6,447
+top    trace unit, defect state      4,000   6,456
 top    event merge                   4,000     643
 top    MBIST, BI, reset              5,000     372
-top    total                        16,000   8,724
-=====  ===========================  ======  ================================
+top    total                        16,000   8,733
+=====  ===========================  ======  ======================================
 
-The design comes to 4 x 31,275 + 8,724 = 133,824 cells. The slice is above
-25,000 at either window size, so ``WINDOW`` stays at 4, which gives the larger
-reorder tolerance. No synthesis at ``WINDOW`` 3 has been run.
+The design comes to 4 x 27,747 + 8,733 = 119,721 cells. The slice stays above
+its plan mainly in the per-context buffers of the PM processor, the counter
+store and the trace and event buffers. The top's 9 cells more than in run 4
+(8,724) come from the trace unit's byte placement (DR-24 in the design review).
 
 15 Verification
 ===============
@@ -715,7 +843,11 @@ oht_context_pipeline           8,479,943   167 s    two checks from one cell, ol
 The pipeline model leaves out a jump, a loss and a clear in the same run, more
 than one held cell per run, and a mid-frame start of context 0 other than one
 byte in (context 1 always starts in mid-frame). These cuts keep the run under
-five minutes. The PM processor beyond the check words is not modelled.
+five minutes. The pipeline model is built at ``WINDOW`` 4 only, with the base
+in registers and slot g mod 4. The ``WINDOW`` 3 pipeline as built, with the
+base and head in the regfile word and in each bypass result, is covered by the
+frame protocol model at 3 and by the testbench, not by the pipeline model. The
+PM processor beyond the check words is not modelled.
 
 15.2 Findings
 -------------
@@ -768,6 +900,22 @@ and is written from this specification. Its twelve runs are ``full``,
 ``quarter``, ``idle``, ``window``, ``pm``, ``trace``, ``reset_core``,
 ``reset_apb``, ``reset_both``, ``mbist``, ``backpressure`` and ``config``.
 Each prints ``FIGURE bi_latency_cycles N`` and the full run also prints
-``FIGURE odu_gbps N``. Each counterexample above needs a case in the ``window``
+``FIGURE odu_gbps N``. Each counterexample above has a case in the ``window``
 run (M-1 to M-5, M-9, M-10) or the ``config`` run (M-6, M-7), and M-8 is
-covered by back-to-back cells of one context at gaps of 0 to 3 cycles.
+covered by back-to-back cells of one context at gaps of 0 to 3 cycles. At
+``WINDOW`` 3 the cell of M-9 arrives late instead of completing two checks,
+and the run checks that outcome against the reference model.
+
+All twelve runs pass at commit 2e581fd in Verilator, in about 14 s together.
+Their figures are given below.
+
+=================  ==========================  ===================================
+Figure             Result                      Run
+=================  ==========================  ===================================
+BI latency         6 cycles                    every run
+ODU throughput     1792.0 Gb/s (4 x 448)       ``full``
+Largest BDI delay  158 cycles (bound 260)      ``pm``
+=================  ==========================  ===================================
+
+The counter drain, the initialisation times and the slice reset of one cycle
+are derived and are not measured by the testbench.
