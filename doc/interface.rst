@@ -27,7 +27,7 @@ arrival at the port registers.
 Port                                   Dir     Clock  Budget          Function
 =====================================  ======  =====  ==============  =======================================
 ``clk``                                in             1.000 ns        core clock (10 ns in ``shift``)
-``rst_n``                              in                             core reset, active low, at least 34 cycles
+``rst_n``                              in                             core reset, active low, at least 35 cycles
 ``pclk``                               in             10 ns           APB clock, asynchronous to ``clk``
 ``presetn``                            in                             APB reset, active low, at least 4 cycles
 ``fabN_tvalid`` (N = 0 to 3)           in      clk    500 ps          cell valid, no back-pressure
@@ -59,7 +59,7 @@ specification, section 13.
 Port                                     Dir     Budget  Function
 =======================================  ======  ======  ================================================
 ``clk``                                  in              core clock
-``rst_n``                                in      500 ps  reset from the top's pipeline, at least 2 cycles
+``rst_n``                                in      500 ps  reset from the top's pipeline, at least 1 cycle
 ``fab_tvalid``, ``fab_tdata[511:0]``     in      600 ps  fabric cell
 ``bi_tvalid``, ``bi_tdata[11:0]``        out     550 ps  BI word, registered again by the top
 ``ev_tvalid``, ``ev_tdata[15:0]``        out     500 ps  slice event word (section 4.3)
@@ -78,8 +78,12 @@ Port                                     Dir     Budget  Function
 =======================================  ======  ======  ================================================
 
 ``ev`` and ``tti`` transfer a word when valid and ready are both 1 at a rising
-edge. A word offered on ``ev_tdata`` or ``tti_tdata``
-stays offered, unchanged, until it is taken.
+edge. A word offered on ``ev_tdata`` or ``tti_tdata`` stays offered,
+unchanged, until it is taken. The trace byte held on ``tti_tdata`` is part of
+the slice's trace storage, so one context can hold three bytes (the
+specification, section 6). After a core reset the top takes no trace byte
+until its trace unit has initialised, which ends long after the slices accept
+cells again (the specification, section 7.2).
 
 4 Word Formats
 ==============
@@ -119,7 +123,11 @@ Bits        Field       Content
 
 A slice keeps one pending event per context. Bits 5 to 0 are ORed in and
 cleared when the event is taken, and bits 9 to 6 carry the latest defect
-values. Events are sent round-robin over the contexts.
+values. Events are sent round-robin over the contexts. Only a cell with a STAT
+byte moves the defect persistence, and the event of any other cell (a late,
+incomplete or check-only cell) carries the stored defects. After a
+provisioning clear, bit 5 is set in the event of the first STAT byte of the
+context, even when no defect changes, so the top learns the cleared state.
 
 ==========  ================================================================
 Bits        Field
@@ -132,7 +140,8 @@ Bits        Field
 5           a defect changed since the context's last event
 4           near-end block error since the last event
 3           far-end block error (BEI 1 to 8) since the last event
-2           incomplete frame since the last event
+2           incomplete frame (a slot with OPU bytes retired unchecked) since the
+            last event
 1           late cell since the last event
 0           counter accumulator or trace buffer overflow since the last event
 ==========  ================================================================
@@ -180,15 +189,33 @@ Bits        Field
 The APB3 slave takes a transfer in its access phase (``psel`` and ``penable``
 at 1). It holds the transfer, passes it to the core through a four-phase
 handshake and raises ``pready`` when the core's answer has crossed back
-through the two ``pclk`` synchroniser stages. A transfer waits with
-``pready`` low while the core is in reset, initialises or runs BIST, and is
-performed afterwards. ``paddr[1:0]`` are ignored.
+through the two ``pclk`` synchroniser stages. ``paddr[1:0]`` are ignored.
+
+A transfer that starts while the core is in reset waits with ``pready`` low
+and is performed after the reset. Once the core is out of reset, how long an
+access waits depends on its target, as listed below. A slice and the trace
+unit each initialise their memories after reset and after BIST (the
+specification, section 7.2).
+
+=============================================  ============================================
+Target                                         Answered
+=============================================  ============================================
+ID, BIST_CTRL, BIST_STATUS, ECC_INJECT,        at once, also during initialisation and BIST
+ECC_STATUS, unmapped addresses
+writes to DEFECT and TTI_RECEIVED              at once, and ignored
+DEFECT and TTI_RECEIVED reads, TTI_EXPECTED    once the trace unit has initialised and no
+reads and writes                               BIST runs
+slice CTX_CFG and status counters              at once, also during initialisation and BIST
+slice COUNTER                                  once that slice's memories are ready
+=============================================  ============================================
 
 ``pslverr`` is 1 with ``pready`` in two cases: a read of a trace word with an
-uncorrectable error, and a transfer cut by a core reset. A transfer cut by a
-core reset ends only after the core side has shown its request cleared, so an
-access reported as failed is never performed. Unmapped addresses read 0 and
-ignore writes, and writes to read-only registers are ignored, all with
+uncorrectable error, and a transfer cut by a core reset. The ``pclk`` side is
+cleared by ``presetn`` alone and learns of a core reset only through the
+acknowledge, which the reset raises with an error. The reset clears the
+access in flight before that error reaches the ``pclk`` side, so an access
+reported as failed is never performed afterwards. Unmapped addresses read 0
+and ignore writes, and writes to read-only registers are ignored, all with
 ``pslverr`` at 0.
 
 5.2 Register Map
@@ -242,12 +269,26 @@ Bits        Field
 31:15       0
 ==========  ================================================================
 
-A multiframe is indices 0 to 31 in order. At index 31, with no index skipped
-since index 0, the count increments (saturating at 3) if bit 8 is 0 and is set
-to 1 otherwise. When the count reaches 3 the trace is accepted (bit 5) and
-dTIM takes the value of bit 9. A skipped index marks the multiframe as
-differing. A change of dTIM is sent as a top event of kind 1 and drives
-``tim_defect`` of the slice. An acceptance is sent as kind 2.
+A multiframe is indices 0 to 31 in order. Each trace byte is compared with
+the byte of the same index in TTI_RECEIVED (bit 8) and in TTI_EXPECTED
+(bit 9), and is then stored in TTI_RECEIVED. A word read with an
+uncorrectable error counts as differing. The count moves as follows.
+
+* Index 0 starts a multiframe and bits 8 and 9 start again from its byte. If
+  another index was expected, the previous multiframe lost its tail and the
+  count is set to 0.
+* An index other than the expected one is a skipped index. It sets bit 8,
+  sets the count to 0, and the rest of the multiframe is ignored until the
+  next index 0.
+* At index 31 of a multiframe with no skipped index, the count is set to 1 if
+  bit 8 is 1 and is otherwise incremented, saturating at 3.
+
+At the end of every multiframe that leaves the count at 3, the trace is
+accepted (bit 5, which then stays set) and dTIM takes the value of bit 9. A
+top event of kind 2 is sent each time the count reaches 3 from 2, so a trace
+that was interrupted is reported again once it has been accepted again. A
+change of dTIM is sent as kind 1 and drives ``tim_defect`` of the slice. When
+one multiframe gives both, kind 2 goes first.
 
 7 Slice Configuration
 =====================
@@ -282,7 +323,8 @@ The slice configuration map is given below. Addresses are word addresses.
 0x141            DROP_HEADER   RO      cells dropped for the header or an unprovisioned context
 0x142            DROP_INIT     RO      cells dropped during initialisation or BIST
 0x143            LATE          RO      late cells dropped
-0x144            INCOMPLETE    RO      frames retired unchecked
+0x144            INCOMPLETE    RO      frames with OPU bytes retired unchecked (a slot holding
+                                       only a received BIP-8 is not counted)
 0x145            RX_DISCARD    RO      received BIP-8 bytes for frames no longer held
 0x146            OVERFLOW      RO      accumulator and trace buffer overflows
 0x147            CHECKS        RO      BIP-8 checks done
@@ -302,7 +344,7 @@ Requests                                   Outcome
 =========================================  ==========================================================
 Counter update and APB read of the same    The read returns the RAM value. Increments still in the
 counter                                    context's accumulator are not included and are added by
-                                           a later drain, within 256 cycles at line rate.
+                                           a later drain, within about 330 cycles at line rate.
 Counter update and APB write of the same   The written value is stored, and increments still
 counter                                    pending are added to it afterwards.
 Expected-trace write and a trace byte of   Operations are done in grant order, and an access is
@@ -311,19 +353,23 @@ the same context                           granted before a byte waiting in the 
                                            one granted before with the old. The multiframe in
                                            progress can mix both, and dTIM follows the new trace
                                            from the next complete multiframe.
-cfg access during initialisation or BIST   Counter accesses are held, with ``cfg_ack`` deferred,
-                                           until the memories are ready. CTX_CFG and status
-                                           accesses are answered at once. Trace and defect
-                                           accesses at the top are held until the trace unit is
-                                           initialised.
-Two checks in one cycle (one cell)         The first check word leaves at once, the second from the
-                                           queue in the next cycle without a newer check word. Both
-                                           are counted in CHECKS and in the counters.
+Access during initialisation or BIST       Counter accesses are held, with ``cfg_ack`` deferred,
+                                           until the slice's memories are ready. Trace and defect
+                                           accesses are held until the trace unit is ready. Every
+                                           other access is answered at once (section 5.1).
+Trace byte while the trace unit            The byte waits in the slice. A byte that finds no room
+initialises                                for its context is lost, counted in OVERFLOW and flagged
+                                           in bit 0 of its context's event.
+Two checks in one cycle (one cell)         Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first
+                                           check word leaves at once and the second from the queue
+                                           in the next cycle without a newer check word. Both are
+                                           counted in CHECKS and in the counters.
 Provisioning write and cells of that       Cells updated before the clear keep their results. Cells
 context in flight                          updated after it see an empty window.
 ECC_STATUS write and a new ECC event in    The clear wins and the event is not counted.
 the same cycle
 BIST_CTRL start while BIST runs            Ignored.
-BI word: check, queued check and BDI       A new check word goes first, then a queued second check,
-change in one cycle                        then a BDI word, round-robin over pending contexts.
+BI word: check, queued check and BDI       A new check word goes first, then at ``WINDOW`` 4 a queued
+change in one cycle                        second check, then a BDI word, round-robin over pending
+                                           contexts.
 =========================================  ==========================================================
