@@ -14,8 +14,11 @@ it, working concrete cases through the design to break it. Their findings are
 DR-1 to DR-12 from the first round and DR-13 to DR-16 from the second. DR-17
 to DR-23 are the faults found by the Murphi models of the window protocol and
 the update pipeline, numbered M-1 to M-7 in the specification, section 15.2.
-Each finding is listed below with its failing case, its severity, the fix or
-the reason for none, and the test or run that covers it.
+DR-24 and DR-25 are faults found later in sign-off runs and testbench runs of
+the RTL. Each finding is listed below with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. The
+design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
+4 are marked as such.
 
 =====  ========  ==========================================  ==========================================  ============================
 No.    Severity  Failing case                                Fix, or reason for none                     Covered by
@@ -26,20 +29,26 @@ DR-1   high      A frame that can never reach 15,240 OPU     A cell at distance 
                  start or a frame jump) stays open, the      no BEI. A received BIP-8 for a frame no
                  window fills and the context stops for      longer held is discarded. Provisioning
                  good.                                       clears the window.
-DR-2   medium    At WINDOW 4 the slots fill the 128-bit      A 16-bit base frame number per context, in  Frame protocol model;
-                 word, so a frame is known only modulo 8     the word at WINDOW 3 and in registers at    testbench run window (jumps
-                 and a jump of 1,008 frames adds new bytes   WINDOW 4, with 31-bit slots.                of 1,008 and across the
-                 to an old frame.                                                                        wrap)
+DR-2   medium    At WINDOW 4 the slots fill the 128-bit      A 16-bit base frame number per context,     Frame protocol model;
+                 word, so a frame is known only modulo 8     with 31-bit slots. At WINDOW 3 it is held   testbench run window (jumps
+                 and a jump of 1,008 frames adds new bytes   in bits 46:31 of regfile 1, with the head   of 1,008 and across the
+                 to an old frame.                            in 48:47. At WINDOW 4 it is held in         wrap)
+                                                             registers.
 DR-3   medium    The read data was registered one cycle      Read issued at edge 2, data registered at   Pipeline model (M-8 shows
                  after the regfile had already replaced it   edge 3, write at edge 5, old word on a      the third result is needed);
                  with the next cell's word.                  read and write of one address at one edge,  testbench back-to-back cells
                                                              bypass of the three results not yet in the  of one context
                                                              read data.
-DR-4   high      With a toggle handshake and separately      Four-phase handshake. Each side cleared by  Testbench runs reset_core,
-                 reset halves, an APB reset alone repeats    its own reset and by the other's through a  reset_apb and reset_both, in
-                 the last write, and a core reset during a   synchroniser. pslverr only after the core   each cycle of a transfer and
-                 write performs a write already reported as  side shows its request cleared.             with an access in the first
-                 failed.                                                                                 cycle after each reset
+DR-4   high      With a toggle handshake and separately      Four-phase handshake. As built, the pclk    Testbench runs reset_core,
+                 reset halves, an APB reset alone repeats    side is cleared by presetn alone. The core  reset_apb and reset_both, in
+                 the last write, and a core reset during a   side's acknowledge is raised by either      each cycle of a transfer and
+                 write performs a write already reported as  reset (presetn through a synchroniser on    with an access in the first
+                 failed.                                     clk) and carries the core reset across, so  cycle after each reset
+                                                             a transfer in progress ends with pslverr
+                                                             after its access was cleared, and a new
+                                                             one waits. The acknowledge falls only with
+                                                             no access in flight and the request seen
+                                                             low. rst_n lasts at least 35 cycles.
 DR-5   high      A synchronous reset does not reach          Every gate whose registers take a reset     Four-state Icarus simulation
                  registers behind closed clock gates, so PM  value has reset in its enable. The minimum  from X; gate-level runs from
                  persistence and buffer valid bits keep      reset length covers the reset pipeline and  random starts
@@ -47,7 +56,9 @@ DR-5   high      A synchronous reset does not reach          Every gate whose re
 DR-6   medium    A BDI change finds no free cycle on the BI  A pending bit per context, a BDI word in    Testbench run pm, dTIM and
                  port during a 64-context burst and is       the first cycle with no check word, and a   defect changes during the
                  lost, displaces a check word or waits a     check word that carries the current BDI.    in-phase burst
-                 whole frame.                                The delay is bounded at 325 cycles.
+                 whole frame.                                The delay is bounded at 260 cycles at
+                                                             WINDOW 3 (325 at 4), and 158 were
+                                                             measured in run pm.
 DR-7   medium    The root gate closes when cells stop while  The root gate is enabled by the stage       Testbench runs pm and idle;
                  counter updates, trace bytes and events     valids, every buffer and queue not empty,   idle power after the queues
                  are still queued, so counter reads miss     pending counter work or configuration, a    drain
@@ -65,9 +76,11 @@ DR-10  medium    The top's straps and bumps ran over the     No cells and no wir
                  slices' monitor keep-outs, which must take  keep-out at either level. The top's straps
                  no routing.                                 are cut around it and no bump lies over
                                                              it.
-DR-11  medium    The fakeram7_256x32 (42.0 um tall) does     Turned 90 degrees beside the trace RAMs     Top floorplan and a pin-
-                 not fit upright in the band above the       with pins south, M4 supply pins joined      access trial route of the
-                 slices.                                     from crossing M6 straps.                    turned macros
+DR-11  medium    The fakeram7_256x32 (42.0 um tall) does     Turned 90 degrees with pins south, beside   Top floorplan and a pin-
+                 not fit upright in the band above the       the west trace RAM. The trace RAMs lie at   access trial route of the
+                 slices.                                     the two ends of the north edge, the east    turned macros (runs 6 and 8,
+                                                             one mirrored. M4 supply pins are joined     trial route only)
+                                                             from crossing M6 straps.
 DR-12  medium    With one source point per bump, the top's   Sources at the points of each bump's own    IR run at each level at full
                  1.9% share holds only to about 1.1 W/mm2,   M9 straps under its pad, wider M8 and M9    load on the first placed top
                  and half that with same-rail bumps 100 um   straps under the bumps, split kept at 1.9%
@@ -81,39 +94,58 @@ DR-14  high      The root gate closes while a BDI word or a  Every stage valid, 
                  lone cell is still in the pipeline,         and bist_run are enable terms of the root   stopped, then a tim_defect
                  because pending BDI and the stage valids    gate.                                       change must still give a BI
                  were not enable terms.                                                                  word
-DR-15  high      A reordered cell can complete two BIP-8     Two check results from stage 4 to stage 5,  Pipeline model (M-9);
-                 checks (row 4 column 3801 of frame f held   both counted, the second BI word queued.    testbench run window
-                 back, with 24 OPU bytes of f and 18 bytes
-                 of f + 1), but the pipeline carried one.
+DR-15  high      A reordered cell can complete two BIP-8     At WINDOW 3 it cannot happen, because the   Frame protocol model at
+                 checks (row 4 column 3801 of frame f held   BIP-8 of f + 1 travels in f + 3, which      WINDOW 3 (never two checks)
+                 back, with 24 OPU bytes of f and 18 bytes   moves f out of the window. At WINDOW 4 two  and pipeline model at 4
+                 of f + 1), but the pipeline carried one.    check results go from stage 4 to stage 5,   (M-9); testbench run window,
+                                                             both counted, and the second BI word is     where the cell arrives late
+                                                             queued. The queue is built only at WINDOW   at WINDOW 3
+                                                             4.
 DR-16  medium    The BIST select switches at 1 GHz, but      No case value on the BIST select in any     Sign-off timing run in every
                  case analysis by mode would fix it at 0 in  mode. Its paths are timed at 1 ns in both   mode
                  func and 1 in mbist, leaving its paths to   directions.
                  the wrappers untimed.
-DR-17  low       A cell delayed across a frame jump of 2 x   None in the logic. It lies outside the      Frame protocol model, M-1.
-                 WINDOW frames or more restarts the window,  reorder tolerance of 408 cells, and the     No testbench case yet
-                 retires new frames that would complete and  specification states the cost.
-                 counts its own frame a second time (M-1).
+DR-17  low       A cell delayed across a frame jump of 2 x   None in the logic. It lies outside the      Frame protocol model, M-1;
+                 WINDOW frames or more restarts the window,  reorder tolerance of 135 cells (408 at      testbench run window (a
+                 retires new frames that would complete and  WINDOW 4), and the specification states     held cell across a jump of 8
+                 counts its own frame a second time (M-1).   the cost.                                   frames back)
 DR-18  medium    At WINDOW 3 the slot g mod 3 breaks at the  The slot is counted from a 2-bit head kept  Frame protocol model at
-                 2^16 wrap, where frames 65535 and 0 share   beside the base at WINDOW 3. WINDOW 4       WINDOW 3 with the head, M-2.
-                 slot 0 (M-2).                               keeps g mod 4.                              No WINDOW 3 testbench run
+                 2^16 wrap, where frames 65535 and 0 share   beside the base at WINDOW 3. WINDOW 4       WINDOW 3 with the head, M-2;
+                 slot 0 (M-2).                               keeps g mod 4.                              every testbench run, built
+                                                                                                         at WINDOW 3 (run window
+                                                                                                         crosses the wrap)
 DR-19  medium    Counting a slot that holds only a received  Only slots with OPU bytes are counted as    Frame protocol model;
                  BIP-8 as incomplete adds frames that were   incomplete.                                 testbench run window checks
                  never received after every start, restart                                               INCOMPLETE
                  or jump (M-3).
-DR-20  low       A forward jump of one or two frames looks   None. Frame numbers alone cannot tell the   Frame protocol model, M-4.
-                 like lost frames, and the new source's      cases apart, and the specification states   No testbench case yet
-                 BIP-8 checks up to two old frames (M-4).    the limit.
-DR-21  low       A backward jump of fewer than 2 x WINDOW    None. The specification states the limit,   Frame protocol model, M-5.
-                 frames looks like late cells, drops the     and a restart needs a jump of 2 x WINDOW    No testbench case yet
-                 first new frames and can mix bytes into     frames or more.
-                 old slots (M-5).
-DR-22  high      A cell read before a provisioning clear     The clear removes base-valid from the       Pipeline model, M-6.
-                 and updated after it keeps the old window   register and from every result of the       Testbench run config needs a
-                 when base-valid is sampled with the read    context in stage 4 and the bypass, and      clear with a cell in flight
-                 (M-6).                                      from the sample of a cell in stage 2.
-DR-23  high      The result computed in the cycle of a       That result leaves stage 4 without base-    Pipeline model, M-7.
-                 clear sets base-valid again when it is      valid, so its write keeps the clear.        Testbench run config needs a
-                 written one edge later (M-7).                                                           clear with a cell in stage 3
+DR-20  low       A forward jump of one or two frames looks   None. Frame numbers alone cannot tell the   Frame protocol model, M-4;
+                 like lost frames, and the new source's      cases apart, and the specification states   testbench run window (a new
+                 BIP-8 checks up to two old frames (M-4).    the limit.                                  source two frames on at a
+                                                                                                         frame boundary)
+DR-21  low       A backward jump of fewer than 2 x WINDOW    None. The specification states the limit,   Frame protocol model, M-5;
+                 frames looks like late cells, drops the     and a restart needs a jump of 2 x WINDOW    testbench run window (a new
+                 first new frames and can mix bytes into     frames or more.                             source some frames back),
+                 old slots (M-5).                                                                        checked against the model
+DR-22  high      A cell read before a provisioning clear     The clear removes base-valid from the       Pipeline model, M-6;
+                 and updated after it keeps the old window   register and from every result of the       testbench run config (a
+                 when base-valid is sampled with the read    context in stage 4 and the bypass, and      clear while cells of the
+                 (M-6).                                      from the sample of a cell in stage 2.       context are in every stage)
+DR-23  high      The result computed in the cycle of a       That result leaves stage 4 without base-    Pipeline model, M-7;
+                 clear sets base-valid again when it is      valid, so its write keeps the clear.        testbench run config, as
+                 written one edge later (M-7).                                                           for DR-22
+DR-24  medium    The trace unit placed the received trace    The byte is placed by a compare at each of  The sign-off bench on the
+                 byte through a variable part-select. Yosys  the four fixed positions (commit            RTL as Yosys reads it (the
+                 writes that target out with a negative      5b770f2).                                   mutant check's runs without
+                 base, which Verilator reads from bit 0, so                                              a mutant); gate-level runs
+                 the pm, trace and config runs failed on
+                 the RTL as Yosys reads it in the mutant
+                 check's runs without a mutant.
+DR-25  medium    The PM processor moved the defect           Only a cell with a STAT byte moves the      Testbench run backpressure
+                 persistence counts for every cell, so the   counts, and the events of other cells
+                 events of late, incomplete and check-only   carry the stored defects (commit 5ad3efe).
+                 cells carried defect flags that no STAT
+                 byte had given. Found by run
+                 backpressure.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold
