@@ -660,13 +660,13 @@ east of it, each BI port above its slice, APB above the west part of slice 0
 and scan above the east part of slice 3.
 
 The outline is derived from the utilisation target. The die area is the
-top's cells (the scan netlist's cell area grown by 30%) and macros over 55%, plus the four
-slices. The channel c is the one that makes an outline of that area 3:1 wide,
-but at least 0.432 um and at most 10 um, on a 0.432 um grid. The height holds that
-area, but never less than the stack of band, slice, strip and turned RAM with
-one M5 pitch (0.048 um) to spare, and is rounded up to whole rows of
-0.27 um. The core stops one row short
-of the north edge and two short of the south edge.
+top's cells (the scan netlist's cell area grown by 30%) and macros over 55%,
+plus the four slices. The channel c is the one that makes an outline of that
+area 3:1 wide, but at least 0.432 um and at most 10 um, on a 0.432 um grid.
+The height holds that area, but never less than the stack of band, slice,
+strip and turned RAM with one M5 pitch (0.048 um) to spare, and is rounded up
+to whole rows of 0.27 um. The core stops one row short of the north edge and
+two short of the south edge.
 
     width  = 4 S + 3 c
 
@@ -697,8 +697,8 @@ that over the core, since the core leaves out the three rows of margin.
 The monitor keep-out of slice N lies from (N (S + c) + S - 10, 4.32) to
 (N (S + c) + S, 14.32) um. In run 6 this is (115.28 + 125.712 N, 4.32) to
 (125.28 + 125.712 N, 14.32) um, and in run 8 (104.48 + 114.912 N, 4.32) to
-(114.48 + 114.912 N, 14.32) um. Top signals use M1 to M7, and M8 and
-M9 carry only power. The top closes every routing layer over each keep-out,
+(114.48 + 114.912 N, 14.32) um. Top signals use M1 to M7, and M8 and M9
+carry only power. The top closes every routing layer over each keep-out,
 its straps are cut around it, and no bump lies over one.
 
 12 Power Grid and IR Drop
