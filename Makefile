@@ -54,3 +54,11 @@ check-floorplan-selftest:
 	fi
 	@grep -q "^FAIL  signal layers end at M6" $(SLICE_BUILD)/logs/check_floorplan_selftest.log
 	@echo "check_floorplan rejects a slice routed on M6, as it must"
+
+# ----------------------------------------------------------------------------
+# Landing tests
+# ----------------------------------------------------------------------------
+
+.PHONY: test
+test:
+	THREADS=$(THREADS) scripts/test.sh
