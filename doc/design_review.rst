@@ -15,7 +15,7 @@ DR-1 to DR-12 from the first round and DR-13 to DR-16 from the second. DR-17
 to DR-23 are the faults found by the Murphi models of the window protocol and
 the update pipeline, numbered M-1 to M-7 in the specification, section 15.2.
 DR-24 and DR-25 are faults found later in sign-off runs and testbench runs of
-the RTL. Each finding is listed below with its failing case, its severity,
+the RTL, and DR-26 in the pin access trial of the placed top. Each finding is listed below with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -146,6 +146,14 @@ DR-25  medium    The PM processor moved the defect           Only a cell with a 
                  cells carried defect flags that no STAT
                  byte had given. Found by run
                  backpressure.
+DR-26  high      The pins of the turned trace and defect     Open. A turned pin can be reached only by   Pin access trial on the
+                 RAMs have no access point. Their 24 nm M4   a wrong-way M4 stub or a via in the pin,    placed top (run 9)
+                 squares lie on the south edge of each       and neither is legal here. The outline
+                 macro, so the planar access along M4 runs   that stands the 2048x39 upright misses the
+                 along the edge into the next pin, and no    3:1 and 55% targets, so the choice needs a
+                 via fits beside the macro's M4              new review of the top floorplan.
+                 obstruction. The trial of DR-11 fails
+                 (DRT-0073 on rd_out[0] of all three).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold
