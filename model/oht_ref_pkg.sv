@@ -990,6 +990,7 @@ package oht_ref_pkg;
       trace.initialise();
       trace_events.delete();
       trace_event_cycle.delete();
+      hold_trace();
     endfunction
 
     // BIST wipes every memory but keeps provisioning and status counters
@@ -1005,6 +1006,7 @@ package oht_ref_pkg;
         slices[s].mem_ready = 1'b0;
       end
       trace.initialise();
+      hold_trace();
     endfunction
 
     function void set_ready(bit ready);
@@ -1023,13 +1025,28 @@ package oht_ref_pkg;
       trace.write_expected(g, w, word);
     endfunction
 
+    // The trace unit takes no byte from reset or BIST until it has
+    // initialised, and the bytes waiting in the slices are lost
     function void hold_trace();
       trace_held = 1'b1;
+      held_slice.delete();
+      held_context.delete();
+      held_index.delete();
+      held_byte.delete();
       for (int s = 0; s < SLICES; s++) begin
         trace_offered[s] = 1'b0;
         trace_spare[s]   = 1'b0;
         for (int c = 0; c < CONTEXTS; c++) trace_slot[s][c] = 1'b0;
       end
+    endfunction
+
+    function int trace_waiting(int s);
+      int total;
+      total = 0;
+      foreach (held_slice[i]) begin
+        if (held_slice[i] == s) total++;
+      end
+      return total;
     endfunction
 
     // The trace unit takes the waiting bytes once it is ready

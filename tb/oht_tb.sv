@@ -14,15 +14,18 @@ module oht_tb;
   // Figures of the specification
   // ==========================================================================
 
-  localparam int     CORE_RESET_CYCLES = 34;
-  localparam int     APB_RESET_CYCLES  = 4;
-  localparam int     RESET_ACT_CYCLES  = 12;
-  localparam int     RESET_EXIT_CYCLES = 12;
-  localparam int     SLICE_INIT_CYCLES = 128;
-  localparam int     BDI_BOUND_CYCLES  = 325;
-  localparam int     TIM_SETTLE_CYCLES = 10;
-  localparam int     APB_TIMEOUT       = 8000;
-  localparam longint WATCHDOG_CYCLES   = 2_000_000;
+  localparam int     CORE_RESET_CYCLES  = 35;
+  localparam int     APB_RESET_CYCLES   = 4;
+  localparam int     TRACE_INIT_CYCLES  = 2050;
+  localparam int     TRACE_GUARD_CYCLES = 32;
+  localparam int     TRACE_BYTE_CYCLES  = 12;
+  localparam int     RESET_ACT_CYCLES   = 12;
+  localparam int     RESET_EXIT_CYCLES  = 12;
+  localparam int     SLICE_INIT_CYCLES  = 128;
+  localparam int     BDI_BOUND_CYCLES   = 325;
+  localparam int     TIM_SETTLE_CYCLES  = 10;
+  localparam int     APB_TIMEOUT        = 8000;
+  localparam longint WATCHDOG_CYCLES    = 2_000_000;
 
   localparam int ADDRESS_ID          = 'h0000;
   localparam int ADDRESS_BIST_CTRL   = 'h0004;
@@ -132,6 +135,10 @@ module oht_tb;
   bit              ev_stalled;
   bit [63:0]       ev_stalled_data;
 
+  // Trace unit initialisation
+  longint          trace_ready_cycle;
+  longint          trace_free_from [SLICES];
+
   // Full-load window
   bit              window_open;
   bit [3:0]        window_mask;
@@ -157,6 +164,22 @@ module oht_tb;
   // ==========================================================================
   // Cycle loop: output checks, then the next cells
   // ==========================================================================
+
+  // Around the end of trace unit initialisation and while the bytes held
+  // then drain, whether a new trace byte finds room is not known exactly.
+  // Trace bytes therefore keep out of that window, and the drops before it
+  // are modelled.
+  function automatic bit trace_uncertain(int s);
+    return (model.trace_held && cycle >= trace_ready_cycle - TRACE_GUARD_CYCLES) || cycle < trace_free_from[s];
+  endfunction
+
+  function automatic bit carries_trace(bit [511:0] data);
+    int first;
+    int tti_position;
+    first        = (cell_row(data) - 1) * ROW_BYTES + cell_column(data) - 1;
+    tti_position = (PM_ROW - 1) * ROW_BYTES + PM_TTI_COL - 1;
+    return cell_frame(data) % 64 < 32 && first <= tti_position && tti_position < first + LANES;
+  endfunction
 
   function automatic void feed(int s, bit [511:0] data);
     cell_result_t result;
@@ -212,6 +235,13 @@ module oht_tb;
     cycle++;
     if (cycle > WATCHDOG_CYCLES) fail("watchdog: the run did not finish");
 
+    // Trace unit ready: the bytes held in the slices go on
+    if (model.trace_held && cycle >= trace_ready_cycle) begin
+      for (int s = 0; s < SLICES; s++)
+        trace_free_from[s] = cycle + TRACE_GUARD_CYCLES + TRACE_BYTE_CYCLES * model.trace_waiting(s);
+      model.release_trace(cycle);
+    end
+
     // Cells of the new cycle
     all_valid = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
@@ -222,9 +252,10 @@ module oht_tb;
         entry    = script[s].pop_front();
         valid[s] = entry[512];
         data     = entry[511:0];
+        if (valid[s] && trace_uncertain(s) && carries_trace(data))
+          fail($sformatf("scripted trace byte on port %0d while the trace unit leaves initialisation", s));
       end else if (traffic_on && traffic[s].active()) begin
-        valid[s] = 1'b1;
-        data     = traffic[s].next();
+        valid[s] = traffic[s].next(trace_uncertain(s), data);
       end
       fab_tvalid[s] <= valid[s];
       fab_tdata[s]  <= valid[s] ? data : fab_tdata[s];
@@ -392,13 +423,20 @@ module oht_tb;
     model.reset();
     board.reset();
     blind = 1'b1;
+    trace_ready_cycle = WATCHDOG_CYCLES;
+  endtask
+
+  // The trace unit takes trace bytes 2 + 2,048 cycles after rst_n rises
+  task automatic core_reset_end();
+    core_drive_delay();
+    rst_n = 1'b1;
+    trace_ready_cycle = cycle + TRACE_INIT_CYCLES;
   endtask
 
   task automatic core_reset(int length);
     core_reset_begin();
     cycles(length);
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
   endtask
 
   task automatic apb_reset(int length);
@@ -426,6 +464,7 @@ module oht_tb;
   task automatic wait_trace_ready();
     bit [31:0] data;
     apb_read(expected_address(0, 0), data);
+    if (trace_ready_cycle > cycle) trace_ready_cycle = cycle;
   endtask
 
   task automatic provision(int s, int c, bit enable);
@@ -461,8 +500,7 @@ module oht_tb;
     model.reset();
     board.reset();
     blind = 1'b1;
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
     @(posedge pclk);
     apb_drive_delay();
     presetn = 1'b1;
@@ -799,6 +837,7 @@ module oht_tb;
     for (int s = 0; s < SLICES; s++) begin
       foreach (used[s][i]) provision(s, used[s][i], 1'b1);
     end
+    wait_trace_ready();
 
     // Port 0: local reordering, a lost cell, a first frame of 40,000
     stream[1] = new_stream(0, 1, 500, 1000);
@@ -1208,21 +1247,17 @@ module oht_tb;
         wait (psel);
         cycles(k);
         asserted = cycle;
-        core_reset_begin();
-        if (apb_too) begin
-          @(posedge pclk);
-          apb_drive_delay();
-          presetn = 1'b0;
-        end
-        cycles(CORE_RESET_CYCLES);
-        core_drive_delay();
-        rst_n = 1'b1;
-        released = cycle;
-        if (apb_too) begin
-          repeat (APB_RESET_CYCLES) @(posedge pclk);
-          apb_drive_delay();
-          presetn = 1'b1;
-        end
+
+        // Both resets at their minimum lengths, presetn from the next pclk edge
+        fork
+          begin
+            core_reset_begin();
+            cycles(CORE_RESET_CYCLES);
+            core_reset_end();
+            released = cycle;
+          end
+          if (apb_too) apb_reset(APB_RESET_CYCLES);
+        join
       end
     join
 
@@ -1252,8 +1287,7 @@ module oht_tb;
     core_reset_begin();
     for (int s = 0; s < SLICES; s++) blind_cells[s] = 0;
     cycles(CORE_RESET_CYCLES);
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
     apb_expect(ADDRESS_ID, ID_VALUE, "ID after a core reset");
     traffic_on = 1'b0;
     wait_ready();
@@ -1276,8 +1310,7 @@ module oht_tb;
     stream = new_stream(0, 0, 9, 0);
     for (int s = 0; s < SLICES; s++) push_stream(s, stream, 20);
     cycles(CORE_RESET_CYCLES - RESET_ACT_CYCLES);
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
     cycles(RESET_EXIT_CYCLES);
     for (int s = 0; s < SLICES; s++) begin
       model.slices[s].in_reset = 1'b0;
@@ -1401,19 +1434,12 @@ module oht_tb;
     wait_ready();
 
     // Overlapping resets, one released before the other
-    @(posedge clk);
-    core_drive_delay();
-    rst_n = 1'b0;
-    quiet_until = cycle + RESET_ACT_CYCLES;
-    model.reset();
-    board.reset();
-    blind = 1'b1;
+    core_reset_begin();
     @(posedge pclk);
     apb_drive_delay();
     presetn = 1'b0;
     cycles(CORE_RESET_CYCLES);
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
     repeat (2 * APB_RESET_CYCLES) @(posedge pclk);
     apb_drive_delay();
     presetn = 1'b1;
@@ -1642,27 +1668,29 @@ module oht_tb;
     core_reset_begin();
     for (int s = 0; s < SLICES; s++) blind_cells[s] = 0;
     cycles(CORE_RESET_CYCLES);
-    core_drive_delay();
-    rst_n = 1'b1;
+    core_reset_end();
     apb_write(counter_address(1, 3, 2), 32'd77);
     wait_ready();
     model.slices[1].counter[3][2] = 77;
 
-    // Trace bytes wait while the trace unit initialises: the fourth and
-    // fifth of one context find the port, its slot and the spare taken
-    model.hold_trace();
-    provision(0, 5, 1'b1);
-    line = new_stream(0, 5, 0, 0);
-    for (int f = 0; f < 5; f++) push(0, overhead_cell(line, f));
+    // Trace bytes wait while the trace unit initialises: on every slice the
+    // fourth and fifth of one context find the port, its slot and the spare
+    // taken, and the first three must leave in order
+    for (int s = 0; s < SLICES; s++) begin
+      provision(s, 5, 1'b1);
+      stream[s] = new_stream(s, 5, 0, 0);
+      for (int f = 0; f < 5; f++) push(s, overhead_cell(stream[s], f));
+    end
     wait_scripts();
     apb_write(expected_address(5, 1), 32'hCAFE_F00D);
-    model.release_trace(cycle);
     model.write_expected(5, 1, 32'hCAFE_F00D);
     check_counters(1, 3);
     apb_expect(expected_address(5, 1), 32'hCAFE_F00D, "expected trace written during initialisation");
     drain();
-    check_received(5);
-    check_context(0, 5);
+    for (int s = 0; s < SLICES; s++) begin
+      check_received(s * CONTEXTS + 5);
+      check_context(s, 5);
+    end
     check_all_status();
   endtask
 
@@ -1681,6 +1709,7 @@ module oht_tb;
     ready_percent = 100;
     ready_stretch = 0;
     ev_stalled    = 1'b0;
+    trace_ready_cycle = WATCHDOG_CYCLES;
     window_open   = 1'b0;
     window_mask   = 4'b1111;
     window_first  = -1;
@@ -1691,8 +1720,9 @@ module oht_tb;
     apb_busy      = 1'b0;
     provisioning  = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      blind_cells[s] = 0;
-      traffic[s]     = new();
+      blind_cells[s]     = 0;
+      trace_free_from[s] = 0;
+      traffic[s]         = new();
     end
     model = new();
     board = new();

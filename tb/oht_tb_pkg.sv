@@ -105,6 +105,13 @@ package oht_tb_pkg;
       return next(16'(ctx));
     endfunction
 
+    // The next cell holds a trace byte that the slice sends on
+    function bit trace_next();
+      int tti_position;
+      tti_position = (PM_ROW - 1) * ROW_BYTES + PM_TTI_COL - 1;
+      return frame % 64 < 32 && position <= tti_position && tti_position < position + LANES;
+    endfunction
+
     // Start of the cell that holds row 3 column 10 to 12 of frame f
     function void to_overhead(int f);
       jump(f, (PM_ROW - 1) * ROW_BYTES + PM_TTI_COL - 1);
@@ -139,15 +146,26 @@ package oht_tb_pkg;
       return streams.size() > 0;
     endfunction
 
-    // A stream at random, sometimes losing one of its cells
-    function bit [511:0] next();
+    // A stream at random, sometimes losing one of its cells. With
+    // hold_trace set, a cell with a trace byte waits and another stream is
+    // taken, or none.
+    function bit next(bit hold_trace, output bit [511:0] data);
       int i;
-      i = $urandom_range(streams.size() - 1);
+      int first;
+      data  = '0;
+      first = $urandom_range(streams.size() - 1);
+      i     = first;
+      while (hold_trace && streams[i].trace_next()) begin
+        i = (i + 1) % streams.size();
+        if (i == first) return 1'b0;
+      end
       if (loss_per_mille > 0 && $urandom_range(999) < loss_per_mille) begin
         void'(streams[i].next_cell());
         lost++;
+        if (hold_trace && streams[i].trace_next()) return 1'b0;
       end
-      return streams[i].next_cell();
+      data = streams[i].next_cell();
+      return 1'b1;
     endfunction
 
   endclass
