@@ -984,11 +984,6 @@ module oht_tb;
   // pm: persistence, BEI, BIP-8 errors, the in-phase burst
   // ==========================================================================
 
-  // Slices 0 and 1 burst with all 64 contexts, slices 2 and 3 with 18
-  function automatic bit in_burst(int s, int c);
-    return s < 2 || c < 6 || (c >= 8 && c < 12) || (c >= 16 && c < 20) || c >= 60;
-  endfunction
-
   task automatic test_pm();
     oht_stream  stream [SLICES][CONTEXTS];
     bit [511:0] held;
@@ -1034,32 +1029,27 @@ module oht_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (in_burst(s, c) && !model.slices[s].provisioned[c]) provision(s, c, 1'b1);
+        if (!model.slices[s].provisioned[c]) provision(s, c, 1'b1);
       end
     end
     wait_scripts();
 
-    // Frame 797 of every burst context in phase, AIS on 8 to 11, errors in 799
+    // Frame 797 of every context in phase, errors in 799. From context 8 on,
+    // AIS, OCI and LCK are declared in turn, so that BDI rises on three
+    // quarters of the contexts of every slice.
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         stream[s][c].jump(797, 0);
         stream[s][c].error_mask[799] = 8'(ones(c % 9));
-        if (c >= 8 && c < 12) begin
-          stream[s][c].stat[797] = 8'h07;
-          stream[s][c].stat[798] = 8'h07;
-          stream[s][c].stat[799] = 8'h07;
-        end else if (c >= 16 && c < 32) begin
-          stream[s][c].stat[799] = {4'(c % 16), 4'b0001};
+        if (c >= 8) begin
+          for (int f = 797; f < 800; f++) stream[s][c].stat[f] = {5'd0, codes[c % 4]};
         end
+        if (c >= 16 && c < 32) stream[s][c].stat[799][7:4] = 4'(c % 16);
       end
       for (int i = 0; i < 274; i++) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (in_burst(s, c)) push(s, stream[s][c].next_cell());
-        end
+        for (int c = 0; c < CONTEXTS; c++) push(s, stream[s][c].next_cell());
       end
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (in_burst(s, c)) push(s, overhead_cell(stream[s][c], 798));
-      end
+      for (int c = 0; c < CONTEXTS; c++) push(s, overhead_cell(stream[s][c], 798));
     end
     wait_scripts();
     cycles(700);
@@ -1076,7 +1066,6 @@ module oht_tb;
       for (int i = 0; i < CONTEXTS; i++) begin
         int c;
         c = (i + 60) % CONTEXTS;
-        if (!in_burst(s, c)) continue;
         if (s == 0 && c == 55) held = overhead_cell(stream[s][c], 799);
         else push(s, overhead_cell(stream[s][c], 799));
       end
@@ -1097,9 +1086,9 @@ module oht_tb;
     end
     drain();
 
-    for (int s = 0; s < SLICES; s += 2) begin
+    for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < 6; c++) check_context(s, c);
-      check_context(s, 9);
+      for (int c = 9; c < 12; c++) check_context(s, c);
       check_context(s, 60);
     end
     for (int c = 1; c <= 4; c++) begin
