@@ -181,6 +181,14 @@ package oht_ref_pkg;
       return value_queue.size() > 0 ? value_queue[$] : settled;
     endfunction
 
+    // A recorded change to value whose window ends after cycle high
+    function bit open_change(bit value, longint high);
+      foreach (value_queue[i]) begin
+        if (value_queue[i] == value && high_queue[i] > high) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function longint last_high();
       return high_queue.size() > 0 ? high_queue[$] : settled_cycle;
     endfunction
@@ -735,6 +743,12 @@ package oht_ref_pkg;
       watch(c);
     endfunction
 
+    // A change announced with an open end is closed, or else recorded
+    function void defect_settled(int c, bit value, longint low, longint high);
+      if (defect_level[c].open_change(value, high)) defect_level[c].tighten(value, high);
+      else defect_change(c, value, low, high);
+    endfunction
+
     function void tim_change(int c, bit value, longint low, longint high);
       tim_level[c].change(value, low, high);
       watch(c);
@@ -1013,12 +1027,18 @@ package oht_ref_pkg;
       for (int s = 0; s < SLICES; s++) slices[s].mem_ready = ready;
     endfunction
 
+    // A provisioning clear of a context with BDI set can reach the BI port
+    // before its APB write completes, so the change is open from the start
+    function void configure_start(int s, int c, bit enable, longint now);
+      if (enable && slices[s].defect_bdi(c)) bi[s].defect_change(c, 1'b0, now, now + 1000000);
+    endfunction
+
     // CTX_CFG write performed somewhere in [low, high]
     function void configure(int s, int c, bit enable, longint low, longint high);
       bit old_bdi;
       old_bdi = slices[s].defect_bdi(c);
       slices[s].configure(c, enable);
-      if (old_bdi != slices[s].defect_bdi(c)) bi[s].defect_change(c, slices[s].defect_bdi(c), low, high + BI_LATENCY);
+      if (old_bdi != slices[s].defect_bdi(c)) bi[s].defect_settled(c, slices[s].defect_bdi(c), low, high + BI_LATENCY);
     endfunction
 
     function void write_expected(int g, int w, bit [31:0] word);

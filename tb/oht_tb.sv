@@ -134,6 +134,9 @@ module oht_tb;
   int              ready_stretch;
   bit              ev_stalled;
   bit [63:0]       ev_stalled_data;
+  bit              ev_hold;
+  int              order_source;
+  int              order_seen [$];
 
   // Trace unit initialisation
   longint          trace_ready_cycle;
@@ -216,6 +219,7 @@ module oht_tb;
     if (ev_tvalid && ev_tready) begin
       message = board.accept(cycle, ev_tdata);
       if (message != "") fail(message);
+      if (int'(ev_tdata[63:61]) == order_source) order_seen.push_back(int'(ev_tdata[55:48]) % CONTEXTS);
       if (ev_tdata[63:61] == 3'd4 && ev_tdata[60:56] == 5'(KIND_TIM)) begin
         int g;
         g = int'(ev_tdata[55:48]);
@@ -277,7 +281,9 @@ module oht_tb;
     end
 
     // Event port back-pressure: long stalls with short openings
-    if (ready_percent >= 100) begin
+    if (ev_hold) begin
+      ev_tready <= 1'b0;
+    end else if (ready_percent >= 100) begin
       ev_tready <= 1'b1;
     end else if (ready_stretch > 0) begin
       ready_stretch--;
@@ -468,6 +474,7 @@ module oht_tb;
   endtask
 
   task automatic provision(int s, int c, bit enable);
+    model.configure_start(s, c, enable, cycle);
     apb_write(ctx_cfg_address(s, c), 32'(enable));
     model.configure(s, c, enable, apb_start, apb_end);
   endtask
@@ -1526,6 +1533,57 @@ module oht_tb;
              board.events, traffic[0].lost + traffic[1].lost + traffic[2].lost + traffic[3].lost);
     check_all_status();
     for (int s = 0; s < SLICES; s++) check_counters(s, s);
+
+    ready_percent = 100;
+    for (int s = 0; s < SLICES; s++) event_order(s);
+    check_all_status();
+  endtask
+
+  // Events of slice s behind a stalled port. Contexts 60 to 63 fill the
+  // path to the port, 55 then holds the grant, and three lower contexts
+  // arrive in descending order. Round-robin must serve them upwards after
+  // 55, the first of them not the first of its group of eight.
+  task automatic event_order(int s);
+    int        plug    [5] = '{60, 61, 62, 63, 55};
+    int        lower   [3];
+    int        expected [$];
+    oht_stream stream;
+    longint    limit;
+
+    lower = '{8 * s + 27, 8 * s + 22, 8 * s + 21};
+    foreach (plug[i])  provision(s, plug[i], 1'b1);
+    foreach (lower[i]) provision(s, lower[i], 1'b1);
+    ev_hold = 1'b1;
+    cycles(4);
+
+    // One far-end error event per cell, with no trace byte
+    foreach (plug[i]) begin
+      stream = new_stream(s, plug[i], 1000, 0);
+      stream.stat[1000] = 8'h21;
+      push(s, overhead_cell(stream, 1000));
+      push_idle(s, 15);
+      expected.push_back(plug[i]);
+    end
+    foreach (lower[i]) begin
+      stream = new_stream(s, lower[i], 1000, 0);
+      stream.stat[1000] = 8'h21;
+      push(s, overhead_cell(stream, 1000));
+      push_idle(s, 3);
+    end
+    for (int i = 2; i >= 0; i--) expected.push_back(lower[i]);
+    wait_scripts();
+    cycles(30);
+
+    order_seen.delete();
+    order_source = s;
+    ev_hold = 1'b0;
+    limit = cycle + 200;
+    while (order_seen.size() < expected.size() && cycle < limit) @(posedge clk);
+    cycles(20);
+    order_source = -1;
+    if (order_seen != expected)
+      fail($sformatf("events of slice %0d left in the order %p, expected %p", s, order_seen, expected));
+    drain();
   endtask
 
   // ==========================================================================
@@ -1698,6 +1756,8 @@ module oht_tb;
     ready_percent = 100;
     ready_stretch = 0;
     ev_stalled    = 1'b0;
+    ev_hold       = 1'b0;
+    order_source  = -1;
     trace_ready_cycle = WATCHDOG_CYCLES;
     window_open   = 1'b0;
     window_mask   = 4'b1111;
