@@ -1395,7 +1395,37 @@ module oht_tb;
   endtask
 
   task automatic test_reset_apb();
+    bit [31:0] data;
+    bit        error;
+
     start(1'b0);
+
+    // presetn alone while a trace write waits for the trace unit to
+    // initialise. The write still completes, and the next transfer waits
+    // for it and then gets its own answer.
+    fork
+      apb(1'b1, expected_address(252, 0), 32'h0BAD_CAFE, data, error);
+      begin
+        wait (psel);
+        repeat (10) @(posedge pclk);
+        apb_drive_delay();
+        presetn = 1'b0;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+      end
+    join
+    if (!apb_aborted) fail("a trace write finished during trace unit initialisation");
+    apb_drive_delay();
+    presetn = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = 16'(ADDRESS_ID);
+    apb_first(data, error);
+    if (error || data != ID_VALUE)
+      fail($sformatf("ID read after an APB reset during a held write gave %08h error %0b", data, error));
+    model.write_expected(252, 0, 32'h0BAD_CAFE);
+    apb_expect(expected_address(252, 0), 32'h0BAD_CAFE, "trace word written across an APB reset");
+
     for (int s = 0; s < SLICES; s++) begin
       provision_line(s, 2, s * 7);
       add_line_traffic(s, 2, s * 7);
