@@ -1735,6 +1735,42 @@ module oht_tb;
     check_counters(2, 62);
     check_counters(0, 30);
 
+    // Counter accesses while every slice drains far-end increments. Word 0
+    // takes no increments, so each value written there reads back exactly,
+    // also from an access that waited for a drain.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 48; c < 56; c++) begin
+        provision(s, c, 1'b1);
+        stream[c] = new_stream(s, c, 96, 0);
+        stream[c].stat[96] = 8'h21;
+      end
+      apb_write(counter_address(s, 48, 2), 32'd1000 + s);
+      apb_write(counter_address(s, 48, 3), 32'd2000 + s);
+      model.slices[s].counter[48][2] = 32'd1000 + s;
+      model.slices[s].counter[48][3] = 32'd2000 + s;
+      for (int r = 0; r < 120; r++) begin
+        for (int c = 48; c < 56; c++) begin
+          push(s, overhead_cell(stream[c], 96));
+          push_idle(s, 5);
+        end
+      end
+    end
+    for (int n = 0; n < 64; n++) begin
+      int s;
+      int c;
+      int k;
+      s = n % SLICES;
+      c = 48 + (n / SLICES) % 8;
+      k = n / 32;
+      apb_write(counter_address(s, c, k), 32'hC500_0000 + n);
+      model.slices[s].counter[c][k] = 32'hC500_0000 + n;
+      apb_expect(counter_address(s, c, k), 32'hC500_0000 + n, "counter written during drains");
+      apb_expect(counter_address(s, c, k), 32'hC500_0000 + n, "counter read twice during drains");
+    end
+    wait_scripts();
+    cycles(400);
+    for (int s = 0; s < SLICES; s++) check_counters(s, 48);
+
     // A check for the latency figure
     line = new_stream(2, 0, 20, 0);
     push_stream(2, line, 2 * 274 + 140);
