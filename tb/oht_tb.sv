@@ -1572,10 +1572,11 @@ module oht_tb;
   // Events of slice s behind a stalled port. Contexts 60 to 63 fill the
   // path to the port, 55 then holds the grant, and three lower contexts
   // arrive in descending order. Round-robin must serve them upwards after
-  // 55, the first of them not the first of its group of eight.
+  // 55. The lowest of them sits inside a group of eight contexts, where a
+  // lost request would let its neighbour go first.
   task automatic event_order(int s);
-    int        plug    [5] = '{60, 61, 62, 63, 55};
-    int        lower   [3];
+    int        plug     [5] = '{60, 61, 62, 63, 55};
+    int        lower    [3];
     int        expected [$];
     oht_stream stream;
     longint    limit;
@@ -1824,7 +1825,6 @@ module oht_tb;
     ev_stalled    = 1'b0;
     ev_hold       = 1'b0;
     order_source  = -1;
-    trace_ready_cycle = WATCHDOG_CYCLES;
     window_open   = 1'b0;
     window_mask   = 4'b1111;
     window_first  = -1;
@@ -1839,6 +1839,7 @@ module oht_tb;
       trace_free_from[s] = 0;
       traffic[s]         = new();
     end
+    trace_ready_cycle = WATCHDOG_CYCLES;
     model = new();
     board = new();
     for (int s = 0; s < SLICES; s++) begin
