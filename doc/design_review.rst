@@ -57,7 +57,7 @@ DR-6   medium    A BDI change finds no free cycle on the BI  A pending bit per c
                  port during a 64-context burst and is       the first cycle with no check word, and a   defect changes during the
                  lost, displaces a check word or waits a     check word that carries the current BDI.    in-phase burst
                  whole frame.                                The delay is bounded at 260 cycles at
-                                                             WINDOW 3 (325 at 4), and 158 were
+                                                             WINDOW 3 (325 at 4), and 106 were
                                                              measured in run pm.
 DR-7   medium    The root gate closes when cells stop while  The root gate is enabled by the stage       Testbench runs pm and idle;
                  counter updates, trace bytes and events     valids, every buffer and queue not empty,   idle power after the queues

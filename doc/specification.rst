@@ -351,7 +351,7 @@ with the delay measured by the testbench.
 ==========  ====================  ===================================================
 WINDOW      Bound (derived)       Measured
 ==========  ====================  ===================================================
-3           257 + 3 = 260 cycles  158 cycles, the largest in any run (``pm``)
+3           257 + 3 = 260 cycles  106 cycles, the largest in any run (``pm``)
 4           322 + 3 = 325 cycles  not measured at this size
 ==========  ====================  ===================================================
 
@@ -578,8 +578,8 @@ still completes an old one, whose response it would otherwise return.
 The slice reset reaches the registers 4 cycles after the top's synchronised
 reset, and slice initialisation starts when it ends. All three lengths are
 derived. The testbench (``reset_core``, ``reset_apb`` and ``reset_both``)
-applies ``rst_n`` for 34 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles,
-alone and together. The four-state reset simulation applies 35 and 4.
+applies ``rst_n`` for exactly 35 ``clk`` cycles and ``presetn`` for 4 ``pclk``
+cycles, alone and together. The four-state reset simulation applies the same.
 
 10 Scan
 =======
@@ -906,7 +906,8 @@ covered by back-to-back cells of one context at gaps of 0 to 3 cycles. At
 ``WINDOW`` 3 the cell of M-9 arrives late instead of completing two checks,
 and the run checks that outcome against the reference model.
 
-All twelve runs pass at commit 2e581fd in Verilator, in about 14 s together.
+All twelve runs pass at commit 19a3628 in the sign-off's bench check
+(``build/signoff/mutkill_fn``), in 19.9 s of simulation together.
 Their figures are given below.
 
 =================  ==========================  ===================================
@@ -914,7 +915,7 @@ Figure             Result                      Run
 =================  ==========================  ===================================
 BI latency         6 cycles                    every run
 ODU throughput     1792.0 Gb/s (4 x 448)       ``full``
-Largest BDI delay  158 cycles (bound 260)      ``pm``
+Largest BDI delay  106 cycles (bound 260)      ``pm``
 =================  ==========================  ===================================
 
 The counter drain, the initialisation times and the slice reset of one cycle
