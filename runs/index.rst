@@ -22,6 +22,7 @@ No  Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area 
 7   slice  place             -0.1      -0.2      n/a        0         n/a  4502.1      r06_window3_place
 8   top    place             +8.9      0.0       n/a        0         n/a  1476.8      r06_window3_place
 9   top    pin access trial  n/a       n/a       n/a        n/a       n/a  n/a         r07_turned_ram_pin_access
+10  top    mutant check      n/a       n/a       n/a        n/a       n/a  n/a         r08_mutants
 ==  =====  ================  ========  ========  =========  ========  ===  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
