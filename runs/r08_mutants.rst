@@ -27,7 +27,7 @@ Figure                      Second run    Third run     Bar
 All modules                 25 of 30      28 of 30      26
 Control logic               14 of 20      18 of 20      14
 Run time (6 threads)        639 s         397 s
-Bench simulation, 12 runs   about 29 s    19.9 s        40 s
+Bench simulation, 12 runs   29.3 s        19.9 s        40 s
 ==========================  ============  ============  =====
 
 The four survivors of the third run cannot change a port. Mutants 22 and 106
@@ -36,5 +36,7 @@ writes, since ECC_INJECT acts on the expected trace alone. Mutant 24 inverts
 one test address bit of the received trace RAM, which initialisation and
 BIST sweep with the same mapping for writes and reads. Mutant 105 writes a
 stale counter word in drain phases 0 and 1 that phases 2 and 3 overwrite
-before any access can read it. Gate-level simulation of the netlists has not
+before any access can read it. The second run's 29.3 s of simulation
+were measured in a Verilator build of the bench's own, the third run's in
+the sign-off's bench check. Gate-level simulation of the netlists has not
 been run.
