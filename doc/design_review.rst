@@ -15,7 +15,8 @@ DR-1 to DR-12 from the first round and DR-13 to DR-16 from the second. DR-17
 to DR-23 are the faults found by the Murphi models of the window protocol and
 the update pipeline, numbered M-1 to M-7 in the specification, section 15.2.
 DR-24 and DR-25 are faults found later in sign-off runs and testbench runs of
-the RTL, and DR-26 in the pin access trial of the placed top. Each finding is listed below with its failing case, its severity,
+the RTL, DR-26 in the pin access trial of the placed top, and DR-27 in the first
+clock tree of the slice. Each finding is listed below with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -154,6 +155,14 @@ DR-26  high      The pins of the turned trace and defect     Open. A turned pin 
                  via fits beside the macro's M4              new review of the top floorplan.
                  obstruction. The trial of DR-11 fails
                  (DRT-0073 on rd_out[0] of all three).
+DR-27  high      Inputs of the slice that feed a clock gate  Open. Register each such input on the      Clock tree and global route
+                 enable (bist_run into the root gate,        ungated clock before it reaches an enable,  of the slice (run 11)
+                 tti_tready and ev_tready into the per-      and balance the gated branches against the
+                 entry gates) arrive 500 ps after the mean   free ones. Not made yet.
+                 clock arrival, while the gates sit near
+                 the root with an early clock. Setup missed
+                 by 110.3 ps at SS after global route, with
+                 410 ps of skew between branches.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

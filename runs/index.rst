@@ -23,6 +23,7 @@ No  Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area 
 8   top    place             +8.9      0.0       n/a        0         n/a  1476.8      r06_window3_place
 9   top    pin access trial  n/a       n/a       n/a        n/a       n/a  n/a         r07_turned_ram_pin_access
 10  top    mutant check      n/a       n/a       n/a        n/a       n/a  n/a         r08_mutants
+11  slice  global route      -110.3    -12633.8  -8.2       0         n/a  5199.9      r09_slice_clock_tree
 ==  =====  ================  ========  ========  =========  ========  ===  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
