@@ -15,9 +15,9 @@ DR-1 to DR-12 from the first round and DR-13 to DR-16 from the second. DR-17
 to DR-23 are the faults found by the Murphi models of the window protocol and
 the update pipeline, numbered M-1 to M-7 in the specification, section 15.2.
 DR-24 and DR-25 are faults found later in sign-off runs and testbench runs of
-the RTL, DR-26 in the pin access trial of the placed top, and DR-27 in the first
-clock tree of the slice. Each finding is listed below with its failing case, its severity,
-the fix or the reason for none, and the test or run that covers it. The
+the RTL, DR-26 in the pin access trial of the placed top, and DR-27 in the
+first clock tree of the slice. Each finding is listed below with its failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
 
@@ -77,10 +77,10 @@ DR-10  medium    The top's straps and bumps ran over the     No cells and no wir
                  slices' monitor keep-outs, which must take  keep-out at either level. The top's straps
                  no routing.                                 are cut around it and no bump lies over
                                                              it.
-DR-11  medium    The fakeram7_256x32 (42.0 um tall) does     Turned 90 degrees with pins south, beside   Top floorplan and a pin-
-                 not fit upright in the band above the       the west trace RAM. The trace RAMs lie at   access trial route of the
-                 slices.                                     the two ends of the north edge, the east    turned macros (runs 6 and 8,
-                                                             one mirrored. M4 supply pins are joined     trial route only)
+DR-11  medium    The fakeram7_256x32 (42.0 um tall) does     Turned 90 degrees with pins south, beside   Top floorplan (runs 6 and 8)
+                 not fit upright in the band above the       the west trace RAM. The trace RAMs lie at   and a pin access trial,
+                 slices.                                     the two ends of the north edge, the east    which fails (run 9, DR-26)
+                                                             one mirrored. M4 supply pins are joined
                                                              from crossing M6 straps.
 DR-12  medium    With one source point per bump, the top's   Sources at the points of each bump's own    IR run at each level at full
                  1.9% share holds only to about 1.1 W/mm2,   M9 straps under its pad, wider M8 and M9    load on the first placed top
@@ -155,7 +155,7 @@ DR-26  high      The pins of the turned trace and defect     Open. A turned pin 
                  via fits beside the macro's M4              new review of the top floorplan.
                  obstruction. The trial of DR-11 fails
                  (DRT-0073 on rd_out[0] of all three).
-DR-27  high      Inputs of the slice that feed a clock gate  Open. Register each such input on the      Clock tree and global route
+DR-27  high      Inputs of the slice that feed a clock gate  Open. Register each such input on the       Clock tree and global route
                  enable (bist_run into the root gate,        ungated clock before it reaches an enable,  of the slice (run 11)
                  tti_tready and ev_tready into the per-      and balance the gated branches against the
                  entry gates) arrive 500 ps after the mean   free ones. Not made yet.
