@@ -84,7 +84,7 @@ The items below are open. The pending list of the sign-off is `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Clock tree, routing, GDS, ECO stage | scripts being written; not yet part of `make` |
+| Clock tree, routing, GDS, ECO stage | the slice's first tree and global route miss setup by 110.3 ps at SS, because inputs reach clock gate enables near the root late (design review DR-27, run 11); routing, GDS and ECO scripts are not yet part of `make` |
 | Top routing | the turned trace and defect RAMs have no pin access point (design review DR-26, run 9); the top floorplan needs a new review |
 | Whole sign-off run of each level | not yet run |
 | Coverage in CI | not yet added |
