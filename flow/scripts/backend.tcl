@@ -56,6 +56,178 @@ proc sram_clock_pins {} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+proc block_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni [env_list HARD_BLOCKS]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      set port [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+      if {$port ne "" && [get_property $port is_clock]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc mean_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# A block's registers lie between the earliest and latest clock tree path
+# of its slow view. The midpoint stands for their mean.
+proc block_insertion_delay {} {
+  set channel [open [lindex $::env(BLOCK_LIBS_SS) 0]]
+  set lib [read $channel]
+  close $channel
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $lib -> early] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $lib -> late]} {
+    error "the block's slow view has no clock tree path"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock nets with a sink over the slew target at the slow corner
+proc slow_clock_nets {target} {
+  set scene [list [sta::find_scene ss]]
+  set pins [all_registers -clock_pins]
+  foreach iterm [concat [sram_clock_pins] [block_clock_pins]] {
+    lappend pins [get_pins [pin_name $iterm]]
+  }
+  set nets [dict create]
+  foreach pin $pins {
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 1]
+    if {$slew ne "" && $slew > $target} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [$box xCenter] [$box yCenter] [pin_name $iterm]]
+    }
+  }
+  return $loads
+}
+
+proc load_span {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  return [expr {double($span) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The loads are split in two along the longer side, with a buffer at the
+# centre of each half, so that every load keeps the same number of stages.
+proc split_clock_net {net loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part] / double($dbu)}]
+    set index [incr ::clock_splits]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins [lmap load $part {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clksplit_$index -net_name clknet_split_$index
+  }
+}
+set clock_splits 0
+
+# The builder's clustering leaves some leaves far wider than its diameter,
+# and routed wire then adds about 20 ps of slew to the placement estimate.
+# A slow net that is wider than 20 um is split, a slow clock buffer is
+# upsized, and a gate that drives one pin is moved to it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc repair_clock_slew {target} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set names [slow_clock_nets $target]
+    puts "clock slew round $round: [llength $names] nets over $target ps at ss"
+    if {[llength $names] == 0} {
+      return
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      set driver [[$net getFirstOutput] getInst]
+      set size   [lsearch $::clock_buffers [[$driver getMaster] getName]]
+      set loads  [net_loads $net]
+      if {[llength $loads] >= 4 && [load_span $loads] > 20.0} {
+        split_clock_net $net $loads
+      } elseif {$size >= 0 && $size < [llength $::clock_buffers] - 1} {
+        replace_cell [$driver getName] [lindex $::clock_buffers [expr {$size + 1}]]
+      } elseif {[llength $loads] == 1 && [$driver getPlacementStatus] eq "PLACED"} {
+        $driver setLocation {*}[lrange [lindex $loads 0] 0 1]
+      } elseif {[llength $loads] >= 2} {
+        split_clock_net $net $loads
+      }
+    }
+    detailed_placement
+  }
+}
+
+# Delay buffers go in front of a clock pin until the registers behind it
+# (offset after the pin) are within one buffer of the target.
+proc delay_clock_pin {pin driven offset target} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  while {$target - [mean_arrival $pin] - $offset > 15.0 && $count < 40} {
+    set iterm [sta::sta_to_db_pin [get_pins $driven]]
+    set box   [$iterm getBBox]
+    set index [incr ::clock_delays]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $driven] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name clkdelay_$index -net_name clknet_delay_$index
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "%s: %d delay buffers, registers behind it at %.1f ps, register mean %.1f ps" \
+    [get_full_name $pin] $count [expr {[mean_arrival $pin] + $offset}] $target]
+}
+set clock_delays 0
+
+# An SRAM gate has no register below it, so the builder leaves it near the
+# root and clocks the SRAM long before the registers that talk to it (by
+# 560 ps at the top). The builder also balances a block's pin to its latest
+# register, not its mean. Both are delayed to the top's register mean.
+proc balance_macro_clocks {} {
+  set target [mean_clock_arrival clk ss]
+  foreach iterm [sram_clock_pins] {
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    delay_clock_pin [get_pins [pin_name $iterm]] [$gate getName]/CLK 0.0 $target
+  }
+  set pins [block_clock_pins]
+  if {[llength $pins] > 0} {
+    set insertion [block_insertion_delay]
+    foreach iterm $pins {
+      delay_clock_pin [get_pins [pin_name $iterm]] [pin_name $iterm] $insertion $target
+    }
+  }
+}
+
 # Worst clock-pin slew (ps) of the registers, macros and blocks at a corner
 proc clock_pin_slew {corner} {
   set scene [list [sta::find_scene $corner]]

@@ -52,53 +52,31 @@ clock_tree_synthesis \
 # An SRAM clock pin loads its gate with 25 fF, which an ICGx2 drives with
 # about 150 ps of slew at the slow corner. Each SRAM gate is upsized so that
 # the pin stays under the limit.
-set sram_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 foreach entry $sram_pins {
   lassign $entry iterm net
   $iterm connect $net
   set gate [[$net getFirstOutput] getInst]
   if {[string match ICG* [[$gate getMaster] getName]]} {
-    $gate swapMaster $sram_gate
+    replace_cell [$gate getName] ICGx8DC_ASAP7_75t_R
   }
 }
-
-# The clustering leaves some leaf nets far wider than its diameter (one
-# ingress leaf spanned 82 um along the south edge), and their routed wire
-# gave 85 ps of clock-pin slew at the slow corner. Each such leaf is split
-# in two along its longer side, with a buffer at the centre of each half,
-# so that every sink of the leaf keeps the same number of stages.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set span_limit 40.0
-set split 0
-foreach net [get_nets -of_objects [all_registers -clock_pins]] {
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    lappend sinks [list [$box xCenter] [$box yCenter] [get_full_name $pin]]
-  }
-  if {[llength $sinks] < 4} continue
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-  set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {max($dx, $dy) <= $span_limit} continue
-  set axis [expr {$dx >= $dy ? 0 : 1}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set name [get_full_name $net]
-  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] side {west east} {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part] / double($dbu)}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $name -load_pins [lmap sink $part {lindex $sink 2}] \
-      -location [list $x $y] -buffer_name clksplit_${split}_$side -net_name clknet_split_${split}_$side
-  }
-  incr split
-}
-puts "$split wide leaf nets split"
 
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock slew and macro balance
+# ----------------------------------------------------------------------------
+
+# The slew target leaves room for the routed wire, which added up to 20 ps
+# at the slow corner over the placement estimate. Balancing the macros
+# adds buffers that are repaired in the second pass.
+set slew_target 45
+repair_clock_slew $slew_target
 estimate_parasitics -placement
+balance_macro_clocks
+repair_clock_slew $slew_target
 detailed_placement
 
 # ----------------------------------------------------------------------------
