@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 32000                    # twice the planned 16,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 1.9                # the top's share of 2.4% at full load (3% at 1.25 times full load)
+ir_drop_pct = 1.6                # the top's share of 2.4% at full load (3% at 1.25 times full load), split by the first routed drops
 
 [routing]
 top_layer = "M7"                 # top signals route to M7
@@ -87,3 +87,9 @@ max = 12
 [[goal]]
 figure = "bench_odu_gbps"                # ODU traffic of the full-load run, four ports at line rate
 min = 1792
+
+# Outline at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"          # 55% of 8,758 um2 of the top's cells and macros outside the slices, four slices at 48%, plus 2%
+max = 70400
