@@ -994,3 +994,17 @@ registers the slice inputs before the clock gate enables (DR-27). From this
 commit on, a change to ``rtl/`` needs a reason from a sign-off report, a
 design review finding or a failing test, and its commit message gives that
 reason.
+
+The changes after the freeze are listed below, each with its reason.
+
+=================================  ==========================================================
+Change                             Reason
+=================================  ==========================================================
+Assertions of the context engine   The gate-level and RTL runs of the sign-off start from
+and the trace event queue start    random and all-ones states, where the synchronised reset
+at the first reset                 is already high. The assertion on the BIP-8 cell and frame
+                                   f+1 fired before the reset arrived (top sign-off, run 26).
+Assertion of one check a cycle at  At WINDOW 3 no check held the context engine to one BIP-8
+WINDOW 3                           check a cycle, since the queue for a second check is built
+                                   only at WINDOW 4 (design review DR-15).
+=================================  ==========================================================

@@ -579,9 +579,31 @@ module oht_context_engine #(
 
   assign busy = s4_valid | bypass1_usable | bypass2_usable;
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // The checks start at the first reset. Before it, a random start state can
+  // hold any pipeline contents while rst_n is already high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_root) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No cell carries the BIP-8 byte and reaches frame f+1. At a window of 3
   // the two would land in one slot.
-  assert property (@(posedge clk_root) disable iff (!rst_n)
+  assert property (@(posedge clk_root) disable iff (!rst_n || !reset_seen)
     !(s3_valid && s3_bip_valid && s3_next_frame));
+
+  // The queue for a second check is built only at a window of 4
+  if (WINDOW == 3) begin : g_one_check
+    assert property (@(posedge clk_root) disable iff (!rst_n || !reset_seen)
+      !(&s4_check_valid));
+  end
+`endif
 
 endmodule

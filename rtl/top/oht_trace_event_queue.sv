@@ -68,8 +68,21 @@ module oht_trace_event_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // The check starts at the first reset, since a random start state can
+  // hold any count while rst_n is already high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never full when a push arrives
-  assert property (@(posedge clk) disable iff (!rst_n) (count + push_count) <= 4'(DEPTH) + {3'd0, pop});
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (count + push_count) <= 4'(DEPTH) + {3'd0, pop});
+`endif
 
   // Head
   assign tev_valid   = count != 4'd0;
