@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  Eight scan chains per level, ordered by location
+# scan_stitch.tcl  Eight scan chains per level, ordered by clock branch
 # ============================================================================
 
 set db    [ord::get_db]
@@ -81,6 +81,29 @@ if {![dict exists $domains clk]} {
 
 # APB flops first, then the core flops, so that every chain ends on clk and
 # a chain changes clock at most twice, each time through a lockup latch.
+#
+# Within a clock, the flops of one clock gate follow each other, so that
+# almost every shift path stays inside one gated branch. Paths between
+# branches meet the skew between gates, and ordered by location alone they
+# took about 2,300 hold buffers in the slice.
+proc snake {keyed band} {
+  set bands {}
+  foreach item $keyed {
+    dict lappend bands [expr {int([lindex $item 1] / $band)}] $item
+  }
+  set forward 1
+  set ordered {}
+  foreach row [lsort -integer -decreasing [dict keys $bands]] {
+    set items [lsort -real -index 0 [dict get $bands $row]]
+    if {!$forward} {
+      set items [lreverse $items]
+    }
+    lappend ordered {*}$items
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
 proc by_location {insts} {
   set keyed {}
   foreach inst $insts {
@@ -91,29 +114,31 @@ proc by_location {insts} {
 
 set ordered {}
 foreach root [concat [lsearch -all -inline -not -exact [dict keys $domains] clk] clk] {
-  set keyed [lsort -integer -index 0 [by_location [dict get $domains $root]]]
-  set size  [expr {int(ceil(double([llength $keyed]) / $chain_count))}]
+  set branches {}
+  foreach inst [dict get $domains $root] {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
 
-  # Cut the level into vertical strips of equal count, then snake through
-  # each strip from north to south in bands of 5 um.
-  for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set members [lrange $keyed [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set bands {}
-    foreach item $members {
-      dict lappend bands [expr {[lindex $item 1] / $band}] $item
+  # Branches in a snake of 10 um bands by their centre, flops of each
+  # branch in a snake of 5 um bands
+  set centres {}
+  dict for {name insts} $branches {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
     }
-    set forward 1
-    foreach row [lsort -integer -decreasing [dict keys $bands]] {
-      set items [lsort -integer -index 0 [dict get $bands $row]]
-      if {!$forward} {
-        set items [lreverse $items]
-      }
-      foreach item $items {
-        lappend ordered [list $root [lindex $item 2]]
-      }
-      set forward [expr {!$forward}]
+    set count [llength $insts]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+  foreach centre [snake $centres [expr {2 * $band}]] {
+    foreach item [snake [by_location [dict get $branches [lindex $centre 2]]] $band] {
+      lappend ordered [list $root [lindex $item 2]]
     }
   }
+  puts "[dict size $branches] clock branches on $root"
 }
 
 # ----------------------------------------------------------------------------
