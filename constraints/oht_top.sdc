@@ -60,6 +60,49 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # ----------------------------------------------------------------------------
+# Slices read as blocks
+# ----------------------------------------------------------------------------
+
+# Flat timing of runs 16 and 26 is the reference for what follows. Where the
+# slices are read as their netlists, nothing here applies.
+set slices_as_blocks [llength [get_lib_cells -quiet */oht_slice]]
+
+# A sign-off session takes its corner's figures. The flow, with both corners
+# in one session, takes the fast corner's for hold and the slow one's for
+# setup, where each binds.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set hold_corner  $::env(SIGNOFF_CORNER)
+  set setup_corner $::env(SIGNOFF_CORNER)
+} else {
+  set hold_corner  FF
+  set setup_corner SS
+}
+
+# The slice's views keep one value for each arc and check, and so lose the
+# early side of the 5% spread on the slice's own tree and paths. To match
+# the flat arrivals at the slices' outputs, the arcs need an early derate
+# of 0.898 at FF and 0.892 at SS, and take 0.89. Checks at the slices'
+# inputs read up to 17, 21 and 29 ps less hold slack flat at FF, TT and SS,
+# which is added to the 8 ps hold uncertainty at the slices' clock pins; a
+# pin's uncertainty replaces the clock's, so setup keeps its 30 ps there.
+if {$slices_as_blocks} {
+  set_timing_derate -early 0.89 -cell_delay [get_lib_cells */oht_slice]
+  set_clock_uncertainty -setup 30 [get_pins u_slice*/clk]
+  set_clock_uncertainty -hold [expr {8 + [dict get {FF 17 TT 21 SS 29} $hold_corner]}] [get_pins u_slice*/clk]
+}
+
+# The views also hide 25,224 of the 26,520 registers on clk, so the mean
+# arrival of the top's own registers, from which the core port budgets
+# count, lies 17.0, 22.5 and 31.1 ps after that of the whole design at FF,
+# TT and SS. The input minimum and the output maximum move by that much.
+set hold_lag  0
+set setup_lag 0
+if {$slices_as_blocks} {
+  set hold_lag  [dict get {FF 18 TT 23 SS 32} $hold_corner]
+  set setup_lag [dict get {FF 18 TT 23 SS 32} $setup_corner]
+}
+
+# ----------------------------------------------------------------------------
 # Core ports
 # ----------------------------------------------------------------------------
 
@@ -79,18 +122,18 @@ if {$mode eq "shift"} {
 
 set fabric_ports [get_ports {fab*_tvalid fab*_tdata[*]}]
 set_input_delay {*}$core_clock -max $fabric_budget $fabric_ports
-set_input_delay {*}$core_clock -min 0 $fabric_ports
+set_input_delay {*}$core_clock -min [expr {-$hold_lag}] $fabric_ports
 
 set event_ports [get_ports {ev_tvalid ev_tdata[*]}]
-set_output_delay {*}$core_clock -max $event_budget $event_ports
+set_output_delay {*}$core_clock -max [expr {$event_budget + $setup_lag}] $event_ports
 set_output_delay {*}$core_clock -min 0 $event_ports
 
 set bi_ports [get_ports {bi*_tvalid bi*_tdata[*]}]
-set_output_delay {*}$core_clock -max $bi_budget $bi_ports
+set_output_delay {*}$core_clock -max [expr {$bi_budget + $setup_lag}] $bi_ports
 set_output_delay {*}$core_clock -min 0 $bi_ports
 
 set_input_delay {*}$core_clock -max $core_budget [get_ports {ev_tready rst_n}]
-set_input_delay {*}$core_clock -min 0 [get_ports {ev_tready rst_n}]
+set_input_delay {*}$core_clock -min [expr {-$hold_lag}] [get_ports {ev_tready rst_n}]
 
 # ----------------------------------------------------------------------------
 # APB ports
