@@ -20,11 +20,13 @@ if {$mode eq "shift"} {
   set fabric_budget  5000
   set bi_budget      5000
   set top_budget     5000
+  set config_budget  5000
 } else {
   set clk_period     1000
   set fabric_budget  600
   set bi_budget      550
   set top_budget     500
+  set config_budget  670
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -70,7 +72,21 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # the period in shift mode.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $fabric_budget [get_ports {fab_tvalid fab_tdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fab_tvalid fab_tdata[*]}]
+
+# Placed in the top, the slice sees the fabric word earlier than a zero
+# minimum allows, because the top's clock tree adds its own early and late
+# spread. Flat timing of runs 16 and 26 puts the data up to 13.8, 20.7 and
+# 38.0 ps early at FF, TT and SS, and the valid up to 10.6 ps. A sign-off
+# session takes its corner's figure; the flow, which repairs hold at FF,
+# takes the fast one.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set fabric_corner $::env(SIGNOFF_CORNER)
+} else {
+  set fabric_corner FF
+}
+set fabric_hold [dict get {FF -14 TT -21 SS -38} $fabric_corner]
+set_input_delay {*}$outside -min $fabric_hold [get_ports {fab_tdata[*]}]
+set_input_delay {*}$outside -min -11 [get_ports fab_tvalid]
 
 # ----------------------------------------------------------------------------
 # Backward indication
@@ -84,10 +100,18 @@ set_output_delay {*}$outside -min 0 [get_ports {bi_tvalid bi_tdata[*]}]
 # Top interfaces: events, traces, configuration, defects, BIST, reset
 # ----------------------------------------------------------------------------
 
-set top_inputs [get_ports {rst_n ev_tready tti_tready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] tim_defect[*] bist_run}]
+set top_inputs [get_ports {rst_n ev_tready tti_tready cfg_req tim_defect[*] bist_run}]
+set config_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set top_outputs [get_ports {ev_tvalid ev_tdata[*] tti_tvalid tti_tdata[*] cfg_ack cfg_rdata[*] bist_done bist_fail[*]}]
 
 set_input_delay {*}$outside -max $top_budget $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
+
+# The configuration bus crosses the top from its register file, and flat
+# timing of runs 16 and 26 delivers it up to 668 ps after this slice's mean
+# clock arrival at SS (cfg_wdata; cfg_addr 624 ps, cfg_we 575 ps).
+set_input_delay {*}$outside -max $config_budget $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
 set_output_delay {*}$outside -max $top_budget $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
