@@ -777,13 +777,15 @@ settings leave them without one, which stops the grid analysis.
 
 Static drop scales with current, so the limit of 3% per rail at 1.25 times
 full-load power is 3% / 1.25 = 2.4% at full-load power. The drops of the two
-levels add, and the limit is shared as follows.
+levels add, and the limit is shared as follows. The shares follow the ratio of
+the first routed drops at full load, 0.48% in the slice (run 16) and 0.89% in
+the top (run 26).
 
 =========  ============  ==========================================
 Level      Share         Path
 =========  ============  ==========================================
-top        1.9%          bumps, M9 to M7 and the top's own grid
-slice      0.5%          M6 pins down to the rails
+top        1.6%          bumps, M9 to M7 and the top's own grid
+slice      0.8%          M6 pins down to the rails
 total      2.4%          at full load
 =========  ============  ==========================================
 

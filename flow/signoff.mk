@@ -89,9 +89,10 @@ power-selftest:
 
 # The sign-off judges the full load at each level. These reports give all
 # three workloads with the same activity and SRAM figures as the power check.
+# Each level's share is the locked limit of its sign-off.
 IR_VOLTS          := 0.70
-IR_SLICE_PCT      := 0.5
-IR_TOP_PCT        := 1.9
+IR_SLICE_PCT      := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/oht_slice.limits.toml)
+IR_TOP_PCT        := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/oht_top.limits.toml)
 IR_OUT            := $(OWN_BUILD)/ir
 IR_SESSIONS       := $(foreach w,$(POWER_WORKLOADS),$(foreach l,slice top,ir-$(w)-$(l)))
 

@@ -24,7 +24,7 @@ The table compares each target of the specification with the measured figure and
 | Full-load power (estimate) | | slice 26.39 mW, top 114.3 mW with its four slices, at TT | sign-off `power` |
 | Idle standard-cell power | at most 15% of full load | 10.7% (5.48 of 51.20 mW) | `make power-workloads` |
 | Quarter-load standard-cell power | at most 40% of full load | 36.7% (18.82 of 51.20 mW) | `make power-workloads` |
-| Static IR drop at full load (estimate) | slice 0.5%, top 1.9%, together 3% at 1.25 x full load | slice 0.48% VDD and 0.47% VSS, top 0.89% and 0.81%, together 1.71% and 1.59% at 1.25 x full load | sign-off `ir`, `make ir-levels` |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | slice 0.48% VDD and 0.47% VSS, top 0.89% and 0.81%, together 1.71% and 1.59% at 1.25 x full load | sign-off `ir`, `make ir-levels` |
 | Coverage of the RTL | 90% of lines and branches | 98.6% and 97.0% | sign-off `coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 25 of 30 (open) | sign-off `mutants` |
 | DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, runs 16 and 26 |
