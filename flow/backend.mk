@@ -57,9 +57,9 @@ slice-route: slice-groute
 
 slice-eco: slice-route
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 8_eco \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
 	  -o $(SLICE_BUILD)/8_eco.odb -o $(SLICE_BUILD)/8_eco.spef \
-	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
+	  -- $(SCRIPTS)/eco.sh $(SLICE_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
 slice-final: slice-eco
@@ -122,9 +122,9 @@ top-route: top-groute
 
 top-eco: top-route
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 8_eco \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
 	  -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.spef \
-	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
+	  -- $(SCRIPTS)/eco.sh $(TOP_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
 top-final: top-eco

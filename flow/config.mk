@@ -74,14 +74,16 @@ export MIN_LAYER SLVT_CAP_PCT
 # Settings in the stage stamps
 # ----------------------------------------------------------------------------
 
-# A stamp records by value the settings that its stage reads, not the files
-# that hold them, so an edit to another setting reruns nothing.
+# A stamp records by value every setting that its stage's scripts read, not
+# the files that hold them, so an override of one of them on make's command
+# line reruns the stage and an edit to another setting reruns nothing. THREADS
+# is recorded only where the result depends on it (detailed routing).
 SYNTH_VARS      := DESIGN RTL_FILES BLACKBOX_LIBS SYNTH_LIBS SYNTH_SEQ_LIB GATE_LIB SYNTH_DONT_USE \
                    ABC_DELAY TIE_HI TIE_LO
-OPENROAD_VARS   := DESIGN TECH_LEF CELL_LEFS DONT_USE MIN_LAYER MAX_LAYER LIBS_SS LIBS_FF LIBS_TT \
+OPENROAD_VARS   := DESIGN PLATFORM_DIR CORNERS TECH_LEF CELL_LEFS DONT_USE MIN_LAYER MAX_LAYER LIBS_SS LIBS_FF LIBS_TT \
                    MACRO_LIBS MACRO_LEFS BLOCK_LEFS BLOCK_LIBS_SS BLOCK_LIBS_FF BLOCK_LIBS_TT HARD_BLOCKS
 FLOORPLAN_VARS  := FLOORPLAN_TCL TAP_CELL SITE UTILIZATION GROWTH ASPECT CHANNEL_MIN CHANNEL_MAX \
-                   BAND STRIP KEEPOUT SUPPLY_PIN_LAYER
+                   RAM_CHANNEL BAND CROSSING STRIP KEEPOUT SUPPLY_PIN_LAYER
 PDN_VARS        := PDN_TCL KEEPOUT BUMP_PITCH BUMP_PAD
 PLACE_VARS      := SDC_FILES SIGNOFF_MODE PLACE_DENSITY PORT_BUFFER SCAN_LOCKUP TIE_HI TIE_LO
 record          = $(addprefix -v ,$(1))

@@ -104,17 +104,57 @@ proc block_insertion_delay {} {
 }
 
 # Clock nets with a sink over the slew target at the slow corner
+# Input pins of the clock tree: buffers, gates, registers, RAMs and blocks,
+# found by walking from each clock port through buffers and gates
+proc clock_tree_pins {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend found $iterm
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Nets of the tree with a load pin over the target slew at the slow corner.
+# Every pin of the tree counts, since a long net between two tree buffers
+# can lose its edge before the registers see it.
 proc slow_clock_nets {target} {
   set scene [list [sta::find_scene ss]]
-  set pins [all_registers -clock_pins]
-  foreach iterm [concat [sram_clock_pins] [block_clock_pins]] {
-    lappend pins [get_pins [pin_name $iterm]]
-  }
   set nets [dict create]
-  foreach pin $pins {
+  foreach iterm [clock_tree_pins] {
+    set pin [get_pins -quiet [pin_name $iterm]]
+    if {$pin eq ""} continue
     set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 1]
     if {$slew ne "" && $slew > $target} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      dict set nets [[$iterm getNet] getName] 1
     }
   }
   return [dict keys $nets]
@@ -199,9 +239,12 @@ set clock_splits 0
 
 # The builder's clustering leaves some leaves far wider than its diameter,
 # and routed wire then adds about 20 ps of slew to the placement estimate.
-# A slow net that is wider than 20 um is split, a slow clock buffer is
-# upsized, and a gate that drives one pin is moved to it.
+# A slow gate is upsized first. Otherwise a slow net that is wider than
+# 20 um is split, a slow clock buffer is upsized, and a gate that drives one
+# pin is moved to it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_gates   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R \
+                   ICGx8DC_ASAP7_75t_R}
 proc repair_clock_slew {target} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 5} {incr round} {
@@ -216,8 +259,11 @@ proc repair_clock_slew {target} {
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
       set driver [[$net getFirstOutput] getInst]
       set size   [lsearch $::clock_buffers [[$driver getMaster] getName]]
+      set gate   [lsearch $::clock_gates [[$driver getMaster] getName]]
       set loads  [net_loads $net]
-      if {[llength $loads] >= 4 && [load_span $loads] > 20.0} {
+      if {$gate >= 0 && $gate < [llength $::clock_gates] - 1} {
+        replace_cell [$driver getName] [lindex $::clock_gates [expr {$gate + 1}]]
+      } elseif {[llength $loads] >= 4 && [load_span $loads] > 20.0} {
         if {$size >= 0} {
           clone_clock_buffer $net $loads
         } else {
@@ -395,11 +441,23 @@ proc balance_root_branches {} {
     puts [format "%s: registers at %.1f ps, ungated registers at %.1f ps, %d delay buffers" \
       [$gate getName] $mean $target [expr {max($count, 0)}]]
   }
-  foreach inst [$block getInsts] {
+  hold_clock_gates 1
+}
+
+# The clock gates are kept from sizing once the branches are balanced. Hold
+# repair must still buffer their enables, which a held gate's pin refuses
+# (RSZ-3006), so it runs with the gates released.
+proc hold_clock_gates {value} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      $inst setDoNotTouch $value
     }
   }
+}
+proc repair_hold {margin setup_margin} {
+  hold_clock_gates 0
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+  hold_clock_gates 1
 }
 
 # An SRAM gate has no register below it, so the builder leaves it near the

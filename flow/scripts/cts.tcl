@@ -42,6 +42,16 @@ puts "[llength $sram_pins] SRAM clock pins off the tree"
 # stage and entry gates below it. The builder balances each gated branch by
 # the insertion delay of the tree below it.
 #
+# The ingress gate's enable comes from the fabric port at the end of the
+# port budget, while its clock arrives a whole subtree ahead of its
+# registers. It missed setup by 1.7 ps with the RVT gate's 73 ps of setup
+# time (run 16), and the SLVT gate needs about 25 ps less.
+set ingress_gate [[ord::get_db_block] findInst u_ctrl.u_ingress_gate.u_icg]
+if {$ingress_gate eq "NULL"} {
+  error "the ingress clock gate is missing"
+}
+replace_cell [$ingress_gate getName] ICGx2_ASAP7_75t_SL
+
 # The tree's nets get no non-default rule. The builder gives double spacing
 # to the upper half of every gated tree, which was 560 nets here, and the
 # detailed router then took three times the work for its first pass.
@@ -104,7 +114,7 @@ balance_root_branches
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

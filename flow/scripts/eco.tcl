@@ -1,93 +1,139 @@
 # ============================================================================
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing and electrical ECO on the routed database
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
-open_checkpoint 8_route
-set_layers
 
-# The route stage wrote its SPEF before extraction could touch its database
-read_corner_spef $build/8_route.spef
-read_built_constraints
-
-set setup_wns [sta::worst_slack -max]
-set hold_wns  [sta::worst_slack -min]
-puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps over both corners" $setup_wns $hold_wns]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts "no ECO needed, the routed database is kept as it is"
-  save_checkpoint 8_eco
-  file copy -force $build/8_route.spef $build/8_eco.spef
-  write_figures eco
-  exit
+# The SDC sets no fanout limit, and the fanout count crashes without one
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
+if {$attempt == 1} {
+  open_checkpoint 8_route
+  set_layers
 
-# Setup is repaired by sizing and threshold voltage alone, which moves few
-# cells, and hold by delay cells. Every rerouted net costs a pass of the
-# router over its region.
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap -verbose
-allow_delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+  # The route stage wrote its SPEF before extraction could touch its database
+  read_corner_spef $build/8_route.spef
+  read_built_constraints
 
-# Only new and resized cells may move in legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set setup_wns  [sta::worst_slack -max]
+  set hold_wns   [sta::worst_slack -min]
+  set electrical [electrical_violations]
+  puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps over both corners, %d slew or capacitance violations" \
+    $setup_wns $hold_wns $electrical]
+  if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+    puts "no ECO needed, the routed database is kept as it is"
+    save_checkpoint 8_eco
+    file copy -force $build/8_route.spef $build/8_eco.spef
+    write_figures eco
+    exit
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Wires of every net whose pins were added, resized or moved are removed,
-# so that the router connects them afresh.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+
+  # Slew and capacitance first, by buffering and sizing on the
+  # extracted wires. Setup is then repaired by sizing and threshold voltage
+  # alone, which moves few cells, and hold by delay cells. Every rerouted
+  # net costs a pass of the router over its region. Hold repair keeps 20 ps
+  # of setup slack, since the rerouted nets can lose that much: a delay cell
+  # on the top's reset synchroniser output left a gate enable 22.7 ps short
+  # once routed.
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  puts "[electrical_violations] slew or capacitance violations left by repair_design"
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -verbose
+  allow_delay_cells
+  repair_hold 5 20
+
+  # Only new and resized cells may move in legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+
+  # Wires of every net whose pins were added, resized or moved are removed,
+  # so that the router connects them afresh.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "[dict size $touched] nets rerouted"
+  global_route -end_incremental
+  save_checkpoint 8_eco_placed
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Pins without access
+  # --------------------------------------------------------------------------
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that the ECO did not touch, and a second route in the same session left
+  # shorts far from the ECO. The stage runs again in a new session from the
+  # repaired database, with the wires of those pins' nets removed as well.
+  open_checkpoint 8_eco_placed
+  set_layers
+  set block [ord::get_db_block]
+  set channel [open $reports/eco_no_access.txt]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst  [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "pin $pin named by the router is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "attempt $attempt: wires of [llength $pins] nets with a pin without access removed"
 }
-puts "[dict size $touched] nets rerouted"
-global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. A second route in the same session then left
-# shorts far from the ECO, so the stage stops there instead.
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 set markers 0

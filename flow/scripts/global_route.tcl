@@ -49,7 +49,7 @@ write_figures groute_first
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_hold $hold_margin $setup_margin
 
 global_route -start_incremental
 detailed_placement

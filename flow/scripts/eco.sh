@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco.sh  Runs the ECO again after a pin without access
+# ============================================================================
+
+# The first attempt repairs and routes. Where the router stops on pins
+# without an access point (DRT-1231), the next attempt starts from the
+# repaired database with those pins' nets unrouted as well.
+
+set -uo pipefail
+
+build=$1
+shift
+no_access=$build/reports/eco_no_access.txt
+rm -f "$no_access"
+
+for attempt in 1 2 3; do
+  log=$build/logs/8_eco_attempt_$attempt.log
+  ECO_ATTEMPT=$attempt "$@" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [[ $status -eq 0 ]]; then
+    exit 0
+  fi
+  pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{print $3}' | sort -u)
+  if [[ -z $pins ]]; then
+    exit "$status"
+  fi
+  echo "eco.sh: attempt $attempt stopped on $(wc -w <<< "$pins") pins without access"
+  echo "$pins" >> "$no_access"
+done
+
+echo "eco.sh: the router still finds pins without access after three attempts"
+exit 1
