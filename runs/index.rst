@@ -36,6 +36,8 @@ No  Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Are
 24  top    route, stopped    -343.0    -343.0    +8.0       0         66     1626.0      r24_top_to_gds
 25  top    GDS               +3.2      0.0       -2.3       0         0      1627.7      r24_top_to_gds
 26  top    GDS               +22.7     0.0       +3.0       0         0      1633.2      r26_top_final
+27  slice  clock tree trial  +10.3     0.0       +7.8       n/a       n/a    5050.2      r27_slice_scan_order
+28  top    ECO trial         -22.7     -52.5     +3.7       n/a       0      n/a         r28_top_eco_trial
 ==  =====  ================  ========  ========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
