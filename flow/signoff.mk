@@ -167,10 +167,10 @@ ir-levels-selftest:
 # Flat timing and clock-tree slew
 # ----------------------------------------------------------------------------
 
-# Setup and hold are judged at the slow and fast corners, clock-tree slew at
-# every corner. The limit is the tree's clock-pin slew, held at every pin
-# of the tree.
-FLAT_CORNERS      := ss ff
+# Setup, hold and clock-tree slew are judged at every corner, as the
+# sign-off judges slack. The slew limit is the tree's clock-pin slew, held
+# at every pin of the tree.
+FLAT_CORNERS      := ss tt ff
 SLEW_CORNERS      := ss tt ff
 FLAT_MODES        := func shift mbist
 CLOCK_SLEW_PS     := 60

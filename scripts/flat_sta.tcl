@@ -67,6 +67,38 @@ if {$::env(TOP_SPEF) eq "" && $::env(SLICE_SPEF) eq ""} {
   foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
+
+  # A copy whose SPEF missed its path would be timed without wires. Only
+  # the tree's dummy loads, whose outputs drive nothing, may stay bare.
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    stop "$label: no parasitic annotation summary"
+  }
+  set loaded_bare {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      stop "$label: unparsed annotation line '$name'"
+    }
+    if {$net eq ""} {
+      stop "$label: no net on the unannotated driver $name"
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] eq "input"} {
+        lappend loaded_bare $name
+        break
+      }
+    }
+  }
+  if {[llength $loaded_bare]} {
+    stop "$label: [llength $loaded_bare] loaded nets without parasitics, first [lindex $loaded_bare 0]"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -74,8 +106,10 @@ if {$::env(TOP_SPEF) eq "" && $::env(SLICE_SPEF) eq ""} {
 # ----------------------------------------------------------------------------
 
 # The SDC picks the mode from SIGNOFF_MODE and propagates the clocks once
-# the tree is built.
+# the tree is built. Its corner figures apply only where the slices are read
+# as blocks, and stay unused here.
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) [string toupper $corner]
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 foreach sdc $::env(SDC_FILES) {
   if {![file exists $sdc]} {
@@ -111,10 +145,23 @@ close $channel
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $report
 
+# Every failing endpoint, one a line
+set failing {}
+foreach side {max min} {
+  sta::with_output_to_variable endpoints [list report_checks -path_delay $side -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1]
+  set channel [open $report a]
+  puts $channel "\nFailing endpoints, $side delay"
+  puts -nonewline $channel $endpoints
+  close $channel
+  lappend failing [regexp -all -line {\(VIOLATED\)$} $endpoints]
+}
+
 if {$judge_timing} {
   set met [expr {$setup_wns >= 0 && $hold_wns >= 0}]
-  puts [format "FLAT %s  %-2s %-5s setup WNS %8s ps TNS %10s ps, hold WNS %8s ps TNS %10s ps, parasitics %s" \
-    [expr {$met ? "PASS" : "FAIL"}] $corner $mode [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns] $parasitics]
+  puts [format "FLAT %s  %-2s %-5s setup WNS %8s ps TNS %10s ps on %d endpoints, hold WNS %8s ps TNS %10s ps on %d endpoints, parasitics %s" \
+    [expr {$met ? "PASS" : "FAIL"}] $corner $mode [ps $setup_wns] [ps $setup_tns] [lindex $failing 0] \
+    [ps $hold_wns] [ps $hold_tns] [lindex $failing 1] $parasitics]
 }
 
 # ----------------------------------------------------------------------------
