@@ -204,7 +204,8 @@ $(FLAT_SESSIONS): flat-%:
 	  $(FLAT_STA) > $(FLAT_OUT)/$@.log 2>&1 && ! grep -q "^FLAT FAIL\|^SLEW FAIL" $(FLAT_OUT)/$@.log
 
 # Both measures must reject slices with a path of 120 inverters, clocked
-# through a heavily loaded inverter
+# through a heavily loaded inverter, and the parasitics check a SPEF that
+# holds one net
 flat-timing-selftest: $(FLAT_SEQ_COPIES)
 	@mkdir -p $(OWN_BUILD)/flat_selftest
 	@if env $(call flat_env,ss,func) TOP_NETLIST=tests/cases/flat_sta_long_path.v \
@@ -251,6 +252,16 @@ scan-final:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff signoff-selftest
+	@if env $(call flat_env,ss,func) TOP_NETLIST=tests/cases/flat_sta_long_path.v \
+	    SLICE_NETLIST=tests/cases/flat_sta_long_path.v TOP_SPEF=tests/cases/flat_sta_unannotated.spef \
+	    SLICE_SPEF=tests/cases/flat_sta_unannotated.spef SDC_FILES=tests/cases/flat_sta_long_path.sdc \
+	    REPORT_DIR=$(OWN_BUILD)/flat_selftest $(FLAT_STA) > $(OWN_BUILD)/flat_selftest_spef.log 2>&1 \
+	    && ! grep -q "FAIL" $(OWN_BUILD)/flat_selftest_spef.log; then \
+	  echo "flat-timing passed nets without parasitics"; exit 1; \
+	fi
+	@grep "^FLAT FAIL  ss func: .* loaded nets without parasitics" $(OWN_BUILD)/flat_selftest_spef.log \
+	  || { tail -n 5 $(OWN_BUILD)/flat_selftest_spef.log; echo "flat-timing failed for another reason"; exit 1; }
+	@echo "flat-timing rejects a SPEF that leaves loaded nets bare, as it must"
 
 signoff-selftest: power-selftest ir-workloads-selftest ir-levels-selftest flat-timing-selftest
 
