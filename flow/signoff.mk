@@ -219,6 +219,16 @@ flat-timing-selftest: $(FLAT_SEQ_COPIES)
 	  && grep "^SLEW FAIL  ss func  worst clock-tree pin slew" $(OWN_BUILD)/flat_selftest.log \
 	  || { tail -n 5 $(OWN_BUILD)/flat_selftest.log; echo "flat-timing failed for another reason"; exit 1; }
 	@echo "flat-timing rejects a path of 120 inverters and an overloaded clock, as it must"
+	@if env $(call flat_env,ss,func) TOP_NETLIST=tests/cases/flat_sta_long_path.v \
+	    SLICE_NETLIST=tests/cases/flat_sta_long_path.v TOP_SPEF=tests/cases/flat_sta_unannotated.spef \
+	    SLICE_SPEF=tests/cases/flat_sta_unannotated.spef SDC_FILES=tests/cases/flat_sta_long_path.sdc \
+	    REPORT_DIR=$(OWN_BUILD)/flat_selftest $(FLAT_STA) > $(OWN_BUILD)/flat_selftest_spef.log 2>&1 \
+	    && ! grep -q "FAIL" $(OWN_BUILD)/flat_selftest_spef.log; then \
+	  echo "flat-timing passed nets without parasitics"; exit 1; \
+	fi
+	@grep "^FLAT FAIL  ss func: .* loaded nets without parasitics" $(OWN_BUILD)/flat_selftest_spef.log \
+	  || { tail -n 5 $(OWN_BUILD)/flat_selftest_spef.log; echo "flat-timing failed for another reason"; exit 1; }
+	@echo "flat-timing rejects a SPEF that leaves loaded nets bare, as it must"
 
 # ----------------------------------------------------------------------------
 # Floorplan figures of the final layouts
@@ -252,16 +262,6 @@ scan-final:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff signoff-selftest
-	@if env $(call flat_env,ss,func) TOP_NETLIST=tests/cases/flat_sta_long_path.v \
-	    SLICE_NETLIST=tests/cases/flat_sta_long_path.v TOP_SPEF=tests/cases/flat_sta_unannotated.spef \
-	    SLICE_SPEF=tests/cases/flat_sta_unannotated.spef SDC_FILES=tests/cases/flat_sta_long_path.sdc \
-	    REPORT_DIR=$(OWN_BUILD)/flat_selftest $(FLAT_STA) > $(OWN_BUILD)/flat_selftest_spef.log 2>&1 \
-	    && ! grep -q "FAIL" $(OWN_BUILD)/flat_selftest_spef.log; then \
-	  echo "flat-timing passed nets without parasitics"; exit 1; \
-	fi
-	@grep "^FLAT FAIL  ss func: .* loaded nets without parasitics" $(OWN_BUILD)/flat_selftest_spef.log \
-	  || { tail -n 5 $(OWN_BUILD)/flat_selftest_spef.log; echo "flat-timing failed for another reason"; exit 1; }
-	@echo "flat-timing rejects a SPEF that leaves loaded nets bare, as it must"
 
 signoff-selftest: power-selftest ir-workloads-selftest ir-levels-selftest flat-timing-selftest
 
