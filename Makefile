@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := slice-place
 
