@@ -243,8 +243,37 @@ set clock_splits 0
 # 20 um is split, a slow clock buffer is upsized, and a gate that drives one
 # pin is moved to it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_gates   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R \
-                   ICGx8DC_ASAP7_75t_R}
+set clock_gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+
+# The next size of a clock gate in its own threshold voltage, or nothing
+proc larger_gate {master} {
+  if {![regexp {^(ICG[^_]+)(_ASAP7_75t_.*)$} $master -> size flavour]} {
+    return ""
+  }
+  set index [lsearch $::clock_gate_sizes $size]
+  if {$index < 0 || $index == [llength $::clock_gate_sizes] - 1} {
+    return ""
+  }
+  return [lindex $::clock_gate_sizes [expr {$index + 1}]]$flavour
+}
+
+# Leaf nets drive registers, RAMs or blocks only
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A wide slow leaf is cloned, which keeps the tree's depth. Inside the tree
+# a slow driver is upsized first and cloned only at the largest size, since
+# a split there adds a level to every branch below it and a clone loads the
+# net above it.
 proc repair_clock_slew {target} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 5} {incr round} {
@@ -258,12 +287,13 @@ proc repair_clock_slew {target} {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
       set driver [[$net getFirstOutput] getInst]
-      set size   [lsearch $::clock_buffers [[$driver getMaster] getName]]
-      set gate   [lsearch $::clock_gates [[$driver getMaster] getName]]
+      set master [[$driver getMaster] getName]
+      set size   [lsearch $::clock_buffers $master]
       set loads  [net_loads $net]
-      if {$gate >= 0 && $gate < [llength $::clock_gates] - 1} {
-        replace_cell [$driver getName] [lindex $::clock_gates [expr {$gate + 1}]]
-      } elseif {[llength $loads] >= 4 && [load_span $loads] > 20.0} {
+      set wide   [expr {[llength $loads] >= 4 && [load_span $loads] > 20.0}]
+      if {[larger_gate $master] ne ""} {
+        replace_cell [$driver getName] [larger_gate $master]
+      } elseif {$wide && [leaf_net $net]} {
         if {$size >= 0} {
           clone_clock_buffer $net $loads
         } else {
@@ -271,6 +301,8 @@ proc repair_clock_slew {target} {
         }
       } elseif {$size >= 0 && $size < [llength $::clock_buffers] - 1} {
         replace_cell [$driver getName] [lindex $::clock_buffers [expr {$size + 1}]]
+      } elseif {$size >= 0 && [llength $loads] >= 2} {
+        clone_clock_buffer $net $loads
       } elseif {[llength $loads] == 1 && [$driver getPlacementStatus] eq "PLACED"} {
         $driver setLocation {*}[lrange [lindex $loads 0] 0 1]
       } elseif {[llength $loads] >= 2} {
@@ -441,23 +473,18 @@ proc balance_root_branches {} {
     puts [format "%s: registers at %.1f ps, ungated registers at %.1f ps, %d delay buffers" \
       [$gate getName] $mean $target [expr {max($count, 0)}]]
   }
-  hold_clock_gates 1
+  freeze_clock_gates
 }
 
-# The clock gates are kept from sizing once the branches are balanced. Hold
-# repair must still buffer their enables, which a held gate's pin refuses
-# (RSZ-3006), so it runs with the gates released.
-proc hold_clock_gates {value} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch $value
-    }
-  }
+# Once the branches are balanced, repair must not size the clock gates.
+# Marking them as not to be touched also refused every buffer in front of
+# an enable pin (RSZ-3006), so their cells are barred from use instead, and
+# each later stage bars them again.
+proc freeze_clock_gates {} {
+  set_dont_use [get_lib_cells */ICG*]
 }
 proc repair_hold {margin setup_margin} {
-  hold_clock_gates 0
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
-  hold_clock_gates 1
 }
 
 # An SRAM gate has no register below it, so the builder leaves it near the

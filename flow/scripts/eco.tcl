@@ -51,6 +51,7 @@ if {$attempt == 1} {
   # of setup slack, since the rerouted nets can lose that much: a delay cell
   # on the top's reset synchroniser output left a gate enable 22.7 ps short
   # once routed.
+  freeze_clock_gates
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   puts "[electrical_violations] slew or capacitance violations left by repair_design"

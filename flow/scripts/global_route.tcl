@@ -46,6 +46,7 @@ write_figures groute_first
 # Repair on the routed parasitics
 # ----------------------------------------------------------------------------
 
+freeze_clock_gates
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells

@@ -133,10 +133,23 @@ foreach root [concat [lsearch -all -inline -not -exact [dict keys $domains] clk]
     set count [llength $insts]
     lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
   }
+  # Each branch is entered from the end nearer the last flop, which keeps
+  # the link between branches short.
+  set last ""
   foreach centre [snake $centres [expr {2 * $band}]] {
-    foreach item [snake [by_location [dict get $branches [lindex $centre 2]]] $band] {
+    set items [snake [by_location [dict get $branches [lindex $centre 2]]] $band]
+    if {$last ne ""} {
+      lassign $last x y
+      lassign [lindex $items 0] x0 y0
+      lassign [lindex $items end] x1 y1
+      if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} {
+        set items [lreverse $items]
+      }
+    }
+    foreach item $items {
       lappend ordered [list $root [lindex $item 2]]
     }
+    set last [lrange [lindex $items end] 0 1]
   }
   puts "[dict size $branches] clock branches on $root"
 }
