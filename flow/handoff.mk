@@ -47,10 +47,12 @@ handoff-slice: slice-views
 # ----------------------------------------------------------------------------
 
 # The netlist holds the slice's module ahead of the top's, so that the block
-# links from its own files. The slice's parasitics go along for a flat run.
+# links from its own files. The slice's parasitics go along for a flat run,
+# and the bump list that the top's drop was analysed with.
 HANDOFF_TOP_ENV   = env $(TOP_BACKEND_ENV) HANDOFF=$(HANDOFF_TOP)
 HANDOFF_TOP_IN    = $(TOP_FINAL)/oht_top.odb $(TOP_FINAL)/oht_top.spef $(TOP_BLOCK_TYPICAL) $(TOP_VIEWS_IN) $(HANDOFF_TCL) $(TOP_SDC)
-HANDOFF_TOP_COPY  = $(TOP_FINAL)/oht_top.odb $(TOP_FINAL)/oht_top.gds $(TOP_FINAL)/oht_top.spef $(SLICE_FINAL)/oht_slice.spef
+HANDOFF_TOP_COPY  = $(TOP_FINAL)/oht_top.odb $(TOP_FINAL)/oht_top.gds $(TOP_FINAL)/oht_top.spef $(SLICE_FINAL)/oht_slice.spef \
+                    $(TOP_BUILD)/oht_top_bumps.txt
 HANDOFF_TOP_LIB   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_ENV) $(call corner_of,$(corner)) WRITE=lib $(HANDOFF_RUN) &&)
 
 handoff-top: top-final slice-views
