@@ -7,9 +7,14 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {IR_LEVEL IR_ODB IR_LIBS IR_SPEF IR_VOLTS IR_SHARE_PCT SDC_FILES CLOCKS WORKLOAD VCD FIGURES SRAM_MW REPORT_DIR PLATFORM_DIR} {
+foreach name {IR_LEVEL IR_ODB IR_LIBS IR_SPEF IR_VOLTS IR_SHARE_PCT SDC_FILES CLOCKS WORKLOAD ACTIVITY FIGURES GATES_OPEN SRAM_MW REPORT_DIR PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
+  }
+}
+foreach name {IR_VOLTS IR_SHARE_PCT} {
+  if {![string is double -strict $::env($name)]} {
+    stop "$name gives no number ('$::env($name)')"
   }
 }
 set level    $::env(IR_LEVEL)
@@ -19,7 +24,7 @@ set share    $::env(IR_SHARE_PCT)
 set label    "$workload $level"
 file mkdir $::env(REPORT_DIR)
 
-foreach file [concat $::env(IR_ODB) $::env(IR_LIBS) $::env(VCD) $::env(FIGURES)] {
+foreach file [concat $::env(IR_ODB) $::env(IR_LIBS) $::env(ACTIVITY) $::env(FIGURES)] {
   if {![file exists $file]} {
     stop "$label: $file is missing"
   }
@@ -64,7 +69,21 @@ if {$level eq "slice"} {
   set scope oht_tb/dut
   set prefix ""
 }
-read_vcd -scope $scope $::env(VCD)
+if {[string match *.saif $::env(ACTIVITY)]} {
+  read_saif -scope $scope $::env(ACTIVITY)
+} else {
+  read_vcd -scope $scope $::env(ACTIVITY)
+}
+
+# The gates are opened as in the power check, whose figures give the slices
+if {$::env(GATES_OPEN)} {
+  source [file join [file dirname [info script]] power_gates_open.tcl]
+  lassign [open_clock_gates] pins gates
+  if {$gates == 0} {
+    stop "$label: no clock gate output carries a clock, so no gate was opened"
+  }
+  puts "IR NOTE  $label: every clock gate open, $gates gates and $pins clock pins at their clock's full rate"
+}
 
 # ----------------------------------------------------------------------------
 # Powers that the timer does not give
@@ -135,6 +154,7 @@ if {$level eq "top"} {
 }
 
 set failed 0
+set drops {}
 foreach net {VDD VSS} {
   set supply [expr {$net eq "VDD" ? $volts : 0.0}]
   set_pdnsim_net_voltage -net $net -voltage $supply
@@ -163,6 +183,7 @@ foreach net {VDD VSS} {
     stop "$label: analyze_power_grid reported no worst drop for $net (log $log)"
   }
   set percent [expr {100.0 * $drop / $volts}]
+  lappend drops $net $percent
   set result [expr {$percent <= $share ? "PASS" : "FAIL"}]
   if {$result ne "PASS"} {
     set failed 1
@@ -170,4 +191,9 @@ foreach net {VDD VSS} {
   puts [format "IR %s  %-7s %-5s %-3s drop %.2f mV, %.3f%% of %.2f V, share %.1f%%, parasitics %s" \
     $result $workload $level $net [expr {$drop * 1e3}] $percent $volts $share $parasitics]
 }
+
+# Drops per rail for the sum of both levels
+set channel [open [file join $::env(REPORT_DIR) ${workload}_${level}.drops] w]
+puts $channel [list workload $workload level $level share_pct $share drop_pct $drops odb $::env(IR_ODB) activity $::env(ACTIVITY)]
+close $channel
 exit $failed
