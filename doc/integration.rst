@@ -9,37 +9,244 @@ Integration Notes
 1 Block
 =======
 
-``oht_top`` is a hard block in ASAP7 holding four placements of the hardened
-slice ``oht_slice`` in a row along its south edge. At the latest placement
-(run 8) the block is 459.216 x 148.500 um and the slice 114.48 um square. The
-outline follows the slice and is not final until both levels are routed.
-Signals route on M1 to M7. M8 and M9 carry only power. The ports and
-registers are given in the interface specification and the behaviour in the
-specification.
+``oht_top`` is a hard block in ASAP7 for a core clock of 1.000 GHz at the SS
+corner (0.63 V, 100 C). It holds four placements of the hardened slice
+``oht_slice`` (``u_slice0`` to ``u_slice3``, west to east) in a row along its
+south edge, the top's own logic and three SRAM macros, and each slice holds
+three more. The ports and registers are given in the interface specification
+and the behaviour in the specification.
 
-2 Clocks
+The figures below come from the slice of run 16 and the top of run 26, built
+on it, and from the sign-off runs and the project's own checks on those
+databases. Neither level gives SIGNOFF PASS. The misses are listed in
+section 11. Every figure that rests on SRAM power or on SRAM timing is an
+estimate, because the macros count at the specification's fixed power over
+typical-only views.
+
+2 Outline and Pins
+==================
+
+The block's outline and the placement of its hard macros are as follows.
+Coordinates are in um from the south-west corner of the die.
+
+=====================  =====================================================  ======
+Item                   Value                                                  Run
+=====================  =====================================================  ======
+Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      26
+Core                   524.016 x 166.860 um, rows of 0.27 um                  26
+``u_sliceN``           114.48 x 114.48 um, R0, at (32.400 + 114.912 N,        16, 26
+                       4.320)
+``u_ram_received``     fakeram7_2048x39, MY, at (0.000, 0.576)                26
+``u_ram_expected``     fakeram7_2048x39, R0, at (503.686, 0.576)              26
+``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             26
+Cells                  12,725 in the top and 33,395 in each slice, taps and   16, 26
+                       fill aside (146,305 in all)
+Signal layers          M1 to M7, with M8 and M9 for power only                26
+=====================  =====================================================  ======
+
+Every signal pin is a rectangle of 0.024 x 0.192 um on M5 at the die edge.
+The fabric ports lie on the south edge, each under its own slice in port and
+byte-lane order, so the fabric must approach from the south. All other ports
+lie on the north edge. The pin spans of run 26 are listed below from west to
+east.
+
+=====  ===================================================  ===================
+Edge   Ports                                                x (um)
+=====  ===================================================  ===================
+north  APB: ``paddr``, ``pclk``, ``penable``, ``prdata``,   50.028 to 83.052
+       ``pready``, ``presetn``, ``psel``, ``pslverr``,
+       ``pwdata``, ``pwrite``
+north  ``bi0_tdata``, ``bi0_tvalid``                        87.132 to 91.740
+north  ``scan_in``                                          108.540 to 111.228
+north  ``bi1_tdata``, ``bi1_tvalid``                        202.044 to 206.652
+north  ``ev_tdata``, ``ev_tready``, ``ev_tvalid``           249.324 to 274.284
+north  ``clk``, ``rst_n``                                   281.628, 282.012
+north  ``bi2_tdata``, ``bi2_tvalid``                        316.956 to 321.564
+north  ``bi3_tdata``, ``bi3_tvalid``                        431.868 to 436.476
+north  ``scan_en``, ``scan_out``                            455.532 to 458.604
+south  ``fab0_tdata``, ``fab0_tvalid``                      33.564 to 135.708
+south  ``fab1_tdata``, ``fab1_tvalid``                      148.476 to 250.620
+south  ``fab2_tdata``, ``fab2_tvalid``                      263.388 to 365.532
+south  ``fab3_tdata``, ``fab3_tvalid``                      378.300 to 480.444
+=====  ===================================================  ===================
+
+3 Monitor Keep-outs
+===================
+
+Each slice has a 10 x 10 um keep-out at its south-east corner, beside its
+fabric port, which is reserved for one of the chip's process and voltage
+monitors. The four keep-outs lie at the following coordinates of the block.
+
+=============  =========================  ==================
+Slice          x (um)                     y (um)
+=============  =========================  ==================
+``u_slice0``   136.880 to 146.880         4.320 to 14.320
+``u_slice1``   251.792 to 261.792         4.320 to 14.320
+``u_slice2``   366.704 to 376.704         4.320 to 14.320
+``u_slice3``   481.616 to 491.616         4.320 to 14.320
+=============  =========================  ==================
+
+No cell, wire, pin or row of either level lies in a keep-out on any layer,
+supply straps included (``make floorplan-final`` on runs 16 and 26). The
+lowest bump pads end at y = 23.97 um, clear of them. The block's abstract
+obstructs M1 to M9 over the whole block, keep-outs included, and adds the
+four keep-outs as obstructions on the bump layer (Pad), where the rest of the
+block is left open for bumps. A monitor placed in a keep-out therefore
+overlaps the block's outline, and the block leaves no routing channel to it
+on any layer. Its connection must be agreed with the chip's monitor plan.
+
+4 Supply
 ========
 
+4.1 Bumps and Grid
+------------------
+
+The block has one supply net, ``VDD``, and one ground, ``VSS``. They enter
+from 33 bumps in 11 columns and 3 rows at a pitch of 50 um in both
+directions, centred on the die with the first bump (``VDD``) at (12.008,
+33.970) um. ``VDD`` and ``VSS`` alternate along every row and column, which
+gives 17 ``VDD`` and 16 ``VSS`` bumps. Each pad of 20 um feeds the M9 straps
+of its own net beneath it. The list is handed off as ``oht_top_bumps.txt``
+(run 26).
+
+The grid of each level is built from the straps below. The pitch is that of
+one net, and every strap of the level's top layer is a supply pin.
+
+======  ==========================================  ==========================================
+Layer   ``oht_top`` (run 26)                        ``oht_slice`` (run 16)
+======  ==========================================  ==========================================
+M1, M2  rails of 0.018 um on every row              rails of 0.018 um on every row
+M5      0.12 um, pitch 4.32 um in the top's own     0.12 um, pitch 2.16 um
+        area, 2.16 um over the RAMs
+M6      0.288 um, pitch 4.32 um                     0.288 um, pitch 4.32 um, supply pins
+M7      0.544 um, pitch 8.64 um over the whole
+        die, joined to the slices' M6 pins
+M8      1.6 um, pitch 10 um
+M9      1.6 um, pitch 10 um, supply pins
+======  ==========================================  ==========================================
+
+The top's abstract also lists its M6 and M8 straps among the supply pins.
+The chip connects to the M9 straps only.
+
+4.2 Static IR Drop
+------------------
+
+The drops of the two levels add, so the specification's limit of 3% per rail
+at 1.25 times full-load power is shared out as 2.4% at full load. The locked
+limits give each level its share, and the measured drops are listed below at
+0.70 V and full load (``test=full``, all four ports at line rate).
+
+============================  =========  =========  =========  =============================
+Level                         Share      ``VDD``    ``VSS``    Run
+============================  =========  =========  =========  =============================
+``oht_slice``                 0.8%       0.476%     0.465%     sign-off of run 16
+``oht_top``                   1.6%       0.889%     0.807%     sign-off of run 26
+together, 1.25 x full load    3%         1.706%     1.590%     sign-off of runs 16 and 26,
+                                                               added
+============================  =========  =========  =========  =============================
+
+The slice's sign-off drop is fed from its 26 M6 pin shapes of each net,
+and the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The
+project's own analysis of the top, fed from points every 2 um on the M9
+straps under each pad, reads 0.856% and 0.761% at full load (``make
+ir-workloads`` on runs 16 and 26, first 500 ns of the measurement window).
+All these drops rest on SRAM power and are estimates.
+
+5 Clocks
+========
+
+5.1 Periods
+-----------
+
 The block has two clocks, which are asynchronous to each other. Their
-requirements at the block pins are as follows.
+periods at the block pins in each mode are as follows.
 
 ==========  ==========  ==========  ===========  ==================================
-Clock       func        mbist       shift        Notes
+Clock       ``func``    ``mbist``   ``shift``    Notes
 ==========  ==========  ==========  ===========  ==================================
 ``clk``     1.000 ns    1.000 ns    10 ns        driven by a BUFx4 or stronger
 ``pclk``    10 ns       10 ns       10 ns        asynchronous to ``clk``
 ==========  ==========  ==========  ===========  ==================================
 
-The block has no clock outputs. Clock gating is internal, and every gate takes
-``scan_en`` as its test enable. Port budgets count from the mean clock arrival
-at the port registers, with 30 ps setup and 8 ps hold uncertainty.
+Both clocks must run while a reset is asserted, because the resets are
+synchronous after the block's synchronisers. The block has no clock outputs.
+Every clock gate is inside the block and takes ``scan_en`` as its test enable.
+The uncertainty is 30 ps for setup and 8 ps for hold.
 
-3 Resets
+5.2 Latency and Skew
+--------------------
+
+Port budgets count from the mean clock arrival at the block's port registers.
+The chip's clock tree must therefore deliver ``clk`` to the block's pin
+earlier than to the registers outside by that mean arrival. The figures of
+both levels are listed below. The mean and the port skew are those of the
+sign-off runs. The clock tree paths are those of the block's timing views,
+which chip-level timing reads.
+
+=============================================  =========  =========  =========  ======================
+Figure                                         SS         TT         FF         Run
+=============================================  =========  =========  =========  ======================
+``clk`` mean arrival, top registers            716.7 ps   538.1 ps   437.8 ps   sign-off of run 26
+``clk`` tree path in the top's views, min      214.6 ps   166.2 ps   138.5 ps   ``make handoff``, 26
+``clk`` tree path in the top's views, max      748.5 ps   571.8 ps   471.3 ps   ``make handoff``, 26
+``clk`` skew at the top's 107 port registers   40.6 ps    37.0 ps    35.0 ps    sign-off of run 26
+``pclk`` mean arrival, top registers           69.6 ps    51.0 ps    40.7 ps    sign-off of run 26
+``pclk`` skew at the 82 port registers         1.6 ps     1.5 ps     1.5 ps     sign-off of run 26
+``clk`` mean arrival, slice registers          470.6 ps   348.9 ps   281.0 ps   sign-off of run 16
+``clk`` skew at the slice's 780 port           29.1 ps    23.8 ps    23.0 ps    sign-off of run 16
+registers
+=============================================  =========  =========  =========  ======================
+
+The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
+clock slew at the register clock pins is at most 47.6 ps in the top and 43.6
+ps in the slice at TT, against 60 ps (sign-off of runs 26 and 16). Inside the
+top's tree, behind its clock gates, it is not met (section 11).
+
+6 Port Timing
+=============
+
+The budgets at the top's ports are listed below by mode. An input budget is
+the latest time at which data may reach the pin, and an output budget the
+time that the logic outside takes from the pin to its register, both counted
+from the mean clock arrival of section 5.2. The minimum delay is 0 at every
+port. The SDC files of section 10 hold these budgets, with the corrections
+for the hierarchy described below.
+
+======================================  ======  ================  ================
+Ports                                   Dir     ``func``,         ``shift``
+                                                ``mbist``
+======================================  ======  ================  ================
+``fabN_tvalid``, ``fabN_tdata``         in      500 ps            5 ns
+``ev_tready``                           in      500 ps            5 ns
+``ev_tvalid``, ``ev_tdata``             out     400 ps            5 ns
+``biN_tvalid``, ``biN_tdata``           out     450 ps            5 ns
+APB inputs and outputs on ``pclk``      in/out  4.5 ns            4.5 ns
+``scan_en``, ``scan_in``, ``scan_out``  in/out  500 ps            5 ns
+``rst_n``, ``presetn``                  in      1 ns to the       10 ns to the
+                                                synchroniser,     synchroniser,
+                                                no hold           no hold
+======================================  ======  ================  ================
+
+The slice's views hide most of the registers on ``clk``, so the top's own
+mean arrival lies after that of the whole design. The top's constraints move
+the fabric and ``ev_tready`` minimum delays and the event and BI output
+budgets by 32, 23 and 18 ps at SS, TT and FF to allow for it. Each SDC holds
+its corner's figures.
+
+In the sign-off of run 26 every port met its budget, with +24.1 ps of setup
+at SS on ``ev_tready`` as the worst input and +116.9 ps on ``scan_out[0]`` as
+the worst output, and output hold of at least +51.3 ps at FF. With the
+corrected constraints, the handed-off SDC of run 26 reads -11.4 ps of hold at
+FF on ``ev_tready`` to the event merge, against -10.5 ps in flat timing, and
+-11.4 ps on the top's BI registers fed by ``u_slice0`` (section 11).
+
+7 Resets
 ========
 
 Both resets are active low and may be asserted and released at any time, in
-any order. Each is synchronised inside the block. The minimum lengths are
-given below.
+any order, with both clocks running. Each is synchronised inside the block.
+Their minimum lengths and the times after release are given below, counted
+at the block's pins (the specification, sections 7.2 and 9.3).
 
 =============  ==================  ==================================================
 Reset          Minimum length      After release
@@ -57,64 +264,160 @@ starts during the reset. Cells are dropped and counted while the slices
 initialise. Trace bytes that arrive before the trace unit has initialised
 wait in the slices, and those that find no room are counted as overflows.
 
-4 Floorplan Constraints
-=======================
+A power-up therefore holds both resets for at least 35 ``clk`` cycles with
+both clocks running, releases them, provisions the contexts through
+``CTX_CFG`` and writes the expected traces after the 2,050 cycles of the
+trace unit's initialisation.
 
-Each slice has a 10 x 10 um keep-out at its south-east corner, reserved for
-one of the chip's process and voltage monitors. It carries no cells and no
-wires on any layer of the block, supply straps included, and no bump may lie
-over it. Slice N (N = 0 to 3) sits at x = N (S + c) above a band of 4.32 um,
-where S is the slice side and c the channel of 0.432 um, so its keep-out lies
-from (N (S + c) + S - 10, 4.32) to (N (S + c) + S, 14.32) um in block
-coordinates. The keep-outs of the two placed outlines are given below. The
-block's LEF carries these blockages on every layer.
+8 Test
+======
 
-=====  ==========  =========  ================================================
-Run    Slice S     Block      Keep-out of slice N (um)
-=====  ==========  =========  ================================================
-6      125.28 um   502.416 x  (115.28 + 125.712 N, 4.32) to
-                   156.600    (125.28 + 125.712 N, 14.32)
-8      114.48 um   459.216 x  (104.48 + 114.912 N, 4.32) to
-                   148.500    (114.48 + 114.912 N, 14.32)
-=====  ==========  =========  ================================================
+8.1 Scan
+--------
 
-The fabric ports are on the south edge, each directly under the matching pin
-of its slice in byte-lane order, so the fabric must approach from the south.
-The other ports are on the north edge. The event port is in the middle, with
-``clk`` and ``rst_n`` 20 um east of it. Each BI port is above its slice, APB
-above the west part of slice 0 and scan above the east part of slice 3. All
-pins are on M5.
+Every flip-flop is a scan flip-flop. The block has eight chains from
+``scan_in[7:0]`` to ``scan_out[7:0]``, which run through the four slices in
+series and then through the top's own chains. Chain 0 passes from ``clk`` to
+``pclk`` flip-flops through two lockup latches. Shift runs at 10 ns on both
+clocks with ``scan_en`` at 1, which also opens every clock gate. Every scan
+flip-flop inverts, and every chain has an odd length, so each chain delivers
+its pattern inverted. The chains of the final netlists are listed below (``make
+scan-final`` on runs 16 and 26, which shifted 160 bits through every chain).
 
-5 Supply and Bumps
-==================
+==================  ===========  ==================  =========
+Chains              Length       Lockup latches      Output
+==================  ===========  ==================  =========
+0                   3,327        2                   inverted
+1 to 6              3,327        0                   inverted
+7                   3,301        0                   inverted
+==================  ===========  ==================  =========
 
-The block has one supply, ``VDD``, and ground ``VSS``. Supply enters from
-``VDD`` and ``VSS`` bumps alternating at 50 um pitch in both directions over
-the whole block, each feeding the M9 straps of its own net beneath its pad.
-The block's M8 and M9 straps are the supply pins. The static IR drop is
-budgeted at 1.9% in the top and 0.5% in the slices, which is 2.4% at full load
-and 3% at 1.25 times full load. Power and IR figures that include SRAM power
-count each SRAM at its stated power and are estimates.
+Each chain holds 789 flip-flops of each slice (783 in chain 7) and 171 of the
+top (169 in chain 7). One load takes 3,327 shift cycles, 33.3 us at 10 ns.
+The modes are ``func``, ``shift`` and ``mbist``. The block has no test-mode
+port, and capture cycles are timed as ``func``, with ``scan_en`` at 0. No
+ATPG patterns are handed off.
 
-6 Hand-off Views
-================
+8.2 Memory BIST
+---------------
 
-The block is handed off with the views listed below, built by the
-repository's Makefile from a clean checkout.
+Memory BIST runs March C- on all 15 macros in parallel at core rate. The
+``mbist`` mode times it, with the constraints of ``func``. Software starts it
+and reads the result over APB as follows (the interface specification,
+section 5.2).
 
-=====================  ======================================================
-View                   Content
-=====================  ======================================================
-GDS                    layout of the top with the slices merged
-LEF                    abstract, with the keep-out blockages on every layer
-Liberty                timing at the slow, typical and fast corners
-Netlist                Verilog netlist after scan insertion and routing
-SPEF                   parasitics of the routed top, per corner
-SDC                    constraints for ``func``, ``shift`` and ``mbist``
-=====================  ======================================================
+==========  ==================  =======================================================
+Step        Register            Action
+==========  ==================  =======================================================
+1           ``BIST_CTRL``       write 1 to bit 0 at 0x0004
+2           ``BIST_STATUS``     poll 0x0008 until bit 16 (done) is 1 and bit 17 (busy)
+                                is 0, about 20,500 ``clk`` cycles
+3           ``BIST_STATUS``     read bits 14:0, one bit per macro, 0 for a pass
+4           ``TTI_EXPECTED``    wait 2,048 ``clk`` cycles for the trace unit to
+                                initialise, then write the expected traces again
+==========  ==================  =======================================================
 
-Timing through the SRAM macros rests on their typical-only models and is an
-estimate. At present both levels have been placed (runs 7 and 8) and the
-clock tree stage is in the flow. Only the slice's LEF and Liberty views are
-built (``make slice-abstract``), from the placed slice. The remaining views
-follow once routing and sign-off are in place.
+A write to ``BIST_CTRL`` while BIST runs is ignored. Cells are dropped and
+counted in ``DROP_INIT`` while BIST and the following initialisation run.
+Memory contents after BIST are undefined, so the windows, counters, traces
+and defect words restart empty.
+
+9 Power
+=======
+
+The power of each workload is listed below at TT in ``func``, with the
+activity of the testbench's runs on the final netlists. SRAM power counts each
+enabled macro at the specification's figure and is an estimate. Each row
+names the run that gave it.
+
+==========  =================  ==============  ===========  ===========  ================================
+Workload    Scope              Standard cells  SRAMs        Total        Run
+==========  =================  ==============  ===========  ===========  ================================
+full        one slice                                       26.39 mW     sign-off of run 16
+full        whole design                                    114.3 mW     sign-off of run 26
+full        whole design       51.20 mW        13.5 mW      64.70 mW     ``make power-workloads``, runs
+                                               (12 of 15)                16 and 26
+quarter     whole design       18.82 mW        6.0 mW       24.82 mW     ``make power-workloads``, runs
+                                               (4 of 15)                 16 and 26
+idle        whole design       5.48 mW         0 mW         5.48 mW      ``make power-workloads``, runs
+                                               (0 of 15)                 16 and 26
+==========  =================  ==============  ===========  ===========  ================================
+
+The sign-off covers 3,390 to 18,391 ns of ``test=full`` and counts each slice
+of the top at the power of its own sign-off run. The project's own figures
+cover the first 500 ns of each run's measurement window. Standard-cell power
+at idle is 10.7% and at quarter load 36.7% of full load, against the
+specification's 15% and 40%.
+
+10 Hand-off Files
+=================
+
+``make handoff`` writes the files below into ``build/handoff/oht_top/`` for
+chip integration and ``build/handoff/oht_slice/`` for the top, from the
+final databases of ``make top-final`` and ``make slice-views``. Each step
+runs again only when the content of its inputs changes. In the names below,
+``LEVEL`` is ``oht_top`` or ``oht_slice``, ``MODE`` the mode and ``CORNER``
+``slow``, ``typical`` or ``fast``.
+
+=================================  ==================================================================
+File                               Content
+=================================  ==================================================================
+``LEVEL.odb``                      routed database of the final stage
+``LEVEL.gds``                      layout, the top's with the slices' merged. The fakeram macros are
+                                   empty cells, because the kit has no layout for them.
+``LEVEL.lef``                      abstract with the signal pins on M5 and the supply pins, every
+                                   used layer obstructed and the keep-outs closed on every layer
+                                   above the supply pins
+``LEVEL_slow.lib``,                timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+``LEVEL_typical.lib``,             (0.77 V, 0 C) in ``func``, each written with one corner loaded and
+``LEVEL_fast.lib``                 without the driving cells
+``LEVEL.v``                        netlist after scan and routing, taps and fill removed. The top's
+                                   file holds ``oht_slice`` ahead of ``oht_top``.
+``LEVEL.spef``                     parasitics of the level, which serve every corner, because the
+                                   kit has one set of extraction rules
+``oht_slice.spef`` (top)           the slice's parasitics, read once for each ``u_sliceN`` with
+                                   ``read_spef -path`` for flat timing
+``oht_top_bumps.txt`` (top)        net and centre of every bump
+``LEVEL_MODE_CORNER.sdc``          constraints of ``func``, ``shift`` and ``mbist`` at ``slow``,
+                                   ``typical`` and ``fast``, in ps and fF
+=================================  ==================================================================
+
+Each SDC is written in a session of its own corner, because the port delays
+count from the register nearest that corner's mean clock arrival
+(``-reference_pin``). The ``func`` and ``mbist`` files are equal. Read in
+OpenSTA with the level's netlist and parasitics of runs 16 and 26, and at the
+top with the slice's timing views, each ``func`` file gives the setup slack
+of the sign-off at its corner (-1.7, +96.7 and +152.5 ps for the slice,
++24.1, +148.7 and +180.0 ps for the top at SS, TT and FF). Every delay table of the timing views of both levels is
+ordered fast, typical, slow, and the top's clock-to-output at ``pready`` is
+188, 134 and 103 ps at SS, TT and FF.
+
+11 Open Items
+=============
+
+The items below are open on runs 16 and 26 and stand in the pending list of
+the sign-off with their figures.
+
+=====================  ====================================================================  ============
+Item                   Figure                                                                Run
+=====================  ====================================================================  ============
+Slice setup            -1.7 ps at SS on one of 13,106 endpoints, ``fab_tvalid`` to the       16 sign-off
+                       ingress gate enable, in ``func`` and ``mbist``
+Slice mutants          25 of 30 caught against 26                                            16 sign-off
+Top levels check       fails while the slice's own run fails                                 26 sign-off
+Top slew               17 trace-unit pins over the cells' 320 ps at SS, worst 362.6 ps       26 sign-off
+Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   26 sign-off
+                       RAMs
+Top utilisation        25.3% outside the slices against 55%                                  26
+Slice utilisation      49.1% against 48%, 0.1 point beyond the check's tolerance of one      16
+                       point
+Flat hold              -10.5 ps at FF and -0.5 ps at SS on ``ev_tready`` to the event        16, 26
+                       merge, 5 endpoints (``make flat-timing``)
+Clock-tree slew        114 tree pins over 60 ps at SS behind the top's clock gates, worst    26
+                       172.2 ps (``make flat-timing``)
+=====================  ====================================================================  ============
+
+The top's gate-level runs of the sign-off of run 26 stopped at an assertion
+of the slices' RTL from random start states. The assertions have since been
+changed to start at the first reset, and the databases of runs 16 and 26
+predate that change.
