@@ -134,23 +134,30 @@ The chip connects to the M9 straps only.
 The drops of the two levels add, so the specification's limit of 3% per rail
 at 1.25 times full-load power is shared out as 2.4% at full load. The locked
 limits give each level its share, and the measured drops are listed below at
-0.70 V and full load (``test=full``, all four ports at line rate).
+0.70 V. Full load is ``test=full``, all four ports at line rate. The case
+with every clock gate open keeps the full load's data activity and runs every
+clock pin at its clock's full rate.
 
-============================  =========  =========  =========  =============================
-Level                         Share      ``VDD``    ``VSS``    Run
-============================  =========  =========  =========  =============================
-``oht_slice``                 0.8%       0.476%     0.465%     sign-off of run 16
-``oht_top``                   1.6%       0.889%     0.807%     sign-off of run 26
-together, 1.25 x full load    3%         1.706%     1.590%     sign-off of runs 16 and 26,
-                                                               added
-============================  =========  =========  =========  =============================
+================================  =========  =========  =========  =============================
+Level and load                    Share      ``VDD``    ``VSS``    Run
+================================  =========  =========  =========  =============================
+``oht_slice``, full load          0.8%       0.476%     0.465%     sign-off of run 16
+``oht_top``, full load            1.6%       0.889%     0.807%     sign-off of run 26
+together, 1.25 x full load        3%         1.706%     1.590%     ``make ir-levels`` on the
+                                                                   sign-off of runs 16 and 26
+``oht_slice``, gates open         0.8%       0.284%     0.237%     ``make ir-workloads``, runs
+                                                                   16 and 26
+``oht_top``, gates open           1.6%       1.514%     1.390%     ``make ir-workloads``, runs
+                                                                   16 and 26
+together, 1.25 x gates open       3%         2.248%     2.034%     ``make ir-levels``, runs 16
+                                                                   and 26
+================================  =========  =========  =========  =============================
 
-The slice's sign-off drop is fed from its 26 M6 pin shapes of each net,
-and the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The
-project's own analysis of the top, fed from points every 2 um on the M9
-straps under each pad, reads 0.856% and 0.761% at full load (``make
-ir-workloads`` on runs 16 and 26, first 500 ns of the measurement window).
-All these drops rest on SRAM power and are estimates.
+The slice's sign-off drop is fed from its 26 M6 pin shapes of each net, and
+the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The project's
+own analysis feeds the top from points every 2 um on the M9 straps under each
+pad, and reads 0.877% and 0.783% for the top at full load. All these drops
+rest on SRAM power and are estimates.
 
 5 Clocks
 ========
@@ -326,28 +333,35 @@ and defect words restart empty.
 =======
 
 The power of each workload is listed below at TT in ``func``, with the
-activity of the testbench's runs on the final netlists. SRAM power counts each
-enabled macro at the specification's figure and is an estimate. Each row
-names the run that gave it.
+activity of the testbench's runs on the final netlists over each run's
+measurement window. SRAM power counts each enabled macro at the
+specification's figure and is an estimate. Each row names the run that gave
+it.
 
-==========  =================  ==============  ===========  ===========  ================================
-Workload    Scope              Standard cells  SRAMs        Total        Run
-==========  =================  ==============  ===========  ===========  ================================
-full        one slice                                       26.39 mW     sign-off of run 16
-full        whole design                                    114.3 mW     sign-off of run 26
-full        whole design       51.20 mW        13.5 mW      64.70 mW     ``make power-workloads``, runs
-                                               (12 of 15)                16 and 26
-quarter     whole design       18.82 mW        6.0 mW       24.82 mW     ``make power-workloads``, runs
-                                               (4 of 15)                 16 and 26
-idle        whole design       5.48 mW         0 mW         5.48 mW      ``make power-workloads``, runs
-                                               (0 of 15)                 16 and 26
-==========  =================  ==============  ===========  ===========  ================================
+==========  ==============  ==============  ===========  ===========  ================================
+Workload    Window (ns)     Standard cells  SRAMs        Total        Run
+==========  ==============  ==============  ===========  ===========  ================================
+full        3,390 to                                     26.39 mW     sign-off of run 16, one slice
+            18,391
+full        3,390 to                                     114.3 mW     sign-off of run 26
+            18,391
+full        3,390 to        52.86 mW        16.2 mW      69.06 mW     ``make power-workloads``, runs
+            18,391                          (15 of 15)                16 and 26
+quarter     1,223 to        17.56 mW        7.5 mW       25.06 mW     ``make power-workloads``, runs
+            13,224                          (6 of 15)                 16 and 26
+idle        16,671 to       5.52 mW         0 mW         5.52 mW      ``make power-workloads``, runs
+            18,671                          (0 of 15)                 16 and 26
+gates open  3,390 to        102.32 mW       16.2 mW      118.52 mW    ``make power-workloads``, runs
+            18,391                          (15 of 15)                16 and 26
+==========  ==============  ==============  ===========  ===========  ================================
 
-The sign-off covers 3,390 to 18,391 ns of ``test=full`` and counts each slice
-of the top at the power of its own sign-off run. The project's own figures
-cover the first 500 ns of each run's measurement window. Standard-cell power
-at idle is 10.7% and at quarter load 36.7% of full load, against the
-specification's 15% and 40%.
+The sign-off of the top counts each slice at the power of its own sign-off
+run, and counts the SRAMs by their views' own power tables as well as the
+stated figures, where the project's own figures take the stated figures
+alone. Their standard-cell power at full load agrees (52.86 mW against the
+sign-off's 52.87 mW).
+Standard-cell power at idle is 10.4% and at quarter load 33.2% of full load,
+against the specification's 15% and 40%.
 
 10 Hand-off Files
 =================
