@@ -789,6 +789,10 @@ slice      0.8%          M6 pins down to the rails
 total      2.4%          at full load
 =========  ============  ==========================================
 
+The limit holds with every clock gate open as well. That case is taken at the
+full load's data activity with every gated clock at the toggle rate of its
+ungated clock, and every SRAM counted.
+
 Full load is all four ports at line rate. Each SRAM counts at exactly the
 stated power of 1.0 mW (64x64), 0.9 mW (128x64), 2.0 mW (2048x39) and 0.6 mW
 (256x32), which is 2.9 mW per slice and 4.6 mW for the top's own macros. The

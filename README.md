@@ -21,15 +21,15 @@ The table compares each target of the specification with the measured figure and
 | Top outline and utilisation outside the slices | about 3:1, 55% | 524.016 x 167.94 um (3.12:1), 25.3% (open, DR-34) | run 26 |
 | Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | empty on every layer at both levels | `make floorplan-final`, runs 16 and 26 |
 | Clock slew | 60 ps | at the register clock pins: slice 43.6 ps, top 47.6 ps at TT; at every tree pin: top 172.2 ps at SS (open) | sign-off, runs 16 and 26 |
-| Full-load power (estimate) | | slice 26.39 mW, top 114.3 mW with its four slices, at TT | sign-off `power` |
-| Idle standard-cell power | at most 15% of full load | 10.7% (5.48 of 51.20 mW) | `make power-workloads` |
-| Quarter-load standard-cell power | at most 40% of full load | 36.7% (18.82 of 51.20 mW) | `make power-workloads` |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | slice 0.48% VDD and 0.47% VSS, top 0.89% and 0.81%, together 1.71% and 1.59% at 1.25 x full load | sign-off `ir`, `make ir-levels` |
+| Full-load power (estimate) | | 69.06 mW at TT: 52.86 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 114.3 mW, of which 45.3 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, runs 16 and 26 |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 10.4% (5.52 of 52.86 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, runs 16 and 26 |
+| Quarter-load standard-cell power | at most 40% of full load | 33.2% (17.56 of 52.86 mW) | `make power-workloads`, runs 16 and 26 |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.89% and 0.81%, together 1.71% and 1.59% at 1.25 x full load; own: together 1.42% at 1.25 x full load and 2.25% at 1.25 times the power with every clock gate open | sign-off `ir`, `make ir-workloads`, `make ir-levels`, runs 16 and 26 |
 | Coverage of the RTL | 90% of lines and branches | 98.6% and 97.0% | sign-off `coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 25 of 30 (open) | sign-off `mutants` |
 | DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, runs 16 and 26 |
 
-The idle and quarter shares come from the project's own script over the first 500 ns of each run's measurement window on the final netlists, where 12 of the 15 SRAMs were enabled at full load. Its full-load figure (51.2 mW of standard cells and 13.5 mW of SRAMs, estimate) therefore differs from the sign-off's, which covers the whole window and counts each slice at the 26.39 mW of its own run.
+The idle and quarter shares and the case with every clock gate open come from the project's own scripts over the testbench's own windows on the final netlists, as recorded in `runs/power_ir.rst`. Their standard cells draw 52.86 mW at full load, against 52.87 mW in the sign-off over the same window. The sign-off's 114.3 mW also counts the fakeram views' own power tables (45.3 mW) besides the fixed SRAM figures, which the specification counts alone.
 
 The die of the slice is 114.48 x 114.48 um, with 5,307.4 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core (49.1%). The top is 524.016 x 167.94 um, with the four slices in a row along the south edge and the two trace RAMs standing upright at its ends. Its 1,633.2 um2 of cells and 7,125.1 um2 of macros take 25.3% of the die outside the slices. The 55% of the plan cannot be met with routable RAMs (specification, section 11.2).
 
@@ -64,9 +64,9 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 | `make ci-flow` | the slice through global placement with its checks |
 | `make check-floorplan` | floorplan and scan targets of the placed slice |
 | `make floorplan-final`, `make scan-final` | floorplan, keep-out, SLVT and scan checks on the final layouts and netlists |
-| `make power-workloads` | power of the `full`, `quarter` and `idle` runs on the final netlists, idle and quarter against full load |
-| `make ir-workloads` | static IR drop of each level at each workload, against each level's share |
-| `make ir-levels` | the two levels' static drops added per rail at 1.25 times full load |
+| `make power-workloads` | power of the `full`, `quarter` and `idle` runs over the testbench's windows on the final netlists, and of the full load with every clock gate open; idle and quarter against full load, and no SRAM enabled in idle |
+| `make ir-workloads` | static IR drop of each level at each workload and with every clock gate open, against each level's share |
+| `make ir-levels` | the two levels' static drops added per rail at 1.25 times the power, from the sign-off and from each workload |
 | `make flat-timing` | setup and hold across both levels at SS and FF, clock-tree slew at every corner, in every mode |
 | `make fourstate` | four-state reset simulation of `oht_top` in Icarus |
 | `make pictures` | the layout pictures in `doc/images/` from the final DEFs |
