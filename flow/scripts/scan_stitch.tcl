@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  Eight scan chains per level, ordered by clock branch
+# scan_stitch.tcl  Eight scan chains per level, ordered by location
 # ============================================================================
 
 set db    [ord::get_db]
@@ -81,77 +81,61 @@ if {![dict exists $domains clk]} {
 
 # APB flops first, then the core flops, so that every chain ends on clk and
 # a chain changes clock at most twice, each time through a lockup latch.
-#
-# Within a clock, the flops of one clock gate follow each other, so that
-# almost every shift path stays inside one gated branch. Paths between
-# branches meet the skew between gates, and ordered by location alone they
-# took about 2,300 hold buffers in the slice.
-proc snake {keyed band} {
-  set bands {}
-  foreach item $keyed {
-    dict lappend bands [expr {int([lindex $item 1] / $band)}] $item
-  }
-  set forward 1
-  set ordered {}
-  foreach row [lsort -integer -decreasing [dict keys $bands]] {
-    set items [lsort -real -index 0 [dict get $bands $row]]
-    if {!$forward} {
-      set items [lreverse $items]
-    }
-    lappend ordered {*}$items
-    set forward [expr {!$forward}]
-  }
-  return $ordered
-}
-
 proc by_location {insts} {
   set keyed {}
   foreach inst $insts {
-    lappend keyed [list {*}[$inst getLocation] $inst]
+    lappend keyed [list {*}[$inst getLocation] $inst [[[$inst findITerm CLK] getNet] getName]]
   }
   return $keyed
 }
 
+# Cut the level into vertical strips of equal count, then snake through each
+# strip from north to south in bands of 5 um. Within a band, the flops of
+# each 5 um tile follow each other by clock branch, starting with the branch
+# of the tile before. A shift path between two gated branches meets their
+# skew and needs a hold buffer, and by location alone 2,338 of the slice's
+# 3,498 hold buffers were on such links (run 27). Ordering the flops by
+# branch across the whole level instead left only 56 of them, but its
+# longer links raised the global route's wire by 18% and the clock-pin slew
+# there from 58 to 218 ps (run 29).
+set tile $band
 set ordered {}
 foreach root [concat [lsearch -all -inline -not -exact [dict keys $domains] clk] clk] {
-  set branches {}
-  foreach inst [dict get $domains $root] {
-    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
-  }
+  set keyed [lsort -integer -index 0 [by_location [dict get $domains $root]]]
+  set size  [expr {int(ceil(double([llength $keyed]) / $chain_count))}]
 
-  # Branches in a snake of 10 um bands by their centre, flops of each
-  # branch in a snake of 5 um bands
-  set centres {}
-  dict for {name insts} $branches {
-    set x 0.0
-    set y 0.0
-    foreach inst $insts {
-      lassign [$inst getLocation] ix iy
-      set x [expr {$x + $ix}]
-      set y [expr {$y + $iy}]
+  for {set strip 0} {$strip < $chain_count} {incr strip} {
+    set members [lrange $keyed [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    set bands {}
+    foreach item $members {
+      dict lappend bands [expr {[lindex $item 1] / $band}] $item
     }
-    set count [llength $insts]
-    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
-  }
-  # Each branch is entered from the end nearer the last flop, which keeps
-  # the link between branches short.
-  set last ""
-  foreach centre [snake $centres [expr {2 * $band}]] {
-    set items [snake [by_location [dict get $branches [lindex $centre 2]]] $band]
-    if {$last ne ""} {
-      lassign $last x y
-      lassign [lindex $items 0] x0 y0
-      lassign [lindex $items end] x1 y1
-      if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} {
-        set items [lreverse $items]
+    set forward 1
+    foreach row [lsort -integer -decreasing [dict keys $bands]] {
+      set tiles {}
+      foreach item [dict get $bands $row] {
+        dict lappend tiles [expr {[lindex $item 0] / $tile}] $item
       }
+      set columns [lsort -integer [dict keys $tiles]]
+      if {!$forward} {
+        set columns [lreverse $columns]
+      }
+      set last ""
+      foreach column $columns {
+        set items [lsort -index 3 [lsort -integer -index 0 [dict get $tiles $column]]]
+        if {!$forward} {
+          set items [lreverse $items]
+        }
+        set items [concat [lsearch -all -inline -index 3 -exact $items $last] \
+                          [lsearch -all -inline -index 3 -not -exact $items $last]]
+        foreach item $items {
+          lappend ordered [list $root [lindex $item 2]]
+        }
+        set last [lindex $items end 3]
+      }
+      set forward [expr {!$forward}]
     }
-    foreach item $items {
-      lappend ordered [list $root [lindex $item 2]]
-    }
-    set last [lrange [lindex $items end] 0 1]
   }
-  puts "[dict size $branches] clock branches on $root"
 }
 
 # ----------------------------------------------------------------------------
