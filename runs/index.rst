@@ -10,35 +10,36 @@ given once the tree exists. Area is the standard-cell area without taps.
 All runs are of 2026-12-25. Runs 1 to 4 and 6 are at WINDOW 4, the others
 at WINDOW 3.
 
-==  =====  ================  ========  ========  =========  ========  =====  ==========  =========================
-No  Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
-==  =====  ================  ========  ========  =========  ========  =====  ==========  =========================
-1   slice  place             +1.0      0.0       n/a        0         n/a    5583.6      r01_slice_first_place
-2   top    place             -3548.8   -3548.8   n/a        0         n/a    1462.0      r02_top_reset_bound
-3   slice  place             -0.8      -6.2      n/a        0         n/a    5619.6      r01_slice_first_place
-4   top    place             +0.3      0.0       n/a        0         n/a    n/a         r03_top_first_place
-5   slice  place, WINDOW 3   +0.4      0.0       n/a        0         n/a    4997.2      r04_window_choice
-6   top    place             +3.7      0.0       n/a        0         n/a    n/a         r05_top_outline
-7   slice  place             -0.1      -0.2      n/a        0         n/a    4502.1      r06_window3_place
-8   top    place             +8.9      0.0       n/a        0         n/a    1476.8      r06_window3_place
-9   top    pin access trial  n/a       n/a       n/a        n/a       n/a    n/a         r07_turned_ram_pin_access
-10  top    mutant check      n/a       n/a       n/a        n/a       n/a    n/a         r08_mutants
-11  slice  global route      -110.3    -12633.8  -8.2       0         n/a    5199.9      r09_slice_clock_tree
-12  slice  route trial       n/a       n/a       n/a        0         1,413  n/a         r12_slice_route_time
-13  slice  clock tree        +7.2      0.0       +5.3       n/a       n/a    5284.3      r13_slice_clock_balance
-14  slice  GDS, views        +4.0      0.0       +5.0       0         0      5310.9      r14_slice_to_gds
-15  slice  ECO, stopped      +14.9     0.0       -0.2       0         11     5333.8      r15_slice_macro_grid
-16  slice  GDS, views        -1.7      -1.7      +5.2       0         0      5307.4      r16_slice_grid_pitch
-20  top    pin access trial  +2.1      0.0       n/a        0         n/a    1511.5      r20_top_upright_rams
-21  top    clock tree        n/a       n/a       n/a        n/a       n/a    n/a         r21_top_clock_tree
-22  top    route, stopped    -401.5    -788.8    +8.1       0         246    1635.7      r23_top_edge_margins
-23  top    route, stopped    -376.6    -4203.2   +8.0       0         2,695  1648.8      r23_top_edge_margins
-24  top    route, stopped    -343.0    -343.0    +8.0       0         66     1626.0      r24_top_to_gds
-25  top    GDS               +3.2      0.0       -2.3       0         0      1627.7      r24_top_to_gds
-26  top    GDS               +22.7     0.0       +3.0       0         0      1633.2      r26_top_final
-27  slice  clock tree trial  +10.3     0.0       +7.8       n/a       n/a    5050.2      r27_slice_scan_order
-28  top    ECO trial         -22.7     -52.5     +3.7       n/a       0      n/a         r28_top_eco_trial
-==  =====  ================  ========  ========  =========  ========  =====  ==========  =========================
+==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
+No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
+1   slice  place                  +1.0      0.0        n/a        0         n/a    5583.6      r01_slice_first_place
+2   top    place                  -3548.8   -3548.8    n/a        0         n/a    1462.0      r02_top_reset_bound
+3   slice  place                  -0.8      -6.2       n/a        0         n/a    5619.6      r01_slice_first_place
+4   top    place                  +0.3      0.0        n/a        0         n/a    n/a         r03_top_first_place
+5   slice  place, WINDOW 3        +0.4      0.0        n/a        0         n/a    4997.2      r04_window_choice
+6   top    place                  +3.7      0.0        n/a        0         n/a    n/a         r05_top_outline
+7   slice  place                  -0.1      -0.2       n/a        0         n/a    4502.1      r06_window3_place
+8   top    place                  +8.9      0.0        n/a        0         n/a    1476.8      r06_window3_place
+9   top    pin access trial       n/a       n/a        n/a        n/a       n/a    n/a         r07_turned_ram_pin_access
+10  top    mutant check           n/a       n/a        n/a        n/a       n/a    n/a         r08_mutants
+11  slice  global route           -110.3    -12633.8   -8.2       0         n/a    5199.9      r09_slice_clock_tree
+12  slice  route trial            n/a       n/a        n/a        0         1,413  n/a         r12_slice_route_time
+13  slice  clock tree             +7.2      0.0        +5.3       n/a       n/a    5284.3      r13_slice_clock_balance
+14  slice  GDS, views             +4.0      0.0        +5.0       0         0      5310.9      r14_slice_to_gds
+15  slice  ECO, stopped           +14.9     0.0        -0.2       0         11     5333.8      r15_slice_macro_grid
+16  slice  GDS, views             -1.7      -1.7       +5.2       0         0      5307.4      r16_slice_grid_pitch
+20  top    pin access trial       +2.1      0.0        n/a        0         n/a    1511.5      r20_top_upright_rams
+21  top    clock tree             n/a       n/a        n/a        n/a       n/a    n/a         r21_top_clock_tree
+22  top    route, stopped         -401.5    -788.8     +8.1       0         246    1635.7      r23_top_edge_margins
+23  top    route, stopped         -376.6    -4203.2    +8.0       0         2,695  1648.8      r23_top_edge_margins
+24  top    route, stopped         -343.0    -343.0     +8.0       0         66     1626.0      r24_top_to_gds
+25  top    GDS                    +3.2      0.0        -2.3       0         0      1627.7      r24_top_to_gds
+26  top    GDS                    +22.7     0.0        +3.0       0         0      1633.2      r26_top_final
+27  slice  clock tree trial       +10.3     0.0        +7.8       n/a       n/a    5050.2      r27_slice_scan_order
+28  top    ECO trial              -22.7     -52.5      +3.7       n/a       0      n/a         r28_top_eco_trial
+29  slice  global route, stopped  -380.5    -277193.4  -63.8      0         n/a    5079.2      r29_slice_branch_order
+==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
 only after detailed routing.
