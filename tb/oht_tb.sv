@@ -1143,6 +1143,83 @@ module oht_tb;
     drain();
     check_counters(0, 55);
     check_status(0);
+
+    accumulator_limit();
+  endtask
+
+  // The near-end fields of a counter accumulator at their limit. Context 0 of
+  // slice 0 is drained last before a burst of far-end errors on the other 63
+  // contexts, so all of them wait ahead of it. Its frames F to F + 2 are held
+  // but for the BIP-8 byte of F and the last bytes of F + 2, and every BIP-8
+  // is wrong in all eight bits. Right after the burst, F, F + 1 and F + 2 are
+  // checked within four cells, and F + 3 only a whole frame later, by which
+  // time the drain must have taken the first three (specification, section 6).
+  task automatic accumulator_limit();
+    localparam int FIRST = 5088;
+    oht_stream  stream;
+    oht_stream  other;
+    bit [511:0] data;
+    bit [511:0] trigger;
+    bit [511:0] span;
+    bit [511:0] overhead [3];
+    bit [511:0] held_cells [$];
+    bit [511:0] rest [$];
+    bit [511:0] after [$];
+    int         bip_position;
+
+    // Context 0 is the last one drained
+    stream = new_stream(0, 0, 4000, 0);
+    stream.stat[4000] = 8'h11;
+    push(0, overhead_cell(stream, 4000));
+    wait_scripts();
+    cycles(40);
+
+    // Sorted cells of frames F to F + 5
+    bip_position = overhead_position(PM_BIP_COL);
+    stream = new_stream(0, 0, FIRST, 0);
+    for (int f = FIRST + 2; f < FIRST + 6; f++) stream.error_mask[f] = 8'hFF;
+    trigger = '0;
+    span    = '0;
+    while (stream.frame < FIRST + 6) begin
+      int g;
+      int first;
+      data  = stream.next_cell();
+      g     = cell_frame(data) - FIRST;
+      first = (cell_row(data) - 1) * ROW_BYTES + cell_column(data) - 1;
+      if (g == 2 && holds(data, FIRST + 2, bip_position))   trigger = data;
+      else if (g == 2 && first + LANES > FRAME_BYTES)        span = data;
+      else if (g < 3)                                        held_cells.push_back(data);
+      else if (g < 6 && holds(data, FIRST + g, bip_position)) overhead[g - 3] = data;
+      else if (g == 3)                                       rest.push_back(data);
+      else                                                   after.push_back(data);
+    end
+    if (trigger == '0 || span == '0 || overhead[2] == '0) fail("the accumulator cells were not found");
+    foreach (held_cells[i]) push(0, held_cells[i]);
+
+    // Far-end errors on contexts 1 to 63, no trace bytes
+    for (int c = 1; c < CONTEXTS; c++) begin
+      other = new_stream(0, c, 5024, 0);
+      other.stat[5024 + c % 32] = 8'h81;
+      push(0, overhead_cell(other, 5024 + c % 32));
+    end
+
+    // Three checks at once, then the rest of F + 3
+    push(0, trigger);
+    push(0, overhead[0]);
+    push(0, span);
+    push(0, overhead[1]);
+    push(0, overhead[2]);
+    foreach (rest[i]) push(0, rest[i]);
+    foreach (after[i]) push(0, after[i]);
+
+    // Counter reads go ahead of drains, so back-to-back reads delay the
+    // drain of context 0 further
+    while (script[0].size() > rest.size() + after.size() + 30) @(posedge clk);
+    repeat (5) apb_expect(counter_address(0, 9, 0), model.slices[0].counter[9][0], "NE blocks of 0.9 during the drains");
+    drain();
+    check_counters(0, 0);
+    check_counters(0, 63);
+    check_status(0);
   endtask
 
   // ==========================================================================
@@ -1710,6 +1787,7 @@ module oht_tb;
 
   task automatic test_config();
     int         unmapped [10] = '{'h0014, 'h0100, 'h03FC, 'h0800, 'h1000, 'h1FFC, 'h6000, 'h7FFC, 'hC000, 'hFFFC};
+    int         unused_slice [4] = '{'h148, 'h1C5, 'h2C5, 'h3C5};
     oht_stream  stream [CONTEXTS];
     oht_stream  line;
     bit [31:0]  value;
@@ -1769,6 +1847,14 @@ module oht_tb;
       check_counters(s, 7);
       apb_expect(slice_address(s, 'h148), 32'h0, "unused slice address");
       apb_expect(slice_address(s, 'h3FF), 32'h0, "unused slice address");
+
+      // Unused addresses whose low bits name a counter, CTX_CFG or status word
+      foreach (unused_slice[i]) begin
+        apb_write(slice_address(s, unused_slice[i]), 32'hFFFF_FFFF);
+        apb_expect(slice_address(s, unused_slice[i]), 32'h0, "unused slice address after a write");
+      end
+      apb_expect(ctx_cfg_address(s, 5), model.slices[s].ctx_cfg_word(5), "CTX_CFG after writes to unused addresses");
+      check_counters(s, 49);
     end
     check_all_status();
 
