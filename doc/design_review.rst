@@ -18,8 +18,10 @@ DR-24 and DR-25 are faults found later in sign-off runs and testbench runs of
 the RTL, DR-26 in the pin access trial of the placed top, and DR-27 in the
 first clock tree of the slice. DR-28 to DR-34 come from the review of the
 changed plan, with the trace RAMs upright and the slice inputs registered
-before the gate enables. Each finding is listed below with its failing
-case, its severity, the fix or the reason for none, and the test or run that covers it. The
+before the gate enables. DR-35 was found by the testbench's cases of requests
+that meet on one resource (interface specification, section 8). Each finding
+is listed below with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
 
@@ -209,6 +211,15 @@ DR-34  low       The utilisation figures of the plan rested  One basis, the scan
                  slices.                                     the slices, and the outline as built
                                                              24.3%. The 55% target is listed as open
                                                              (top_utilisation).
+DR-35  low       The event port stalls while context 5 of    Open, with no change made yet. Either the   Testbench test bist_defect,
+                 slice 0 declares dAIS, and its event waits  merge drops the defect write of an event    run by hand because it
+                 at the merge when BIST starts. Its defect   that waits through a BIST, or the           fails; not among the twelve
+                 write is taken once the trace unit has      specification, section 7.2, states that     runs
+                 initialised again, so DEFECT reads dAIS     such a word survives.
+                 while CTX_CFG reads no defect, and keeps
+                 it until the context's defects change.
+                 The specification, section 7.2, has every
+                 defect word restart empty after BIST.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

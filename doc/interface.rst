@@ -340,40 +340,145 @@ reset only. Other addresses read 0 and ignore writes.
 8 Requests on One Resource
 ==========================
 
-Where two requests can meet on one address or resource, the outcome is as
+Where two requests can meet on one address or resource, the outcome is given
+below, or the order is stated to be free. The last column of each table names
+the testbench run that checks the outcome. Where the two requests can meet in
+one cycle, that run makes them meet in exactly that cycle, either with cells
+in every cycle or with a sweep of one request over the cycles around the
+other. The test ``bist_defect`` is not among the twelve runs and is run by
+hand, because it fails.
+
+8.1 Registers, Counters and Defect Words
+----------------------------------------
+
+The counter RAM of a slice has one port, which counter accesses and the
+drains of the accumulators share. The trace unit performs register accesses,
+trace bytes and defect updates one at a time, each operation at least two
+cycles after the one before. The outcomes of requests on these resources are
 listed below.
 
-=========================================  ==========================================================
-Requests                                   Outcome
-=========================================  ==========================================================
-Counter update and APB read of the same    The read returns the RAM value. Increments still in the
-counter                                    context's accumulator are not included and are added by
-                                           a later drain, within about 330 cycles at line rate.
-Counter update and APB write of the same   The written value is stored, and increments still
-counter                                    pending are added to it afterwards.
-Expected-trace write and a trace byte of   Operations are done in grant order, and an access is
-the same context                           granted before a byte waiting in the same cycle. A byte
-                                           granted after the write is compared with the new word,
-                                           one granted before with the old. The multiframe in
-                                           progress can mix both, and dTIM follows the new trace
-                                           from the next complete multiframe.
-Access during initialisation or BIST       Counter accesses are held, with ``cfg_ack`` deferred,
-                                           until the slice's memories are ready. Trace and defect
-                                           accesses are held until the trace unit is ready. Every
-                                           other access is answered at once (section 5.1).
-Trace byte while the trace unit            The byte waits in the slice. A byte that finds no room
-initialises                                for its context is lost, counted in OVERFLOW and flagged
-                                           in bit 0 of its context's event.
-Two checks in one cycle (one cell)         Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first
-                                           check word leaves at once and the second from the queue
-                                           in the next cycle without a newer check word. Both are
-                                           counted in CHECKS and in the counters.
-Provisioning write and cells of that       Cells updated before the clear keep their results. Cells
-context in flight                          updated after it see an empty window.
-ECC_STATUS write and a new ECC event in    The clear wins and the event is not counted.
-the same cycle
-BIST_CTRL start while BIST runs            Ignored.
-BI word: check, queued check and BDI       A new check word goes first, then at ``WINDOW`` 4 a queued
-change in one cycle                        second check, then a BDI word, round-robin over pending
-                                           contexts.
-=========================================  ==========================================================
+================================  ==========================================================  ============
+Requests                          Outcome                                                     Run
+================================  ==========================================================  ============
+Counter access and the drain of   The access goes first, also when both are ready in one      ``config``
+the same counter                  cycle. A read returns the word as it stands in the RAM,
+                                  without the increments still in the accumulator, which a
+                                  later drain adds, within about 330 cycles at line rate. A
+                                  write stores its value, and the drain then adds the
+                                  increments to it.
+Increment in the cycle of a       The increment goes into the accumulator of its context,     ``pm``,
+counter access or a drain         which an access never touches, and no drain starts in that  ``config``
+                                  cycle. No increment is lost.
+DEFECT read and an update of the  The read is granted first, also when both wait in one       ``trace``
+same word                         cycle, and returns the word before the update. An update
+                                  granted before the read is seen by it.
+Slice defect change and trace     The trace unit performs them one after the other, in grant  ``trace``
+byte of the same context          order. The change writes bits 3:0 and the trace byte bits
+                                  14:4, so the word keeps both.
+Expected-trace write and a trace  Operations are done in grant order, and an access is        ``config``
+byte of the same context          granted before a byte waiting in the same cycle. A byte
+                                  granted after the write is compared with the new word, one
+                                  granted before with the old. The multiframe in progress
+                                  can mix both, and dTIM follows the new trace from the next
+                                  complete multiframe.
+CTX_CFG read and a defect change  Order free. The read returns the defects before or after
+of that context                   the change.
+Status counter read and an        The read returns the count before the increment of its      ``config``,
+increment of that counter         cycle, which the next read includes.                        ``reset_apb``
+CTX_CFG write with bit 0 = 1 and  Cells updated before the clear keep their results. Cells    ``config``
+cells of that context in flight   updated after it see an empty window (the specification,
+                                  section 4.3).
+CTX_CFG write with bit 0 = 0 and  A cell that reaches the ingress after the write is dropped  ``config``
+cells of that context in flight   and counted in DROP_HEADER. Cells accepted before it
+                                  complete.
+ECC_STATUS write and a new ECC    The clear wins and the event is not counted.                ``trace``
+event in the same cycle
+BIST_CTRL start while BIST runs   Ignored while BIST_STATUS reads busy.                       ``mbist``
+================================  ==========================================================  ============
+
+8.2 Events, Trace Bytes and BI Words
+------------------------------------
+
+The event merge, the trace unit's intake and the BI port of each slice serve
+several sources. The outcomes where these sources meet are listed below.
+
+================================  ==========================================================  ================
+Requests                          Outcome                                                     Run
+================================  ==========================================================  ================
+Events of two or more sources at  Each event is sent, one per cycle at most, round-robin in   ``backpressure``
+the merge in one cycle            the order slice 0, 1, 2, 3, trace unit, from the source
+                                  after the one sent last.
+Slice event with bit 5 while the  The event waits at the merge, and the other sources wait    ``backpressure``,
+defect write cannot be taken      behind it, until the trace unit takes the write. The trace  ``config``
+                                  unit takes none while it initialises or runs BIST.
+Trace bytes of two or more        Order free, because they belong to different contexts.      ``trace``
+slices at the trace unit in one   Register accesses are granted first, then the slices and
+cycle                             the defect updates round-robin.
+Trace byte while the trace unit   The byte waits in the slice. A byte that finds no room for  ``config``
+initialises                       its context is lost, counted in OVERFLOW and flagged in
+                                  bit 0 of its context's event.
+Two checks in one cycle (one      Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first    ``window``
+cell)                             check word leaves at once and the second from the queue in
+                                  the next cycle without a newer check word. Both are
+                                  counted in CHECKS and in the counters.
+BI word: check, queued check and  A new check word goes first, then at ``WINDOW`` 4 a queued  ``pm``
+BDI change in one cycle           second check, then a BDI word, round-robin over pending
+                                  contexts.
+================================  ==========================================================  ================
+
+8.3 Initialisation, BIST and Traffic
+------------------------------------
+
+Initialisation and BIST take every memory of the slices and of the trace
+unit, while cells can arrive in every cycle. The outcomes are listed below.
+
+================================  ==========================================================  ===============
+Requests                          Outcome                                                     Run
+================================  ==========================================================  ===============
+Access during initialisation or   Counter accesses are held, with ``cfg_ack`` deferred,       ``config``,
+BIST                              until the slice's memories are ready. Trace and defect      ``mbist``
+                                  accesses are held until the trace unit is ready. Every
+                                  other access is answered at once (section 5.1).
+Cells when a slice starts BIST    A cell that reaches the ingress in the first cycle of BIST  ``mbist``
+                                  or later is dropped and counted in DROP_INIT until
+                                  initialisation ends. Cells accepted before it are counted
+                                  in CELLS, and their window, counter, event and trace
+                                  updates are discarded with the memories. A check word
+                                  already on its way to the BI port still leaves.
+Event or trace byte that a slice  It stays offered (section 3). An event leaves through the   ``mbist``,
+offers when BIST starts           merge, and one with bit 5 writes its defect word once the   ``bist_defect``
+                                  trace unit has initialised after BIST, which leaves a
+                                  defect in a word that should restart empty (design review,
+                                  DR-35). A trace byte in the output or skid register is
+                                  taken once the trace unit has initialised after BIST, and
+                                  is the first byte of the restarted trace. The bytes behind
+                                  it, in the context slots and the spare, are lost and not
+                                  counted.
+================================  ==========================================================  ===============
+
+8.4 Resets in Mid-Transfer
+--------------------------
+
+Either reset can arrive in any cycle of an APB transfer or of traffic. The
+outcomes follow from the specification, section 9, and are listed below.
+
+================================  ==========================================================  ================
+Requests                          Outcome                                                     Run
+================================  ==========================================================  ================
+``presetn`` during an APB         The transfer is abandoned without ``pready``. An access     ``reset_apb``
+transfer                          that the core side has already started still completes,
+                                  and its response is dropped. The next transfer is taken
+                                  once the core side shows its acknowledge low, and then
+                                  gets its own answer.
+``rst_n`` during an APB transfer  The transfer completes with ``pslverr``, and the access is  ``reset_core``
+                                  not performed after that. A transfer that starts during
+                                  the reset waits with ``pready`` low and is performed after
+                                  it.
+``rst_n`` during traffic          Cells during the reset are ignored and cells during         ``reset_core``
+                                  initialisation are counted in DROP_INIT. Afterwards every
+                                  context is unprovisioned, and the counters, status
+                                  counters and defect words are zero.
+Both resets during an APB         The transfer is abandoned on the ``pclk`` side, and the     ``reset_both``
+transfer and traffic              access is not performed after the core reset. The first
+                                  transfer after both resets completes normally.
+================================  ==========================================================  ================

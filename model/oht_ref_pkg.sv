@@ -620,18 +620,22 @@ package oht_ref_pkg;
       trace_event_t event_record;
       bit           tim_before;
       int           count_before;
+      // An index 0 out of turn ends a multiframe that lost its tail, and a
+      // skipped index ends the run at once and waits for the next index 0
       if (index == 0) begin
+        if (next_index[g] != 0) count[g] = 0;
         differs_stored[g]   = 1'b0;
         differs_expected[g] = 1'b0;
         skipped[g]          = 1'b0;
       end else if (index != next_index[g]) begin
         differs_stored[g] = 1'b1;
         skipped[g]        = 1'b1;
+        count[g]          = 0;
       end
       if (value != received[g][index]) differs_stored[g] = 1'b1;
       if (value != expected[g][index]) differs_expected[g] = 1'b1;
       received[g][index] = value;
-      next_index[g] = (index + 1) % 32;
+      next_index[g] = skipped[g] ? 0 : (index + 1) % 32;
       if (index == 31) begin
         tim_before   = tim[g];
         count_before = count[g];
@@ -1021,7 +1025,7 @@ package oht_ref_pkg;
         slices[s].mem_ready = 1'b0;
       end
       trace.initialise();
-      hold_trace();
+      keep_staged_trace();
     endfunction
 
     function void set_ready(bit ready);
@@ -1047,7 +1051,7 @@ package oht_ref_pkg;
     endfunction
 
     // The trace unit takes no byte from reset or BIST until it has
-    // initialised, and the bytes waiting in the slices are lost
+    // initialised. A core reset loses the bytes waiting in the slices.
     function void hold_trace();
       trace_held = 1'b1;
       held_slice.delete();
@@ -1059,6 +1063,32 @@ package oht_ref_pkg;
         trace_spare[s]   = 1'b0;
         for (int c = 0; c < CONTEXTS; c++) trace_slot[s][c] = 1'b0;
       end
+    endfunction
+
+    // BIST clears the slots and the spare of each slice, while the bytes in
+    // its output stage stay offered. They are the first ones that waited.
+    function void keep_staged_trace();
+      int       kept_slice   [$];
+      int       kept_context [$];
+      int       kept_index   [$];
+      bit [7:0] kept_byte    [$];
+      int       kept         [SLICES];
+      for (int s = 0; s < SLICES; s++) kept[s] = 0;
+      foreach (held_slice[i]) begin
+        if (kept[held_slice[i]] < trace_staged[held_slice[i]]) begin
+          kept[held_slice[i]]++;
+          kept_slice.push_back(held_slice[i]);
+          kept_context.push_back(held_context[i]);
+          kept_index.push_back(held_index[i]);
+          kept_byte.push_back(held_byte[i]);
+        end
+      end
+      hold_trace();
+      held_slice   = kept_slice;
+      held_context = kept_context;
+      held_index   = kept_index;
+      held_byte    = kept_byte;
+      for (int s = 0; s < SLICES; s++) trace_staged[s] = kept[s];
     endfunction
 
     function int trace_waiting(int s);

@@ -159,6 +159,11 @@ module oht_tb;
   bit              apb_busy;
   bit              provisioning;
 
+  // Merge order and trace bytes held back around a BIST start
+  bit              merge_watch;
+  int              merge_seen [$];
+  bit              trace_hold;
+
   function automatic void fail(string message);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
     $fatal(1, "%s", message);
@@ -173,7 +178,7 @@ module oht_tb;
   // Trace bytes therefore keep out of that window, and the drops before it
   // are modelled.
   function automatic bit trace_uncertain(int s);
-    return (model.trace_held && cycle >= trace_ready_cycle - TRACE_GUARD_CYCLES) || cycle < trace_free_from[s];
+    return trace_hold || (model.trace_held && cycle >= trace_ready_cycle - TRACE_GUARD_CYCLES) || cycle < trace_free_from[s];
   endfunction
 
   function automatic bit carries_trace(bit [511:0] data);
@@ -220,6 +225,7 @@ module oht_tb;
       message = board.accept(cycle, ev_tdata);
       if (message != "") fail(message);
       if (int'(ev_tdata[63:61]) == order_source) order_seen.push_back(int'(ev_tdata[55:48]) % CONTEXTS);
+      if (merge_watch && ev_tdata[63:61] < 3'd4) merge_seen.push_back(int'(ev_tdata[63:61]));
       if (ev_tdata[63:61] == 3'd4 && ev_tdata[60:56] == 5'(KIND_TIM)) begin
         int g;
         g = int'(ev_tdata[55:48]);
@@ -343,6 +349,17 @@ module oht_tb;
 
   task automatic apb_drive_delay();
     #1;
+  endtask
+
+  // Wait for a pclk edge at a fixed phase to clk. The next transfer then
+  // crosses to clk in the same number of cycles each time, so that a sweep
+  // of core events against it meets every cycle once.
+  task automatic apb_align();
+    real phase;
+    do begin
+      @(posedge pclk);
+      phase = $realtime - period_ns * $floor($realtime / period_ns);
+    end while (phase < 0.40 * period_ns || phase >= 0.44 * period_ns);
   endtask
 
   // One transfer; a low presetn abandons it
@@ -754,6 +771,34 @@ module oht_tb;
 
   task automatic check_all_status();
     for (int s = 0; s < SLICES; s++) check_status(s);
+  endtask
+
+  // Status counters after cells that were counted but not modelled. Each
+  // such cell can add at most the increments below, and the counts read
+  // become the model's.
+  task automatic rebase_status();
+    int          most [8] = '{1, 1, 1, 1, WINDOW, 1, 2, 1};
+    bit [31:0]   value;
+    longint      read_sum;
+    longint      expected_sum;
+    for (int s = 0; s < SLICES; s++) begin
+      read_sum     = 0;
+      expected_sum = 0;
+      for (int i = 0; i < 8; i++) begin
+        apb_read(status_address(s, i), value);
+        if (value < model.slices[s].status[i] || value > model.slices[s].status[i] + most[i] * blind_cells[s])
+          fail($sformatf("slice %0d status counter %0d reads %0d, expected %0d and up to %0d more from %0d cells unseen",
+                         s, i, value, model.slices[s].status[i], most[i] * blind_cells[s], blind_cells[s]));
+        if (i < 3) begin
+          read_sum     += value;
+          expected_sum += model.slices[s].status[i];
+        end
+        model.slices[s].status[i] = value;
+      end
+      if (read_sum != expected_sum + blind_cells[s])
+        fail($sformatf("slice %0d counts %0d cells in all, expected %0d", s, read_sum, expected_sum + blind_cells[s]));
+      blind_cells[s] = 0;
+    end
   endtask
 
   function automatic int ones(int count);
@@ -1347,6 +1392,128 @@ module oht_tb;
     apb_write(expected_address(g, 3), 32'hDEAD_BEEF);
     apb_expect(expected_address(g, 3), 32'hDEAD_BEEF, "rewritten trace word");
     apb_expect(ADDRESS_ECC_STATUS, 32'h0, "ECC_STATUS after the rewrite");
+
+    trace_collisions();
+  endtask
+
+  // Requests that meet in the trace unit, on context 40 of slice 2. The cell
+  // of each trace byte is sent k cycles after the pclk edge that starts an
+  // access, for k across the cycle in which the access is granted there (a
+  // DEFECT read) or takes effect (an ECC_STATUS write). One step of each
+  // sweep therefore has both in the same cycle, and once a step shows the
+  // order stated for that cycle (interface, section 8.1), every later step
+  // must too.
+  task automatic trace_collisions();
+    oht_stream stream;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    bit        error;
+    bit        access_first;
+    bit        byte_first;
+    int        g;
+    int        index;
+
+    g = 2 * CONTEXTS + 40;
+    provision(2, 40, 1'b1);
+    stream = new_stream(2, 40, 0, 0);
+    stream.set_trace(8'h5C);
+    index = 0;
+
+    // A DEFECT read goes first and returns the word before the update
+    access_first = 1'b0;
+    byte_first   = 1'b0;
+    for (int k = 14; k < 38; k++) begin
+      old_value = model.trace.defect_word(g);
+      apb_align();
+      fork
+        apb(1'b0, defect_address(g), '0, data, error);
+        begin
+          cycles(k);
+          push(2, overhead_cell(stream, 64 + index));
+        end
+      join
+      index++;
+      if (error) fail("a DEFECT read beside a trace byte returned pslverr");
+      if (data == old_value) begin
+        access_first = 1'b1;
+      end else if (data == model.trace.defect_word(g)) begin
+        if (access_first) fail($sformatf("DEFECT read %0d cycles before a trace byte saw it after a later one did not", k));
+        byte_first = 1'b1;
+      end else begin
+        fail($sformatf("DEFECT of context %0d reads %08h beside a trace byte, expected %08h or %08h",
+                       g, data, old_value, model.trace.defect_word(g)));
+      end
+      cycles(20);
+    end
+    if (!access_first || !byte_first) fail("the DEFECT sweep never crossed the cycle in which the read meets the update");
+
+    // Every expected word of the context holds a single error, so each trace
+    // byte counts one corrected error. A clear in the cycle of the count wins.
+    for (int w = 0; w < 8; w++) begin
+      bit [31:0] word;
+      word = {stream.trace[4 * w + 3], stream.trace[4 * w + 2], stream.trace[4 * w + 1], stream.trace[4 * w]};
+      apb_write(ADDRESS_ECC_INJECT, 32'h1);
+      apb_write(expected_address(g, w), word);
+      model.write_expected(g, w, word);
+    end
+    access_first = 1'b0;
+    byte_first   = 1'b0;
+    for (int k = 5; k < 29; k++) begin
+      apb_align();
+      fork
+        apb_write(ADDRESS_ECC_STATUS, 32'h0);
+        begin
+          cycles(k);
+          push(2, overhead_cell(stream, 64 * (1 + index / 32) + index % 32));
+        end
+      join
+      index++;
+      cycles(20);
+      apb_read(ADDRESS_ECC_STATUS, data);
+      if (data == 32'd1) begin
+        access_first = 1'b1;
+      end else if (data == 32'd0) begin
+        if (access_first) fail($sformatf("ECC_STATUS cleared %0d cycles before a trace byte lost its count after a later one kept it", k));
+        byte_first = 1'b1;
+      end else begin
+        fail($sformatf("ECC_STATUS reads %08h after a clear beside one corrected error", data));
+      end
+    end
+    if (!access_first || !byte_first) fail("the ECC_STATUS sweep never crossed the cycle in which the clear meets the count");
+    apb_write(ADDRESS_ECC_STATUS, 32'h0);
+    drain();
+    check_context(2, 40);
+    check_received(g);
+
+    // A defect change and a trace byte of one context, which write bits 3:0
+    // and 14:4 of its defect word. After a provisioning clear of context 41,
+    // three cells with STAT 111 and no trace byte declare dAIS, and a cell
+    // with only the trace byte of the same frame follows or precedes the
+    // third by k cycles. The defect change takes the longer way, through
+    // the event merge, so one step has both at the trace unit in one cycle.
+    // Each step must leave both fields in the word.
+    stream = new_stream(2, 41, 0, 0);
+    for (int k = -4; k < 13; k++) begin
+      int frame;
+      if (k == 0) continue;
+      frame = 2564 + k;
+      provision(2, 41, 1'b1);
+      for (int f = frame - 2; f <= frame; f++) stream.stat[f] = 8'h07;
+      for (int i = 0; i < 40; i++) begin
+        if (i == 0 || i == 4 || i == 20) begin
+          stream.jump(i == 0 ? frame - 2 : i == 4 ? frame - 1 : frame, overhead_position(PM_STAT_COL));
+          push(2, stream.next_cell());
+        end else if (i == 20 + k) begin
+          stream.jump(frame, overhead_position(PM_TTI_COL) - LANES + 1);
+          push(2, stream.next_cell());
+        end else begin
+          push_idle(2, 1);
+        end
+      end
+      wait_scripts();
+      cycles(40);
+      check_context(2, 41);
+    end
   endtask
 
   // ==========================================================================
@@ -1569,6 +1736,17 @@ module oht_tb;
       apb_reset_during(k, 1'b1, expected_address(250, k % 8), 32'hA500_0000 + k, 32'h5A00_0000 + k);
       apb_reset_during(k, 1'b0, expected_address(251, k % 8), 32'h0, 32'h3C00_0000 + k);
     end
+
+    // A status read meets an increment of CELLS in its own cycle at line
+    // rate, and returns a count between those before and after it
+    for (int s = 0; s < SLICES; s++) begin
+      int unsigned low;
+      low = model.slices[s].status[STATUS_CELLS];
+      apb_read(status_address(s, STATUS_CELLS), data);
+      if (data < low || data > model.slices[s].status[STATUS_CELLS])
+        fail($sformatf("CELLS of slice %0d reads %0d during traffic, expected %0d to %0d",
+                       s, data, low, model.slices[s].status[STATUS_CELLS]));
+    end
     cycles(1000);
     drain();
     check_all_status();
@@ -1626,28 +1804,43 @@ module oht_tb;
   // ==========================================================================
 
   task automatic test_mbist();
+    oht_stream stream;
+
     start(1'b0);
     for (int s = 0; s < SLICES; s++) begin
       provision_line(s, 3, s * 11);
       add_line_traffic(s, 3, s * 11);
     end
-    traffic_on = 1'b1;
-    cycles(1500);
 
     // The last counter word holds ones before BIST, so a march that skips
     // its first element reads them back
-    settle();
-    traffic_on = 1'b0;
     apb_write(counter_address(0, 63, 2), 32'hFFFF_FFFF);
     apb_write(counter_address(0, 63, 3), 32'hFFFF_FFFF);
     model.slices[0].counter[63][2] = 32'hFFFF_FFFF;
     model.slices[0].counter[63][3] = 32'hFFFF_FFFF;
     check_counters(0, 63);
 
+    // Trace bytes wait in the slices while the trace unit initialises after
+    // reset. BIST clears each context slot and the spare, while the two
+    // bytes in each output stage stay offered and are taken once the trace
+    // unit has initialised after BIST.
+    for (int s = 0; s < SLICES; s++) begin
+      stream = new_stream(s, s * 11, 0, 0);
+      for (int f = 0; f < 4; f++) push(s, overhead_cell(stream, f));
+    end
+    wait_scripts();
+    cycles(20);
+
     // Traffic resumes as soon as the start is written, so every cell meets BIST
-    run_bist();
+    run_bist(1'b0);
     wait_ready();
     wait_trace_ready();
+    cycles(200);
+    for (int s = 0; s < SLICES; s++) begin
+      check_received(s * CONTEXTS + s * 11);
+      check_context(s, s * 11);
+    end
+    check_counters(0, 63);
 
     // Traffic after BIST
     traffic_on = 1'b1;
@@ -1656,11 +1849,15 @@ module oht_tb;
     check_all_status();
     for (int s = 0; s < SLICES; s++) check_counters(s, s * 11);
 
-    // A second BIST starts every engine again from its first element
-    traffic_on = 1'b0;
-    run_bist();
+    // A second BIST starts every engine again from its first element. Cells
+    // at line rate run through its start, so that cells of each slice are in
+    // every stage in the cycle in which its BIST begins.
+    traffic_on = 1'b1;
+    cycles(500);
+    run_bist(1'b1);
     wait_ready();
     wait_trace_ready();
+    rebase_status();
     check_counters(0, 63);
     traffic_on = 1'b1;
     cycles(2000);
@@ -1669,18 +1866,41 @@ module oht_tb;
     for (int s = 0; s < SLICES; s++) check_counters(s, s * 11);
   endtask
 
-  task automatic run_bist();
+  task automatic run_bist(bit through_traffic);
     bit [31:0] value;
     int        polls;
 
-    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    // Cells with a trace byte are held back from shortly before the start,
+    // so that no trace byte is in flight when the trace unit stops taking
+    // them. The cells presented during the write are counted but not
+    // modelled, and the ports are not judged until the cells in flight at
+    // the start have left.
+    if (through_traffic) begin
+      trace_hold = 1'b1;
+      cycles(100);
+      blind       = 1'b1;
+      quiet_until = WATCHDOG_CYCLES;
+    end
+    // BIST can reach the ports before the write completes
     model.bist(cycle);
+    trace_ready_cycle = WATCHDOG_CYCLES;
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    if (through_traffic) begin
+      blind = 1'b0;
+      cycles(64);
+      board.reset();
+      quiet_until = cycle;
+      trace_hold  = 1'b0;
+    end
     traffic_on = 1'b1;
     cycles(2000);
     traffic_on = 1'b0;
     apb_read(ADDRESS_BIST_STATUS, value);
     if (value[17] != 1'b1 || value[16] != 1'b0) fail($sformatf("BIST_STATUS reads %08h while BIST runs", value));
     apb_expect(ADDRESS_BIST_CTRL, 32'h1, "BIST_CTRL while BIST runs");
+
+    // A start written while BIST runs is ignored
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
 
     polls = 0;
     do begin
@@ -1691,6 +1911,69 @@ module oht_tb;
     end while (!value[16]);
     if (value != 32'h0001_0000) fail($sformatf("BIST_STATUS reads %08h at the end, expected 00010000", value));
     apb_expect(ADDRESS_BIST_CTRL, 32'h0, "BIST_CTRL after BIST");
+    cycles(100);
+    apb_expect(ADDRESS_BIST_STATUS, 32'h0001_0000, "BIST_STATUS after a start written while BIST ran");
+  endtask
+
+  // ==========================================================================
+  // bist_defect: a defect change on its way to the trace unit at a BIST
+  // ==========================================================================
+
+  // Run by hand and not among the twelve runs, because it fails (design
+  // review DR-35). The event that declares dAIS of context 5 on slice 0
+  // waits at the merge behind a stalled port when BIST starts. Its defect
+  // write is taken only after the trace unit has initialised again, so
+  // DEFECT then holds dAIS while the slice restarts with no defect.
+  task automatic test_bist_defect();
+    oht_stream stream;
+    oht_stream plug;
+    bit [31:0] value;
+    int        polls;
+
+    start(1'b0);
+    for (int c = 5; c < 8; c++) provision(0, c, 1'b1);
+    wait_trace_ready();
+    stream = new_stream(0, 5, 39, 0);
+    push(0, overhead_cell(stream, 39));
+    wait_scripts();
+    cycles(40);
+
+    // Far-end errors of contexts 6 and 7 fill the merge's output stage, and
+    // the third cell of context 5 with STAT 111 declares dAIS
+    ev_hold = 1'b1;
+    for (int c = 6; c < 8; c++) begin
+      plug = new_stream(0, c, 40, 0);
+      plug.stat[40] = 8'h21;
+      push(0, overhead_cell(plug, 40));
+      push_idle(0, 15);
+    end
+    for (int f = 40; f < 43; f++) begin
+      stream.stat[f] = 8'h07;
+      push(0, overhead_cell(stream, f));
+    end
+    wait_scripts();
+    cycles(30);
+    model.bist(cycle);
+    trace_ready_cycle = WATCHDOG_CYCLES;
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    ev_hold = 1'b0;
+
+    polls = 0;
+    do begin
+      cycles(2000);
+      apb_read(ADDRESS_BIST_STATUS, value);
+      polls++;
+      if (polls > 60) fail("BIST never finished");
+    end while (!value[16]);
+    wait_ready();
+    wait_trace_ready();
+    drain();
+    check_context(0, 5);
+
+    // One check for the latency figure
+    stream = new_stream(0, 6, 20, 0);
+    push_stream(0, stream, 2 * 274 + 140);
+    drain();
   endtask
 
   // ==========================================================================
@@ -1725,7 +2008,45 @@ module oht_tb;
     ready_percent = 100;
     for (int s = 0; s < SLICES; s++) event_order(s, '{59, 60, 61, 62, 63, 55}, '{8 * s + 27, 8 * s + 22, 8 * s + 21});
     event_order(0, '{50, 51, 52, 53, 54, 40}, '{45, 38, 36});
+    merge_order();
     check_all_status();
+  endtask
+
+  // Events of the four slices in one cycle leave the merge round-robin from
+  // the source after the last one served (interface, section 8.2). Slice 2
+  // sends one event alone, then every slice receives a cell in the same
+  // cycle. Each cell carries the first STAT byte after a provisioning clear,
+  // so each event also writes its defect word and leaves only when that
+  // write is taken.
+  task automatic merge_order();
+    oht_stream stream;
+    int        expected [$];
+    longint    limit;
+
+    provision(2, 44, 1'b1);
+    for (int s = 0; s < SLICES; s++) provision(s, 47, 1'b1);
+    stream = new_stream(2, 44, 1000, 0);
+    stream.stat[1000] = 8'h21;
+    push(2, overhead_cell(stream, 1000));
+    wait_scripts();
+    cycles(40);
+
+    merge_seen.delete();
+    merge_watch = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      stream = new_stream(s, 47, 1000, 0);
+      stream.stat[1000] = 8'h21;
+      push(s, overhead_cell(stream, 1000));
+    end
+    expected = '{3, 0, 1, 2};
+    limit = cycle + 200;
+    while (merge_seen.size() < SLICES && cycle < limit) @(posedge clk);
+    merge_watch = 1'b0;
+    if (merge_seen != expected)
+      fail($sformatf("events of the four slices from one cycle left in the order %p, expected %p", merge_seen, expected));
+    drain();
+    for (int s = 0; s < SLICES; s++) check_context(s, 47);
+    check_context(2, 44);
   endtask
 
   // Events of slice s behind a stalled port. The first five plug contexts
@@ -1888,6 +2209,19 @@ module oht_tb;
     if (script[0].size() < 4 * 274 - 265) fail("the clear did not land inside frame 300");
     wait_scripts();
 
+    // Unprovisioned while its cells pass every stage. The cells that reach
+    // the ingress after the write are dropped and counted in DROP_HEADER,
+    // and those accepted before it complete (interface, section 8.1). The
+    // write lands in the first two rows of frame 304, where no cell checks a
+    // frame or retires one unchecked, so only the counts depend on its cycle.
+    push_stream(0, line, 120);
+    while (script[0].size() > 100) @(posedge clk);
+    blind = 1'b1;
+    provision(0, 30, 1'b0);
+    blind = 1'b0;
+    if (script[0].size() < 10) fail("the write did not land among the cells of its context");
+    wait_scripts();
+
     // Counter written while far-end increments of 64 contexts drain
     for (int c = 0; c < CONTEXTS; c++) begin
       provision(2, c, 1'b1);
@@ -1944,6 +2278,7 @@ module oht_tb;
     wait_scripts();
     cycles(400);
     for (int s = 0; s < SLICES; s++) check_counters(s, 48);
+    counter_collision();
 
     // A check for the latency figure
     line = new_stream(2, 0, 20, 0);
@@ -1981,6 +2316,73 @@ module oht_tb;
     check_all_status();
   endtask
 
+  // Slice accesses beside the cells of context 60 on slice 1. Each cell is
+  // sent k cycles after the pclk edge that starts an access, for k across
+  // the cycle in which the access starts in the slice, so one step of each
+  // sweep has both in the same cycle (interface, section 8.1). A counter
+  // access goes first where it meets the drain of the cell's far-end error:
+  // a read returns the BEI total without the increment, and a write keeps
+  // it, to be added after. A read of CELLS returns the count before the
+  // cell of its own cycle. Once a step shows the access first, every later
+  // step must too.
+  task automatic counter_collision();
+    string     what [3] = '{"counter read", "counter write", "CELLS read"};
+    oht_stream stream;
+    bit [31:0] old_value;
+    bit [31:0] written;
+    bit [31:0] data;
+    bit        error;
+    int        frame;
+
+    provision(1, 60, 1'b1);
+    stream = new_stream(1, 60, 4128, 0);
+    frame  = 4128;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      bit access_first;
+      bit cell_first;
+      access_first = 1'b0;
+      cell_first   = 1'b0;
+      for (int k = 17; k < 41; k++) begin
+        bit [31:0] cell_first_value;
+        bit [31:0] access_first_value;
+
+        // Frames with no trace byte, BEI 3 in each
+        stream.stat[frame] = 8'h31;
+        old_value = sweep == 2 ? model.slices[1].status[STATUS_CELLS] : model.slices[1].counter[60][3];
+        written   = 32'h5000_0000 + 32'(k);
+        apb_align();
+        fork
+          apb(1'(sweep == 1), sweep == 2 ? status_address(1, STATUS_CELLS) : counter_address(1, 60, 3),
+              written, data, error);
+          begin
+            cycles(k);
+            push(1, overhead_cell(stream, frame));
+          end
+        join
+        if (error) fail($sformatf("a %s beside a cell returned pslverr", what[sweep]));
+        frame = frame % 64 == 63 ? frame + 33 : frame + 1;
+        cycles(20);
+
+        // Outcome with the cell first, and with the access first
+        cell_first_value   = sweep == 1 ? written : old_value + (sweep == 2 ? 1 : 3);
+        access_first_value = sweep == 1 ? written + 3 : old_value;
+        if (sweep == 1) apb_read(counter_address(1, 60, 3), data);
+        if (data == access_first_value) begin
+          access_first = 1'b1;
+        end else if (data == cell_first_value) begin
+          if (access_first) fail($sformatf("a %s %0d cycles before a cell took it in after a later one did not", what[sweep], k));
+          cell_first = 1'b1;
+        end else begin
+          fail($sformatf("%s beside a cell gives %0d, expected %0d or %0d", what[sweep], data, cell_first_value, access_first_value));
+        end
+        if (sweep == 1) model.slices[1].counter[60][3] = data;
+      end
+      if (!access_first || !cell_first)
+        fail($sformatf("the %s sweep never crossed the cycle in which the access meets the cell", what[sweep]));
+    end
+    check_counters(1, 60);
+  endtask
+
 
   // ==========================================================================
   // Run
@@ -1998,6 +2400,8 @@ module oht_tb;
     ev_stalled    = 1'b0;
     ev_hold       = 1'b0;
     order_source  = -1;
+    merge_watch   = 1'b0;
+    trace_hold    = 1'b0;
     window_open   = 1'b0;
     window_mask   = 4'b1111;
     window_first  = -1;
@@ -2035,6 +2439,7 @@ module oht_tb;
       "mbist":        test_mbist();
       "backpressure": test_backpressure();
       "config":       test_config();
+      "bist_defect":  test_bist_defect();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
