@@ -118,7 +118,12 @@ if {$attempt == 1} {
   close $channel
   foreach pin $pins {
     set split [string last / $pin]
-    set inst  [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    # The router prints the name as the database holds it, brackets escaped
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "pin $pin named by the router is not in the database"
     }
