@@ -17,6 +17,44 @@ proc mean_arrival {pin} {
 set_layers
 read_constraints
 
+# The top's trunks span up to 500 um, so its long clock wires get repeaters
+# first. A slow net inside the tree then has its driver upsized, and is split
+# only at the largest size. Cloning a driver there loads the net above with
+# the clone's wire, and in the first rebuild that cascaded to over 500 ps of
+# slew at SS on 47 inner pins. Wide leaves are cloned as in the slice.
+proc repair_trunk_slew {target} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 5} {incr round} {
+    repair_clock_nets -max_wire_length 80
+    estimate_parasitics -placement
+    set names [slow_clock_nets $target]
+    puts "clock slew round $round: [llength $names] nets over $target ps at ss"
+    if {[llength $names] == 0} {
+      return
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      set size   [lsearch $::clock_buffers $master]
+      set loads  [net_loads $net]
+      if {[larger_gate $master] ne ""} {
+        replace_cell [$driver getName] [larger_gate $master]
+      } elseif {[leaf_net $net] && [llength $loads] >= 4 && [load_span $loads] > 20.0 && $size >= 0} {
+        clone_clock_buffer $net $loads
+      } elseif {$size >= 0 && $size < [llength $::clock_buffers] - 1} {
+        replace_cell [$driver getName] [lindex $::clock_buffers [expr {$size + 1}]]
+      } elseif {[llength $loads] == 1 && [$driver getPlacementStatus] eq "PLACED"} {
+        $driver setLocation {*}[lrange [lindex $loads 0] 0 1]
+      } elseif {[llength $loads] >= 2} {
+        split_clock_net $net $loads
+      }
+    }
+    detailed_placement
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Tree settings
 # ----------------------------------------------------------------------------
@@ -82,10 +120,10 @@ detailed_placement
 # behind the pin, reach the top's register mean, and each RAM's gate until
 # the RAM does. The buffers this adds are repaired in the second pass.
 set slew_target 45
-repair_clock_slew $slew_target
+repair_trunk_slew $slew_target
 estimate_parasitics -placement
 balance_macro_clocks
-repair_clock_slew $slew_target
+repair_trunk_slew $slew_target
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -106,6 +144,10 @@ write_figures cts_tree
 # global route, and a delay cell that hold repair had put on the control's
 # shared output then left those paths 118 ps short.
 repair_design
+
+# repair_design buffers the long net from the clock port to the root with
+# wire repeaters of its own, which the tree's slew limit must cover too
+repair_trunk_slew $slew_target
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
