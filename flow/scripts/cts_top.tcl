@@ -17,17 +17,32 @@ proc mean_arrival {pin} {
 set_layers
 read_constraints
 
-# The top's trunks span up to 500 um, so its long clock wires get repeaters
-# first. A slow net inside the tree then has its driver upsized, and is split
-# only at the largest size. Cloning a driver there loads the net above with
-# the clone's wire, and in the first rebuild that cascaded to over 500 ps of
-# slew at SS on 47 inner pins. Wide leaves are cloned as in the slice.
+# The top's tree is repaired at the pins that its registers, RAMs and slices
+# present, as in run 26. Two rebuilds that also repaired every inner pin of
+# the tree went wrong on its 500 um trunks: clones loaded the nets above
+# them up to 535 ps of slew at SS, and repeaters and splits delayed the core
+# reset synchroniser's clock by 400 ps, which left setup 50.8 ps short at
+# global route (run 31). Slew at the inner pins stays open.
+proc slow_clock_pins {target} {
+  set scene [list [sta::find_scene ss]]
+  set pins [all_registers -clock_pins]
+  foreach iterm [concat [sram_clock_pins] [block_clock_pins]] {
+    lappend pins [get_pins [pin_name $iterm]]
+  }
+  set nets [dict create]
+  foreach pin $pins {
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 1]
+    if {$slew ne "" && $slew > $target} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
 proc repair_trunk_slew {target} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 5} {incr round} {
-    repair_clock_nets -max_wire_length 80
     estimate_parasitics -placement
-    set names [slow_clock_nets $target]
+    set names [slow_clock_pins $target]
     puts "clock slew round $round: [llength $names] nets over $target ps at ss"
     if {[llength $names] == 0} {
       return
@@ -36,13 +51,14 @@ proc repair_trunk_slew {target} {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
       set driver [[$net getFirstOutput] getInst]
-      set master [[$driver getMaster] getName]
-      set size   [lsearch $::clock_buffers $master]
+      set size   [lsearch $::clock_buffers [[$driver getMaster] getName]]
       set loads  [net_loads $net]
-      if {[larger_gate $master] ne ""} {
-        replace_cell [$driver getName] [larger_gate $master]
-      } elseif {[leaf_net $net] && [llength $loads] >= 4 && [load_span $loads] > 20.0 && $size >= 0} {
-        clone_clock_buffer $net $loads
+      if {[llength $loads] >= 4 && [load_span $loads] > 20.0} {
+        if {$size >= 0} {
+          clone_clock_buffer $net $loads
+        } else {
+          split_clock_net $net $loads
+        }
       } elseif {$size >= 0 && $size < [llength $::clock_buffers] - 1} {
         replace_cell [$driver getName] [lindex $::clock_buffers [expr {$size + 1}]]
       } elseif {[llength $loads] == 1 && [$driver getPlacementStatus] eq "PLACED"} {
@@ -144,10 +160,6 @@ write_figures cts_tree
 # global route, and a delay cell that hold repair had put on the control's
 # shared output then left those paths 118 ps short.
 repair_design
-
-# repair_design buffers the long net from the clock port to the root with
-# wire repeaters of its own, which the tree's slew limit must cover too
-repair_trunk_slew $slew_target
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
