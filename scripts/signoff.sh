@@ -36,11 +36,12 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS signs a level off, so OPEN fails here too
+# Only SIGNOFF PASS signs a level off, so OPEN fails here too. Each level's
+# figures go to runs/signoff.csv.
 signoff_run() {
   local config=$1
   local out=$2
-  signoff run "$config" -j "$THREADS" --out "$out"
+  signoff run "$config" -j "$THREADS" --out "$out" --record
   local status=$?
   [ $status -eq 0 ] || return $status
   [ -f "$out/report.json" ] || return 1
