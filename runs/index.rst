@@ -39,6 +39,8 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 27  slice  clock tree trial       +10.3     0.0        +7.8       n/a       n/a    5050.2      r27_slice_scan_order
 28  top    ECO trial              -22.7     -52.5      +3.7       n/a       0      n/a         r28_top_eco_trial
 29  slice  global route, stopped  -380.5    -277193.4  -63.8      0         n/a    5079.2      r29_slice_branch_order
+30  slice  GDS, views             +5.9      0.0        -6.1       0         0      5271.1      r30_slice_rebuild
+31  top    route, stopped         -50.8     -460.1     -3.0       0         n/a    n/a         r31_top_inner_slew
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
