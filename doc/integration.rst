@@ -16,12 +16,15 @@ south edge, the top's own logic and three SRAM macros, and each slice holds
 three more. The ports and registers are given in the interface specification
 and the behaviour in the specification.
 
-The figures below come from the slice of run 16 and the top of run 26, built
-on it, and from the sign-off runs and the project's own checks on those
-databases. Neither level gives SIGNOFF PASS. The misses are listed in
-section 11. Every figure that rests on SRAM power or on SRAM timing is an
-estimate, because the macros count at the specification's fixed power over
-typical-only views.
+The figures below come from the slice of run 30 and the top of run 32, built
+on it from a clean checkout at commit ad90d33, and from their sign-off at
+commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
+misses are listed in section 11. The project's own checks of power and IR
+drop per workload, flat timing, the final floorplan and scan shift have not
+yet run on runs 30 and 32, so the figures that rest on them still name runs
+16 and 26. Every figure that rests on SRAM power or on SRAM timing
+is an estimate, because the macros count at the specification's fixed power
+over typical-only views.
 
 2 Outline and Pins
 ==================
@@ -32,23 +35,23 @@ Coordinates are in um from the south-west corner of the die.
 =====================  =====================================================  ======
 Item                   Value                                                  Run
 =====================  =====================================================  ======
-Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      26
-Core                   524.016 x 166.860 um, rows of 0.27 um                  26
-``u_sliceN``           114.48 x 114.48 um, R0, at (32.400 + 114.912 N,        16, 26
+Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      32
+Core                   524.016 x 166.860 um, rows of 0.27 um                  32
+``u_sliceN``           114.48 x 114.48 um, R0, at (32.400 + 114.912 N,        30, 32
                        4.320)
-``u_ram_received``     fakeram7_2048x39, MY, at (0.000, 0.576)                26
-``u_ram_expected``     fakeram7_2048x39, R0, at (503.686, 0.576)              26
-``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             26
-Cells                  12,725 in the top and 33,395 in each slice, taps and   16, 26
-                       fill aside (146,305 in all)
-Signal layers          M1 to M7, with M8 and M9 for power only                26
+``u_ram_received``     fakeram7_2048x39, MY, at (0.000, 0.576)                32
+``u_ram_expected``     fakeram7_2048x39, R0, at (503.686, 0.576)              32
+``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             32
+Cells                  12,765 in the top and 32,910 in each slice, taps and   30, 32
+                       fill aside (144,405 in all)
+Signal layers          M1 to M7, with M8 and M9 for power only                32
 =====================  =====================================================  ======
 
 Every signal pin is a rectangle of 0.024 x 0.192 um on M5 at the die edge.
 The fabric ports lie on the south edge, each under its own slice in port and
 byte-lane order, so the fabric must approach from the south. All other ports
-lie on the north edge. The pin spans of run 26 are listed below from west to
-east.
+lie on the north edge. The pin spans of run 32, as its abstract gives them,
+are listed below from west to east.
 
 =====  ===================================================  ===================
 Edge   Ports                                                x (um)
@@ -87,7 +90,8 @@ Slice          x (um)                     y (um)
 =============  =========================  ==================
 
 No cell, wire, pin or row of either level lies in a keep-out on any layer,
-supply straps included (``make floorplan-final`` on runs 16 and 26). The
+supply straps included (``make floorplan-final`` on runs 16 and 26, not yet
+repeated on runs 30 and 32, whose floorplans and keep-outs are the same). The
 lowest bump pads end at y = 23.97 um, clear of them. The block's abstract
 obstructs M1 to M9 over the whole block, keep-outs included, and adds the
 four keep-outs as obstructions on the bump layer (Pad), where the rest of the
@@ -107,13 +111,13 @@ directions, centred on the die with the first bump (``VDD``) at (12.008,
 33.970) um. ``VDD`` and ``VSS`` alternate along every row and column, which
 gives 17 ``VDD`` and 16 ``VSS`` bumps. Each pad of 20 um feeds the M9 straps
 of its own net beneath it. The list is handed off as ``oht_top_bumps.txt``
-(run 26).
+(run 32).
 
 The grid of each level is built from the straps below. The pitch is that of
 one net, and every strap of the level's top layer is a supply pin.
 
 ======  ==========================================  ==========================================
-Layer   ``oht_top`` (run 26)                        ``oht_slice`` (run 16)
+Layer   ``oht_top`` (run 32)                        ``oht_slice`` (run 30)
 ======  ==========================================  ==========================================
 M1, M2  rails of 0.018 um on every row              rails of 0.018 um on every row
 M5      0.12 um, pitch 4.32 um in the top's own     0.12 um, pitch 2.16 um
@@ -141,8 +145,8 @@ clock pin at its clock's full rate.
 ================================  =========  =========  =========  =============================
 Level and load                    Share      ``VDD``    ``VSS``    Run
 ================================  =========  =========  =========  =============================
-``oht_slice``, full load          0.8%       0.476%     0.465%     sign-off of run 16
-``oht_top``, full load            1.6%       0.889%     0.807%     sign-off of run 26
+``oht_slice``, full load          0.8%       0.476%     0.465%     sign-off of run 30
+``oht_top``, full load            1.6%       0.911%     0.826%     sign-off of run 32
 together, 1.25 x full load        3%         1.706%     1.590%     ``make ir-levels`` on the
                                                                    sign-off of runs 16 and 26
 ``oht_slice``, gates open         0.8%       0.284%     0.237%     ``make ir-workloads``, runs
@@ -154,10 +158,14 @@ together, 1.25 x gates open       3%         2.248%     2.034%     ``make ir-lev
 ================================  =========  =========  =========  =============================
 
 The slice's sign-off drop is fed from its 26 M6 pin shapes of each net, and
-the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The project's
-own analysis feeds the top from points every 2 um on the M9 straps under each
-pad, and reads 0.877% and 0.783% for the top at full load. All these drops
-rest on SRAM power and are estimates.
+the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The worst
+drop lies at ``u_regfile0`` in the slice and over ``u_slice1`` in the top
+(runs 30 and 32). ``make ir-workloads`` and ``make ir-levels`` have not yet
+run on runs 30 and 32, so the sums and the rows with every gate open are
+those of runs 16 and 26. The project's own analysis feeds the top from points
+every 2 um on the M9 straps under each pad, and read 0.877% and 0.783% for
+the top of run 26 at full load. All these drops rest on SRAM power and are
+estimates.
 
 5 Clocks
 ========
@@ -193,21 +201,28 @@ which chip-level timing reads.
 =============================================  =========  =========  =========  ======================
 Figure                                         SS         TT         FF         Run
 =============================================  =========  =========  =========  ======================
-``clk`` mean arrival, top registers            716.7 ps   538.1 ps   437.8 ps   sign-off of run 26
-``clk`` tree path in the top's views, min      214.6 ps   166.2 ps   138.5 ps   ``make handoff``, 26
-``clk`` tree path in the top's views, max      748.5 ps   571.8 ps   471.3 ps   ``make handoff``, 26
-``clk`` skew at the top's 107 port registers   40.6 ps    37.0 ps    35.0 ps    sign-off of run 26
-``pclk`` mean arrival, top registers           69.6 ps    51.0 ps    40.7 ps    sign-off of run 26
-``pclk`` skew at the 82 port registers         1.6 ps     1.5 ps     1.5 ps     sign-off of run 26
-``clk`` mean arrival, slice registers          470.6 ps   348.9 ps   281.0 ps   sign-off of run 16
-``clk`` skew at the slice's 780 port           29.1 ps    23.8 ps    23.0 ps    sign-off of run 16
+``clk`` mean arrival, top registers            682.5 ps   512.3 ps   416.7 ps   sign-off of run 32
+``clk`` tree path in the top's views, min      213.0 ps   174.5 ps   360.7 ps   ``make handoff``, 32
+``clk`` tree path in the top's views, max      820.6 ps   601.8 ps   482.5 ps   ``make handoff``, 32
+``clk`` skew at the top's 108 port registers   44.0 ps    38.0 ps    34.0 ps    sign-off of run 32
+``pclk`` mean arrival, top registers           71.8 ps    52.5 ps    41.9 ps    sign-off of run 32
+``pclk`` skew at the 82 port registers         0.9 ps     0.9 ps     1.0 ps     sign-off of run 32
+``clk`` mean arrival, slice registers          452.1 ps   334.7 ps   269.5 ps   sign-off of run 30
+``clk`` skew at the slice's 778 port           26.0 ps    19.9 ps    16.0 ps    sign-off of run 30
 registers
 =============================================  =========  =========  =========  ======================
 
+Each tree path is the lesser of the rising and falling minimums, or the
+greater of the maximums. The minimum paths of run 32 are out of order
+across the corners. The minimum at FF lies above that at TT, and at TT the
+rising path is 447.2 ps where the falling one is 174.5 ps. Their cause has
+not been found, so chip-level hold timing should not rest on the minimum
+tree paths of these views.
+
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
-clock slew at the register clock pins is at most 47.6 ps in the top and 43.6
-ps in the slice at TT, against 60 ps (sign-off of runs 26 and 16). Inside the
-top's tree, behind its clock gates, it is not met (section 11).
+clock slew at the register clock pins is at most 43.6 ps in the top and 28.7
+ps in the slice at TT, against 60 ps (sign-off of runs 32 and 30). Inside the
+top's tree, behind its clock gates, it was not met on run 26 (section 11).
 
 6 Port Timing
 =============
@@ -237,15 +252,17 @@ APB inputs and outputs on ``pclk``      in/out  4.5 ns            4.5 ns
 The slice's views hide most of the registers on ``clk``, so the top's own
 mean arrival lies after that of the whole design. The top's constraints move
 the fabric and ``ev_tready`` minimum delays and the event and BI output
-budgets by 32, 23 and 18 ps at SS, TT and FF to allow for it. Each SDC holds
-its corner's figures.
+budgets by 32, 23 and 18 ps at SS, TT and FF to allow for it, as measured on
+runs 16 and 26. Each SDC holds its corner's figures.
 
-In the sign-off of run 26 every port met its budget, with +24.1 ps of setup
-at SS on ``ev_tready`` as the worst input and +116.9 ps on ``scan_out[0]`` as
-the worst output, and output hold of at least +51.3 ps at FF. With the
-corrected constraints, the handed-off SDC of run 26 reads -11.4 ps of hold at
-FF on ``ev_tready`` to the event merge, against -10.5 ps in flat timing, and
--11.4 ps on the top's BI registers fed by ``u_slice0`` (section 11).
+In the sign-off of run 32, which reads these constraints, every port met its
+budget. The worst input at SS is ``ev_tready`` to the event merge with +17.4
+ps of setup, and the worst output ``scan_out[2]`` with +87.2 ps. Output hold
+is at least +53.3 ps at FF, on ``pready``. At FF the worst input hold is +1.5
+ps on ``fab0_tvalid`` into ``u_slice0``, ``ev_tready`` to the event merge
+holds with +8.6 ps, and the top's BI registers fed by the slices with +5.5
+ps. Flat timing across the hierarchy has not yet run on runs 30 and 32. On
+runs 16 and 26 it read -10.5 ps of hold at FF on ``ev_tready`` (section 11).
 
 7 Resets
 ========
@@ -288,8 +305,10 @@ series and then through the top's own chains. Chain 0 passes from ``clk`` to
 ``pclk`` flip-flops through two lockup latches. Shift runs at 10 ns on both
 clocks with ``scan_en`` at 1, which also opens every clock gate. Every scan
 flip-flop inverts, and every chain has an odd length, so each chain delivers
-its pattern inverted. The chains of the final netlists are listed below (``make
-scan-final`` on runs 16 and 26, which shifted 160 bits through every chain).
+its pattern inverted. The chains of the final netlists of runs 30 and 32 are
+listed below, as the flow's scan reports give them. ``make scan-final``
+shifted 160 bits through every chain of runs 16 and 26, whose chains have
+the same lengths, and has not yet run on runs 30 and 32.
 
 ==================  ===========  ==================  =========
 Chains              Length       Lockup latches      Output
@@ -341,9 +360,9 @@ it.
 ==========  ==============  ==============  ===========  ===========  ================================
 Workload    Window (ns)     Standard cells  SRAMs        Total        Run
 ==========  ==============  ==============  ===========  ===========  ================================
-full        3,390 to                                     26.39 mW     sign-off of run 16, one slice
+full        3,390 to                                     27.03 mW     sign-off of run 30, one slice
             18,391
-full        3,390 to                                     114.3 mW     sign-off of run 26
+full        3,390 to                                     116.9 mW     sign-off of run 32
             18,391
 full        3,390 to        52.86 mW        16.2 mW      69.06 mW     ``make power-workloads``, runs
             18,391                          (15 of 15)                16 and 26
@@ -358,10 +377,11 @@ gates open  3,390 to        102.32 mW       16.2 mW      118.52 mW    ``make pow
 The sign-off of the top counts each slice at the power of its own sign-off
 run, and counts the SRAMs by their views' own power tables as well as the
 stated figures, where the project's own figures take the stated figures
-alone. Their standard-cell power at full load agrees (52.86 mW against the
-sign-off's 52.87 mW).
-Standard-cell power at idle is 10.4% and at quarter load 33.2% of full load,
-against the specification's 15% and 40%.
+alone. On runs 16 and 26 their standard-cell power at full load agreed
+(52.86 mW against the sign-off's 52.87 mW). Standard-cell power at idle was
+10.4% and at quarter load 33.2% of full load on those runs, against the
+specification's 15% and 40%. ``make power-workloads`` has not yet finished
+on runs 30 and 32.
 
 10 Hand-off Files
 =================
@@ -400,38 +420,46 @@ Each SDC is written in a session of its own corner, because the port delays
 count from the register nearest that corner's mean clock arrival
 (``-reference_pin``). The ``func`` and ``mbist`` files are equal. Read in
 OpenSTA with the level's netlist and parasitics of runs 16 and 26, and at the
-top with the slice's timing views, each ``func`` file gives the setup slack
-of the sign-off at its corner (-1.7, +96.7 and +152.5 ps for the slice,
-+24.1, +148.7 and +180.0 ps for the top at SS, TT and FF). Every delay table of the timing views of both levels is
-ordered fast, typical, slow, and the top's clock-to-output at ``pready`` is
-188, 134 and 103 ps at SS, TT and FF.
+top with the slice's timing views, each ``func`` file gave the setup slack
+of the sign-off at its corner. This reading has not been repeated on runs 30
+and 32, whose sign-off gives +5.9, +111.4 and +161.2 ps for the slice and
+-23.3, +127.6 and +157.0 ps for the top at SS, TT and FF. In the views of
+runs 30 and 32 every delay and transition table is ordered fast, typical,
+slow, except the top's minimum ``clk`` tree path (section 5.2). The top's
+clock-to-output at ``pready`` is 193, 137 and 106 ps at SS, TT and FF, at the
+smallest load of 2.88 fF.
 
 11 Open Items
 =============
 
-The items below are open on runs 16 and 26 and stand in the pending list of
-the sign-off with their figures.
+The items below are open on runs 30 and 32 and stand in the pending list of
+the sign-off with their figures. The rows of flat timing and of the tree's
+inner slew were measured on runs 16 and 26, since ``make flat-timing`` has
+not yet run on runs 30 and 32.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
 =====================  ====================================================================  ============
-Slice setup            -1.7 ps at SS on one of 13,106 endpoints, ``fab_tvalid`` to the       16 sign-off
-                       ingress gate enable, in ``func`` and ``mbist``
-Slice mutants          25 of 30 caught against 26                                            16 sign-off
-Top levels check       fails while the slice's own run fails                                 26 sign-off
-Top slew               17 trace-unit pins over the cells' 320 ps at SS, worst 362.6 ps       26 sign-off
-Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   26 sign-off
+Slice hold             -6.1 ps at FF on 2 of 13,106 endpoints, ``fab_tdata[380]`` and one    30 sign-off
+                       other fabric bit to the ingress register, in every mode
+Slice mutants          25 of 30 caught against 26                                            30 sign-off
+Top setup              -23.3 ps at SS on 2 of 5,417 endpoints, the expected trace RAM's      32 sign-off
+                       read data to the BIST compare's fail flag, in ``func`` and ``mbist``
+Top slew               4 trace-unit pins over the cells' 320 ps at SS, worst 457 ps at       32 sign-off
+                       ``place2079/A``, on the same net
+Top levels check       open while the slice's own run is open                                32 sign-off
+Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   32 sign-off
                        RAMs
-Top utilisation        25.3% outside the slices against 55%                                  26
-Slice utilisation      49.1% against 48%, 0.1 point beyond the check's tolerance of one      16
-                       point
+Top utilisation        25.4% outside the slices against 55%                                  32
 Flat hold              -10.5 ps at FF and -0.5 ps at SS on ``ev_tready`` to the event        16, 26
                        merge, 5 endpoints (``make flat-timing``)
 Clock-tree slew        114 tree pins over 60 ps at SS behind the top's clock gates, worst    26
                        172.2 ps (``make flat-timing``)
 =====================  ====================================================================  ============
 
-The top's gate-level runs of the sign-off of run 26 stopped at an assertion
-of the slices' RTL from random start states. The assertions have since been
-changed to start at the first reset, and the databases of runs 16 and 26
-predate that change.
+The gate-level runs pass, 24 of 24 at each level (sign-off of runs 30 and
+32), now that the slices' assertions start at the first reset. The bench
+test ``bist_defect``, which is run by hand outside the sign-off, fails on the
+RTL. A defect write that waits at the event merge when BIST starts lands
+after the trace unit has initialised again, so ``DEFECT`` reads 00000001
+where every defect word should restart empty (section 8.2).
