@@ -19,10 +19,10 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
-misses are listed in section 11. The project's own checks of power and IR
-drop per workload, flat timing, the final floorplan and scan shift have not
-yet run on runs 30 and 32, so the figures that rest on them still name runs
-16 and 26. Every figure that rests on SRAM power or on SRAM timing
+misses are listed in section 11. The project's own checks of IR drop per
+workload, flat timing, the final floorplan and scan shift have not yet run
+on runs 30 and 32, so the figures that rest on them still name runs 16 and
+26. Every figure that rests on SRAM power or on SRAM timing
 is an estimate, because the macros count at the specification's fixed power
 over typical-only views.
 
@@ -215,7 +215,7 @@ registers
 Each tree path is the lesser of the rising and falling minimums, or the
 greater of the maximums. The minimum paths of run 32 are out of order
 across the corners. The minimum at FF lies above that at TT, and at TT the
-rising path is 447.2 ps where the falling one is 174.5 ps. Their cause has
+rising path is 447.2 ps where the falling one is 174.5 ps. The cause has
 not been found, so chip-level hold timing should not rest on the minimum
 tree paths of these views.
 
@@ -364,24 +364,23 @@ full        3,390 to                                     27.03 mW     sign-off o
             18,391
 full        3,390 to                                     116.9 mW     sign-off of run 32
             18,391
-full        3,390 to        52.86 mW        16.2 mW      69.06 mW     ``make power-workloads``, runs
-            18,391                          (15 of 15)                16 and 26
-quarter     1,223 to        17.56 mW        7.5 mW       25.06 mW     ``make power-workloads``, runs
-            13,224                          (6 of 15)                 16 and 26
+full        3,390 to        55.46 mW        16.2 mW      71.66 mW     ``make power-workloads``, runs
+            18,391                          (15 of 15)                30 and 32
+quarter     1,223 to        18.24 mW        7.5 mW       25.74 mW     ``make power-workloads``, runs
+            13,224                          (6 of 15)                 30 and 32
 idle        16,671 to       5.52 mW         0 mW         5.52 mW      ``make power-workloads``, runs
-            18,671                          (0 of 15)                 16 and 26
-gates open  3,390 to        102.32 mW       16.2 mW      118.52 mW    ``make power-workloads``, runs
-            18,391                          (15 of 15)                16 and 26
+            18,671                          (0 of 15)                 30 and 32
+gates open  3,390 to        105.05 mW       16.2 mW      121.25 mW    ``make power-workloads``, runs
+            18,391                          (15 of 15)                30 and 32
 ==========  ==============  ==============  ===========  ===========  ================================
 
 The sign-off of the top counts each slice at the power of its own sign-off
 run, and counts the SRAMs by their views' own power tables as well as the
 stated figures, where the project's own figures take the stated figures
-alone. On runs 16 and 26 their standard-cell power at full load agreed
-(52.86 mW against the sign-off's 52.87 mW). Standard-cell power at idle was
-10.4% and at quarter load 33.2% of full load on those runs, against the
-specification's 15% and 40%. ``make power-workloads`` has not yet finished
-on runs 30 and 32.
+alone. Their standard-cell power at full load agrees (55.46 mW in both, the
+top's own cells 1.1% higher in the project's figures). Standard-cell power
+at idle is 10.0% and at quarter load 32.9% of full load, against the
+specification's 15% and 40% (runs 30 and 32).
 
 10 Hand-off Files
 =================
