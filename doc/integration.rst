@@ -19,10 +19,9 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
-misses are listed in section 11. The project's own checks of IR drop per
-workload, flat timing, the final floorplan and scan shift have not yet run
-on runs 30 and 32, so the figures that rest on them still name runs 16 and
-26. Every figure that rests on SRAM power or on SRAM timing
+misses are listed in section 11. The project's own checks of flat timing,
+the final floorplan and scan shift have not yet run on runs 30 and 32, so
+the figures that rest on them still name runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
 is an estimate, because the macros count at the specification's fixed power
 over typical-only views.
 
@@ -147,25 +146,24 @@ Level and load                    Share      ``VDD``    ``VSS``    Run
 ================================  =========  =========  =========  =============================
 ``oht_slice``, full load          0.8%       0.476%     0.465%     sign-off of run 30
 ``oht_top``, full load            1.6%       0.911%     0.826%     sign-off of run 32
-together, 1.25 x full load        3%         1.706%     1.590%     ``make ir-levels`` on the
-                                                                   sign-off of runs 16 and 26
-``oht_slice``, gates open         0.8%       0.284%     0.237%     ``make ir-workloads``, runs
-                                                                   16 and 26
-``oht_top``, gates open           1.6%       1.514%     1.390%     ``make ir-workloads``, runs
-                                                                   16 and 26
-together, 1.25 x gates open       3%         2.248%     2.034%     ``make ir-levels``, runs 16
-                                                                   and 26
+together, 1.25 x full load        3%         1.733%     1.614%     ``make ir-levels`` on the
+                                                                   sign-off of runs 30 and 32
+``oht_slice``, gates open         0.8%       0.280%     0.266%     ``make ir-workloads``, runs
+                                                                   30 and 32
+``oht_top``, gates open           1.6%       1.557%     1.424%     ``make ir-workloads``, runs
+                                                                   30 and 32
+together, 1.25 x gates open       3%         2.296%     2.113%     ``make ir-levels``, runs 30
+                                                                   and 32
 ================================  =========  =========  =========  =============================
 
 The slice's sign-off drop is fed from its 26 M6 pin shapes of each net, and
 the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The worst
 drop lies at ``u_regfile0`` in the slice and over ``u_slice1`` in the top
-(runs 30 and 32). ``make ir-workloads`` and ``make ir-levels`` have not yet
-run on runs 30 and 32, so the sums and the rows with every gate open are
-those of runs 16 and 26. The project's own analysis feeds the top from points
-every 2 um on the M9 straps under each pad, and read 0.877% and 0.783% for
-the top of run 26 at full load. All these drops rest on SRAM power and are
-estimates.
+(runs 30 and 32). The project's own analysis feeds the
+top from points every 2 um on the M9 straps under each pad, and reads 0.903%
+and 0.816% for the top at full load (runs 30 and 32). With every gate open
+the top keeps 0.043 points of its share on ``VDD``. All these drops rest on
+SRAM power and are estimates.
 
 5 Clocks
 ========
