@@ -19,9 +19,9 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
-misses are listed in section 11. The project's own checks of flat timing,
-the final floorplan and scan shift have not yet run on runs 30 and 32, so
-the figures that rest on them still name runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
+misses are listed in section 11. The project's own checks of the final
+floorplan and scan shift have not yet run on runs 30 and 32, so the figures
+that rest on them still name runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
 is an estimate, because the macros count at the specification's fixed power
 over typical-only views.
 
@@ -159,11 +159,11 @@ together, 1.25 x gates open       3%         2.296%     2.113%     ``make ir-lev
 The slice's sign-off drop is fed from its 26 M6 pin shapes of each net, and
 the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The worst
 drop lies at ``u_regfile0`` in the slice and over ``u_slice1`` in the top
-(runs 30 and 32). The project's own analysis feeds the
-top from points every 2 um on the M9 straps under each pad, and reads 0.903%
-and 0.816% for the top at full load (runs 30 and 32). With every gate open
-the top keeps 0.043 points of its share on ``VDD``. All these drops rest on
-SRAM power and are estimates.
+(runs 30 and 32). The project's own analysis feeds the top from points
+every 2 um on the M9 straps under each pad, and reads 0.903% and 0.816% for
+the top at full load (runs 30 and 32). With every gate open the top keeps
+0.043 points of its share on ``VDD``. All these drops rest on SRAM power and
+are estimates.
 
 5 Clocks
 ========
@@ -219,8 +219,8 @@ tree paths of these views.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
 clock slew at the register clock pins is at most 43.6 ps in the top and 28.7
-ps in the slice at TT, against 60 ps (sign-off of runs 32 and 30). Inside the
-top's tree, behind its clock gates, it was not met on run 26 (section 11).
+ps in the slice at TT, against 60 ps (sign-off of runs 32 and 30). At the
+inner pins of the top's tree it is not met (section 11).
 
 6 Port Timing
 =============
@@ -259,8 +259,9 @@ ps of setup, and the worst output ``scan_out[2]`` with +87.2 ps. Output hold
 is at least +53.3 ps at FF, on ``pready``. At FF the worst input hold is +1.5
 ps on ``fab0_tvalid`` into ``u_slice0``, ``ev_tready`` to the event merge
 holds with +8.6 ps, and the top's BI registers fed by the slices with +5.5
-ps. Flat timing across the hierarchy has not yet run on runs 30 and 32. On
-runs 16 and 26 it read -10.5 ps of hold at FF on ``ev_tready`` (section 11).
+ps. Flat timing across the hierarchy of runs 30 and 32 meets hold in every
+mode, with at least +5.0 ps at FF, and misses setup only on the top's path
+of section 11.
 
 7 Resets
 ========
@@ -430,9 +431,8 @@ smallest load of 2.88 fF.
 =============
 
 The items below are open on runs 30 and 32 and stand in the pending list of
-the sign-off with their figures. The rows of flat timing and of the tree's
-inner slew were measured on runs 16 and 26, since ``make flat-timing`` has
-not yet run on runs 30 and 32.
+the sign-off with their figures, except the tree's inner slew, which
+``make flat-timing`` measures.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
@@ -448,10 +448,10 @@ Top levels check       open while the slice's own run is open                   
 Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   32 sign-off
                        RAMs
 Top utilisation        25.4% outside the slices against 55%                                  32
-Flat hold              -10.5 ps at FF and -0.5 ps at SS on ``ev_tready`` to the event        16, 26
-                       merge, 5 endpoints (``make flat-timing``)
-Clock-tree slew        114 tree pins over 60 ps at SS behind the top's clock gates, worst    26
-                       172.2 ps (``make flat-timing``)
+Flat setup             -23.3 ps at SS on the same 2 endpoints as the top's own setup, in     30, 32
+                       ``func`` and ``mbist`` (``make flat-timing``)
+Clock-tree slew        128 of 41,441 tree pins over 60 ps at SS, worst 155.2 ps at the       30, 32
+                       input of ``clkbuf_leaf_26_u_trace.clk_pipe`` (``make flat-timing``)
 =====================  ====================================================================  ============
 
 The gate-level runs pass, 24 of 24 at each level (sign-off of runs 30 and
