@@ -430,9 +430,8 @@ smallest load of 2.88 fF.
 11 Open Items
 =============
 
-The items below are open on runs 30 and 32 and stand in the pending list of
-the sign-off with their figures, except the tree's inner slew, which
-``make flat-timing`` measures.
+The items below are open on runs 30 and 32. Those of the sign-off stand in
+its pending list, and the last two come from ``make flat-timing``.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
