@@ -19,9 +19,9 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
-misses are listed in section 11. The project's own checks of the final
-floorplan and scan shift have not yet run on runs 30 and 32, so the figures
-that rest on them still name runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
+misses are listed in section 11. The project's own scan shift check has
+not yet run on runs 30 and 32, so the figures that rest on it still name
+runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
 is an estimate, because the macros count at the specification's fixed power
 over typical-only views.
 
@@ -89,8 +89,7 @@ Slice          x (um)                     y (um)
 =============  =========================  ==================
 
 No cell, wire, pin or row of either level lies in a keep-out on any layer,
-supply straps included (``make floorplan-final`` on runs 16 and 26, not yet
-repeated on runs 30 and 32, whose floorplans and keep-outs are the same). The
+supply straps included (``make floorplan-final`` on runs 30 and 32). The
 lowest bump pads end at y = 23.97 um, clear of them. The block's abstract
 obstructs M1 to M9 over the whole block, keep-outs included, and adds the
 four keep-outs as obstructions on the bump layer (Pad), where the rest of the
