@@ -976,9 +976,9 @@ covered by back-to-back cells of one context at gaps of 0 to 3 cycles. At
 ``WINDOW`` 3 the cell of M-9 arrives late instead of completing two checks,
 and the run checks that outcome against the reference model.
 
-All twelve runs pass at commit 2164c4d in the sign-off's bench check of the
-top (``build/signoff/tb27_top``), in 14.8 s of simulation together, and
-reach 98.6% of the RTL's lines and 96.8% of its branches. Their figures are
+All twelve runs pass in the sign-off's bench check of the top of run 32
+(commit b6aa7ef), in 24.3 s of simulation together, and reach 98.6% of the
+RTL's lines and 97.0% of its branches. Their figures are
 given below.
 
 =================  ==========================  ===================================

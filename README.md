@@ -2,36 +2,37 @@
 
 burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. It taps the four 448 Gb/s fabric ports, places every byte of every 64-byte cell in its ODU frame, checks BIP-8 per frame and context, processes the PM overhead (BEI, BDI, STAT, trail trace), keeps per-context error counters and defects, and sends backward indications to the transmit framer. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one slice partition, `oht_slice`, hardened once and placed four times, under a top level, `oht_top`, with 15 SRAM macros.
 
-![Top level after routing (run 26)](doc/images/oht_top_final.png)
+![Top level after routing (run 32)](doc/images/oht_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS from the flow at full size and the real 1.000 ns clock, and each has had a whole `signoff run`. Neither run gives SIGNOFF PASS: the misses stand in `signoff/pending` and in the table of open items below. The RTL is frozen at commit 7c164b8 (specification, section 15.4).
+**Release 1.0, not signed off.** Both levels were rebuilt from a clean checkout in an empty build folder and routed to GDS at full size and the real 1.000 ns clock, and `make signoff` ran the sign-off and the project's own checks on them (runs 30 and 32, record `runs/r33_release_signoff.rst`). The slice is SIGNOFF OPEN: its mutant count and a 6.1 ps hold miss on two fabric bits are on the pending list. The top is SIGNOFF FAIL on a 23.3 ps setup miss that the ECO left, and open on slew at 4 pins, its die-area goal and the slice's verdict. The RTL is frozen at commit 7c164b8, with the assertion changes after it listed in the specification, section 15.4. The figures below come from the build at commit ad90d33 and the sign-off at commit b6aa7ef.
 
 ## Targets and measured results
 
-The table compares each target of the specification with the measured figure and the run that gave it. The slice figures come from run 16 and the top figures from run 26, both built with the flow files of commit fd70599 and signed off with the configurations of commit 7009622 and recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
+The table compares each target of the specification with the measured figure and the run that gave it. Slice figures come from run 30 and top figures from run 32, both recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice -1.7 ps on one endpoint (open), top +24.1 ps | sign-off, runs 16 and 26 |
-| Hold at FF, every mode | 8 ps uncertainty | slice +5.2 ps, top +3.0 ps | sign-off, runs 16 and 26 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.9 ps; top -23.3 ps on 2 endpoints (open) | sign-off, runs 30 and 32 |
+| Hold at FF, every mode | 8 ps uncertainty | slice -6.1 ps on 2 fabric bits (open); top +1.5 ps | sign-off, runs 30 and 32 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
-| SLVT share of cells | at most 25% per level | slice 2.6%, top 1.4% | `make floorplan-final`, runs 16 and 26 |
-| Slice outline and utilisation | near square, 48% | 114.48 x 114.48 um, 49.1% (open) | run 16 |
-| Top outline and utilisation outside the slices | about 3:1, 55% | 524.016 x 167.94 um (3.12:1), 25.3% (open, DR-34) | run 26 |
-| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | empty on every layer at both levels | `make floorplan-final`, runs 16 and 26 |
-| Clock slew | 60 ps | at the register clock pins: slice 43.6 ps, top 47.6 ps at TT; at every tree pin: top 172.2 ps at SS (open) | sign-off, runs 16 and 26 |
-| Full-load power (estimate) | | 69.06 mW at TT: 52.86 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 114.3 mW, of which 45.3 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, runs 16 and 26 |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 10.4% (5.52 of 52.86 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, runs 16 and 26 |
-| Quarter-load standard-cell power | at most 40% of full load | 33.2% (17.56 of 52.86 mW) | `make power-workloads`, runs 16 and 26 |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.89% and 0.81%, together 1.71% and 1.59% at 1.25 x full load; own: together 1.42% at 1.25 x full load and 2.25% at 1.25 times the power with every clock gate open | sign-off `ir`, `make ir-workloads`, `make ir-levels`, runs 16 and 26 |
+| SLVT share of cells | at most 25% per level | slice 3.39%, top 0.96% | `make floorplan-final`, runs 30 and 32 |
+| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.8% | run 30 |
+| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 25.4% (open, DR-34) | run 32 |
+| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs, obstructed on every layer | `make floorplan-final`, runs 30 and 32 |
+| Clock slew | 60 ps | at the register clock pins at TT: slice 28.7 ps, top 43.6 ps; at every tree pin at SS: 128 of 41,441 pins over, worst 155.2 ps at a trace-unit leaf buffer (open) | sign-off; `make flat-timing` |
+| Slew of the cells' tables | 320 ps | slice within; top 4 pins over, worst 457 ps (open) | sign-off, runs 30 and 32 |
+| Full-load power (estimate) | | 71.66 mW at TT: 55.46 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 116.93 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power` |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 10.0% (5.52 of 55.46 mW), no SRAM enabled in 2,000 cycles | `make power-workloads` |
+| Quarter-load standard-cell power | at most 40% of full load | 32.9% (18.24 of 55.46 mW) | `make power-workloads` |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels` |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | hold met at every corner in every mode; setup met at TT and FF, and at SS missed on 2 top endpoints in func and mbist, -23.3 ps (the top's miss) and -3.8 ps (open) | `make flat-timing` |
 | Coverage of the RTL | 90% of lines and branches | 98.6% and 97.0% | sign-off `coverage` at the top |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, slice 25 of 30 (open) | sign-off `mutants` |
-| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, runs 16 and 26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 25 of 30 (open) | sign-off `mutants` |
+| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim` |
+| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, runs 30 and 32 |
 
-The idle and quarter shares and the case with every clock gate open come from the project's own scripts over the testbench's own windows on the final netlists, as recorded in `runs/power_ir.rst`. Their standard cells draw 52.86 mW at full load, against 52.87 mW in the sign-off over the same window. The sign-off's 114.3 mW also counts the fakeram views' own power tables (45.3 mW) besides the fixed SRAM figures, which the specification counts alone.
-
-The die of the slice is 114.48 x 114.48 um, with 5,307.4 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core (49.1%). The top is 524.016 x 167.94 um, with the four slices in a row along the south edge and the two trace RAMs standing upright at its ends. Its 1,633.2 um2 of cells and 7,125.1 um2 of macros take 25.3% of the die outside the slices. The 55% of the plan cannot be met with routable RAMs (specification, section 11.2).
+The die of the slice holds 5,271.1 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends; its 1,639.6 um2 of cells and 7,125.1 um2 of macros take 25.4% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
 
 ## Test
 
@@ -39,7 +40,7 @@ The die of the slice is 114.48 x 114.48 um, with 5,307.4 um2 of standard cells a
 
 It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level and then the project's own checks. It takes hours and runs outside CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It takes about three hours at `THREADS=8` and runs outside CI. The stages record `THREADS`, so a later `make` with another count routes again.
 
 ## Tools
 
@@ -61,13 +62,14 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 |---|---|
 | `make slice-views`, `make top-final` | each level to GDS stage by stage under `build/`, the slice with its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks below, with every failure listed at the end |
+| `make handoff` | the hand-off set of both levels under `build/handoff/`: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode and corner (run it with the THREADS of the build, since the routing stamps record it) |
 | `make ci-flow` | the slice through global placement with its checks |
 | `make check-floorplan` | floorplan and scan targets of the placed slice |
 | `make floorplan-final`, `make scan-final` | floorplan, keep-out, SLVT and scan checks on the final layouts and netlists |
 | `make power-workloads` | power of the `full`, `quarter` and `idle` runs over the testbench's windows on the final netlists, and of the full load with every clock gate open; idle and quarter against full load, and no SRAM enabled in idle |
 | `make ir-workloads` | static IR drop of each level at each workload and with every clock gate open, against each level's share |
 | `make ir-levels` | the two levels' static drops added per rail at 1.25 times the power, from the sign-off and from each workload |
-| `make flat-timing` | setup and hold across both levels at SS and FF, clock-tree slew at every corner, in every mode |
+| `make flat-timing` | setup and hold across both levels at SS, TT and FF, and the slew at every pin of the clock tree, in every mode |
 | `make fourstate` | four-state reset simulation of `oht_top` in Icarus |
 | `make pictures` | the layout pictures in `doc/images/` from the final DEFs |
 | `make model` | the two Murphi models |
@@ -91,19 +93,18 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 
 ## Open items
 
-The items below are open. The pending list of the sign-off is `signoff/pending`.
+The items below are open after the release run. Each stands in the pending list of the sign-off, `signoff/pending`, with its figure and cause.
 
 | Item | State |
 |---|---|
-| Slice setup | -1.7 ps at SS on one endpoint, `fab_tvalid` to the ingress gate enable; the ECO stage left it (run 16) |
-| Slice mutants | 25 of 30 caught against 26; five survivors change nothing seen at the ports and one needs traffic that no legal input gives (`signoff/pending`) |
-| Slice utilisation | 49.1% at the final layout against 48%, 0.1 point beyond the check's tolerance (run 16) |
-| Top utilisation | 25.3% outside the slices against 55%, which upright RAMs cannot reach (design review DR-34) |
-| Top gate-level runs | every run stops at an RTL assertion of the slices' context engine from random starts, before their reset arrives; the netlists are not at fault, and the fix is an assertion change with a rebuild of both levels |
-| Top slew | 17 trace-unit pins over the cells' 320 ps at SS; the ECO stage repairs no slew (run 26) |
-| Clock-tree slew at every tree pin | 114 pins over 60 ps at SS behind the top's clock gates, worst 172.2 ps (`make flat-timing`) |
-| Flat hold | -10.5 ps at FF on `ev_tready` to the event merge across the hierarchy, where the top's own sign-off passes (`make flat-timing`) |
-| Top `levels` check | fails while the slice's own run fails |
-| Top `structure` and `crossings` | failed in the whole run of run 26 for want of `[[allow]]` and `[[crossing]]` entries; with the entries now in `signoff/oht_top.toml` both pass in `--only` runs on the same database |
+| Top setup | -23.3 ps at SS on 2 endpoints, the expected trace RAM's read data to the BIST compare, in func and mbist; the ECO's repair_design put a weak repeater on that net (run 32) |
+| Top slew | 4 pins over the cells' 320 ps at SS on the same net, worst 457 ps (run 32) |
+| Slice hold | -6.1 ps at FF on 2 fabric bits; the ECO's hold repair keeps 20 ps of setup that those paths lack (run 30) |
+| Slice mutants | 25 of 30 caught against 26; every survivor has a test or a tested argument, and none changes what the specification fixes at the ports |
+| Top `levels` check | open while the slice's own run is OPEN |
+| Top utilisation and die | 25.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
+| Clock-tree slew at every tree pin | 128 pins over 60 ps at SS, 104 of them inside the top's tree (`make flat-timing`) |
+| Flat setup | -23.3 ps and -3.8 ps at SS on two trace-unit endpoints; flat hold is met everywhere (`make flat-timing`) |
+| Defect word after BIST | the testbench test `bist_defect` fails: a defect write that waits at the event merge when BIST starts outlives the trace unit's initialisation (design review DR-35); it is run by hand and the RTL is unchanged |
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
