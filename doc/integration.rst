@@ -18,10 +18,9 @@ and the behaviour in the specification.
 
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
-commit b6aa7ef. The slice's sign-off is OPEN and the top's is FAIL, and the
-misses are listed in section 11. The project's own scan shift check has
-not yet run on runs 30 and 32, so the figures that rest on it still name
-runs 16 and 26. Every figure that rests on SRAM power or on SRAM timing
+commit b6aa7ef, and from the project's own checks on those databases. The
+slice's sign-off is OPEN and the top's is FAIL, and the misses are listed in
+section 11. Every figure that rests on SRAM power or on SRAM timing
 is an estimate, because the macros count at the specification's fixed power
 over typical-only views.
 
@@ -303,10 +302,9 @@ series and then through the top's own chains. Chain 0 passes from ``clk`` to
 ``pclk`` flip-flops through two lockup latches. Shift runs at 10 ns on both
 clocks with ``scan_en`` at 1, which also opens every clock gate. Every scan
 flip-flop inverts, and every chain has an odd length, so each chain delivers
-its pattern inverted. The chains of the final netlists of runs 30 and 32 are
-listed below, as the flow's scan reports give them. ``make scan-final``
-shifted 160 bits through every chain of runs 16 and 26, whose chains have
-the same lengths, and has not yet run on runs 30 and 32.
+its pattern inverted. The chains of the final netlists are listed below
+(``make scan-final`` on runs 30 and 32, which shifted 160 bits through every
+chain).
 
 ==================  ===========  ==================  =========
 Chains              Length       Lockup latches      Output
