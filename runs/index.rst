@@ -42,6 +42,7 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 30  slice  GDS, views             +5.9      0.0        -6.1       0         0      5271.1      r30_slice_rebuild
 31  top    route, stopped         -50.8     -460.1     -3.0       0         n/a    n/a         r31_top_inner_slew
 32  top    GDS                    -23.3     -27.1      +1.5       0         0      1639.6      r32_top_rebuild
+33  both   make signoff           -23.3     -27.1      -6.1       0         0      n/a         r33_release_signoff
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
