@@ -194,3 +194,33 @@ The following was not measured or stays open.
   open, and its IR drop was analysed with the specification's SRAM figures
   only, not with the views' tables that the sign-off adds.
 - The slice's IR is analysed for ``u_slice0`` alone, and only at TT.
+
+7 Release Run
+=============
+
+The same targets ran in ``make signoff`` of the release (runs 30 and 32,
+record of run 33, commit b6aa7ef), over the same windows. The figures of
+that run are given below, and every figure with SRAM power is an estimate.
+
+=====================  ===================  ================  ==================
+Case                   Standard cells (mW)  SRAMs (mW)        Share of full load
+=====================  ===================  ================  ==================
+Full load              55.460               16.2, 15 of 15    n/a
+Quarter                18.236               7.5, 6 of 15      32.9%
+Idle                   5.523                0.0, 0 of 15      10.0%
+Every gate open        105.047              16.2, 15 of 15    n/a
+=====================  ===================  ================  ==================
+
+The standard cells read +0.01% against the sign-off's figure over the same
+window (top +1.13%, slice -0.03%). The drops of that run are listed below
+in percent of 0.70 V, with the sum of both levels at 1.25 times against 3%.
+
+=====================  ==============  ==============  ==================
+Case                   Slice VDD/VSS   Top VDD/VSS     Sum x 1.25 VDD/VSS
+=====================  ==============  ==============  ==================
+Full load              0.271 / 0.257   0.903 / 0.816   1.468 / 1.341
+Quarter                0.271 / 0.257   0.806 / 0.809   1.346 / 1.332
+Idle                   0.071 / 0.076   0.313 / 0.353   0.480 / 0.536
+Every gate open        0.280 / 0.266   1.557 / 1.424   2.296 / 2.113
+Sign-off's drops       0.476 / 0.465   0.911 / 0.826   1.733 / 1.614
+=====================  ==============  ==============  ==================
