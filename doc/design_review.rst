@@ -222,31 +222,32 @@ DR-35  low       The event port stalls while context 5 of    Open, with no chang
                  it until the context's defects change.
                  The specification, section 7.2, has every
                  defect word restart empty after BIST.
-DR-36  medium    The gate-level and RTL runs of the top's    Fixed. The assertions of the context        Sign-off gatesim of the top
-                 sign-off start from random and all-ones     engine and of the trace event queue start   on run 26's netlists; the
-                 states, in which the slice's synchronised   at the first reset (specification, section  whole sign-off of runs 30
-                 reset is already high. The context          15.4).                                      and 31
+DR-36  medium    The gate-level and RTL runs of the top's    Fixed. The assertions of the context        Sign-off gatesim of runs 30
+                 sign-off start from random and all-ones     engine and of the trace event queue start   and 32 (24 of 24 at each
+                 states, in which the slice's synchronised   at the first reset (specification, section  level)
+                 reset is already high. The context          15.4).
                  engine's assertion on the BIP-8 cell and
                  frame f+1 then fired before the first
                  reset (run 26).
 DR-37  medium    Scan chains stitched by location linked     The flops of each 5 um tile follow each     Runs 27, 29 and 30; make
-                 flops of different gated branches, which    other by branch. Chains ordered by branch   floorplan-final
-                 arrive up to 35 ps apart at FF. 2,338 of    across the whole slice left 56 such
-                 the slice's 3,498 hold buffers mended       buffers but lengthened the links until the
-                 those shift paths and put the final layout  global route detoured (run 29).
-                 at 49.1% against 48% (run 16).
-DR-38  medium    The clock-slew repair of the tree stage     Fixed. The repair reads every pin of the    make flat-timing on runs 30
-                 read only the register and macro clock      tree and upsizes a slow driver before it    and 31
-                 pins. Long nets between tree buffers at     clones it.
-                 the top then reached 172.2 ps at SS at 114
-                 pins (make flat-timing on run 26).
+                 flops of different gated branches, which    other by branch, which left 1,569 such      floorplan-final
+                 arrive up to 35 ps apart at FF. 2,338 of    buffers and 48.8% (run 30). Chains ordered
+                 the slice's 3,498 hold buffers mended       by branch across the whole slice left 56
+                 those shift paths and put the final layout  but lengthened the links until the global
+                 at 49.1% against 48% (run 16).              route detoured (run 29).
+DR-38  medium    The clock-slew repair of the tree stage     Open at the top. The slice's repair reads   make flat-timing on runs 30
+                 read only the register and macro clock      every pin of the tree. At the top that      and 32
+                 pins. Long nets between tree buffers at     repair went wrong twice on the long trunks
+                 the top then reached 172.2 ps at SS at 114  (run 31), so the top repairs its clock
+                 pins (make flat-timing on run 26).          pins only, and 128 pins stay over 60 ps
+                                                             (clock_tree_slew).
 DR-39  medium    The top read the slices through their       Fixed in the constraints. The top's         make flat-timing on runs 30
-                 timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 31; run record on flat
+                 timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 32; run record on flat
                  from the mean of its own 1,281 registers,   take an early derate of 0.89 and their      timing
                  17 to 31 ps after the whole design's, and   clock pins a larger hold uncertainty, and
                  the views lost the early side of the        the slice's fabric and configuration
-                 slices' spread, so ev_tready to the event   budgets follow flat timing.
-                 merge met hold at the top and missed it by
+                 slices' spread, so ev_tready to the event   budgets follow flat timing. Flat hold is
+                 merge met hold at the top and missed it by  met at every corner.
                  10.5 ps flat.
 =====  ========  ==========================================  ==========================================  ============================
 
