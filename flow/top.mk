@@ -109,9 +109,9 @@ top-pdn: top-floorplan
 
 top-global: top-pdn
 	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 5_1_global \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/constraints.tcl $(TOP_SDC) $(TOP_OR_COMMON)) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/4_pdn.sha $(SCRIPTS)/global_place_top.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/constraints.tcl $(TOP_SDC) $(TOP_OR_COMMON)) \
 	  $(call record,$(OPENROAD_VARS) $(PLACE_VARS)) \
-	  -o $(TOP_BUILD)/5_1_global.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_place.tcl
+	  -o $(TOP_BUILD)/5_1_global.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_place_top.tcl
 
 top-place: top-global
 	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) 5_2_place \

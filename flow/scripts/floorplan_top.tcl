@@ -6,6 +6,7 @@ set row_height 0.27
 set slice_step 0.432
 set pin_pitch  0.384
 set m4_pitch   0.048
+set m4_offset  0.012
 set m5_offset  0.012
 set m5_pitch   0.048
 
@@ -67,12 +68,17 @@ set width   [expr {2 * $row_x + 4 * $slice_w + 3 * $channel}]
 
 # The core keeps two rows free at the south and north edges. With one, the
 # M5 straps ended 56 nm from the M5 pins right below them, and the router
-# left 246 spacing faults between the two. A trace RAM stands on the first
-# M4 track origin above the core's south edge, which puts every pin on an
-# M4 track, and sets the height unless the slices and the strip need more.
+# left 246 spacing faults between the two. A trace RAM's height sets the
+# die's unless the slices and the strip need more.
 set south   [expr {2 * $row_height}]
 set north   [expr {2 * $row_height}]
-set ram_y   [pitch_up $south $m4_pitch]
+# The RAMs are flipped north to south (below), so a pin's centre lies at
+# ram_y + ram_h - c for its offset c in the macro. The first ram_y above the
+# south edge that puts that centre on an M4 track puts every signal pin on
+# one, since the pins share the track pitch.
+set pin_c   [microns [[[$ram findMTerm {rd_out[0]}] getBBox] yCenter]]
+set ram_y   [expr {$m4_offset + $pin_c - $ram_h}]
+set ram_y   [expr {round(1000 * ($ram_y + [pitch_up [expr {$south - $ram_y}] $m4_pitch])) / 1000.0}]
 set band    $::env(BAND)
 set stack   [expr {$band + $slice_h + $defect_h + $::env(CROSSING)}]
 set top     [rows_up [expr {max($ram_y + $ram_h, $stack)}]]
@@ -123,7 +129,14 @@ foreach x $slice_x {
 # ----------------------------------------------------------------------------
 
 # The west RAM (received trace) is mirrored so that its pins face east to
-# slice 0, and the east RAM (expected trace) faces west to slice 3.
+# slice 0, and the east RAM (expected trace) faces west to slice 3. Both are
+# flipped north to south, which puts the read-data pins (the macro's lowest
+# 68 um) at the height of the strip, where the logic that reads them sits,
+# and the write data, address and clock low beside the slice row, where
+# their paths had over 300 ps of setup slack in run 38. Upright in R0, the
+# expected RAM's read data ran down to the band under the slices and up the
+# gaps between them, and setup missed by 18.2 ps (run 38, design review
+# DR-40).
 proc trace_ram {role} {
   set name [lsearch -inline [insts_of fakeram7_2048x39] *_$role.*]
   if {$name eq ""} {
@@ -131,8 +144,8 @@ proc trace_ram {role} {
   }
   return $name
 }
-place_macro -macro_name [trace_ram received] -location "0 $ram_y" -orientation MY -exact
-place_macro -macro_name [trace_ram expected] -location "[expr {$width - $ram_w}] $ram_y" -orientation R0 -exact
+place_macro -macro_name [trace_ram received] -location "0 $ram_y" -orientation R180 -exact
+place_macro -macro_name [trace_ram expected] -location "[expr {$width - $ram_w}] $ram_y" -orientation MX -exact
 
 # ----------------------------------------------------------------------------
 # Fabric pins
