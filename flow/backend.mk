@@ -102,7 +102,7 @@ TOP_STREAM       = $(KLAYOUT) -zz -rd design=oht_top -rd tech_file=$(KLAYOUT_TEC
 
 top-cts: top-place
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 6_cts \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts_top.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
 	  -o $(TOP_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts_top.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 

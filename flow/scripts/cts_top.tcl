@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/clock_slew.tcl
 open_checkpoint 5_place
 
 # A pin's arrival is read from the timing paths at its vertex, which each
@@ -102,12 +103,21 @@ puts "[llength $sram_pins] SRAM clock pins off the tree"
 # The top's own gates are few (the trace unit's pipeline and dTIM gates and
 # the three RAM gates), so no gated branch needs balancing beyond the
 # builder's. The slices and the RAMs are balanced by hand below.
+#
+# The builder stops dividing its H-tree once a branch holds fewer than 16
+# leaf clusters. The strip is 500 um long and a few rows deep, so with
+# clusters of 16 registers the dTIM gate's 256 registers made 16 clusters,
+# and one buffer at the last branch drove 8 leaf buffers spread over
+# 170 um: 176 ps at a leaf buffer's input at SS before repair, and 216.9 ps
+# once routed (make flat-timing in run 39). Clusters of 4 registers within
+# 30 um give the H-tree two more levels, and the last branches span about
+# 40 um (62 ps before repair on the placement of run 40).
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 4 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # An SRAM clock pin loads its gate with 25 fF, which an ICGx2 drives with
@@ -122,9 +132,88 @@ foreach entry $sram_pins {
   }
 }
 
+# The trace RAMs stand with their clock pins at the south end of the RAM
+# channels, and each RAM gate sits in the strip by the logic that enables
+# it, 110 to 200 um away. The gate's own net to the RAM gets a repeater
+# every 40 um along the channel, so that the tree's slew repair does not
+# move the gate down to the RAM pin and take the macro tree with it: that
+# put 170 ps of slew on the delay chain in front of the west RAM's gate and
+# 160 ps on a trunk split in the east channel (a tree stage trial on the
+# placement of run 40). The RAM's branch is balanced below, after the
+# repeaters, which it absorbs.
+proc repeat_sram_clock_nets {spacing} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach iterm [sram_clock_pins] {
+    set gate_box [[[$iterm getNet] getFirstOutput] getBBox]
+    set pin_box  [$iterm getBBox]
+    set x0 [expr {[$gate_box xCenter] / double($dbu)}]
+    set y0 [expr {[$gate_box yCenter] / double($dbu)}]
+    set x1 [expr {[$pin_box xCenter] / double($dbu)}]
+    set y1 [expr {[$pin_box yCenter] / double($dbu)}]
+    set rise   [expr {abs($y0 - $y1)}]
+    set length [expr {$rise + abs($x0 - $x1)}]
+    set repeaters [expr {int(ceil($length / $spacing)) - 1}]
+    # From the RAM pin up its channel, then along the strip to the gate,
+    # each repeater driving the one before it
+    set load $iterm
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set d [expr {$length * $k / ($repeaters + 1)}]
+      if {$d <= $rise} {
+        set x $x1
+        set y [expr {$y1 + ($y0 > $y1 ? $d : -$d)}]
+      } else {
+        set x [expr {$x1 + ($x0 > $x1 ? 1 : -1) * ($d - $rise)}]
+        set y $y0
+      }
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$load getNet] getName] -load_pins [list [pin_name $load]] \
+        -location [list $x $y] -buffer_name clkram_[incr ::sram_repeaters] -net_name clknet_ram_$::sram_repeaters
+      set load [[[$load getNet] getFirstOutput] getInst]
+      lappend ::sram_repeater_insts $load
+      set load [$load findITerm A]
+      incr count
+    }
+  }
+  puts "$count repeaters on the RAM gates' nets"
+}
+set sram_repeaters 0
+set sram_repeater_insts {}
+repeat_sram_clock_nets 40.0
+
+# The gate of an SRAM clock pin, behind its repeaters
+proc sram_gate {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  while {$inst in $::sram_repeater_insts} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $inst
+}
+
+# As balance_macro_clocks of the back end, with each RAM's delay put in
+# front of its gate behind the repeaters
+proc balance_top_macro_clocks {} {
+  set target [mean_clock_arrival clk ss]
+  foreach iterm [sram_clock_pins] {
+    delay_clock_pin [get_pins [pin_name $iterm]] [[sram_gate $iterm] getName]/CLK 0.0 $target
+  }
+  set insertion [block_insertion_delay]
+  foreach iterm [block_clock_pins] {
+    delay_clock_pin [get_pins [pin_name $iterm]] [pin_name $iterm] $insertion $target
+  }
+}
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 detailed_placement
+
+# The repeaters stay where they are spaced until the macros are balanced,
+# since the slew repair below moves the driver of a slow net with one load
+# onto its load.
+foreach inst $sram_repeater_insts {
+  $inst setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Clock slew and macro balance
@@ -138,8 +227,19 @@ detailed_placement
 set slew_target 45
 repair_trunk_slew $slew_target
 estimate_parasitics -placement
-balance_macro_clocks
+balance_top_macro_clocks
 repair_trunk_slew $slew_target
+foreach inst $sram_repeater_insts {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# The repair above reads the pins of registers, RAMs and slices. The inner
+# pins of the tree (buffers and gates) are held to the same target by sizing
+# their drivers alone, since repeaters and clones there delayed single
+# branches against their neighbours (runs 31 and 37).
+estimate_parasitics -placement
+strengthen_clock_drivers $slew_target
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -160,9 +260,12 @@ proc mend_hold_endpoints {margin setup_margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
   for {set round 0} {$round < 3} {incr round} {
+    # The paths are read to the end before any other query, since a slack
+    # query updates the search and frees the paths still to be read (the
+    # top's tree stage stopped on SIGABRT so on the placement of run 40).
+    set ends [lmap path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {$path pin}]
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $path endpoint]
+    foreach pin $ends {
       if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin} {
         lappend pins $pin
       }

@@ -66,9 +66,12 @@ proc mend_hold {margin setup_margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
   for {set round 0} {$round < 3} {incr round} {
+    # The paths are read to the end before any other query, since a slack
+    # query updates the search and frees the paths still to be read (the
+    # top's tree stage stopped on SIGABRT so on the placement of run 40).
+    set ends [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {$path pin}]
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $path endpoint]
+    foreach pin $ends {
       if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin} {
         lappend pins $pin
       }
