@@ -135,13 +135,14 @@ foreach entry $sram_pins {
 # The trace RAMs stand with their clock pins at the south end of the RAM
 # channels, and each RAM gate sits in the strip by the logic that enables
 # it, 110 to 200 um away. The gate's own net to the RAM gets a repeater
-# every 40 um along the channel, so that the tree's slew repair does not
-# move the gate down to the RAM pin and take the macro tree with it: that
+# 4 um from the RAM's pin and then one every 40 um along the channel, so
+# that the tree's slew repair does not move the gate down to the RAM pin
+# and take the macro tree with it: that
 # put 170 ps of slew on the delay chain in front of the west RAM's gate and
 # 160 ps on a trunk split in the east channel (a tree stage trial on the
 # placement of run 40). The RAM's branch is balanced below, after the
 # repeaters, which it absorbs.
-proc repeat_sram_clock_nets {spacing} {
+proc repeat_sram_clock_nets {spacing near} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set count 0
@@ -154,12 +155,14 @@ proc repeat_sram_clock_nets {spacing} {
     set y1 [expr {[$pin_box yCenter] / double($dbu)}]
     set rise   [expr {abs($y0 - $y1)}]
     set length [expr {$rise + abs($x0 - $x1)}]
-    set repeaters [expr {int(ceil($length / $spacing)) - 1}]
+    if {$length <= $spacing} continue
+    set repeaters [expr {int(ceil(($length - $near) / $spacing))}]
     # From the RAM pin up its channel, then along the strip to the gate,
-    # each repeater driving the one before it
+    # each repeater driving the one before it. The first stands by the pin,
+    # whose 25 fF at the end of 35 um of wire read 68 ps behind a BUFx24.
     set load $iterm
     for {set k 1} {$k <= $repeaters} {incr k} {
-      set d [expr {$length * $k / ($repeaters + 1)}]
+      set d [expr {$near + ($length - $near) * ($k - 1) / $repeaters}]
       if {$d <= $rise} {
         set x $x1
         set y [expr {$y1 + ($y0 > $y1 ? $d : -$d)}]
@@ -180,7 +183,7 @@ proc repeat_sram_clock_nets {spacing} {
 }
 set sram_repeaters 0
 set sram_repeater_insts {}
-repeat_sram_clock_nets 40.0
+repeat_sram_clock_nets 40.0 4.0
 
 # The gate of an SRAM clock pin, behind its repeaters
 proc sram_gate {iterm} {
@@ -192,11 +195,15 @@ proc sram_gate {iterm} {
 }
 
 # As balance_macro_clocks of the back end, with each RAM's delay put in
-# front of its gate behind the repeaters
+# front of its gate behind the repeaters. The RAMs are clocked 50 ps after
+# the register mean. Their write data, address and enables come down the
+# RAM channels from the strip, and the expected RAM's address missed setup
+# by 2.6 ps at global route when it was clocked at the mean (run 42's first
+# pass), where its read data had 182 ps of setup slack at placement.
 proc balance_top_macro_clocks {} {
   set target [mean_clock_arrival clk ss]
   foreach iterm [sram_clock_pins] {
-    delay_clock_pin [get_pins [pin_name $iterm]] [[sram_gate $iterm] getName]/CLK 0.0 $target
+    delay_clock_pin [get_pins [pin_name $iterm]] [[sram_gate $iterm] getName]/CLK 0.0 [expr {$target + 50.0}]
   }
   set insertion [block_insertion_delay]
   foreach iterm [block_clock_pins] {

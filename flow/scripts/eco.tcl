@@ -53,6 +53,8 @@ proc strengthen_drivers {} {
     if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> family flavour]} continue
     set strongest [expr {$family eq "BUF" ? "BUFx12f" : "INVx11"}]_ASAP7_75t_$flavour
     if {[[$inst getMaster] getName] eq $strongest || [$inst getName] in $swapped} continue
+    # The buffers above BUFx12f drive more already and keep their size
+    if {[regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]} continue
     $inst swapMaster [[ord::get_db] findMaster $strongest]
     lappend swapped [$inst getName]
   }
