@@ -298,7 +298,14 @@ proc mend_hold_endpoints {margin setup_margin} {
 # control to the far RAM lose up to that much from this estimate to the
 # global route, and a delay cell that hold repair had put on the control's
 # shared output then left those paths 118 ps short.
-repair_design
+#
+# No wire runs over 60 um without a repeater. The address and write data of
+# the trace RAMs run about 150 um down the RAM channels, where the
+# placement estimate saw no slew to repair: one BUFx16f drove 31.6 fF to a
+# BUFx10 that then took 170 ps, and the routed top missed setup by 58.9 ps
+# on the received RAM's address (run 42's second pass). The channels have
+# rows for the repeaters.
+repair_design -max_wire_length 60
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose

@@ -185,7 +185,12 @@ if {$attempt == 1} {
     }
   }
   puts "[dict size $touched] nets rerouted"
-  global_route -end_incremental
+  # The incremental route counts the routed wires of the whole design
+  # against the grid and stopped on congestion (GRT-0116) for the 102 nets
+  # of run 42's ECO, where the global route stage had no overflow. The
+  # detailed router then settles the few guides that overflow, and the
+  # final stage reports its DRC count.
+  global_route -end_incremental -allow_congestion
   save_checkpoint 8_eco_placed
 
 } else {
