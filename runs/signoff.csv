@@ -19,16 +19,16 @@ oht_top,bench_bi_latency_cycles,6
 oht_top,bench_from_ns,3390
 oht_top,bench_odu_gbps,1792
 oht_top,bench_to_ns,18391
-oht_top,cell_area_um2,1685.55
+oht_top,cell_area_um2,1968.45
 oht_top,core_area_um2,87437.3
 oht_top,die_area_um2,88003.2
 oht_top,excepted_endpoints,522
 oht_top,exceptions,8
-oht_top,hold_slack_ns,0.005936
+oht_top,hold_slack_ns,0.000678
 oht_top,max_delays_ns,11
 oht_top,period_ns,1
-oht_top,power_mw,117.088
-oht_top,setup_slack_ns,-0.01816
+oht_top,power_mw,117.935
+oht_top,setup_slack_ns,0
 oht_top,synth_cells,8731
 oht_top,timed_endpoints,16629
-oht_top,wire_length_um,189877
+oht_top,wire_length_um,196642
