@@ -9,8 +9,8 @@ Design Review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it, working concrete cases through the design to break it. Their findings are
+The plan was reviewed against the requirements, apart from its writing, by
+working concrete cases through the design to break it. Their findings are
 DR-1 to DR-12 from the first round and DR-13 to DR-16 from the second. DR-17
 to DR-23 are the faults found by the Murphi models of the window protocol and
 the update pipeline, numbered M-1 to M-7 in the specification, section 15.2.
@@ -21,8 +21,9 @@ changed plan, with the trace RAMs upright and the slice inputs registered
 before the gate enables. DR-35 was found by the testbench's cases of requests
 that meet on one resource (interface specification, section 8), DR-36 to
 DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
-them, and DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
-after them. Each finding
+them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
+after them, and DR-42 and DR-43 in the top's tree trials and the slice's
+rebuild of runs 40 and 41. Each finding
 is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
@@ -238,16 +239,20 @@ DR-37  medium    Scan chains stitched by location linked     The flops of each 5
                  the slice's 3,498 hold buffers mended       by branch across the whole slice left 56
                  those shift paths and put the final layout  but lengthened the links until the global
                  at 49.1% against 48% (run 16).              route detoured (run 29).
-DR-38  medium    The clock-slew repair of the tree stage     Open at the top. The slice's repair reads   make flat-timing in run 39;
-                 read only the register and macro clock      every pin of the tree. At the top, repair   runs 31, 35 and 37
-                 pins. Long nets between tree buffers at     of every pin with the timing updated each
-                 the top then reached 172.2 ps at SS at 114  round left 5 inner pins over 60 ps at
-                 pins (make flat-timing on run 26).          global route (run 35), but its far-load
-                                                             repeaters clocked single event-merge
-                                                             registers up to 89 ps late, and hold from
-                                                             ev_tready missed by 12.9 ps at global
-                                                             route (run 37). The top repairs its clock
-                                                             pins only (clock_tree_slew).
+DR-38  medium    The clock-slew repair of the tree stage     Open. The top's tree clusters 4 registers   make flat-timing in runs 39
+                 read only the register and macro clock      within 30 um, so its H-tree divides the     and 43; runs 31, 35, 37, 40
+                 pins. Long nets between tree buffers at     strip into branches about 40 um wide, and   and 42
+                 the top then reached 172.2 ps at SS at 114  sizes the drivers of its inner pins to the
+                 pins (make flat-timing on run 26).          target (run 42). Flat timing read 76 of
+                                                             42,041 pins over 60 ps, worst 95.2 ps,
+                                                             against 143 and 216.9 ps in run 39: 52 in
+                                                             the top, leaf-buffer inputs that routing
+                                                             raises by up to 28 ps over the estimate,
+                                                             and 6 in each slice (run 43). Repeaters
+                                                             and clones at inner pins moved single
+                                                             branches against their neighbours (runs
+                                                             31 and 37), and clock changes in the ECO
+                                                             broke the slice's hold (DR-43).
 DR-39  medium    The top read the slices through their       Fixed in the constraints. The top's         make flat-timing on runs 30
                  timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 32; run record on flat
                  from the mean of its own 1,281 registers,   take an early derate of 0.89 and their      timing
@@ -256,18 +261,17 @@ DR-39  medium    The top read the slices through their       Fixed in the constr
                  slices' spread, so ev_tready to the event   budgets follow flat timing. Flat hold is
                  merge met hold at the top and missed it by  met at every corner.
                  10.5 ps flat.
-DR-40  medium    The top's placement buffers drive 120 to    Open (oht_top:slack, oht_top:electrical).   ECO trials of run 34; runs
-                 180 um of wire from the expected trace RAM  The ECO sizes a driver over the slew limit  35 and 38; sign-off of run
-                 at the die's east end to the trace strip,   on the routed wires to the strongest        39
-                 through the band under the slices and the   buffer and bars BUFx2 and BUFx3 from
-                 0.43 um gaps between them. The estimates    repair_design, which took 49 misses to 7
-                 read 173 ps at place2079/A where the        in run 38, with setup 18.2 ps short. No
-                 routed wire gave 399 ps, and the ECO's      repeater can stand in the gaps, a maximum
-                 BUFx2 repeater left setup 23.3 ps short     wire length at the tree stage only moved
-                 (run 32).                                   them to the wire's end (run 35), and a
-                                                             second route at twice the width did not
-                                                             converge on the rectangle-only layers (run
-                                                             38).
+DR-40  medium    The top's placement buffers drive 120 to    Fixed. The trace RAMs are flipped north to  ECO trials of run 34; runs
+                 180 um of wire from the expected trace RAM  south, so their read data leave at the      35 and 38; placements of
+                 at the die's east end to the trace strip,   strip's height, and the band is closed to   run 40; run 42 and its
+                 through the band under the slices and the   the logic during global placement. The      sign-off in run 43
+                 0.43 um gaps between them. The estimates    address and write data that now run down
+                 read 173 ps at place2079/A where the        the RAM channels take a repeater every
+                 routed wire gave 399 ps, and the ECO's      60 um at the tree stage, and the RAMs are
+                 BUFx2 repeater left setup 23.3 ps short     clocked 50 ps after the register mean. The
+                 (run 32).                                   top's sign-off passes slack (worst
+                                                             register setup +16.6 ps, hold +0.7 ps) and
+                                                             electrical (run 43).
 DR-41  medium    Hold repair stops on an endpoint whose      Fixed. A delay cell goes in front of each   Runs 34, 36 and 38; hold in
                  driver also feeds paths with little setup   endpoint pin that repair leaves, alone,     the sign-off of run 39
                  slack, even where the endpoint itself has   where that pin has 60 ps of setup to
@@ -276,6 +280,22 @@ DR-41  medium    Hold repair stops on an endpoint whose      Fixed. A delay cell
                  (run 30), and ev_tready to the event merge
                  by 17.0 ps at the top's global route (run
                  37).
+DR-42  medium    With the trace RAMs flipped, their clock    Fixed. Each RAM gate's net to its RAM       Tree trials of run 40; tree
+                 pins stand at the south end of the RAM      carries a BUFx12 repeater 4 um from the     stage and global route of
+                 channels. The tree stage's slew repair      RAM's pin and one every 40 um up the        run 42
+                 moved each RAM gate from the strip onto     channel, held in place during the slew
+                 its RAM's pin, and the macro tree           repair, and the RAM is balanced behind
+                 followed: 170 ps of slew on a delay chain   them. Global route read 54.3 ps at the
+                 and 160 ps on a split, slice 3 clocked      RAM pins and met hold (run 42).
+                 7 ps after the register mean, and its
+                 fabric inputs 16.2 ps short of hold (run
+                 40).
+DR-43  medium    Clock changes in the ECO stage (a buffer    Withdrawn. The ECO changes no clock net.    Run 41
+                 at the slice's clock pin, larger clock      The slice's inner tree pins over 60 ps in
+                 drivers) are timed in that stage without    flat timing stay open (clock_tree_slew).
+                 routed parasitics on the changed nets. The
+                 rerouted slice then missed hold at FF by
+                 27.0 ps on 269 endpoints (run 41).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

@@ -19,13 +19,18 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef, and from the project's own checks on those databases,
-unless a table names a later run. The release is the slice of run 36 (run
-30 after an ECO that added 29 delay cells) and the top of run 38, rebuilt
-from synthesis on it, with their sign-off in run 39. The slice's sign-off is
-PASS and the top's is OPEN, and the open items are listed in
-section 11. Every figure that rests on SRAM power or on SRAM timing
-is an estimate, because the macros count at the specification's fixed power
-over typical-only views.
+unless a table names a later run. The release is the slice of run 41 (built
+from an empty folder, byte for byte the slice of run 36, which is run 30
+after an ECO that added 29 delay cells) and the top of run 42, rebuilt from
+synthesis on it with the trace RAMs flipped north to south, with their
+sign-off and own checks in run 43. The slice's sign-off is PASS and the
+top's is OPEN on its die-area goal alone, and the open items are listed in
+section 11. The top's pins, outline and supply are those of run 32, the
+trace RAMs' places those of run 42; its
+clock latency, port timing and power differ and are given for run 43 in
+section 11 where they bear on integration. Every figure that rests on SRAM
+power or on SRAM timing is an estimate, because the macros count at the
+specification's fixed power over typical-only views.
 
 2 Outline and Pins
 ==================
@@ -40,8 +45,8 @@ Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      32
 Core                   524.016 x 166.860 um, rows of 0.27 um                  32
 ``u_sliceN``           114.48 x 114.48 um, R0, at (32.400 + 114.912 N,        30, 32
                        4.320)
-``u_ram_received``     fakeram7_2048x39, MY, at (0.000, 0.576)                32
-``u_ram_expected``     fakeram7_2048x39, R0, at (503.686, 0.576)              32
+``u_ram_received``     fakeram7_2048x39, R180, at (0.000, 0.560)              42
+``u_ram_expected``     fakeram7_2048x39, MX, at (503.686, 0.560)              42
 ``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             32
 Cells                  12,765 in the top and 32,910 in each slice, taps and   30, 32
                        fill aside (144,405 in all)
@@ -430,27 +435,29 @@ smallest load of 2.88 fF.
 11 Open Items
 =============
 
-The items below are open on runs 36 and 38. Those of the sign-off stand in
-its pending list, and the last two come from ``make flat-timing``.
+The items below are open on runs 41 and 42. The first two stand in the
+sign-off's pending list, and the last comes from ``make flat-timing``.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
 =====================  ====================================================================  ============
-Top setup              -18.2 ps at SS on 4 of 5,425 endpoints, the expected trace RAM's      39 sign-off
-                       read data to the trace unit's expected-syndrome and BIST compare
-                       registers, in ``func`` and ``mbist``
-Top slew               7 pins over the cells' 320 ps at SS on the same wires, worst          39 sign-off
-                       377.4 ps at ``u_trace.g1352/A2``
-Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   39 sign-off
+Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   43 sign-off
                        RAMs
-Top utilisation        25.5% outside the slices against 55%                                  38
-Flat setup             -18.2 ps at SS on 1 endpoint in ``func`` and ``mbist``, the top's     39
-                       own miss; flat hold is met at every corner in every mode
-Clock-tree slew        143 of 41,479 tree pins over 60 ps at SS, worst 216.9 ps at the       39
-                       input of ``clkbuf_leaf_6_u_trace.clk_tim`` (``make flat-timing``)
+Top utilisation        26.3% outside the slices against 55%                                  42
+Clock-tree slew        76 of 42,041 tree pins over 60 ps at SS, worst 95.2 ps at the input   43
+                       of ``clkbuf_1_0_1_clk``, 52 in the top's tree and 6 in each slice
+                       (``make flat-timing``)
 =====================  ====================================================================  ============
 
+The top of run 42 meets setup and hold in its sign-off (worst register
+setup +16.6 ps at SS, hold +0.7 ps at FF) and has no slew, capacitance or
+fanout violation. Flat timing across both levels meets setup and hold at
+SS, TT and FF in every mode. The top's clock latency at SS is 701.8 ps at
+its register mean, and the trace RAMs are clocked 50 ps after that mean.
+Full-load power is 117.94 mW in the sign-off, 56.52 mW of it in standard
+cells, and the top's static drop is 0.91% of ``VDD`` (run 43).
+
 The gate-level runs pass, 24 of 24 at each level, and the mutant check
-passes at both levels (sign-off of run 39). The bench test ``bist_defect``
+passes at both levels (sign-off of run 43). The bench test ``bist_defect``
 passes on the RTL since the fix of design review DR-35 and is run by hand,
 because the sign-off takes at most twelve bench runs.

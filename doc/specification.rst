@@ -537,6 +537,14 @@ With no cells and every queue drained, only the ungated group (ingress valid,
 activity detection, configuration, status and control), the gates and the tree
 above them toggle.
 
+At the top, each trace RAM's gate sits in the strip by the logic that enables
+it, and its net runs 110 to 200 um down the RAM channel to the RAM's clock
+pin. It carries a BUFx12 repeater every 40 um, and the RAM's branch is
+balanced to the register mean with them. The top's tree clusters its
+registers by 4 within 30 um, so that the tree divides the 500 um strip down
+to branches about 40 um wide, and the drivers of inner tree pins are sized to
+the slew target (run 42).
+
 9 Resets
 ========
 
@@ -683,13 +691,25 @@ the row. The kit's abstract gives every signal pin of these macros as a 24 nm
 square on M4 at the left edge, inside an obstruction of M1 to M4 over the
 whole macro. Turned by 90 degrees, such a pin has no access point (run 9,
 design review DR-26). Upright, each pin lies on its own horizontal M4 track
-and is left along it. The west RAM (received trace) is mirrored (MY), so its
-pins face east to slice 0, and the east RAM (expected trace) is in R0 with its
-pins facing west to slice 3. Both stand on y = 0.576 um, the first multiple of
-the M4 pitch (0.048 um) above the core's south edge, which puts every pin on
-an M4 track. The channel between a trace RAM and its slice carries the RAM's
-53 input and 39 output nets north to the strip on M3, M5 and M7, and holds
-the hold buffers at the RAM's inputs.
+and is left along it. The west RAM (received trace) is turned by 180 degrees
+(R180), so its pins face east to slice 0, and the east RAM (expected trace)
+is mirrored north to south (MX) with its pins facing west to slice 3. Both
+are flipped north to south, which puts the 39 read-data pins (the lowest
+68 um of the macro as drawn) at the height of the strip, where the logic that
+reads them sits, and the write data, address, enables and clock low beside
+the slice row, where their paths have the most slack. Upright in R0 and MY,
+the expected RAM's read data ran to logic that the placer had pushed into the
+band and climbed the gaps between the slices, and setup missed by 18.2 ps
+(run 38, design review DR-40). Both RAMs stand on y = 0.56 um, the first y
+above the core's south edge that puts every flipped pin on an M4 track
+(pitch 0.048 um). The channel between a trace RAM and its slice carries the
+RAM's 53 input nets and its clock south from the strip on M3, M5 and M7, and
+holds the hold buffers at the RAM's inputs and the repeaters of the RAM's
+clock (section 8.2).
+
+The band under the slice row is closed to the logic during global placement
+and opens afterwards for the fabric input buffers and their hold buffers, so
+that no net between the strip and a RAM runs through the band.
 
 The fakeram7_256x32 (8.36 x 42.0 um) stands upright in R0 against the north
 edge of the core, between the core clock pins and the BI pins of slice 2,
@@ -715,14 +735,15 @@ first slice step past a trace RAM and a channel of at least 12 um, and the
 die is as wide as the row with a trace RAM at each end. The core keeps two
 rows of 0.27 um free at the south and north edges, so that the ends of the
 M5 straps stay clear of the M5 pins on both edges (run 23). A trace RAM on
-its M4 origin then sets the height, because the stack of band, slice,
+the first y that puts its pins on M4 tracks then sets the height, because
+the stack of band, slice,
 defect RAM and a crossing channel of at least 4.32 um (165.12 um) is lower.
 
     X0     = 0.432 x ceil((20.33 + 12.0) / 0.432) = 32.4 um
 
     width  = 2 X0 + 4 S + 3 c = 524.016 um
 
-    height = rows(0.576 + 166.6) + 0.54 = 167.4 + 0.54 = 167.94 um
+    height = rows(0.56 + 166.6) + 0.54 = 167.4 + 0.54 = 167.94 um
 
 The RAM channels are X0 - 20.33 = 12.07 um wide, and the die holds 622 rows
 and 9,704 sites across. The turned and upright outlines are compared below.
@@ -983,8 +1004,8 @@ covered by back-to-back cells of one context at gaps of 0 to 3 cycles. At
 ``WINDOW`` 3 the cell of M-9 arrives late instead of completing two checks,
 and the run checks that outcome against the reference model.
 
-All twelve runs pass in the sign-off's bench check of the top of run 38
-(run 39), in 19.2 s of simulation together, and reach 98.7% of the RTL's
+All twelve runs pass in the sign-off's bench check of the top of run 42
+(run 43), in 20.2 s of simulation together, and reach 98.7% of the RTL's
 lines and 97.5% of its branches. Their figures are
 given below.
 

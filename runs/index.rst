@@ -49,6 +49,10 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 37  top    global route, stopped  +10.4     0.0        -12.9      0         n/a    1681.6      r37_top_every_pin_tree
 38  top    GDS                    -18.2     -44.6      +5.9       0         0      1685.6      r38_top_rebuild
 39  both   make signoff           -18.2     -38.4      +5.2       0         0      n/a         r39_release_signoff
+40  top    tree trials            n/a       n/a        -0.9       0         n/a    n/a         r40_top_ram_flip_trials
+41  slice  GDS, views             +6.4      0.0        +5.3       0         0      5272.8      r41_slice_from_empty
+42  top    GDS                    0.0       0.0        +0.2       0         0      1968.4      r42_top_flipped_rams
+43  both   make signoff           0.0       0.0        +0.7       0         0      n/a         r43_release_signoff
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
