@@ -407,8 +407,8 @@ run records under ``runs/`` and in the README's table of targets. Those of
 slice run 16 and top run 26 are in the run record Power and IR Drop of the
 Workloads (Runs 16 and 26). A miss of a check that is still open stands in
 ``signoff/pending`` under a key without a colon (``flat_timing``,
-``clock_tree_slew``, ``slice_utilisation``, ``top_utilisation``), with its
-figure and run. Only the floorplan check reads that list, and only for the
+``clock_tree_slew`` and ``top_utilisation`` after run 43), with its figure
+and run. Only the floorplan check reads that list, and only for the
 lower utilisation bound.
 
 12 Limits of the Checks
