@@ -36,14 +36,15 @@ SLICE_HANDOFF_RUN   = env $(SLICE_ENV) $(OPENROAD) -no_splash -exit $(SCRIPTS)/v
 
 slice-cts: slice-place
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 6_cts \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_slew.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
 	  -o $(SLICE_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts.tcl
 	@cat $(SLICE_BUILD)/reports/cts_summary.txt
 
 slice-groute: slice-cts
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 7_groute \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
-	  -o $(SLICE_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(SLICE_BACKEND)) \
+	  $(call record,$(BACKEND_VARS)) -o $(SLICE_BUILD)/6_tree.odb -o $(SLICE_BUILD)/7_groute.odb \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
 	@cat $(SLICE_BUILD)/reports/groute_summary.txt
 
 # The router's result depends on its thread count, which the stamp records
@@ -108,8 +109,9 @@ top-cts: top-place
 
 top-groute: top-cts
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 7_groute \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
-	  -o $(TOP_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) \
+	  $(call record,$(BACKEND_VARS)) -o $(TOP_BUILD)/6_tree.odb -o $(TOP_BUILD)/7_groute.odb \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
 	@cat $(TOP_BUILD)/reports/groute_summary.txt
 
 top-route: top-groute

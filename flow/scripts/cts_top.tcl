@@ -233,6 +233,17 @@ foreach inst $sram_repeater_insts {
 # the RAM does. The buffers this adds are repaired in the second pass.
 set slew_target 45
 repair_trunk_slew $slew_target
+
+# The repair above reads the pins of registers, RAMs and slices against the
+# M5 estimate, which put the tree's inner pins 20 to 45 ps under their
+# routed slew (make flat-timing in run 43, against the estimate on its
+# final layout). The M3 estimate came within 27 ps of the routed slew at
+# every pin over 45 ps, 7% over it on average, so inner pins far from their
+# drivers get repeaters on it, before the macros are balanced.
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+repeat_slow_clock_loads $slew_target BUFx12_ASAP7_75t_L clkrep {estimate_parasitics -placement}
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 balance_top_macro_clocks
 repair_trunk_slew $slew_target
