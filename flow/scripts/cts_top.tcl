@@ -243,6 +243,39 @@ repair_trunk_slew $slew_target
 set_wire_rc -clock -layer M3
 estimate_parasitics -placement
 repeat_slow_clock_loads $slew_target BUFx12_ASAP7_75t_L clkrep {estimate_parasitics -placement}
+
+# A chain of two or more repeaters ends with one at its cluster's centre,
+# which adds a stage of about 30 ps for no slew: the last repeater's wire
+# before it is at most 60 um. Behind such a chain, three of the top's port
+# registers for the backward indications were clocked 54.4 ps after the
+# register mean at SS, over the sign-off's 50 ps of port skew (run 46).
+# The centre repeater of a cluster goes, and its loads take the one before
+# it. A lone load's chain has no repeater beside the load and stays.
+proc shorten_repeater_chains {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkrep_* [$inst getName]]} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkrep_* [[$driver getInst] getName]]} continue
+    if {[llength [net_loads $input]] != 1} continue
+    set loads [lmap load [net_loads $output] {lindex $load 2}]
+    if {[llength $loads] < 2 || [llength [lsearch -all -glob $loads clkrep_*]] > 0} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "$removed repeaters at the end of a chain removed"
+}
+shorten_repeater_chains
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 balance_top_macro_clocks
