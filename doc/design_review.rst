@@ -23,7 +23,8 @@ that meet on one resource (interface specification, section 8), DR-36 to
 DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
 them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
-rebuild of runs 40 and 41. Each finding
+rebuild of runs 40 and 41, and DR-44 and DR-45 in the flat timing of run 43
+and the tree trials of run 44. Each finding
 is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
@@ -239,20 +240,21 @@ DR-37  medium    Scan chains stitched by location linked     The flops of each 5
                  the slice's 3,498 hold buffers mended       by branch across the whole slice left 56
                  those shift paths and put the final layout  but lengthened the links until the global
                  at 49.1% against 48% (run 16).              route detoured (run 29).
-DR-38  medium    The clock-slew repair of the tree stage     Open. The top's tree clusters 4 registers   make flat-timing in runs 39
-                 read only the register and macro clock      within 30 um, so its H-tree divides the     and 43; runs 31, 35, 37, 40
-                 pins. Long nets between tree buffers at     strip into branches about 40 um wide, and   and 42
-                 the top then reached 172.2 ps at SS at 114  sizes the drivers of its inner pins to the
-                 pins (make flat-timing on run 26).          target (run 42). Flat timing read 76 of
-                                                             42,041 pins over 60 ps, worst 95.2 ps,
-                                                             against 143 and 216.9 ps in run 39: 52 in
-                                                             the top, leaf-buffer inputs that routing
-                                                             raises by up to 28 ps over the estimate,
-                                                             and 6 in each slice (run 43). Repeaters
-                                                             and clones at inner pins moved single
-                                                             branches against their neighbours (runs
-                                                             31 and 37), and clock changes in the ECO
-                                                             broke the slice's hold (DR-43).
+DR-38  medium    The clock-slew repair of the tree stage     Fixed (DR-44). Run 43 still read 76 of      make flat-timing in runs 39
+                 read only the register and macro clock      42,041 pins over 60 ps, worst 95.2 ps.      and 43 and on runs 45 and
+                 pins. Long nets between tree buffers at     With the tree sized and repeated on the     46; runs 31, 35, 37, 40, 42
+                 the top then reached 172.2 ps at SS at 114  global route's parasitics at both levels    and 44
+                 pins (make flat-timing on run 26).          and a buffer at each slice's clock pin,
+                                                             flat timing on the slice of run 45 and the
+                                                             first pass of the top of run 46 read no
+                                                             pin over 60 ps at SS, TT or FF in any
+                                                             mode, worst 57.9 ps at SS inside the
+                                                             slices and 53.2 ps in the top's tree.
+                                                             Repeaters and clones at inner pins had
+                                                             moved single branches against their
+                                                             neighbours (runs 31 and 37), and clock
+                                                             changes in the ECO broke the slice's hold
+                                                             (DR-43).
 DR-39  medium    The top read the slices through their       Fixed in the constraints. The top's         make flat-timing on runs 30
                  timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 32; run record on flat
                  from the mean of its own 1,281 registers,   take an early derate of 0.89 and their      timing
@@ -296,6 +298,23 @@ DR-43  medium    Clock changes in the ECO stage (a buffer    Withdrawn. The ECO 
                  routed parasitics on the changed nets. The
                  rerouted slice then missed hold at FF by
                  27.0 ps on 269 endpoints (run 41).
+DR-44  medium    The tree stages size the tree on a          Fixed. The global route stage starts with   Runs 44 and 45, run 46's
+                 placement estimate of M5 wire, which read   a clock session that sizes and repeats the  global route, make flat-
+                 the routed slew 20 to 45 ps low on long     tree on the route's parasitics (within 15   timing in run 47
+                 nets (79% of it on average over 134 slow    ps of the routed slew at most pins) to 42
+                 pins of the top), so routed leaf-buffer     ps, the top's tree stage puts repeaters on
+                 inputs reached 90 ps behind BUFx24 drivers  far clusters on the M3 estimate, and the
+                 whose own output was 20 ps, and the         slice's clock pin has a buffer of its own.
+                 slice's root buffer 72 ps at the end of
+                 the clock port's 75 um net (make flat-
+                 timing in run 43).
+DR-45  medium    A repeater in front of part of a net's      Fixed. The global route stage's clock       Run 44; the slice's global
+                 loads delays them against the rest. One in  session repeats only nets whose loads all   route in run 45
+                 the slice's ingress tree put 35 ps between  go behind the repeaters, and the slice's
+                 fabric registers, whose port budget leaves  inner drivers are sized at the tree stage,
+                 little room: global route missed setup by   before the gated branches are balanced.
+                 18.4 ps and hold by 10.6 ps on the fabric   Global route then had hold at -0.3 ps and
+                 inputs (run 44).                            the final slice +5.1 and +4.7 ps (run 45).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

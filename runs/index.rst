@@ -53,6 +53,8 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 41  slice  GDS, views             +6.4      0.0        +5.3       0         0      5272.8      r41_slice_from_empty
 42  top    GDS                    0.0       0.0        +0.2       0         0      1968.4      r42_top_flipped_rams
 43  both   make signoff           0.0       0.0        +0.7       0         0      n/a         r43_release_signoff
+44  both   tree trials            n/a       n/a        n/a        0         n/a    n/a         r44_tree_slew_trials
+45  slice  GDS, views             +5.1      0.0        +4.7       0         0      5262.5      r45_slice_tree_slew
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

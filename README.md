@@ -4,7 +4,7 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 ![Top level after routing (run 42)](doc/images/oht_top_final.png)
 
-**Release 1.2: the slice is signed off; the top's sign-off is open on its die-area goal alone.** Both levels were built from an empty build folder by the flow (slice run 41, top run 42), and `make signoff THREADS=8` ran the sign-off and the project's own checks on them (run 43, record `runs/r43_release_signoff.rst`, commit f9dd45d). The slice is **SIGNOFF PASS** with 28 checks passed. The top's sign-off in that run failed only on its pending rows for slack and electrical, which no longer had anything under them; with the rows removed, the top's whole sign-off is **SIGNOFF OPEN** with 28 checks passed and the die-area goal open (design review DR-34). The trace RAMs were flipped north to south, which took the expected RAM's read data off the band under the slices (DR-40). The project's own checks pass but `make flat-timing`, which fails on the clock-tree slew at 76 of 42,041 pins (DR-38). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4. The figures below come from runs 41 to 43.
+**Release 1.2 is the last complete sign-off; a rebuild with the clock trees sized on the routed wire is under way.** Release 1.2: both levels were built from an empty build folder by the flow (slice run 41, top run 42), and `make signoff THREADS=8` ran the sign-off and the project's own checks on them (run 43, record `runs/r43_release_signoff.rst`, commit f9dd45d). The slice is **SIGNOFF PASS** with 28 checks passed, and the top's whole sign-off **SIGNOFF OPEN** with 28 checks passed and the die-area goal open (design review DR-34). In that release the project's own checks pass but `make flat-timing`, which fails on the clock-tree slew at 76 of 42,041 pins (DR-38). Since then the flow sizes and repeats both clock trees on the global route's parasitics (runs 44 to 46, DR-44 and DR-45, commits 1ea6142 to ea140ab): the rebuilt slice is SIGNOFF PASS with 28 checks (run 45), and on the first pass of the rebuilt top `make flat-timing` passed at every corner and mode with no tree pin over 60 ps (worst 57.9 ps at SS), but that top's sign-off failed on the port skew of three registers (54.4 ps against 50 ps), so the top is being built again (run 46). The figures below are those of release 1.2 unless a row names a later run. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
 ## Targets and measured results
 
