@@ -109,9 +109,9 @@ top-cts: top-place
 
 top-groute: top-cts
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 7_groute \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route_top.tcl $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) \
 	  $(call record,$(BACKEND_VARS)) -o $(TOP_BUILD)/6_tree.odb -o $(TOP_BUILD)/7_groute.odb \
-	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route_top.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
 	@cat $(TOP_BUILD)/reports/groute_summary.txt
 
 top-route: top-groute

@@ -240,42 +240,82 @@ repair_trunk_slew $slew_target
 # final layout). The M3 estimate came within 27 ps of the routed slew at
 # every pin over 45 ps, 7% over it on average, so inner pins far from their
 # drivers get repeaters on it, before the macros are balanced.
+# The registers at the top's ports must be clocked within 50 ps of the
+# register mean (the sign-off's port skew). Repeaters in front of the
+# clusters of three backward-indication port registers put them 54.4 ps
+# after the mean (run 46's first pass), so no repeater goes in front of a
+# port register or of a leaf buffer that clocks one. A register is at a
+# port when its output reaches an output port, or an input port reaches
+# its data, through at most four logic cells.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set front [list $net]
+    for {set depth 0} {$depth < 5 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach n $front {
+        foreach iterm [$n getITerms] {
+          if {$output == [$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[$inst findITerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+              dict set found [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$output ? [$other isInputSignal] : [$other isOutputSignal]} {
+              if {[$other getNet] ne "NULL" && [lsearch {POWER GROUND CLOCK} [[$other getNet] getSigType]] < 0} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set front [lsort -unique $next]
+    }
+  }
+  return $found
+}
+set port_regs [port_registers]
+puts "[dict size $port_regs] port registers kept free of repeaters"
+proc keeps_port_register {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::port_regs [$inst getName]]} {
+    return 1
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [dict exists $::port_regs [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+rename clock_slew_pins all_clock_slew_pins
+proc clock_slew_pins {target} {
+  set kept {}
+  foreach item [all_clock_slew_pins $target] {
+    if {![keeps_port_register [lindex $item 0]]} {
+      lappend kept $item
+    }
+  }
+  return $kept
+}
 set_wire_rc -clock -layer M3
 estimate_parasitics -placement
 repeat_slow_clock_loads $slew_target BUFx12_ASAP7_75t_L clkrep {estimate_parasitics -placement}
+rename clock_slew_pins {}
+rename all_clock_slew_pins clock_slew_pins
 
-# A chain of two or more repeaters ends with one at its cluster's centre,
-# which adds a stage of about 30 ps for no slew: the last repeater's wire
-# before it is at most 60 um. Behind such a chain, three of the top's port
-# registers for the backward indications were clocked 54.4 ps after the
-# register mean at SS, over the sign-off's 50 ps of port skew (run 46).
-# The centre repeater of a cluster goes, and its loads take the one before
-# it. A lone load's chain has no repeater beside the load and stays.
-proc shorten_repeater_chains {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkrep_* [$inst getName]]} continue
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set driver [$input getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkrep_* [[$driver getInst] getName]]} continue
-    if {[llength [net_loads $input]] != 1} continue
-    set loads [lmap load [net_loads $output] {lindex $load 2}]
-    if {[llength $loads] < 2 || [llength [lsearch -all -glob $loads clkrep_*]] > 0} continue
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  puts "$removed repeaters at the end of a chain removed"
-}
-shorten_repeater_chains
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 balance_top_macro_clocks
