@@ -24,7 +24,7 @@ DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
 them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
 rebuild of runs 40 and 41, and DR-44 and DR-45 in the flat timing of run 43
-and the tree trials of run 44. Each finding
+and the tree rebuilds of runs 44 to 47. Each finding
 is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
@@ -240,18 +240,19 @@ DR-37  medium    Scan chains stitched by location linked     The flops of each 5
                  the slice's 3,498 hold buffers mended       by branch across the whole slice left 56
                  those shift paths and put the final layout  but lengthened the links until the global
                  at 49.1% against 48% (run 16).              route detoured (run 29).
-DR-38  medium    The clock-slew repair of the tree stage     Fixed (DR-44). Run 43 still read 76 of      make flat-timing in runs 39
-                 read only the register and macro clock      42,041 pins over 60 ps, worst 95.2 ps.      and 43 and on runs 45 and
-                 pins. Long nets between tree buffers at     With the tree sized and repeated on the     46; runs 31, 35, 37, 40, 42
-                 the top then reached 172.2 ps at SS at 114  global route's parasitics at both levels    and 44
-                 pins (make flat-timing on run 26).          and a buffer at each slice's clock pin,
-                                                             flat timing on the slice of run 45 and the
-                                                             first pass of the top of run 46 read no
-                                                             pin over 60 ps at SS, TT or FF in any
-                                                             mode, worst 57.9 ps at SS inside the
-                                                             slices and 53.2 ps in the top's tree.
-                                                             Repeaters and clones at inner pins had
-                                                             moved single branches against their
+DR-38  medium    The clock-slew repair of the tree stage     Open. The release's top tree clusters 4     make flat-timing in runs 39,
+                 read only the register and macro clock      registers within 30 um and sizes the        43 and 47; runs 31, 35, 37,
+                 pins. Long nets between tree buffers at     drivers of its inner pins (run 42), and     40, 42, 44 to 46
+                 the top then reached 172.2 ps at SS at 114  flat timing reads 76 of 42,041 pins over
+                 pins (make flat-timing on run 26).          60 ps, worst 95.2 ps (run 43). A tree
+                                                             sized and repeated on the global route's
+                                                             parasitics brought it to 1 pin at 60.4 ps,
+                                                             but the top's port registers then lay up
+                                                             to 62.1 ps after the register mean against
+                                                             the sign-off's 50 ps, so those stages were
+                                                             withdrawn (runs 44 to 47, DR-44 and
+                                                             DR-45). Repeaters and clones at inner pins
+                                                             had moved single branches against their
                                                              neighbours (runs 31 and 37), and clock
                                                              changes in the ECO broke the slice's hold
                                                              (DR-43).
@@ -298,23 +299,30 @@ DR-43  medium    Clock changes in the ECO stage (a buffer    Withdrawn. The ECO 
                  routed parasitics on the changed nets. The
                  rerouted slice then missed hold at FF by
                  27.0 ps on 269 endpoints (run 41).
-DR-44  medium    The tree stages size the tree on a          Fixed. The global route stage starts with   Runs 44 and 45, run 46's
-                 placement estimate of M5 wire, which read   a clock session that sizes and repeats the  global route, make flat-
-                 the routed slew 20 to 45 ps low on long     tree on the route's parasitics (within 15   timing in run 47
-                 nets (79% of it on average over 134 slow    ps of the routed slew at most pins) to 42
-                 pins of the top), so routed leaf-buffer     ps, the top's tree stage puts repeaters on
-                 inputs reached 90 ps behind BUFx24 drivers  far clusters on the M3 estimate, and the
-                 whose own output was 20 ps, and the         slice's clock pin has a buffer of its own.
-                 slice's root buffer 72 ps at the end of
-                 the clock port's 75 um net (make flat-
-                 timing in run 43).
-DR-45  medium    A repeater in front of part of a net's      Fixed. The global route stage's clock       Run 44; the slice's global
-                 loads delays them against the rest. One in  session repeats only nets whose loads all   route in run 45
-                 the slice's ingress tree put 35 ps between  go behind the repeaters, and the slice's
-                 fabric registers, whose port budget leaves  inner drivers are sized at the tree stage,
-                 little room: global route missed setup by   before the gated branches are balanced.
-                 18.4 ps and hold by 10.6 ps on the fabric   Global route then had hold at -0.3 ps and
-                 inputs (run 44).                            the final slice +5.1 and +4.7 ps (run 45).
+DR-44  medium    The tree stages size the tree on a          Open. Sizing and repeating the tree on the  Runs 44 to 47
+                 placement estimate of M5 wire, which read   global route's parasitics (within 15 ps of
+                 the routed slew 20 to 45 ps low on long     the routed slew at most pins), repeaters
+                 nets (79% of it on average over 134 slow    at the top's tree stage on the M3 estimate
+                 pins of the top), so routed leaf-buffer     and a buffer at each slice's clock pin
+                 inputs reached 90 ps behind BUFx24 drivers  left 1 of 42,055 pins over 60 ps (60.4 ps)
+                 whose own output was 20 ps, and the         and the slice signed off, but moved the
+                 slice's root buffer 72 ps at the end of     top's port registers up to 62.1 ps from
+                 the clock port's 75 um net (make flat-      the register mean, over the sign-off's 50
+                 timing in run 43).                          ps, in each of three top builds. The
+                                                             stages were withdrawn; a fix must hold the
+                                                             port registers' skew while it repeats the
+                                                             tree.
+DR-45  medium    A repeater in front of part of a net's      Recorded for the next tree. The global      Runs 44 to 46
+                 loads delays them against the rest. One in  route stage's clock session of runs 45 and
+                 the slice's ingress tree put 35 ps between  46 repeated only whole nets, and the
+                 fabric registers, whose port budget leaves  slices were balanced at the tree stage
+                 little room: global route missed setup by   alone; both stages were withdrawn with
+                 18.4 ps and hold by 10.6 ps on the fabric   DR-44.
+                 inputs (run 44). Delay cells in front of
+                 one slice's clock pin after the tree was
+                 sized made the top's hold repair put HB4
+                 cells on that slice's fabric inputs, and
+                 flat setup missed by 48.1 ps (run 46).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

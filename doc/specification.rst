@@ -542,13 +542,8 @@ it, and its net runs 110 to 200 um down the RAM channel to the RAM's clock
 pin. It carries a BUFx12 repeater every 40 um, and the RAM's branch is
 balanced to the register mean with them. The top's tree clusters its
 registers by 4 within 30 um, so that the tree divides the 500 um strip down
-to branches about 40 um wide. Clusters of slow tree pins that stand far from
-their driver get BUFx12 repeaters at the tree stage, one at most every 60 um,
-and the drivers of inner tree pins are sized to the slew target. At both
-levels the global route stage then sizes and repeats the tree once more on
-the route's own parasitics, to 42 ps at SS, and each slice's clock pin
-drives a buffer of its own beside the pin (a BUFx24 in run 45), in place of
-the 75 um net to the root buffer (runs 44 to 46, design review DR-44).
+to branches about 40 um wide, and the drivers of inner tree pins are sized to
+the slew target (run 42).
 
 9 Resets
 ========

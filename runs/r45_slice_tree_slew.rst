@@ -47,3 +47,8 @@ the whole design reads the same pins behind the top's tree (run 47).
 
 Stage times at 8 threads: tree 759 s, global route with the clock session
 1,055 s, detailed route 828 s, ECO 507 s, final 112 s, views 107 s.
+
+The slice's sign-off of this build is in run 47 (SIGNOFF PASS, 28 checks).
+The flow was returned to that of release 1.2 after run 47, since the top
+built on the same stages failed its port skew; this slice is not the
+release's.

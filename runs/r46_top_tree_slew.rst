@@ -6,7 +6,7 @@ Run 46 built the top from synthesis on the slice of run 45, in the same
 release folder, by ``make top-final THREADS=8`` at commit 1ea6142 (first
 pass), ran its ECO stage twice more with the hold mend changed for the top
 alone (commit 4578e64), and then ran from the tree stage twice more (commit
-ea140ab), since the first pass's sign-off failed on port skew.
+ea140ab and after), since the sign-off of each pass failed on one check.
 
 First pass: tree and global route
 =================================
@@ -115,4 +115,80 @@ Global route then met setup and missed hold by 0.9 ps.
 
 Its detailed route met setup (the lockup latch's 0.0 ps) and missed hold by
 4.4 ps at FF on 10 endpoints before the ECO, and the slowest pin of the
-top's tree read 53.2 ps at SS on the route's SPEF.
+top's tree read 53.2 ps at SS on the route's SPEF. The ECO put 35 delay
+cells in front of hold endpoints; its setup sizing left a warning
+(RSZ-0062) but no failing endpoint.
+
+==================================  ===========  ===========  ===========  ===========
+Third pass, flow's reports          Tree stage   Global       Detailed     Final
+                                                 route        route        (after ECO)
+==================================  ===========  ===========  ===========  ===========
+Setup WNS at SS (ps)                0.0          0.0          0.0          0.0
+Hold WNS at FF (ps)                 +0.6         -0.9         -4.4         +5.3
+Slew violations                     0            0            0            0
+Clock-pin slew at SS (ps)           44.2         50.1         53.2         53.2
+Clock mean latency at SS (ps)       669.9        697.2        659.5        659.4
+Cells (no taps or fill)             15,517       15,733       15,733       15,768
+Cell area (um2)                     1,977.2      2,002.4      2,002.4      2,004.7
+Utilisation outside slices (%)      26.3         26.4         26.4         26.4
+Router DRC markers                  n/a          n/a          0            n/a
+==================================  ===========  ===========  ===========  ===========
+
+Stage times of the third pass at 8 threads: tree 310 s, global route with
+the clock session and the balance 511 s, detailed route 1,016 s, ECO 841 s,
+final 86 s.
+
+The third pass's sign-off failed on port skew again, wider: 11 of 108 port
+registers over 50 ps, worst ``slice_bi_valid_q[3]`` at 59.1 ps after the
+mean (the 24 other checks that had run passed, slack among them, with the
+top's worst register path into slice 3 at +5.0 ps). Flat timing across the
+hierarchy then missed setup at SS by 48.1 ps on 165 fabric inputs of slice
+3: the delay cell in front of slice 3's clock pin had made the top's hold
+repair put an HB4 cell on each of those inputs, which the slice's own hold
+cells follow, and the top's view of the slice saw +5.0 ps on the same
+paths. No tree pin was over 60 ps (worst 57.9 ps at SS, inside the
+slices). The slices are therefore balanced at the tree stage alone, as in
+the first pass. A fourth pass that also clocked the RAMs 65 ps after the
+mean was stopped at the tree stage once the third pass's port skew showed
+that removing chain ends does not bring the port registers in.
+
+Fifth pass: no repeater in front of a port register
+===================================================
+
+The tree stage is that of the first pass (no chain end removed, no second
+balance after the clock session), and no repeater goes in front of a
+register at a port, or in front of a leaf buffer that clocks one: a
+register whose output reaches an output port, or whose data an input port
+reaches, through at most four logic cells (171 registers, a superset of the
+sign-off's 108).
+
+The tree stage kept 211 registers of the placed netlist free of repeaters
+and put 32 repeaters for the 21 nets with a pin over 45 ps. The clock
+session of global route left 12 pins over 42 ps on the route's parasitics,
+the worst 71.4 ps at ``clksplit_95137/A`` on the macro tree's branch to the
+expected RAM, which none of its rounds repaired: its driver took no larger
+size, and the session puts repeaters only in front of a whole net. After detailed routing the top alone read **60.4 ps** there at SS,
+and 48.8 ps at the next pin.
+
+==================================  ===========  ===========  ===========  ===========
+Fifth pass, flow's reports          Tree stage   Global       Detailed     Final
+                                                 route        route        (after ECO)
+==================================  ===========  ===========  ===========  ===========
+Setup WNS at SS (ps)                -1.5         -1.5         0.0          0.0
+Hold WNS at FF (ps)                 +3.7         +1.3         -4.4         +4.2
+Slew violations                     0            1            0            0
+Clock-pin slew at SS (ps)           44.2         48.1         41.2         41.2
+Clock mean latency at SS (ps)       672.5        700.9        663.3        663.3
+Cells (no taps or fill)             15,606       15,658       15,658       15,695
+Cell area (um2)                     1,983.2      1,991.8      1,991.8      1,994.1
+Utilisation outside slices (%)      26.3         26.4         26.4         26.4
+Router DRC markers                  n/a          n/a          0            n/a
+==================================  ===========  ===========  ===========  ===========
+
+The ECO put 36 delay cells in front of hold endpoints. Stage times of the
+fifth pass at 8 threads: tree 327 s, global route with the clock session
+382 s, detailed route 877 s, ECO 809 s, final 89 s. The sign-off and own
+checks of this top are run 47: its sign-off failed on port skew again
+(62.1 ps on 6 of 108 port registers), and flat timing read 60.4 ps at
+``clksplit_95137/A``. The flow was then returned to that of release 1.2
+(commit b1f3217).

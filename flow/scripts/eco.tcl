@@ -93,16 +93,6 @@ proc mend_hold {margin setup_margin} {
 
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
-# The setup slack that a hold endpoint needs for a delay cell of its own:
-# 60 ps unless the stage sets less (the top, in the make file)
-set mend_setup [expr {[info exists ::env(ECO_MEND_SETUP)] ? $::env(ECO_MEND_SETUP) : 60}]
-
-# With ECO_MEND_FIRST set, the delay cells also go in ahead of hold repair.
-# At the top, repair_hold's own changes to the event merge's input path were
-# undone in its last iteration, and the setup slack that the session read
-# afterwards left all but one skid register unmended (run 46).
-set mend_first [expr {[info exists ::env(ECO_MEND_FIRST)] ? $::env(ECO_MEND_FIRST) : 0}]
-
 if {$attempt == 1} {
   open_checkpoint 8_route
   set_layers
@@ -155,11 +145,8 @@ if {$attempt == 1} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -verbose
   allow_delay_cells
-  if {$mend_first} {
-    mend_hold 5 $mend_setup
-  }
   repair_hold 5 20
-  mend_hold 5 $mend_setup
+  mend_hold 5 60
 
   # Only new and resized cells may move in legalisation
   set locked {}

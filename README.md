@@ -4,7 +4,7 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 ![Top level after routing (run 42)](doc/images/oht_top_final.png)
 
-**Release 1.2 is the last complete sign-off; a rebuild with the clock trees sized on the routed wire is under way.** Release 1.2: both levels were built from an empty build folder by the flow (slice run 41, top run 42), and `make signoff THREADS=8` ran the sign-off and the project's own checks on them (run 43, record `runs/r43_release_signoff.rst`, commit f9dd45d). The slice is **SIGNOFF PASS** with 28 checks passed, and the top's whole sign-off **SIGNOFF OPEN** with 28 checks passed and the die-area goal open (design review DR-34). In that release the project's own checks pass but `make flat-timing`, which fails on the clock-tree slew at 76 of 42,041 pins (DR-38). Since then the flow sizes and repeats both clock trees on the global route's parasitics (runs 44 to 46, DR-44 and DR-45, commits 1ea6142 to ea140ab): the rebuilt slice is SIGNOFF PASS with 28 checks (run 45), and on the first pass of the rebuilt top `make flat-timing` passed at every corner and mode with no tree pin over 60 ps (worst 57.9 ps at SS), but that top's sign-off failed on the port skew of three registers (54.4 ps against 50 ps), so the top is being built again (run 46). The figures below are those of release 1.2 unless a row names a later run. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
+**Release 1.2: the slice is signed off; the top's sign-off is open on its die-area goal alone.** Both levels were built from an empty build folder by the flow (slice run 41, top run 42), and `make signoff THREADS=8` ran the sign-off and the project's own checks on them (run 43, record `runs/r43_release_signoff.rst`, commit f9dd45d). The slice is **SIGNOFF PASS** with 28 checks passed. The top's sign-off in that run failed only on its pending rows for slack and electrical, which no longer had anything under them; with the rows removed, the top's whole sign-off is **SIGNOFF OPEN** with 28 checks passed and the die-area goal open (design review DR-34). The trace RAMs were flipped north to south, which took the expected RAM's read data off the band under the slices (DR-40). The project's own checks pass but `make flat-timing`, which fails on the clock-tree slew at 76 of 42,041 pins (DR-38). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4. The figures below come from runs 41 to 43. A rebuild of both levels with the clock trees sized and repeated on the global route's parasitics (runs 44 to 47, records `runs/r44_tree_slew_trials.rst` to `runs/r47_tree_slew_signoff.rst`) left 1 of 42,055 tree pins over 60 ps (60.4 ps) and a signed-off slice, but each of its three top builds failed the sign-off's port skew (up to 62.1 ps against 50 ps, DR-44), so the flow was returned to that of this release and those stages are not in it.
 
 ## Targets and measured results
 
@@ -98,7 +98,7 @@ The items below are open after the release run. The sign-off's items stand in it
 | Item | State |
 |---|---|
 | Top utilisation and die | 26.3% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew at every tree pin | 76 of 42,041 pins over 60 ps at SS, worst 95.2 ps at `clkbuf_1_0_1_clk/A` (the macro tree's branch to slice 0 and the west RAM's gate); 52 in the top's tree, mostly leaf-buffer inputs that the routed wires raise by up to 28 ps over the tree stage's estimate, and 6 in each slice, among them the root buffer's input at 72 ps (DR-38, DR-43) |
+| Clock-tree slew at every tree pin | 76 of 42,041 pins over 60 ps at SS, worst 95.2 ps at `clkbuf_1_0_1_clk/A` (the macro tree's branch to slice 0 and the west RAM's gate); 52 in the top's tree, mostly leaf-buffer inputs that the routed wires raise by up to 28 ps over the tree stage's estimate, and 6 in each slice, among them the root buffer's input at 72 ps (DR-38, DR-43). The trees sized on the global route's parasitics of runs 44 to 47 left 1 pin at 60.4 ps but put the top's port registers up to 62.1 ps from the register mean (DR-44) |
 
 The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 0.7 ps in the sign-off. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: run 43 set `BUILD_DIR` to the folder's own path.
 
