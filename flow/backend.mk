@@ -36,14 +36,15 @@ SLICE_HANDOFF_RUN   = env $(SLICE_ENV) $(OPENROAD) -no_splash -exit $(SCRIPTS)/v
 
 slice-cts: slice-place
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 6_cts \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_slew.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
 	  -o $(SLICE_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts.tcl
 	@cat $(SLICE_BUILD)/reports/cts_summary.txt
 
 slice-groute: slice-cts
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 7_groute \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS)) \
-	  -o $(SLICE_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(SLICE_BACKEND)) \
+	  $(call record,$(BACKEND_VARS)) -o $(SLICE_BUILD)/6_tree.odb -o $(SLICE_BUILD)/7_groute.odb \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
 	@cat $(SLICE_BUILD)/reports/groute_summary.txt
 
 # The router's result depends on its thread count, which the stamp records
@@ -102,14 +103,17 @@ TOP_STREAM       = $(KLAYOUT) -zz -rd design=oht_top -rd tech_file=$(KLAYOUT_TEC
 
 top-cts: top-place
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 6_cts \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/5_2_place.sha $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/port_balance.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
 	  -o $(TOP_BUILD)/6_cts.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/cts_top.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
 top-groute: top-cts
 	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 7_groute \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/global_route.tcl $(TOP_BACKEND)) $(call record,$(BACKEND_VARS)) \
-	  -o $(TOP_BUILD)/7_groute.odb -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/6_cts.sha $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/port_route_top.tcl $(SCRIPTS)/port_balance.tcl \
+	    $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) \
+	  $(call record,$(BACKEND_VARS)) -o $(TOP_BUILD)/6_tree.odb -o $(TOP_BUILD)/7_groute.odb \
+	  -- bash -c '$(OPENROAD) -no_splash -exit $(SCRIPTS)/clock_route.tcl && $(OPENROAD) -no_splash -exit $(SCRIPTS)/port_route_top.tcl \
+	    && $(OPENROAD) -no_splash -exit $(SCRIPTS)/global_route.tcl'
 	@cat $(TOP_BUILD)/reports/groute_summary.txt
 
 top-route: top-groute
@@ -120,9 +124,27 @@ top-route: top-groute
 	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/detail_route.tcl
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
+# The top's event port budget leaves ev_tready to the event merge's skid
+# registers 49 to 56 ps of setup and up to 9.0 ps short of hold at FF
+# (run 46's first ECO), where the ECO's delay cells asked for 60 ps of
+# setup at the pin. At 45 only one endpoint was mended, since the others
+# read under 45 ps inside the ECO before their wires were routed again.
+# One HB1xp67 costs about 30 ps at SS, so the top asks for 35, and its
+# delay cells go in ahead of hold repair as well, whose undone changes left
+# the session reading the skid registers' setup too low.
+TOP_ECO_MEND_SETUP := 35
+TOP_ECO_MEND_FIRST := 1
+
+# The top's setup repair in the ECO keeps 20 ps of margin, since the
+# rerouted nets took 1.1 ps from the received RAM's gate enable after a
+# repair with 5 ps had met it (run 48).
+TOP_ECO_SETUP_MARGIN := 20
+
 top-eco: top-route
-	@env $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) 8_eco \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
+	@env $(TOP_BACKEND_ENV) ECO_MEND_SETUP=$(TOP_ECO_MEND_SETUP) ECO_MEND_FIRST=$(TOP_ECO_MEND_FIRST) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(STAGE) $(TOP_BUILD) 8_eco \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) \
+	  $(call record,$(BACKEND_VARS) THREADS ECO_MEND_SETUP ECO_MEND_FIRST ECO_SETUP_MARGIN) \
 	  -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(TOP_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(TOP_BUILD)/reports/eco_summary.txt

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/clock_slew.tcl
 open_checkpoint 5_place
 set_layers
 read_constraints
@@ -89,10 +90,43 @@ detailed_placement
 # branches and the macros adds buffers that are repaired in the second pass.
 set slew_target 45
 repair_clock_slew $slew_target
+
+# The M5 estimate put the tree's inner pins up to 20 ps under the routed
+# slew: the ingress tree's root buffer (BUFx12) left 62 to 69 ps at four of
+# its loads in flat timing (run 43). On the M3 estimate, which came within
+# 7% of the routed slew on average at the top, the drivers of the inner
+# pins are sized before the gated branches are balanced, so that the
+# balance and the repair after it see the sizes.
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+strengthen_clock_drivers $slew_target
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 balance_gated_clocks
 estimate_parasitics -placement
 balance_macro_clocks
 repair_clock_slew $slew_target
+detailed_placement
+
+# The builder puts its root buffer at the centre of the registers, so the
+# clock port's own net ran 75 um from the pin at the north edge to it, and
+# the root buffer's input read 72 ps at SS across the hierarchy, behind the
+# top's tree (make flat-timing in run 43). A buffer at the pin drives the
+# port's whole net, which delays every branch alike. It goes in once the
+# tree is repaired and balanced, since the slew repair had cloned it on the
+# port's net and moved it to the root buffer; the global route stage sizes
+# and repeats its net.
+set clock_port [[ord::get_db_block] findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  error "the clock port clk is missing"
+}
+set port_box [$clock_port getBBox]
+set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$clock_port getNet] getName] \
+  -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
+  -buffer_name clkport -net_name clknet_port
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

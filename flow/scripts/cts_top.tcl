@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/clock_slew.tcl
+source [file dirname [info script]]/port_balance.tcl
 open_checkpoint 5_place
 
 # A pin's arrival is read from the timing paths at its vertex, which each
@@ -233,6 +234,90 @@ foreach inst $sram_repeater_insts {
 # the RAM does. The buffers this adds are repaired in the second pass.
 set slew_target 45
 repair_trunk_slew $slew_target
+
+# The repair above reads the pins of registers, RAMs and slices against the
+# M5 estimate, which put the tree's inner pins 20 to 45 ps under their
+# routed slew (make flat-timing in run 43, against the estimate on its
+# final layout). The M3 estimate came within 27 ps of the routed slew at
+# every pin over 45 ps, 7% over it on average, so inner pins far from their
+# drivers get repeaters on it, before the macros are balanced.
+# The registers at the top's ports must be clocked within 50 ps of the
+# register mean (the sign-off's port skew). Repeaters in front of the
+# clusters of three backward-indication port registers put them 54.4 ps
+# after the mean (run 46's first pass), so no repeater goes in front of a
+# port register or of a leaf buffer that clocks one. A register is at a
+# port when its output reaches an output port, or an input port reaches
+# its data, through at most four logic cells.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set front [list $net]
+    for {set depth 0} {$depth < 5 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach n $front {
+        foreach iterm [$n getITerms] {
+          if {$output == [$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[$inst findITerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+              dict set found [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$output ? [$other isInputSignal] : [$other isOutputSignal]} {
+              if {[$other getNet] ne "NULL" && [lsearch {POWER GROUND CLOCK} [[$other getNet] getSigType]] < 0} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set front [lsort -unique $next]
+    }
+  }
+  return $found
+}
+set port_regs [port_registers]
+puts "[dict size $port_regs] port registers kept free of repeaters"
+proc keeps_port_register {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::port_regs [$inst getName]]} {
+    return 1
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [dict exists $::port_regs [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+rename clock_slew_pins all_clock_slew_pins
+proc clock_slew_pins {target} {
+  set kept {}
+  foreach item [all_clock_slew_pins $target] {
+    if {![keeps_port_register [lindex $item 0]]} {
+      lappend kept $item
+    }
+  }
+  return $kept
+}
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+repeat_slow_clock_loads $slew_target BUFx12_ASAP7_75t_L clkrep {estimate_parasitics -placement}
+rename clock_slew_pins {}
+rename all_clock_slew_pins clock_slew_pins
+
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 balance_top_macro_clocks
 repair_trunk_slew $slew_target
@@ -247,6 +332,76 @@ detailed_placement
 # branches against their neighbours (runs 31 and 37).
 estimate_parasitics -placement
 strengthen_clock_drivers $slew_target
+detailed_placement
+
+# The last splits of the macro tree come from the repair after the balance,
+# and the sizing above leaves them as they are where the driver is at its
+# largest: one BUFx24 drove a split 110 um away and another by its side, at
+# 60.6 ps on this estimate, 71.4 ps on the global route's parasitics and
+# 60.4 ps once routed at the branch to the expected RAM (run 46's fifth
+# pass); the clock session of global route repeats whole nets alone. The
+# macro tree's nets (those that clock only RAMs and slices, through buffers
+# and gates) get repeaters in front of their slow loads on the M3 estimate
+# here. Such a repeater delays its RAM or slice by about one buffer, inside
+# the 15 ps of tolerance of the balance above for the RAMs, and the slices
+# stand 15 ps or more before their target in the balance of this stage.
+proc macro_only {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 40} {
+    return 0
+  }
+  set any 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set any 1
+    } elseif {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {![macro_only [$output getNet] [expr {$depth + 1}]]} {
+        return 0
+      }
+      set any 1
+    } else {
+      return 0
+    }
+  }
+  return $any
+}
+rename clock_slew_pins all_clock_slew_pins
+proc clock_slew_pins {target} {
+  set kept {}
+  foreach item [all_clock_slew_pins $target] {
+    if {[macro_only [[lindex $item 0] getNet]]} {
+      lappend kept $item
+    }
+  }
+  return $kept
+}
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
+repeat_slow_clock_loads $slew_target BUFx12_ASAP7_75t_L clkmacro {estimate_parasitics -placement}
+rename clock_slew_pins {}
+rename all_clock_slew_pins clock_slew_pins
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Registers at the ports
+# ----------------------------------------------------------------------------
+
+# The sign-off holds every register on a port path within 50 ps of the
+# register mean (port skew). The repeaters above stand in front of some of
+# them and not of their neighbours: in run 46's fifth pass the backward
+# indication and trace access registers behind one or two repeaters came
+# out up to 62.1 ps after the mean on the routed top, and a trace register
+# 52.1 ps before it, where this estimate had read them up to 73.7 ps after
+# it. From this estimate to the routed top the 108 port registers of that
+# pass moved 10.8 ps later against the mean on average (-15.9 to +19.6 ps),
+# so they are held here between 28 ps before and 22 ps after the mean
+# (port_balance.tcl), and again on the global route's parasitics.
+estimate_parasitics -placement
+balance_port_registers -28.0 22.0 {estimate_parasitics -placement}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -93,6 +93,22 @@ proc mend_hold {margin setup_margin} {
 
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
+# The setup slack that a hold endpoint needs for a delay cell of its own:
+# 60 ps unless the stage sets less (the top, in the make file)
+set mend_setup [expr {[info exists ::env(ECO_MEND_SETUP)] ? $::env(ECO_MEND_SETUP) : 60}]
+
+# With ECO_MEND_FIRST set, the delay cells also go in ahead of hold repair.
+# At the top, repair_hold's own changes to the event merge's input path were
+# undone in its last iteration, and the setup slack that the session read
+# afterwards left all but one skid register unmended (run 46).
+set mend_first [expr {[info exists ::env(ECO_MEND_FIRST)] ? $::env(ECO_MEND_FIRST) : 0}]
+
+# Setup is repaired with 5 ps of margin unless ECO_SETUP_MARGIN says
+# otherwise. The rerouted nets of the top's ECO took 1.1 ps from the
+# received RAM's gate enable after its repair had met it (run 48), so the
+# top asks for more.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
 if {$attempt == 1} {
   open_checkpoint 8_route
   set_layers
@@ -142,11 +158,14 @@ if {$attempt == 1} {
   repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
   puts "[electrical_violations] slew or capacitance violations left by repair_design"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -verbose
   allow_delay_cells
+  if {$mend_first} {
+    mend_hold 5 $mend_setup
+  }
   repair_hold 5 20
-  mend_hold 5 60
+  mend_hold 5 $mend_setup
 
   # Only new and resized cells may move in legalisation
   set locked {}

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
-open_checkpoint 6_cts
+open_checkpoint 6_tree
 set_layers
 
 # ----------------------------------------------------------------------------
