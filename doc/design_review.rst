@@ -23,8 +23,9 @@ that meet on one resource (interface specification, section 8), DR-36 to
 DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
 them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
-rebuild of runs 40 and 41, and DR-44 and DR-45 in the flat timing of run 43
-and the tree rebuilds of runs 44 to 47. Each finding
+rebuild of runs 40 and 41, DR-44 and DR-45 in the flat timing of run 43
+and the tree rebuilds of runs 44 to 47, and DR-46 and DR-47 in the top's
+rebuild of run 48. Each finding
 is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
@@ -240,22 +241,21 @@ DR-37  medium    Scan chains stitched by location linked     The flops of each 5
                  the slice's 3,498 hold buffers mended       by branch across the whole slice left 56
                  those shift paths and put the final layout  but lengthened the links until the global
                  at 49.1% against 48% (run 16).              route detoured (run 29).
-DR-38  medium    The clock-slew repair of the tree stage     Open. The release's top tree clusters 4     make flat-timing in runs 39,
-                 read only the register and macro clock      registers within 30 um and sizes the        43 and 47; runs 31, 35, 37,
-                 pins. Long nets between tree buffers at     drivers of its inner pins (run 42), and     40, 42, 44 to 46
-                 the top then reached 172.2 ps at SS at 114  flat timing reads 76 of 42,041 pins over
-                 pins (make flat-timing on run 26).          60 ps, worst 95.2 ps (run 43). A tree
-                                                             sized and repeated on the global route's
-                                                             parasitics brought it to 1 pin at 60.4 ps,
-                                                             but the top's port registers then lay up
-                                                             to 62.1 ps after the register mean against
-                                                             the sign-off's 50 ps, so those stages were
-                                                             withdrawn (runs 44 to 47, DR-44 and
-                                                             DR-45). Repeaters and clones at inner pins
-                                                             had moved single branches against their
-                                                             neighbours (runs 31 and 37), and clock
-                                                             changes in the ECO broke the slice's hold
-                                                             (DR-43).
+DR-38  medium    The clock-slew repair of the tree stage     Fixed. Both trees are sized and repeated    make flat-timing in runs 39,
+                 read only the register and macro clock      at the tree stage and again on the global   43, 47 and 49; runs 31, 35,
+                 pins. Long nets between tree buffers at     route's parasitics (DR-44), each slice's    37, 40, 42, 44 to 46 and 48
+                 the top then reached 172.2 ps at SS at 114  clock pin drives a buffer of its own, and
+                 pins (make flat-timing on run 26).          the top repeats the macro tree's slow
+                                                             loads after its last balance. Flat timing
+                                                             reads no tree pin over 60 ps at any corner
+                                                             in any mode, worst 57.9 ps at SS inside
+                                                             the slices and 51.4 ps in the top's tree
+                                                             (runs 48 and 49; run 43: 76 of 42,041 pins
+                                                             over, worst 95.2 ps). Repeaters and clones
+                                                             at inner pins had moved single branches
+                                                             against their neighbours (runs 31 and 37),
+                                                             and clock changes in the ECO broke the
+                                                             slice's hold (DR-43).
 DR-39  medium    The top read the slices through their       Fixed in the constraints. The top's         make flat-timing on runs 30
                  timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 32; run record on flat
                  from the mean of its own 1,281 registers,   take an early derate of 0.89 and their      timing
@@ -293,36 +293,54 @@ DR-42  medium    With the trace RAMs flipped, their clock    Fixed. Each RAM gat
                  7 ps after the register mean, and its
                  fabric inputs 16.2 ps short of hold (run
                  40).
-DR-43  medium    Clock changes in the ECO stage (a buffer    Withdrawn. The ECO changes no clock net.    Run 41
-                 at the slice's clock pin, larger clock      The slice's inner tree pins over 60 ps in
-                 drivers) are timed in that stage without    flat timing stay open (clock_tree_slew).
-                 routed parasitics on the changed nets. The
-                 rerouted slice then missed hold at FF by
-                 27.0 ps on 269 endpoints (run 41).
-DR-44  medium    The tree stages size the tree on a          Open. Sizing and repeating the tree on the  Runs 44 to 47
-                 placement estimate of M5 wire, which read   global route's parasitics (within 15 ps of
-                 the routed slew 20 to 45 ps low on long     the routed slew at most pins), repeaters
-                 nets (79% of it on average over 134 slow    at the top's tree stage on the M3 estimate
-                 pins of the top), so routed leaf-buffer     and a buffer at each slice's clock pin
-                 inputs reached 90 ps behind BUFx24 drivers  left 1 of 42,055 pins over 60 ps (60.4 ps)
-                 whose own output was 20 ps, and the         and the slice signed off, but moved the
-                 slice's root buffer 72 ps at the end of     top's port registers up to 62.1 ps from
-                 the clock port's 75 um net (make flat-      the register mean, over the sign-off's 50
-                 timing in run 43).                          ps, in each of three top builds. The
-                                                             stages were withdrawn; a fix must hold the
-                                                             port registers' skew while it repeats the
-                                                             tree.
-DR-45  medium    A repeater in front of part of a net's      Recorded for the next tree. The global      Runs 44 to 46
-                 loads delays them against the rest. One in  route stage's clock session of runs 45 and
-                 the slice's ingress tree put 35 ps between  46 repeated only whole nets, and the
-                 fabric registers, whose port budget leaves  slices were balanced at the tree stage
-                 little room: global route missed setup by   alone; both stages were withdrawn with
-                 18.4 ps and hold by 10.6 ps on the fabric   DR-44.
-                 inputs (run 44). Delay cells in front of
-                 one slice's clock pin after the tree was
+DR-43  medium    Clock changes in the ECO stage (a buffer    Withdrawn from the ECO, which changes no    Runs 41, 45 and 49
+                 at the slice's clock pin, larger clock      clock net. The buffer at each slice's
+                 drivers) are timed in that stage without    clock pin and the sizing of the tree's
+                 routed parasitics on the changed nets. The  drivers went in at the tree stage and in
+                 rerouted slice then missed hold at FF by    the clock session of global route instead,
+                 27.0 ps on 269 endpoints (run 41).          where the stages that follow time them on
+                                                             their own routes (DR-44): the slice meets
+                                                             hold at +4.8 ps at FF (run 49).
+DR-44  medium    The tree stages size the tree on a          Fixed. The tree is sized and repeated on    Runs 44 to 49; sign-off
+                 placement estimate of M5 wire, which read   the global route's parasitics (within 15    clocks of run 49
+                 the routed slew 20 to 45 ps low on long     ps of the routed slew at most pins), with
+                 nets (79% of it on average over 134 slow    repeaters at the top's tree stage on the
+                 pins of the top), so routed leaf-buffer     M3 estimate and a buffer at each slice's
+                 inputs reached 90 ps behind BUFx24 drivers  clock pin. The repeaters had put the top's
+                 whose own output was 20 ps, and the         port registers up to 62.1 ps from the
+                 slice's root buffer 72 ps at the end of     register mean, over the sign-off's 50 ps,
+                 the clock port's 75 um net (make flat-      in each of three top builds (runs 46 and
+                 timing in run 43).                          47), so the top brings each port register
+                                                             to the mean at the tree stage and again on
+                                                             the global route (run 48): routed, they
+                                                             lie 27.6 ps before to 28.7 ps after it,
+                                                             and the sign-off's port skew passes (run
+                                                             49).
+DR-45  medium    A repeater in front of part of a net's      Fixed in the flow. The global route         Runs 44 to 46 and 48; make
+                 loads delays them against the rest. One in  stage's clock session repeats only whole    flat-timing in run 49
+                 the slice's ingress tree put 35 ps between  nets, the slices are balanced at the tree
+                 fabric registers, whose port budget leaves  stage alone, and the partial repeaters of
+                 little room: global route missed setup by   the top's macro tree go in at the tree
+                 18.4 ps and hold by 10.6 ps on the fabric   stage, where the macro balance follows
+                 inputs (run 44). Delay cells in front of    them. Flat setup and hold are met at every
+                 one slice's clock pin after the tree was    corner in every mode (run 49).
                  sized made the top's hold repair put HB4
                  cells on that slice's fabric inputs, and
                  flat setup missed by 48.1 ps (run 46).
+DR-46  medium    The clock session of global route put a     Fixed. The top's global route stage brings  Trials and global route of
+                 repeater in front of a whole net whose one  the port registers inside 30 ps before to   run 48; sign-off clocks of
+                 slow pin read 42.4 ps and whose driver      25 ps after the mean on the route's         run 49
+                 could grow no more, and the two event       parasitics in a session of its own after
+                 merge skid registers below it came 53.1 ps  the clock session (port_route_top.tcl),
+                 after the register mean on the route's      allowing for the 9.0 ps by which they
+                 parasitics, where the tree stage had held   moved later against the mean from those
+                 them within 22 ps (a trial of run 48).      parasitics to the routed SPEF in run 46.
+DR-47  low       The top's ECO met the received RAM's        Fixed. The top's ECO repairs setup with 20  Run 48; sign-off slack of
+                 address (26.2 ps short once routed) and     ps of margin (ECO_SETUP_MARGIN); the final  run 49
+                 its gate enable by sizing with 5 ps of      top meets setup, the worst register path
+                 margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
+                 then took 1.1 ps from the gate enable: the  which borrows.
+                 final top missed setup by 1.1 ps (run 48).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

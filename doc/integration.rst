@@ -19,15 +19,15 @@ and the behaviour in the specification.
 The figures below come from the slice of run 30 and the top of run 32, built
 on it from a clean checkout at commit ad90d33, and from their sign-off at
 commit b6aa7ef, and from the project's own checks on those databases,
-unless a table names a later run. The release is the slice of run 41 (built
-from an empty folder, byte for byte the slice of run 36, which is run 30
-after an ECO that added 29 delay cells) and the top of run 42, rebuilt from
-synthesis on it with the trace RAMs flipped north to south, with their
-sign-off and own checks in run 43. The slice's sign-off is PASS and the
-top's is OPEN on its die-area goal alone, and the open items are listed in
-section 11. The top's pins, outline and supply are those of run 32, the
-trace RAMs' places those of run 42; its
-clock latency, port timing and power differ and are given for run 43 in
+unless a table names a later run. The release is the slice of run 45 (run
+41's synthesis, its tree sized on the global route's parasitics and a
+buffer at its clock pin) and the top of run 48, built on it from synthesis
+with the trace RAMs flipped north to south and its port registers brought
+to the register mean, with their sign-off and own checks in run 49. The
+slice's sign-off is PASS and the top's is OPEN on its die-area goal alone,
+and the open items are listed in section 11. The top's pins, outline and
+supply are those of run 32, the trace RAMs' places those of run 42; its
+clock latency, port timing and power differ and are given for run 49 in
 section 11 where they bear on integration. Every figure that rests on SRAM
 power or on SRAM timing is an estimate, because the macros count at the
 specification's fixed power over typical-only views.
@@ -435,29 +435,29 @@ smallest load of 2.88 fF.
 11 Open Items
 =============
 
-The items below are open on runs 41 and 42. The first two stand in the
-sign-off's pending list, and the last comes from ``make flat-timing``.
+The items below are open on runs 45 and 48. Both stand in the sign-off's
+pending list.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
 =====================  ====================================================================  ============
-Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   43 sign-off
+Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   49 sign-off
                        RAMs
-Top utilisation        26.3% outside the slices against 55%                                  42
-Clock-tree slew        76 of 42,041 tree pins over 60 ps at SS, worst 95.2 ps at the input   43
-                       of ``clkbuf_1_0_1_clk``, 52 in the top's tree and 6 in each slice
-                       (``make flat-timing``)
+Top utilisation        26.4% outside the slices against 55%                                  48
 =====================  ====================================================================  ============
 
-The top of run 42 meets setup and hold in its sign-off (worst register
-setup +16.6 ps at SS, hold +0.7 ps at FF) and has no slew, capacitance or
-fanout violation. Flat timing across both levels meets setup and hold at
-SS, TT and FF in every mode. The top's clock latency at SS is 701.8 ps at
-its register mean, and the trace RAMs are clocked 50 ps after that mean.
-Full-load power is 117.94 mW in the sign-off, 56.52 mW of it in standard
-cells, and the top's static drop is 0.91% of ``VDD`` (run 43).
+The top of run 48 meets setup and hold in its sign-off (worst register
+setup +11.3 ps at SS, hold +4.6 ps at FF) and has no slew, capacitance or
+fanout violation. Its 108 port registers lie within 28.1 ps of the register
+mean at SS, against 50 ps. Flat timing across both levels meets setup and
+hold at SS, TT and FF in every mode, and no clock-tree pin of either level
+is over 60 ps at SS (worst 57.9 ps, inside the slices). The top's clock
+latency at SS is 660.6 ps at its register mean, and the trace RAMs are
+balanced 50 ps after that mean at the tree stage. Full-load power is
+118.00 mW in the sign-off, 56.53 mW of it in standard cells, and the top's
+static drop is 0.91% of ``VDD`` (run 49).
 
 The gate-level runs pass, 24 of 24 at each level, and the mutant check
-passes at both levels (sign-off of run 43). The bench test ``bist_defect``
+passes at both levels (sign-off of run 49). The bench test ``bist_defect``
 passes on the RTL since the fix of design review DR-35 and is run by hand,
 because the sign-off takes at most twelve bench runs.

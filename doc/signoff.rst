@@ -406,9 +406,9 @@ The figures of these checks are recorded with the run that made them, in the
 run records under ``runs/`` and in the README's table of targets. Those of
 slice run 16 and top run 26 are in the run record Power and IR Drop of the
 Workloads (Runs 16 and 26). A miss of a check that is still open stands in
-``signoff/pending`` under a key without a colon (``flat_timing``,
-``clock_tree_slew`` and ``top_utilisation`` after run 43), with its figure
-and run. Only the floorplan check reads that list, and only for the
+``signoff/pending`` under a key without a colon (``top_utilisation`` after
+run 49; ``flat_timing`` and ``clock_tree_slew`` too after run 43), with its
+figure and run. Only the floorplan check reads that list, and only for the
 lower utilisation bound.
 
 12 Limits of the Checks

@@ -542,8 +542,23 @@ it, and its net runs 110 to 200 um down the RAM channel to the RAM's clock
 pin. It carries a BUFx12 repeater every 40 um, and the RAM's branch is
 balanced to the register mean with them. The top's tree clusters its
 registers by 4 within 30 um, so that the tree divides the 500 um strip down
-to branches about 40 um wide, and the drivers of inner tree pins are sized to
-the slew target (run 42).
+to branches about 40 um wide. Clusters of slow tree pins that stand far from
+their driver get BUFx12 repeaters at the tree stage, one at most every 60 um,
+the macro tree's slow loads get them after its last balance, and the drivers
+of inner tree pins are sized to the slew target. At both levels the global
+route stage then sizes and repeats the tree once more on the route's own
+parasitics, to 42 ps at SS, and each slice's clock pin drives a buffer of its
+own beside the pin (a BUFx24 in run 45), in place of the 75 um net to the
+root buffer (runs 44 to 46, design review DR-44).
+
+The registers on the top's port paths (108, the endpoints of paths from its
+inputs and the startpoints of paths to its outputs) are clocked near the
+register mean, since the port budgets count from that mean: the tree stage
+and the global route stage move the leaf buffer of a late one up its own
+branch, or the register to a leaf nearby, and put a delay buffer in front of
+an early one. Once routed they lie 27.6 ps before to 28.7 ps after the mean
+at SS on the route's parasitics (run 48), and the sign-off reads them within
+28.1 ps of it on the final layout, against the 50 ps that it allows (run 49).
 
 9 Resets
 ========

@@ -57,6 +57,8 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 45  slice  GDS, views             +5.1      0.0        +4.7       0         0      5262.5      r45_slice_tree_slew
 46  top    GDS, five passes       0.0       0.0        +4.2       0         0      1994.1      r46_top_tree_slew
 47  both   sign-off steps         n/a       n/a        n/a        n/a       n/a    n/a         r47_tree_slew_signoff
+48  top    GDS                    0.0       0.0        +5.2       0         0      1999.6      r48_top_port_balance
+49  both   make signoff           0.0       0.0        +4.6       0         0      n/a         r49_release_signoff
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

@@ -2,37 +2,37 @@
 
 burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. It taps the four 448 Gb/s fabric ports, places every byte of every 64-byte cell in its ODU frame, checks BIP-8 per frame and context, processes the PM overhead (BEI, BDI, STAT, trail trace), keeps per-context error counters and defects, and sends backward indications to the transmit framer. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one slice partition, `oht_slice`, hardened once and placed four times, under a top level, `oht_top`, with 15 SRAM macros.
 
-![Top level after routing (run 42)](doc/images/oht_top_final.png)
+![Top level after routing (run 48)](doc/images/oht_top_final.png)
 
-**Release 1.2: the slice is signed off; the top's sign-off is open on its die-area goal alone.** Both levels were built from an empty build folder by the flow (slice run 41, top run 42), and `make signoff THREADS=8` ran the sign-off and the project's own checks on them (run 43, record `runs/r43_release_signoff.rst`, commit f9dd45d). The slice is **SIGNOFF PASS** with 28 checks passed. The top's sign-off in that run failed only on its pending rows for slack and electrical, which no longer had anything under them; with the rows removed, the top's whole sign-off is **SIGNOFF OPEN** with 28 checks passed and the die-area goal open (design review DR-34). The trace RAMs were flipped north to south, which took the expected RAM's read data off the band under the slices (DR-40). The project's own checks pass but `make flat-timing`, which fails on the clock-tree slew at 76 of 42,041 pins (DR-38). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4. The figures below come from runs 41 to 43. A rebuild of both levels with the clock trees sized and repeated on the global route's parasitics (runs 44 to 47, records `runs/r44_tree_slew_trials.rst` to `runs/r47_tree_slew_signoff.rst`) left 1 of 42,055 tree pins over 60 ps (60.4 ps) and a signed-off slice, but each of its three top builds failed the sign-off's port skew (up to 62.1 ps against 50 ps, DR-44), so the flow was returned to that of this release and those stages are not in it.
+**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit 651a0af ran the sign-off and the project's own checks on the slice of run 45 and the top of run 48 (run 49, record `runs/r49_release_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). Neither level of this release was built from an empty build folder: the slice's stages from scan insertion on ran in run 45 on run 41's synthesis, the top was built from synthesis in run 46 and from its tree stage on in run 48, all in one release folder, and `make signoff` found every stage up to date. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
 ## Targets and measured results
 
-The table compares each target of the specification with the measured figure and the run that gave it. Slice figures come from run 41 and top figures from run 42, both signed off in run 43 and recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
+The table compares each target of the specification with the measured figure and the run that gave it. Slice figures come from run 45 and top figures from run 48, both signed off in run 49 and recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +6.4 ps; top: no endpoint fails, worst register path +16.6 ps (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 43 |
-| Hold at FF, every mode | 8 ps uncertainty | slice +5.2 ps; top +0.7 ps | sign-off, run 43 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.1 ps; top: no endpoint fails, worst register path +11.3 ps at the received trace RAM's gate enable (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 49 |
+| Hold at FF, every mode | 8 ps uncertainty | slice +4.8 ps; top +4.6 ps | sign-off, run 49 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
 | SLVT share of cells | at most 25% per level | slice 3.39%, top 1.91% | `make floorplan-final`, run 43 |
-| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.8% | run 41 |
-| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.3% (open, DR-34) | run 42 |
+| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.7% | run 45 |
+| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.4% (open, DR-34) | run 48 |
 | Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 43 |
-| Clock slew | 60 ps | at the clock pins at TT: slice 28.7 ps, top 48.9 ps; at every tree pin at SS: 76 of 42,041 pins over, worst 95.2 ps at `clkbuf_1_0_1_clk/A` (open, DR-38) | sign-off; `make flat-timing`, run 43 |
-| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 43 |
-| Full-load power (estimate) | | 72.72 mW at TT: 56.52 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 117.94 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 43 |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.2% (6.31 of 56.52 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 43 |
-| Quarter-load standard-cell power | at most 40% of full load | 33.9% (19.17 of 56.52 mW) | `make power-workloads`, run 43 |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 43 |
-| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +20.8 ps at SS, +11.0 ps at TT, +5.3 ps at FF | `make flat-timing`, run 43 |
-| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 43 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 43 |
-| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 43 |
-| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 43 |
+| Clock slew | 60 ps | at the clock pins at TT: slice 27.7 ps, top 45.5 ps; at every tree pin at SS: 0 of 42,059 pins over, worst 57.9 ps at `u_slice0/clkbuf_leaf_36_clk_root_regs/A` | sign-off; `make flat-timing`, run 49 |
+| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 49 |
+| Full-load power (estimate) | | 72.79 mW at TT: 56.59 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 118.00 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 49 |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.4% (6.45 of 56.59 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 49 |
+| Quarter-load standard-cell power | at most 40% of full load | 34.0% (19.26 of 56.59 mW) | `make power-workloads`, run 49 |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 49 |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +15.0 ps at SS, +10.9 ps at TT, +5.2 ps at FF | `make flat-timing`, run 49 |
+| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 49 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 49 |
+| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 49 |
+| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 49 |
 
-The die of the slice holds 5,272.8 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,968.4 um2 of cells and 7,125.1 um2 of macros take 26.3% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
+The die of the slice holds 5,262.5 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,999.6 um2 of cells and 7,125.1 um2 of macros take 26.4% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
 
 ## Test
 
@@ -93,13 +93,12 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 
 ## Open items
 
-The items below are open after the release run. The sign-off's items stand in its pending list, `signoff/pending`, with their figures and causes, and the last one comes from `make flat-timing`.
+The item below is open after the release run. It stands in the sign-off's pending list, `signoff/pending`, with its figures and causes.
 
 | Item | State |
 |---|---|
-| Top utilisation and die | 26.3% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew at every tree pin | 76 of 42,041 pins over 60 ps at SS, worst 95.2 ps at `clkbuf_1_0_1_clk/A` (the macro tree's branch to slice 0 and the west RAM's gate); 52 in the top's tree, mostly leaf-buffer inputs that the routed wires raise by up to 28 ps over the tree stage's estimate, and 6 in each slice, among them the root buffer's input at 72 ps (DR-38, DR-43). The trees sized on the global route's parasitics of runs 44 to 47 left 1 pin at 60.4 ps but put the top's port registers up to 62.1 ps from the register mean (DR-44) |
+| Top utilisation and die | 26.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
 
-The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 0.7 ps in the sign-off. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: run 43 set `BUILD_DIR` to the folder's own path.
+The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43 and 49 set `BUILD_DIR` to the folder's own path.
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
