@@ -16,10 +16,10 @@ The table compares each target of the specification with the measured figure and
 | Hold at FF, every mode | 8 ps uncertainty | slice +4.8 ps; top +4.6 ps | sign-off, run 49 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
-| SLVT share of cells | at most 25% per level | slice 3.39%, top 1.91% | `make floorplan-final`, run 43 |
+| SLVT share of cells | at most 25% per level | slice 3.25%, top 2.00% | `make floorplan-final`, run 49 |
 | Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.7% | run 45 |
 | Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.4% (open, DR-34) | run 48 |
-| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 43 |
+| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 49 |
 | Clock slew | 60 ps | at the clock pins at TT: slice 27.7 ps, top 45.5 ps; at every tree pin at SS: 0 of 42,059 pins over, worst 57.9 ps at `u_slice0/clkbuf_leaf_36_clk_root_regs/A` | sign-off; `make flat-timing`, run 49 |
 | Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 49 |
 | Full-load power (estimate) | | 72.79 mW at TT: 56.59 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 118.00 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 49 |
