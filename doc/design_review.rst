@@ -318,15 +318,17 @@ DR-44  medium    The tree stages size the tree on a          Fixed. The tree is 
                                                              49).
 DR-45  medium    A repeater in front of part of a net's      Fixed in the flow. The global route         Runs 44 to 46 and 48; make
                  loads delays them against the rest. One in  stage's clock session repeats only whole    flat-timing in run 49
-                 the slice's ingress tree put 35 ps between  nets, the slices are balanced at the tree
-                 fabric registers, whose port budget leaves  stage alone, and the partial repeaters of
-                 little room: global route missed setup by   the top's macro tree go in at the tree
-                 18.4 ps and hold by 10.6 ps on the fabric   stage, where the macro balance follows
-                 inputs (run 44). Delay cells in front of    them. Flat setup and hold are met at every
-                 one slice's clock pin after the tree was    corner in every mode (run 49).
-                 sized made the top's hold repair put HB4
-                 cells on that slice's fabric inputs, and
-                 flat setup missed by 48.1 ps (run 46).
+                 the slice's ingress tree put 35 ps between  nets, and the slices are balanced at the
+                 fabric registers, whose port budget leaves  tree stage alone. The one partial repeater
+                 little room: global route missed setup by   of the top's macro tree in run 48 went in
+                 18.4 ps and hold by 10.6 ps on the fabric   after the tree stage's balance, in front
+                 inputs (run 44). Delay cells in front of    of the branch to slice 3 and the expected
+                 one slice's clock pin after the tree was    RAM: the routed top clocks slice 3 11.3 to
+                 sized made the top's hold repair put HB4    21.4 ps after the other slices and the
+                 cells on that slice's fabric inputs, and    expected RAM 25.2 ps after the register
+                 flat setup missed by 48.1 ps (run 46).      mean, where the balance aims at 50 ps.
+                                                             Flat setup and hold are met at every
+                                                             corner in every mode (run 49).
 DR-46  medium    The clock session of global route put a     Fixed. The top's global route stage brings  Trials and global route of
                  repeater in front of a whole net whose one  the port registers inside 30 ps before to   run 48; sign-off clocks of
                  slow pin read 42.4 ps and whose driver      25 ps after the mean on the route's         run 49

@@ -452,8 +452,11 @@ fanout violation. Its 108 port registers lie within 28.1 ps of the register
 mean at SS, against 50 ps. Flat timing across both levels meets setup and
 hold at SS, TT and FF in every mode, and no clock-tree pin of either level
 is over 60 ps at SS (worst 57.9 ps, inside the slices). The top's clock
-latency at SS is 660.6 ps at its register mean, and the trace RAMs are
-balanced 50 ps after that mean at the tree stage. Full-load power is
+latency at SS is 660.6 ps at its register mean. The trace RAMs are
+balanced 50 ps after that mean at the tree stage; once routed, the received
+RAM is clocked 45.5 ps after it, the defect RAM 27.6 ps and the expected RAM
+25.2 ps, behind a repeater that went in after the balance (design review
+DR-45). Full-load power is
 118.00 mW in the sign-off, 56.53 mW of it in standard cells, and the top's
 static drop is 0.91% of ``VDD`` (run 49).
 

@@ -342,9 +342,12 @@ detailed_placement
 # pass); the clock session of global route repeats whole nets alone. The
 # macro tree's nets (those that clock only RAMs and slices, through buffers
 # and gates) get repeaters in front of their slow loads on the M3 estimate
-# here. Such a repeater delays its RAM or slice by about one buffer, inside
-# the 15 ps of tolerance of the balance above for the RAMs, and the slices
-# stand 15 ps or more before their target in the balance of this stage.
+# here. Such a repeater delays the RAMs and slices behind it against the
+# balance above by about one buffer: in run 48 the one repeater went in
+# front of the branch to slice 3 and the expected RAM, and the routed top
+# clocked slice 3 11.3 to 21.4 ps after the other slices and the expected
+# RAM 25.2 ps after the register mean, where the balance aims at 50 ps;
+# flat timing and the sign-off met both (run 49).
 proc macro_only {net {depth 0}} {
   if {$net eq "NULL" || $depth > 40} {
     return 0
