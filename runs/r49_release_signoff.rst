@@ -100,3 +100,11 @@ Wall time of ``make signoff``: 94.5 min (22:33 to 00:08), ending
 ``signoff: 10 passed, 1 failed`` with ``signoff_top`` listed, since the step
 counts OPEN as failed. The self-tests' own FAIL lines in the log are those
 of the bad cases, which each check must fail.
+
+Commit 642f70f then corrected a comment in the top's tree script, which the
+stage stamps count as a change. The top's stages from the tree stage on ran
+again at that commit in the same folder, at 8 threads (tree 418 s, global
+route 616 s, detailed route 985 s, ECO 938 s): every database from the tree
+stage to the final layout, the final netlist and the final DEF came out
+byte for byte as in run 48, so the sign-off and own checks of this run
+stand for that commit.

@@ -4,7 +4,7 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 ![Top level after routing (run 48)](doc/images/oht_top_final.png)
 
-**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit 651a0af ran the sign-off and the project's own checks on the slice of run 45 and the top of run 48 (run 49, record `runs/r49_release_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). Neither level of this release was built from an empty build folder: the slice's stages from scan insertion on ran in run 45 on run 41's synthesis, the top was built from synthesis in run 46 and from its tree stage on in run 48, all in one release folder, and `make signoff` found every stage up to date. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
+**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit 651a0af ran the sign-off and the project's own checks on the slice of run 45 and the top of run 48 (run 49, record `runs/r49_release_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). Neither level of this release was built from an empty build folder: the slice's stages from scan insertion on ran in run 45 on run 41's synthesis, the top was built from synthesis in run 46 and from its tree stage on in run 48, all in one release folder, and `make signoff` found every stage up to date; after a comment in the top's tree script was corrected (commit 642f70f), the top's stages from the tree stage on ran again in that folder and gave the same databases, netlist and DEF byte for byte. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
 ## Targets and measured results
 
