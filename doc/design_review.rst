@@ -24,9 +24,9 @@ DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
 them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
 rebuild of runs 40 and 41, DR-44 and DR-45 in the flat timing of run 43
-and the tree rebuilds of runs 44 to 47, and DR-46 and DR-47 in the top's
-rebuild of run 48. Each finding
-is listed below with its failing case, its severity, the fix or the reason
+and the tree rebuilds of runs 44 to 47, DR-46 and DR-47 in the top's
+rebuild of run 48, and DR-48 and DR-49 in the slice's tree trial of run
+51. Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -343,6 +343,20 @@ DR-47  low       The top's ECO met the received RAM's        Fixed. The top's EC
                  margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
                  then took 1.1 ps from the gate enable: the  which borrows.
                  final top missed setup by 1.1 ps (run 48).
+DR-48  low       Every clock path of the slice carries at    Open. A tree-stage step that takes out the  Run 51
+                 least 40 ps of delay buffers more than its  balancing delay common to every clock path
+                 slowest branch needs: the routed slice's    cut the routed slice to 391.7 ps, with
+                 registers stand at 441.2 ps mean at SS,     setup and hold met and the slice signed
+                 and without their delay buffers they would  off (run 51). It enters the flow with the
+                 reach at most 386.8 ps (run 51).            next rebuild of both levels, since the top
+                                                             balances its tree to the slice's latency.
+DR-49  low       The tree stage's slew repair, run on the    None needed in the flow: its slew repair    Run 51, passes a and b
+                 clock port's net after the port's buffer    never runs on that net once the port's
+                 is in, splits that net again in every       buffer is in, and the global route stage
+                 round, in series: five split buffers took   sizes and repeats the port's net. Listed
+                 the register mean from 434.4 to 523.6 ps    so that no later step runs the repair
+                 although 24 ps of delay buffers had been    there.
+                 taken out (run 51, pass a).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

@@ -7,7 +7,7 @@ THREADS 8 unless the record says otherwise. The table gives the last stage
 that each run reached and its figures at that stage. Slack is at the SS
 corner in the func mode, with ideal clocks before the clock tree. Hold is
 given once the tree exists. Area is the standard-cell area without taps.
-Runs 1 to 33 are of 2026-12-25 and the later runs of 2026-12-26. Runs 1 to 4 and 6 are at WINDOW 4, the others
+Runs 1 to 33 are of 2026-12-25, runs 34 to 49 of 2026-12-26 and the later runs of 2026-12-27. Runs 1 to 4 and 6 are at WINDOW 4, the others
 at WINDOW 3.
 
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
@@ -59,6 +59,8 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 47  both   sign-off steps         n/a       n/a        n/a        n/a       n/a    n/a         r47_tree_slew_signoff
 48  top    GDS                    0.0       0.0        +5.2       0         0      1999.6      r48_top_port_balance
 49  both   make signoff           0.0       0.0        +4.6       0         0      n/a         r49_release_signoff
+50  both   make signoff, empty    0.0       0.0        +4.6       0         0      n/a         r50_clean_signoff
+51  slice  tree trial, sign-off   +5.2      0.0        +5.1       0         0      5263.3      r51_slice_tree_latency
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

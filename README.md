@@ -4,33 +4,33 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 ![Top level after routing (run 48)](doc/images/oht_top_final.png)
 
-**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit 651a0af ran the sign-off and the project's own checks on the slice of run 45 and the top of run 48 (run 49, record `runs/r49_release_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). Neither level of this release was built from an empty build folder: the slice's stages from scan insertion on ran in run 45 on run 41's synthesis, the top was built from synthesis in run 46 and from its tree stage on in run 48, all in one release folder, and `make signoff` found every stage up to date; after a comment in the top's tree script was corrected (commit 642f70f), the top's stages from the tree stage on ran again in that folder and gave the same databases, netlist and DEF byte for byte. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
+**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit ec414c7, in a fresh clone with an empty build folder, built both levels from synthesis and ran the sign-off and the project's own checks in 3 h 49 min (run 50, record `runs/r50_clean_signoff.rst`). It gave the slice of run 45 and the top of run 48 byte for byte, and every sign-off figure of run 49. The slice is **SIGNOFF PASS**. The top is **SIGNOFF OPEN** with only its die-area goal open (design review DR-34). Each level passes 27 checks in that clone, where the lock check finds no locked copy beside the checkout and reads not applicable; in the working checkout it passes, and run 49 counted 28 at each level. `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
 ## Targets and measured results
 
-The table compares each target of the specification with the measured figure and the run that gave it. Slice figures come from run 45 and top figures from run 48, both signed off in run 49 and recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
+The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 50, `make signoff` at commit ec414c7 from an empty build folder, whose layouts are those of runs 45 (slice) and 48 (top) byte for byte; the sign-off's figures are recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.1 ps; top: no endpoint fails, worst register path +11.3 ps at the received trace RAM's gate enable (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 49 |
-| Hold at FF, every mode | 8 ps uncertainty | slice +4.8 ps; top +4.6 ps | sign-off, run 49 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.1 ps; top: no endpoint fails, worst register path +11.3 ps at the received trace RAM's gate enable (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 50 |
+| Hold at FF, every mode | 8 ps uncertainty | slice +4.8 ps; top +4.6 ps | sign-off, run 50 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
-| SLVT share of cells | at most 25% per level | slice 3.25%, top 2.00% | `make floorplan-final`, run 49 |
-| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.7% | run 45 |
-| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.4% (open, DR-34) | run 48 |
-| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 49 |
-| Clock slew | 60 ps | at the clock pins at TT: slice 27.7 ps, top 45.5 ps; at every tree pin at SS: 0 of 42,059 pins over, worst 57.9 ps at `u_slice0/clkbuf_leaf_36_clk_root_regs/A` | sign-off; `make flat-timing`, run 49 |
-| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 49 |
-| Full-load power (estimate) | | 72.79 mW at TT: 56.59 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 118.00 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 49 |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.4% (6.45 of 56.59 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 49 |
-| Quarter-load standard-cell power | at most 40% of full load | 34.0% (19.26 of 56.59 mW) | `make power-workloads`, run 49 |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 49 |
-| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +15.0 ps at SS, +10.9 ps at TT, +5.2 ps at FF | `make flat-timing`, run 49 |
-| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 49 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 49 |
-| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 49 |
-| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 49 |
+| SLVT share of cells | at most 25% per level | slice 3.25%, top 2.00% | `make floorplan-final`, run 50 |
+| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.7% | run 50 |
+| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.4% (open, DR-34) | run 50 |
+| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 50 |
+| Clock slew | 60 ps | at the clock pins at TT: slice 27.7 ps, top 45.5 ps; at every tree pin at SS: 0 of 42,059 pins over, worst 57.9 ps at `u_slice0/clkbuf_leaf_36_clk_root_regs/A` | sign-off; `make flat-timing`, run 50 |
+| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 50 |
+| Full-load power (estimate) | | 72.79 mW at TT: 56.59 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 118.00 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 50 |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.4% (6.45 of 56.59 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 50 |
+| Quarter-load standard-cell power | at most 40% of full load | 34.0% (19.26 of 56.59 mW) | `make power-workloads`, run 50 |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 50 |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +15.0 ps at SS, +10.9 ps at TT, +5.2 ps at FF | `make flat-timing`, run 50 |
+| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 50 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 50 |
+| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 50 |
+| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 50 |
 
 The die of the slice holds 5,262.5 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,999.6 um2 of cells and 7,125.1 um2 of macros take 26.4% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
 
@@ -99,6 +99,8 @@ The item below is open after the release run. It stands in the sign-off's pendin
 |---|---|
 | Top utilisation and die | 26.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
 
-The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43 and 49 set `BUILD_DIR` to the folder's own path.
+The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
+
+The slice's clock tree carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs: its registers stand at 441.2 ps mean at SS (design review DR-48). A tree-stage step that takes out the delay common to every path cut the routed slice to 391.7 ps with setup, hold and the slice's sign-off met (run 51, a trial of the slice). It is not in this release's flow, since it changes both levels. It changes neither the slice's 3,277 hold buffers nor its utilisation of 48.7% against the plan's 48%.
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
