@@ -101,6 +101,6 @@ The item below is open after the release run. It stands in the sign-off's pendin
 
 The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The slice's clock tree carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs: its registers stand at 441.2 ps mean at SS (design review DR-48). A tree-stage step that takes out the delay common to every path cut the routed slice to 391.7 ps with setup, hold and the slice's sign-off met (run 51, a trial of the slice). It is not in this release's flow, since it changes both levels. It changes neither the slice's 3,277 hold buffers nor its utilisation of 48.7% against the plan's 48%.
+The slice's clock tree carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs: its registers stand at 441.2 ps mean at SS (design review DR-48). A tree-stage step that takes out the delay common to every path cut the routed slice to 391.7 ps with setup, hold and the slice's sign-off met (run 51, a trial of the slice). It is not in this release's flow: built through both levels (run 52), it took the top's mean latency from 660.6 to 612.5 ps and 424 hold buffers out of the top, but flat timing then missed setup at SS by 3.2 ps on slice 3's ingress gate enable, behind a second hold-mend delay cell that the top's tree stage put on the port's net. It changes neither the slice's 3,277 hold buffers nor its utilisation of 48.7% against the plan's 48%.
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
