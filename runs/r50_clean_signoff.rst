@@ -52,10 +52,10 @@ Self-tests                      pass: each own check failed on its bad case (247
 ==============================  ==========================================================
 
 Both sign-offs read ``lock`` as not applicable: the lock check compares
-the limits with a locked copy beside the checkout, which a clone elsewhere
-does not have (``there is no ../shared/lock, so nothing was compared``).
-``signoff lock`` in the working checkout passes (0 of 2 locked files are
-missing or changed). Run 49 therefore counted 28 passed checks at each
+the limits with a locked copy kept outside the repository, next to the
+working checkout, which a clone elsewhere does not have, so nothing was
+compared. ``signoff lock`` in the working checkout passes (0 of 2 locked
+files are missing or changed). Run 49 therefore counted 28 passed checks at each
 level where this run counts 27.
 
 Top sign-off::
