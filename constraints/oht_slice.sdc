@@ -76,9 +76,8 @@ set_input_delay {*}$outside -max $fabric_budget [get_ports {fab_tvalid fab_tdata
 # Placed in the top, the slice sees the fabric word earlier than a zero
 # minimum allows, because the top's clock tree adds its own early and late
 # spread. Flat timing of runs 16 and 26 puts the data up to 13.8, 20.7 and
-# 38.0 ps early at FF, TT and SS, and the valid up to 10.6 ps. A sign-off
-# session takes its corner's figure; the flow, which repairs hold at FF,
-# takes the fast one.
+# 38.0 ps early at FF, TT and SS. A sign-off session takes its corner's
+# figure; the flow, which repairs hold at FF, takes the fast one.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set fabric_corner $::env(SIGNOFF_CORNER)
 } else {
@@ -86,7 +85,12 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 }
 set fabric_hold [dict get {FF -14 TT -21 SS -38} $fabric_corner]
 set_input_delay {*}$outside -min $fabric_hold [get_ports {fab_tdata[*]}]
-set_input_delay {*}$outside -min -11 [get_ports fab_tvalid]
+
+# The top puts no delay cell on the valid, whose path to the ingress gate
+# enable has no setup to spare, so the slice meets that hold itself behind
+# the fork to the gate. Without the top's cell the valid reached the slices
+# of run 50 up to 61.2 and 76.2 ps before their register mean at FF and SS.
+set_input_delay {*}$outside -min [dict get {FF -62 TT -70 SS -78} $fabric_corner] [get_ports fab_tvalid]
 
 # ----------------------------------------------------------------------------
 # Backward indication

@@ -25,8 +25,10 @@ them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
 rebuild of runs 40 and 41, DR-44 and DR-45 in the flat timing of run 43
 and the tree rebuilds of runs 44 to 47, DR-46 and DR-47 in the top's
-rebuild of run 48, and DR-48 and DR-49 in the slice's tree trial of run
-51. Each finding is listed below with its failing case, its severity, the fix or the reason
+rebuild of run 48, DR-48 and DR-49 in the slice's tree trial of run
+51, and DR-50 to DR-56 in the cases worked through the plan of release 1.4,
+the hold-buffer count of run 53, the slice trials of run 54 and the top's
+hand-off views. Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -343,13 +345,16 @@ DR-47  low       The top's ECO met the received RAM's        Fixed. The top's EC
                  margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
                  then took 1.1 ps from the gate enable: the  which borrows.
                  final top missed setup by 1.1 ps (run 48).
-DR-48  low       Every clock path of the slice carries at    Open. A tree-stage step that takes out the  Run 51
-                 least 40 ps of delay buffers more than its  balancing delay common to every clock path
-                 slowest branch needs: the routed slice's    cut the routed slice to 391.7 ps, with
-                 registers stand at 441.2 ps mean at SS,     setup and hold met and the slice signed
-                 and without their delay buffers they would  off (run 51). It enters the flow with the
-                 reach at most 386.8 ps (run 51).            next rebuild of both levels, since the top
-                                                             balances its tree to the slice's latency.
+DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54 and 55
+                 least 40 ps of delay buffers more than its  the balancing delay common to every clock
+                 slowest branch needs: the routed slice's    path out (trim_clock_delay), which cut a
+                 registers stand at 441.2 ps mean at SS,     slice without spares to 391.7 ps (run 51).
+                 and without their delay buffers they would  With the spare cells and the stepped
+                 reach at most 386.8 ps (run 51).            outline it takes 48.2 ps at the tree
+                                                             stage, and the global route stage's clock
+                                                             session brings the routed slice back to
+                                                             430.5 ps (run 54, pass d). The top on it
+                                                             stands at 679.5 ps against 660.6 (run 55).
 DR-49  low       The tree stage's slew repair, run on the    None needed in the flow: its slew repair    Run 51, passes a and b
                  clock port's net after the port's buffer    never runs on that net once the port's
                  is in, splits that net again in every       buffer is in, and the global route stage
@@ -357,6 +362,70 @@ DR-49  low       The tree stage's slew repair, run on the    None needed in the 
                  the register mean from 434.4 to 523.6 ps    so that no later step runs the repair
                  although 24 ps of delay buffers had been    there.
                  taken out (run 51, pass a).
+DR-50  low       A narrower slice, which square steps of     Fixed. The slice keeps its 114.48 um width  Runs 54 and 55
+                 2.16 um would give below 48.5%, would take  and grows only from north to south
+                 one of the top's 11 bump columns, and with  (SLICE_OUTLINE_STEPS), to 114.48 x 116.64
+                 it the top's IR share with every clock      um, 13,353 um2 against the goal of 13,550
+                 gate open, 1.557% of its 1.6% in run 50.    um2. The top keeps its width, its bump
+                                                             columns and its height of 167.94 um, since
+                                                             the slice row and the defect RAM above it
+                                                             still fit under the trace RAMs.
+DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure. A step of one side      Run 54, passes d and e
+                 hold 48% within half a point: one step on   moves it by about 0.9 points, and the
+                 both sides moves the slice's utilisation    outline steps only where the square leaves
+                 by about 1.9 points, and run 50's 114.48    the utilisation outside 47.5% to 48.5%.
+                 um square gave 48.7%, which the spare       With the spare cells the square stood at
+                 cells then raise by about one point.        48.9% after the tree stage (run 54, pass
+                                                             e), and one step gives 46.9% once routed
+                                                             (pass d), which is outside the band on the
+                                                             other side: no outline of these steps
+                                                             holds 48% within half a point.
+DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at the top puts a cell on  Runs 54 and 55; flat timing
+                 enable's setup through the slice's view,    a slice's fab*_tvalid net or on the port's  not yet run on them
+                 which flat timing showed 3.2 ps             net in front of its input buffer: both are
+                 optimistic, and put a second delay cell on  marked not to be touched and the hold
+                 fab3_tvalid for that enable's hold: flat    mends skip them. The slice's constraints
+                 setup at SS then missed by 3.2 ps (run      give the valid the arrival that run 50's
+                 52).                                        top gives it without its delay cell, 61.2
+                                                             ps before the register mean at FF and 76.2
+                                                             ps at SS, so the slice meets that hold
+                                                             behind its fork to the ingress gate: one
+                                                             HB4 on the register's branch and none on
+                                                             the gate's (run 54).
+DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53 and 54
+                 the hold-buffer totals. Of the slice's      above the stated one: the uncredited early
+                 3,277 hold buffers, 1,493 sit on scan       and late spread below the last shared
+                 links between branches and 1,112 on input   clock pin, the fabric's minimum input
+                 ports; of the top's 2,121, 1,610 sit on     delay and the slice views' hold give 2,686
+                 the fabric bits in front of the slices      and 1,882 buffers, against 2,180 and
+                 (run 53).                                   1,150. Run 27's branch order cleared the
+                                                             scan class but broke the route (run 29).
+                                                             Moving hold repair from the tree stage to
+                                                             global route inserted as many buffers (run
+                                                             54, pass c).
+DR-54  low       Spare flops clocked from the clock port's   Fixed. Each spare flop takes the clock net  Run 54
+                 net spread the ungated branch over the      of the nearest register.
+                 whole slice, and the builder's balance put
+                 every register 35 ps later before the
+                 tree's common delay was taken out (run 54,
+                 pass a).
+DR-55  low       A row of spare groups 9.7 um above the      Fixed. Spare groups keep 15 um clear of     Run 54
+                 slice's south edge crossed the rows that    the south edge at both levels.
+                 hold the fabric's input buffers, hold
+                 cells and ingress registers, which moved
+                 up to 9.45 um from the edge against 6.21
+                 um, and the fabric paths missed setup by
+                 up to 16.9 ps after the ECO (run 54, pass
+                 c).
+DR-56  low       write_timing_model ranks the clock pins by  Fixed in the hand-off views. Each clock     make handoff on runs 43 and
+                 their whole latency, a slice view's own     tree path of a view is written again with   50
+                 clock tree path included, but writes only   the whole latency that
+                 the arrival at the pin that it picked. The  report_clock_latency gives, without
+                 top's views then gave a minimum clk tree    derates. The views of run 43's top read
+                 path out of corner order where a slice's    608.2, 464.2 and 382.0 ps at SS, TT and FF
+                 registers were the earliest (runs 32 and    for the minimum, against 237.1, 179.4 and
+                 43).                                        146.5 ps before. Run 50's top never hit
+                                                             the fault.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

@@ -206,8 +206,8 @@ which chip-level timing reads.
 Figure                                         SS         TT         FF         Run
 =============================================  =========  =========  =========  ======================
 ``clk`` mean arrival, top registers            682.5 ps   512.3 ps   416.7 ps   sign-off of run 32
-``clk`` tree path in the top's views, min      213.0 ps   174.5 ps   360.7 ps   ``make handoff``, 32
-``clk`` tree path in the top's views, max      820.6 ps   601.8 ps   482.5 ps   ``make handoff``, 32
+``clk`` tree path in the top's views, min      567.1 ps   424.3 ps   342.3 ps   ``make handoff``, 50
+``clk`` tree path in the top's views, max      871.3 ps   620.3 ps   486.6 ps   ``make handoff``, 50
 ``clk`` skew at the top's 108 port registers   44.0 ps    38.0 ps    34.0 ps    sign-off of run 32
 ``pclk`` mean arrival, top registers           71.8 ps    52.5 ps    41.9 ps    sign-off of run 32
 ``pclk`` skew at the 82 port registers         0.9 ps     0.9 ps     1.0 ps     sign-off of run 32
@@ -217,11 +217,18 @@ registers
 =============================================  =========  =========  =========  ======================
 
 Each tree path is the lesser of the rising and falling minimums, or the
-greater of the maximums. The minimum paths of run 32 are out of order
-across the corners. The minimum at FF lies above that at TT, and at TT the
-rising path is 447.2 ps where the falling one is 174.5 ps. The cause has
-not been found, so chip-level hold timing should not rest on the minimum
-tree paths of these views.
+greater of the maximums, and leaves out the derates. It runs to the
+earliest or latest register of the whole block, the slices' registers
+included. OpenSTA's ``write_timing_model`` picks that register by its whole
+latency but writes only the arrival at its pin, so where a slice's register
+is picked, the path lacks the slice's own tree. The minimum paths of run 43
+were 371.1 ps short at SS for that reason (237.1 ps for 608.2 ps). Those of
+run 32 (213.0, 174.5 and 360.7 ps) fit a slice's pin at SS and TT and a top
+register at FF, though they were not read again. The hand-off script therefore
+writes each path again with the whole latency, as
+``report_clock_latency -include_internal_latency`` gives it. In run 50 the
+top's own registers are the earliest and the latest at every corner, so its
+views are the same with and without this step.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
 clock slew at the register clock pins is at most 43.6 ps in the top and 28.7
@@ -352,6 +359,44 @@ counted in ``DROP_INIT`` while BIST and the following initialisation run.
 Memory contents after BIST are undefined, so the windows, counters, traces
 and defect words restart empty.
 
+8.3 Spare Cells
+---------------
+
+Both levels carry groups of spare cells for metal-only changes. Each group
+holds the cells below, all LVT, with every input tied to the group's own
+tie-low cell and every output open. The kit has no two-input multiplexer,
+so an AO22 with one of the group's inverters serves as one.
+
+=============================  ==========================  ===========================
+Instance                       Cell                        Inputs
+=============================  ==========================  ===========================
+``spare_N_inv0``, ``_inv1``    ``INVx2_ASAP7_75t_L``       ``spare_N_low``
+``spare_N_buf0``, ``_buf1``    ``BUFx2_ASAP7_75t_L``       ``spare_N_low``
+``spare_N_nand0``, ``_nand1``  ``NAND2x1_ASAP7_75t_L``     ``spare_N_low``
+``spare_N_nor0``, ``_nor1``    ``NOR2x1_ASAP7_75t_L``      ``spare_N_low``
+``spare_N_aoi``                ``AOI21x1_ASAP7_75t_L``     ``spare_N_low``
+``spare_N_mux``                ``AO22x1_ASAP7_75t_L``      ``spare_N_low``
+``spare_N_flop``               ``SDFHx1_ASAP7_75t_L``      ``spare_N_low``, ``CLK`` on
+                                                           the nearest register's clock
+``spare_N_tielo``              ``TIELOx1_ASAP7_75t_L``     drives ``spare_N_low``
+=============================  ==========================  ===========================
+
+A group takes 1.27 um2. The groups stand on a square grid over the core,
+at least 2 um from a macro, a slice or a keep-out and 15 um from the south
+edge, where the fabric's input buffers and registers lie. The grid is as
+fine as needed for about 1% of the level's cell area. The gates and the tie
+cells are marked not to be touched. The flip-flops are not, so that the
+clock tree reaches them, and they lie on no scan chain. The scan check
+passes a spare flip-flop off the chains only while its output drives
+nothing.
+
+=====  ======  ===========  =====================================
+Level  Groups  Pitch (um)   Run
+=====  ======  ===========  =====================================
+Slice  45      15.1         run 54, pass f
+Top    16      37.2         run 55
+=====  ======  ===========  =====================================
+
 9 Power
 =======
 
@@ -427,10 +472,18 @@ top with the slice's timing views, each ``func`` file gave the setup slack
 of the sign-off at its corner. This reading has not been repeated on runs 30
 and 32, whose sign-off gives +5.9, +111.4 and +161.2 ps for the slice and
 -23.3, +127.6 and +157.0 ps for the top at SS, TT and FF. In the views of
-runs 30 and 32 every delay and transition table is ordered fast, typical,
-slow, except the top's minimum ``clk`` tree path (section 5.2). The top's
-clock-to-output at ``pready`` is 193, 137 and 106 ps at SS, TT and FF, at the
-smallest load of 2.88 fF.
+run 50 every delay, transition and clock tree path is ordered fast,
+typical, slow, and so is every hold check on ``clk``. A check is the data
+path inside less the clock tree, plus the register's own setup or hold
+time, so it follows the longer of the two paths. The setup checks on
+``clk`` inputs where the tree is longer, and the hold checks on the APB
+inputs, where the data path is, fall as the corner slows. Where the two
+paths are almost equal, the check is in no order. This holds for the top's
+``presetn`` setup when falling (-14.8, -16.4 and -14.6 ps) and the slice's
+setup at ``ev_tready``, ``tti_tready`` and 13 of the 128 ``tim_defect``
+checks, each within 6 ps across the corners. The top's clock-to-output at
+``pready`` is 188, 135 and 104 ps at SS, TT and FF, at the smallest load of
+2.88 fF.
 
 11 Open Items
 =============
@@ -462,5 +515,5 @@ static drop is 0.91% of ``VDD`` (run 49).
 
 The gate-level runs pass, 24 of 24 at each level, and the mutant check
 passes at both levels (sign-off of run 49). The bench test ``bist_defect``
-passes on the RTL since the fix of design review DR-35 and is run by hand,
-because the sign-off takes at most twelve bench runs.
+passes on the RTL since the fix of design review DR-35. The sign-off takes
+at most twelve bench runs, so it runs in the landing tests instead.

@@ -345,8 +345,8 @@ below, or the order is stated to be free. The last column of each table names
 the testbench run that checks the outcome. Where the two requests can meet in
 one cycle, that run makes them meet in exactly that cycle, either with cells
 in every cycle or with a sweep of one request over the cycles around the
-other. The test ``bist_defect`` is not among the twelve runs, since the
-sign-off takes at most twelve, and is run by hand.
+other. The test ``bist_defect`` is not among the sign-off's runs, which are
+at most twelve, and runs on the RTL in the landing tests.
 
 8.1 Registers, Counters and Defect Words
 ----------------------------------------

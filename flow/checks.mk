@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Four-state reset, scan shift and SLVT share checks
+# checks.mk  Four-state reset, scan shift, SLVT share and bench checks
 # ============================================================================
 
 CHECKS_BUILD    := $(BUILD_DIR)/checks
@@ -42,7 +42,8 @@ scan-shift:
 	@CELL_LIBS="$(LIBS_TT)" OUT=$(CHECKS_BUILD)/scan_$(LEVEL) \
 	  scripts/scan_shift.sh $(LEVEL) $(NETLIST) $(SLICE_NETLIST)
 
-# The check must reject a chain whose flop has its scan enable tied low
+# The check must reject a chain whose flop has its scan enable tied low,
+# and a spare flop off the chains that drives logic
 scan-shift-selftest:
 	@mkdir -p $(CHECKS_BUILD)
 	@if CELL_LIBS="$(LIBS_TT)" OUT=$(CHECKS_BUILD)/scan_selftest \
@@ -53,6 +54,14 @@ scan-shift-selftest:
 	@grep "^SCAN FAIL  1 of 8 chains do not shift the pattern" $(CHECKS_BUILD)/scan_shift_selftest.log \
 	  || { tail -n 5 $(CHECKS_BUILD)/scan_shift_selftest.log; echo "scan-shift failed for another reason"; exit 1; }
 	@echo "scan-shift rejects a chain with a scan enable tied low, as it must"
+	@if CELL_LIBS="$(LIBS_TT)" OUT=$(CHECKS_BUILD)/scan_spare_selftest \
+	    scripts/scan_shift.sh slice tests/cases/scan_slice_spare_in_use.v \
+	    > $(CHECKS_BUILD)/scan_spare_selftest.log 2>&1; then \
+	  echo "scan-shift passed a spare flop that drives logic"; exit 1; \
+	fi
+	@grep "^SCAN FAIL  oht_slice has 1 scan flops on no chain, for example spare_1_flop$$" $(CHECKS_BUILD)/scan_spare_selftest.log \
+	  || { tail -n 5 $(CHECKS_BUILD)/scan_spare_selftest.log; echo "scan-shift failed for another reason"; exit 1; }
+	@echo "scan-shift passes an idle spare flop and rejects one that drives logic, as it must"
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -78,3 +87,50 @@ vt-share-selftest:
 	@grep "^VT FAIL  vt_share_slvt_heavy SLVT 37.50% of 8 cells" $(CHECKS_BUILD)/vt_share_selftest.log \
 	  || { tail -n 5 $(CHECKS_BUILD)/vt_share_selftest.log; echo "vt-share failed for another reason"; exit 1; }
 	@echo "vt-share rejects a netlist with 37.5% SLVT, as it must"
+
+# ----------------------------------------------------------------------------
+# Bench test outside the sign-off's runs
+# ----------------------------------------------------------------------------
+
+# The sign-off takes at most twelve bench runs, so bist_defect runs here, on
+# the RTL with the sign-off's Verilator options and plusargs. The clock gate
+# cell gets a latch model, since the kit's Verilog model relies on timing
+# checks that Verilator drops. The C++ is built without optimisation: at -O1
+# the bench takes over six minutes to build, and the run then 30 seconds.
+BENCH_TEST      ?= bist_defect
+BENCH_BUILD     := $(CHECKS_BUILD)/bench_$(BENCH_TEST)
+BENCH_DESIGN    := designs/oht_top.json
+BENCH_MODELS    := $(wildcard model/macros/*.sv)
+BENCH_FIELDS    := d = json.load(open(sys.argv[1])); \
+                   print(d["bench"]["top"], "%g" % d["clocks"][0]["period_ns"], *d["files"], *d["bench"]["files"])
+
+.PHONY: bench-bist-defect
+
+bench-bist-defect:
+	@rm -rf $(BENCH_BUILD) && mkdir -p $(BENCH_BUILD)
+	@printf '%s\n' 'module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+	  '  logic enable_latched;' '  always_latch if (!CLK) enable_latched = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latched;' 'endmodule' > $(BENCH_BUILD)/cells.v
+	@set -- $$(python3 -c 'import json, sys; $(BENCH_FIELDS)' $(BENCH_DESIGN)); \
+	[ $$# -gt 2 ] || { echo "TEST FAIL  cannot read $(BENCH_DESIGN)"; exit 1; }; \
+	top=$$1; period=$$2; shift 2; files="$$*"; \
+	for file in $$files $(BENCH_MODELS); do \
+	  [ -f $$file ] || { echo "TEST FAIL  source $$file is missing"; exit 1; }; \
+	done; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -j $(THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 --Mdir $(BENCH_BUILD)/obj -o bench \
+	  --top-module $$top $(BENCH_BUILD)/cells.v $(BENCH_MODELS) $$files > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BUILD)/build.log; echo "TEST FAIL  Verilator could not build the bench (log $(BENCH_BUILD)/build.log)"; exit 1; }; \
+	timeout 600 prlimit --stack=1000000000 $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$(BENCH_TEST) +period_ns=$$period \
+	  > $(BENCH_BUILD)/run.log 2>&1; \
+	status=$$?; \
+	grep -E "^$(BENCH_TEST): |^FIGURE |BENCH|%Error|%Fatal|Assertion failed" $(BENCH_BUILD)/run.log | head -n 20; \
+	[ $$status -eq 0 ] || { echo "TEST FAIL  $(BENCH_TEST) stopped with exit $$status (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
+	! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" $(BENCH_BUILD)/run.log \
+	  || { echo "TEST FAIL  $(BENCH_TEST) reported an error (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
+	grep -qE "^$(BENCH_TEST): [0-9]+ check words" $(BENCH_BUILD)/run.log \
+	  || { echo "TEST FAIL  $(BENCH_TEST) printed no summary (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
+	[ "$$(grep -vE '^(- |$$)' $(BENCH_BUILD)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "TEST FAIL  the last line of $(BENCH_TEST) is not BENCH PASS (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
+	echo "TEST PASS  $(BENCH_TEST) on the RTL"

@@ -31,6 +31,12 @@ SIGNOFF_MODE      ?= func
 # and repair, which add about 15% to the scan netlist's cell area.
 SLICE_UTILIZATION := 48
 SLICE_GROWTH      := 1.15
+
+# The north to south side grows in steps of 2.16 um only where the square
+# leaves the utilisation outside 47.5% to 48.5%. With the spare cells the
+# square stood at 48.9% after the tree stage already, and one step gave
+# 46.9% once routed (run 54).
+SLICE_OUTLINE_STEPS := 1
 SLICE_KEEPOUT     := 10.0
 SLICE_MAX_LAYER   := M5
 SLICE_SUPPLY_PIN  := M6
@@ -49,7 +55,7 @@ SLICE_ENV = DESIGN=oht_slice LEVEL=slice LEVEL_BUILD=$(SLICE_BUILD) \
             RTL_FILES="$(SLICE_RTL)" BLACKBOX_LIBS="$(SLICE_MACRO_LIBS)" \
             MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
             SDC_FILES="$(SLICE_SDC)" SIGNOFF_MODE=$(SIGNOFF_MODE) \
-            UTILIZATION=$(SLICE_UTILIZATION) GROWTH=$(SLICE_GROWTH) \
+            UTILIZATION=$(SLICE_UTILIZATION) GROWTH=$(SLICE_GROWTH) OUTLINE_STEPS=$(SLICE_OUTLINE_STEPS) \
             KEEPOUT=$(SLICE_KEEPOUT) MAX_LAYER=$(SLICE_MAX_LAYER) \
             SUPPLY_PIN_LAYER=$(SLICE_SUPPLY_PIN) PLACE_DENSITY=$(SLICE_DENSITY) \
             FLOORPLAN_TCL=$(SCRIPTS)/floorplan_slice.tcl PDN_TCL=$(SCRIPTS)/pdn_slice.tcl

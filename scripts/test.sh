@@ -9,7 +9,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-OUT=build/test
+BUILD=${BUILD_DIR:-build}
+OUT=$BUILD/test
 mkdir -p "$OUT"
 
 passed=0
@@ -47,13 +48,14 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants, coverage
+# Function: lock, design, bench, mutants, coverage, bist_defect
 # ----------------------------------------------------------------------------
 
 step slice_function signoff_step "$OUT/slice_function" run signoff/oht_slice.toml -j "$THREADS" \
-  --only lock,design,bench,coverage --out build/signoff/ci_slice_function
+  --only lock,design,bench,coverage --out "$BUILD/signoff/ci_slice_function"
 step top_function signoff_step "$OUT/top_function" run signoff/oht_top.toml -j "$THREADS" \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
+  --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci_top_function"
+step bist_defect make THREADS="$THREADS" bench-bist-defect
 
 # ----------------------------------------------------------------------------
 # Flow through global placement of the slice with its floorplan and scan
@@ -68,9 +70,9 @@ step top_synth make THREADS="$THREADS" top-synth
 # ----------------------------------------------------------------------------
 
 step slice_early signoff_step "$OUT/slice_early" run signoff/oht_slice.toml -j "$THREADS" \
-  --early build/oht_slice/5_1_global.odb
+  --early "$BUILD/oht_slice/5_1_global.odb"
 step top_early signoff_step "$OUT/top_early" run signoff/oht_top.toml -j "$THREADS" \
-  --early build/oht_top/synth/oht_top.v
+  --early "$BUILD/oht_top/synth/oht_top.v"
 
 echo
 for name in "${failures[@]}"; do

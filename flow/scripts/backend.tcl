@@ -476,6 +476,156 @@ proc balance_root_branches {} {
   freeze_clock_gates
 }
 
+# ----------------------------------------------------------------------------
+# Common clock delay
+# ----------------------------------------------------------------------------
+
+# The builder's delay buffers and the branch balance left at least 40 ps of
+# delay buffers on every clock path of the slice (run 51). That delay moves
+# every register alike, so it adds latency and hold repair and buys no skew.
+# Each cut removes a whole delay buffer, and a buffer is cut only where every
+# register below it keeps the delay that the others keep.
+proc clock_delay_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] &&
+                [regexp {^(delaybuf_|clkdelay_)} [$inst getName]]}]
+}
+
+# The output that carries the clock on, or nothing for a sink
+proc clock_output {iterm} {
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" ? [$inst findITerm GCLK] : ""}]
+  }
+  if {[regexp {^(BUF|HB)} $master]} {
+    return [$inst findITerm Y]
+  }
+  return ""
+}
+
+# Delay that can leave every path below a net, with each buffer's own share.
+# The builder's dummy loads are no registers and set no bound.
+proc removable_clock_delay {net} {
+  set least ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [clock_output $iterm]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} {
+        set least 0.0
+      } else {
+        incr ::clock_dummy_loads
+      }
+      continue
+    }
+    set inst [$iterm getInst]
+    set own  0.0
+    if {[clock_delay_buffer $inst]} {
+      set own [expr {[mean_arrival [get_pins [pin_name $output]]] - [mean_arrival [get_pins [pin_name $iterm]]]}]
+    }
+    set removable [expr {$own + [removable_clock_delay [$output getNet]]}]
+    dict set ::clock_own_delay $inst $own
+    lappend ::clock_children($net) $inst
+    if {$least eq "" || $removable < $least} {
+      set least $removable
+    }
+  }
+  return [expr {$least eq "" ? 0.0 : $least}]
+}
+
+# Within a chain of single-load delay buffers, the one whose driver lies
+# nearest its loads is cut, so that the cut adds the least wire.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc chain_cut {inst} {
+  set best     $inst
+  set shortest ""
+  set current  $inst
+  while {1} {
+    set driver [[[$current findITerm A] getNet] getFirstOutput]
+    set loads {}
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "NULL" && [llength $loads] > 0} {
+      lassign [pin_point $driver] driver_x driver_y
+      set length 0
+      foreach load $loads {
+        lassign [pin_point $load] load_x load_y
+        incr length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      }
+      if {($shortest eq "" || $length < $shortest) && $current ni $::clock_cuts} {
+        set shortest $length
+        set best     $current
+      }
+    }
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![clock_delay_buffer $next] ||
+        ([dict exists $::clock_own_delay $next] && [dict get $::clock_own_delay $next] == 0)} break
+    set current $next
+  }
+  return $best
+}
+
+proc pick_clock_cuts {net budget tolerance} {
+  if {![info exists ::clock_children($net)]} return
+  foreach inst $::clock_children($net) {
+    set left $budget
+    set own  [dict get $::clock_own_delay $inst]
+    if {$own > 0 && $own <= $left + $tolerance} {
+      lappend ::clock_cuts [chain_cut $inst]
+      set left [expr {$left - $own}]
+    }
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    pick_clock_cuts [$output getNet] $left $tolerance
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] > 0} {
+    error "clock delay buffer [$inst getName] drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The margin stays as delay on the shortest path, and the tolerance lets a
+# buffer go that is slightly longer than the budget left.
+proc trim_clock_delay {margin tolerance} {
+  estimate_parasitics -placement
+  array unset ::clock_children
+  set ::clock_own_delay  [dict create]
+  set ::clock_cuts       {}
+  set ::clock_dummy_loads 0
+  set common [removable_clock_delay [[[ord::get_db_block] findBTerm clk] getNet]]
+  set budget [expr {$common - $margin}]
+  puts [format "common balancing delay %.1f ps on every clock path (%d dummy loads left out), %.1f ps taken out" \
+    $common $::clock_dummy_loads [expr {max($budget, 0.0)}]]
+  if {$budget <= 0} return
+  pick_clock_cuts [[[ord::get_db_block] findBTerm clk] getNet] $budget $tolerance
+  set ::clock_cuts [lsort -unique $::clock_cuts]
+  puts "[llength $::clock_cuts] delay buffers taken out: [lmap inst $::clock_cuts {$inst getName}]"
+  foreach inst $::clock_cuts {
+    remove_clock_buffer $inst
+  }
+  estimate_parasitics -placement
+}
+
 # Once the branches are balanced, repair must not size the clock gates.
 # Marking them as not to be touched also refused every buffer in front of
 # an enable pin (RSZ-3006), so their cells are barred from use instead, and

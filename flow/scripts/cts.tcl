@@ -146,6 +146,16 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 balance_root_branches
 estimate_parasitics -placement
+
+# The common delay goes once the branches are balanced. The port delays
+# count from the mean clock arrival, so the constraints are read again. The
+# port net's slew repair is not run again here, since it strung clock split
+# buffers in series on that net (run 51).
+trim_clock_delay 5.0 6.0
+detailed_placement
+estimate_parasitics -placement
+read_built_constraints
+set_max_transition -clock_path $clock_slew [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 allow_delay_cells
 repair_hold $hold_margin $setup_margin

@@ -431,7 +431,8 @@ proc mend_hold_endpoints {margin setup_margin} {
     set ends [lmap path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {$path pin}]
     set pins {}
     foreach pin $ends {
-      if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin} {
+      if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin &&
+          ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
         lappend pins $pin
       }
     }
@@ -465,6 +466,21 @@ proc mend_hold_endpoints {margin setup_margin} {
 # rows for the repeaters.
 repair_design -max_wire_length 60
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# The fabric valid reaches each slice's ingress gate enable, whose setup the
+# slice's view reads 3.2 ps optimistic against flat timing (run 52). A
+# delay cell on that net costs the enable's setup at SS, so no repair here
+# or later puts one there. The slice meets that hold behind its own fork.
+foreach slice [[ord::get_db_block] getInsts] {
+  if {[[$slice getMaster] getName] ne "oht_slice"} continue
+  set net [[$slice findITerm fab_tvalid] getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "oht_slice"} {
+      [[[$iterm getInst] findITerm A] getNet] setDoNotTouch 1
+    }
+  }
+}
 allow_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 60 -verbose
 mend_hold_endpoints $hold_margin 60

@@ -74,7 +74,8 @@ proc mend_hold {margin setup_margin} {
     set ends [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {$path pin}]
     set pins {}
     foreach pin $ends {
-      if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin} {
+      if {![get_property $pin is_port] && [get_property $pin slack_max] >= $setup_margin &&
+          ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
         lappend pins $pin
       }
     }

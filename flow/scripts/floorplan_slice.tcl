@@ -34,7 +34,12 @@ set core_side [expr {sqrt(($cell_area * $::env(GROWTH) + $macro_area) / ($::env(
 set side      [expr {ceil(($core_side + 2 * $margin) / 2.16) * 2.16}]
 set far       [expr {$side - $margin}]
 
-initialize_floorplan -site $::env(SITE) -die_area "0 0 $side $side" -core_area "$margin $margin $far $far"
+# The north to south side may grow by whole steps where the square misses
+# the utilisation, so that the width and the top's columns stay as they are.
+set length    [expr {$side + $::env(OUTLINE_STEPS) * 2.16}]
+set far_y     [expr {$length - $margin}]
+
+initialize_floorplan -site $::env(SITE) -die_area "0 0 $side $length" -core_area "$margin $margin $far $far_y"
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -76,7 +81,7 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 
 set centre_x [expr {$side / 2}]
-set centre_y [expr {$side / 2}]
+set centre_y [expr {$length / 2}]
 
 # The two context regfiles stand back to back in the middle, pins facing out
 # to the context engine on either side.
@@ -100,7 +105,7 @@ set height [microns [$master getHeight]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
   place_macro -macro_name [$inst getName] \
-    -location "[expr {$centre_x + 12.0}] [expr {$far - $north_gap - $height}]" -orientation R0
+    -location "[expr {$centre_x + 12.0}] [expr {$far_y - $north_gap - $height}]" -orientation R0
 }
 
 # ----------------------------------------------------------------------------
@@ -140,7 +145,7 @@ set north {}
 foreach pattern {cfg_* tim_defect* rst_n clk scan_en scan_in* scan_out* bist_* ev_* tti_* bi_*} {
   lappend north {*}[ports_matching $pattern]
 }
-spread_pins $north $side $margin $far
+spread_pins $north $length $margin $far
 
 # ----------------------------------------------------------------------------
 # Ingress gate

@@ -202,11 +202,15 @@ proc balance_port_registers {early late reestimate} {
 }
 
 # A delay buffer in front of one register's clock pin, made in the database,
-# since insert_buffer stopped on EST-0104 after a global route
+# since insert_buffer stopped on EST-0104 after a global route. The count
+# starts again in each session, so it skips the names of earlier stages.
 proc delay_register_clock {iterm} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set index  [incr ::port_delays]
+  while {[$block findInst clkport_$index] ne "NULL" || [$block findNet clknet_port_$index] ne "NULL"} {
+    set index [incr ::port_delays]
+  }
   set inst   [odb::dbInst_create $block $master clkport_$index]
   set net    [odb::dbNet_create $block clknet_port_$index]
   if {$inst eq "NULL" || $net eq "NULL"} {

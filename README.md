@@ -6,6 +6,16 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 **Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit ec414c7, in a fresh clone with an empty build folder, built both levels from synthesis and ran the sign-off and the project's own checks in 3 h 49 min (run 50, record `runs/r50_clean_signoff.rst`). It gave the slice of run 45 and the top of run 48 byte for byte, and every sign-off figure of run 49. The slice is **SIGNOFF PASS**. The top is **SIGNOFF OPEN** with only its die-area goal open (design review DR-34). Each level passes 27 checks in that clone, where the lock check finds no locked copy beside the checkout and reads not applicable; in the working checkout it passes, and run 49 counted 28 at each level. `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
+**Since release 1.3 the flow on main carries the changes for release 1.4, which is not cut yet.** `make signoff` at main's head therefore builds another slice and top than release 1.3, and the table below stays that of release 1.3 until a clean run of the new flow gives its own. The changes are these:
+
+- The tree stage takes out the balancing delay that every clock path of the slice carries (DR-48).
+- Both levels carry spare-cell groups for metal-only changes (integration notes, section 8.3).
+- The slice's north-to-south side grows in steps of 2.16 um where the square leaves the utilisation outside 47.5% to 48.5%, and the width stays 114.48 um (DR-50, DR-51).
+- No repair at the top puts a cell on a slice's `fab*_tvalid` net. The slice meets that hold behind its fork to the ingress gate (DR-52).
+- The hand-off views carry the whole clock tree path (DR-56), and `make test` runs the bench test `bist_defect`.
+
+Run 53 counts release 1.3's hold buffers by class and cause (DR-53), and run 54 records the slice trials of the new flow.
+
 ## Targets and measured results
 
 The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 50, `make signoff` at commit ec414c7 from an empty build folder, whose layouts are those of runs 45 (slice) and 48 (top) byte for byte; the sign-off's figures are recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
@@ -38,7 +48,7 @@ The die of the slice holds 5,262.5 um2 of standard cells and 829.3 um2 of macros
 
     make test
 
-It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
+It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench test `bist_defect` on the RTL, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It takes about three hours at `THREADS=8` and runs outside CI. The stages record `THREADS`, so a later `make` with another count routes again.
 
@@ -71,6 +81,7 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 | `make ir-levels` | the two levels' static drops added per rail at 1.25 times the power, from the sign-off and from each workload |
 | `make flat-timing` | setup and hold across both levels at SS, TT and FF, and the slew at every pin of the clock tree, in every mode |
 | `make fourstate` | four-state reset simulation of `oht_top` in Icarus |
+| `make bench-bist-defect` | the testbench test `bist_defect`, which the sign-off's twelve runs leave out, on the RTL in Verilator |
 | `make pictures` | the layout pictures in `doc/images/` from the final DEFs |
 | `make model` | the two Murphi models |
 | `make test` | the landing tests above |
@@ -93,14 +104,17 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 
 ## Open items
 
-The item below is open after the release run. It stands in the sign-off's pending list, `signoff/pending`, with its figures and causes.
+The first item below is open after the release run and stands in the sign-off's pending list, `signoff/pending`, with its figures and causes. The others are open on main's flow.
 
 | Item | State |
 |---|---|
 | Top utilisation and die | 26.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
+| Release 1.4 | the flow on main is built as a trial only (runs 54 and 55); no clean `make signoff` of it has run |
+| Slice latency | 430.5 ps at SS in run 54 against the 400 ps planned for release 1.4 (DR-48) |
+| Hold buffers | slice 2,877 and top 2,451 in runs 54 and 55, against 2,180 and 1,150 planned (DR-53) |
 
-The testbench test `bist_defect` passes since the RTL fix of DR-35 and is run by hand, since the sign-off takes at most twelve bench runs. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
+The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The slice's clock tree carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs: its registers stand at 441.2 ps mean at SS (design review DR-48). A tree-stage step that takes out the delay common to every path cut the routed slice to 391.7 ps with setup, hold and the slice's sign-off met (run 51, a trial of the slice). It is not in this release's flow: built through both levels (run 52), it took the top's mean latency from 660.6 to 612.5 ps and 424 hold buffers out of the top, but flat timing then missed setup at SS by 3.2 ps on slice 3's ingress gate enable, behind a second hold-mend delay cell that the top's tree stage put on the port's net. It changes neither the slice's 3,277 hold buffers nor its utilisation of 48.7% against the plan's 48%.
+The slice's clock tree of release 1.3 carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs, at 441.2 ps mean at SS (design review DR-48). Main's tree stage takes the common part out. With the spare cells and the stepped outline the routed slice stands at 430.5 ps with 2,877 hold buffers, against 441.2 ps and 3,277 (run 54), where run 51's trial slice without spares reached 391.7 ps. The top built on it (run 55) meets setup and hold in the flow's own sessions with 2,451 hold buffers against 2,121, and its mean latency rose from 660.6 to 679.5 ps. Neither the 400 ps nor the third fewer hold buffers of the plan for release 1.4 is reached, and the causes of the hold-buffer classes are recorded in run 53 (DR-53).
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
