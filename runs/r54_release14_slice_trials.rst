@@ -68,10 +68,15 @@ and the tree stage ended with 32,992 cells at 48.9%, already outside 47.5%
 to 48.5% before global route and the ECO add their cells. The pass was
 stopped there. The stepped outline applies, as the flow now sets it.
 
-2. Figures of Pass d
---------------------
+**Pass f: the flow as it stands.** Pass d's flow with the tie net named
+``spare_N_low``, at commit c03b5c3. Its stages gave pass d's figures to
+the last digit, and its LEF, timing views and SDC are byte for byte those
+of pass d. The sign-off of pass f follows in section 3.
 
-The stages of pass d gave the figures below (SS setup, FF hold, mean
+2. Figures of Passes d and f
+----------------------------
+
+The stages of passes d and f gave the figures below (SS setup, FF hold, mean
 latency at SS).
 
 ======================  ========  ========  ============  ========  ===========
@@ -103,9 +108,43 @@ valid's hold is taken behind the fork, one HB4 on the register's branch::
     hold5300/Y (HB4xp67_ASAP7_75t_R)
     u_ingress.cell_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
 
-3. Not Checked
+3. Sign-off of Pass f
+---------------------
+
+``signoff run signoff/oht_slice.toml -j 4``, without ``--record``, on pass
+f's build passed 28 checks and failed ``record`` alone, whose figures are
+release 1.3's::
+
+    FAIL  record       15 of 18 items passed, 0 s
+            fail cell_area_um2: 5144.5, recorded as 5262.5 (within 105)
+            fail power_mw: 26.451, recorded as 27.027 (within 0.541)
+            fail wire_length_um: 2.122e+05, recorded as 2.2166e+05 (within 4.43e+03)
+    SIGNOFF FAIL oht_slice (not signed off): 28 passed; failed: record; ...
+
+Its figures against release 1.3 (run 50) are given below.
+
+==============================  ============  ============
+Figure                          Run 50        Pass f
+==============================  ============  ============
+Setup at SS (ps)                +5.1          +6.4
+Hold at FF (ps)                 +4.8          +5.1
+Clock latency at SS (ps)        441.2         430.5
+Port skew (ps)                  33.7          43.6
+Cell area (um2)                 5,262.5       5,144.5
+Die (um2)                       13,106        13,353
+Utilisation (%)                 48.7          46.9
+Power at full load (mW)         27.03         26.45
+Clock power (mW)                4.10          3.85
+Mutants caught                  26 of 30      26 of 30
+Gate-level runs                 24 of 24      24 of 24
+==============================  ============  ============
+
+The spare flip-flops pass the gate-level runs, LVS (7 of 7) and the
+equivalence check (6 of 6) with no entry of their own.
+
+4. Not Checked
 --------------
 
-Passes d and e were not signed off past the checks named above. The spare
-cells' share and the latency figures are those of the stage reports. No
-flat timing was run on the slice alone.
+Passes d and e were not signed off past the checks named above. The
+project's own checks other than the scan check's self-test were not run on
+the slice alone, and the spare cells' share is that of the stage reports.

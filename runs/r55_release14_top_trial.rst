@@ -54,8 +54,12 @@ was not traced either.
 3. Not Checked
 --------------
 
-The top was not signed off, and flat timing did not run: the slice netlist
-of pass d holds a tie cell and a net of the same name in each spare group,
-and both the sign-off's netlist reader and flat timing stop on it (4,508
-nets without parasitics in flat timing). The top's hold of +0.6 ps is the
-flow's own figure at FF, over both corners of the session.
+The second pass still held a tie cell and a net of the same name in each
+spare group, in the top and in the slice of pass d, and flat timing
+stopped on it (4,508 nets without parasitics). A third pass built the top
+again from its placement with the committed flow (commit c03b5c3) and gave
+the second pass's figures above to the last digit. Its final stage ran
+once more beside the slice of pass f, whose layout it merges. The top's
+hold of +0.6 ps is the flow's own figure at FF, over both corners of the
+session. The top's sign-off and flat timing on that build had not ended
+when this record was written.
