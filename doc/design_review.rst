@@ -380,8 +380,8 @@ DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure.
                                                              (pass d), which is outside the band on the
                                                              other side: no outline of these steps
                                                              holds 48% within half a point.
-DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at the top puts a cell on  Runs 54 and 55; flat timing
-                 enable's setup through the slice's view,    a slice's fab*_tvalid net or on the port's  not yet run on them
+DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at the top puts a cell on  Runs 54 and 55; make flat-
+                 enable's setup through the slice's view,    a slice's fab*_tvalid net or on the port's  timing on run 55
                  which flat timing showed 3.2 ps             net in front of its input buffer: both are
                  optimistic, and put a second delay cell on  marked not to be touched and the hold
                  fab3_tvalid for that enable's hold: flat    mends skip them. The slice's constraints
@@ -391,7 +391,11 @@ DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at
                                                              ps at SS, so the slice meets that hold
                                                              behind its fork to the ingress gate: one
                                                              HB4 on the register's branch and none on
-                                                             the gate's (run 54).
+                                                             the gate's (run 54). Flat timing of run 55
+                                                             meets the enable's setup and hold but
+                                                             misses setup at SS by up to 4.2 ps on 18
+                                                             fabric data bits of slices 2 and 3 (open,
+                                                             not traced).
 DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53 and 54
                  the hold-buffer totals. Of the slice's      above the stated one: the uncredited early
                  3,277 hold buffers, 1,493 sit on scan       and late spread below the last shared

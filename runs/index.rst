@@ -64,7 +64,7 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 52  both   tree trial, GDS        0.0       0.0        +3.1       0         0      1958.4      r52_trimmed_tree_both_levels
 53  both   analysis of run 50     n/a       n/a        n/a        n/a       n/a    n/a         r53_release13_baseline
 54  slice  trials, sign-off       +6.4      0.0        +5.1       0         0      5144.5      r54_release14_slice_trials
-55  top    trial, GDS             0.0       0.0        +0.6       0         0      2102.3      r55_release14_top_trial
+55  top    trial, sign-off        0.0       0.0        +0.6       0         0      2102.3      r55_release14_top_trial
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

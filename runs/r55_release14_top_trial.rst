@@ -61,5 +61,33 @@ again from its placement with the committed flow (commit c03b5c3) and gave
 the second pass's figures above to the last digit. Its final stage ran
 once more beside the slice of pass f, whose layout it merges. The top's
 hold of +0.6 ps is the flow's own figure at FF, over both corners of the
-session. The top's sign-off and flat timing on that build had not ended
-when this record was written.
+session.
+
+4. Sign-off and Flat Timing
+---------------------------
+
+``signoff run signoff/oht_top.toml -j 8`` on that build passed every check
+that had ended when this record was written (lock, size, structure, equiv,
+grid, placement, parasitics, electrical, slack, corners, rtl, bench,
+coverage, gatesim, macros, power, lvs, clocks, constrained, exceptions,
+sdc, ir, routing) but one. The top's rebuilt placement stitched a scan
+chain through the APB acknowledge synchroniser's first stage::
+
+    FAIL  crossings    9 of 10 items passed, 259 s
+            fail synchroniser/u_apb.acknowledge: ... stage 1 of 2 (u_apb.u_acknowledge_sync.sync_q1)
+            must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0_1, ...
+
+``make flat-timing`` on the two levels met hold at every corner in every
+mode (+0.6 ps at FF, +11.6 ps at TT, +18.0 ps at SS) and setup at FF and
+TT, and missed both other measures::
+
+    FLAT FAIL  ss func  setup WNS     -4.2 ps TNS      -26.7 ps on 18 endpoints, hold WNS     18.0 ps ...
+    SLEW FAIL  ss func  worst clock-tree pin slew   63.2 ps at u_slice0/clkbuf_0_clk/A, 4 of 41967 pins over 60 ps
+
+The 18 setup misses are fabric bits of slices 2 and 3 (worst
+``fab3_tdata[360]`` to ``u_slice3/u_ingress.cell_data[360]``, -4.2 ps).
+The ingress gate enables meet setup. The slew misses are the slice's root
+buffer input, four pins at 60.8 to 63.2 ps. Neither was traced further,
+and the sign-off's drc, mutants and the checks after them had not ended.
+These three misses keep the flow of main from a release run until they
+are fixed.

@@ -109,12 +109,12 @@ The first item below is open after the release run and stands in the sign-off's 
 | Item | State |
 |---|---|
 | Top utilisation and die | 26.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Release 1.4 | the flow on main is built as a trial only (runs 54 and 55); no clean `make signoff` of it has run |
+| Release 1.4 | the flow on main is built as a trial only (runs 54 and 55), whose top fails `crossings` and flat setup and slew; no clean `make signoff` of it has run |
 | Slice latency | 430.5 ps at SS in run 54 against the 400 ps planned for release 1.4 (DR-48) |
 | Hold buffers | slice 2,877 and top 2,451 in runs 54 and 55, against 2,180 and 1,150 planned (DR-53) |
 
 The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The slice's clock tree of release 1.3 carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs, at 441.2 ps mean at SS (design review DR-48). Main's tree stage takes the common part out. With the spare cells and the stepped outline the routed slice stands at 430.5 ps with 2,877 hold buffers, against 441.2 ps and 3,277, and its sign-off passes every check but `record`, whose figures are release 1.3's (run 54, pass f). Run 51's trial slice without spares reached 391.7 ps. The top built on it (run 55) meets setup and hold in the flow's own sessions with 2,451 hold buffers against 2,121, and its mean latency rose from 660.6 to 679.5 ps. Neither the 400 ps nor the third fewer hold buffers of the plan for release 1.4 is reached, and the causes of the hold-buffer classes are recorded in run 53 (DR-53).
+The slice's clock tree of release 1.3 carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs, at 441.2 ps mean at SS (design review DR-48). Main's tree stage takes the common part out. With the spare cells and the stepped outline the routed slice stands at 430.5 ps with 2,877 hold buffers, against 441.2 ps and 3,277, and its sign-off passes every check but `record`, whose figures are release 1.3's (run 54, pass f). Run 51's trial slice without spares reached 391.7 ps. The top built on it (run 55) meets setup and hold in the flow's own sessions with 2,451 hold buffers against 2,121, and its mean latency rose from 660.6 to 679.5 ps. On that build the top's sign-off fails `crossings` on a scan chain stitched through the APB acknowledge synchroniser's first stage, and flat timing misses setup at SS by up to 4.2 ps on 18 fabric bits of slices 2 and 3 and the clock slew limit by 3.2 ps at the slice's root buffer, so main's flow is not ready for a release run. Neither the 400 ps nor the third fewer hold buffers of the plan for release 1.4 is reached, and the causes of the hold-buffer classes are recorded in run 53 (DR-53).
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
