@@ -30,8 +30,40 @@ proc route_again {} {
   tee -quiet -file $::reports/groute_ports.txt "global_route -congestion_iterations 50 -verbose"
   estimate_parasitics -global_routing
 }
+# The tree stage brings each slice's registers, at the insertion delay of
+# its slow view behind the pin, within 15 ps of the register mean on the
+# placement estimate. The slices' clock wires are the longest of the top,
+# and the estimate ran them short unevenly: on the route's parasitics of
+# run 55 slices 0 and 1 stood 8.8 and 1.0 ps before the mean, slices 2 and
+# 3 40.9 and 29.4 ps before it, and flat timing missed setup at SS by up
+# to 4.2 ps on 18 fabric bits of slices 2 and 3. On this session's
+# parasitics one more BUFx4 in front of a slice's pin delayed its registers
+# by 25 to 30 ps (run 56, on run 55's database), so a slice more than 20 ps
+# early gets one more delay buffer a round.
+proc balance_block_clocks {reestimate} {
+  set insertion [block_insertion_delay]
+  for {set round 0} {$round < 4} {incr round} {
+    set mean  [mean_clock_arrival clk ss]
+    set added 0
+    foreach iterm [block_clock_pins] {
+      set registers [expr {[mean_arrival [get_pins [pin_name $iterm]]] + $insertion}]
+      set early [expr {$mean - $registers}]
+      puts [format "block clock round %d: %s registers at %.1f ps, %.1f ps before the register mean %.1f ps" \
+        $round [pin_name $iterm] $registers $early $mean]
+      if {$early > 20.0} {
+        delay_register_clock $iterm
+        incr added
+      }
+    }
+    if {$added == 0} break
+    detailed_placement
+    {*}$reestimate
+  }
+}
+
 pin_access
 route_again
+balance_block_clocks route_again
 balance_port_registers -30.0 25.0 route_again
 
 save_checkpoint 6_tree

@@ -142,6 +142,34 @@ foreach root [concat [lsearch -all -inline -not -exact [dict keys $domains] clk]
 # Stitch
 # ----------------------------------------------------------------------------
 
+proc sync_first_stage {member} {
+  regexp {(sync|rst)_q1} [[lindex $member 1] getName]
+}
+
+proc sync_first_stages_inside {members} {
+  for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+    set member [lindex $members $i]
+    set root   [lindex $member 0]
+    if {![sync_first_stage $member]} continue
+    if {$i < [llength $members] - 1 && [lindex $members $i+1 0] eq $root} continue
+    # The nearest flop before it, of the same clock and no first stage
+    # itself, moves to just behind it.
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      if {[lindex $members $j 0] ne $root} {
+        set j -1
+        break
+      }
+      if {![sync_first_stage [lindex $members $j]]} break
+    }
+    if {$j < 0} {
+      error "scan stitch: synchroniser stage [[lindex $member 1] getName] has no flop of its own clock to feed"
+    }
+    set moved   [lindex $members $j]
+    set members [linsert [lreplace $members $j $j] $i $moved]
+  }
+  return $members
+}
+
 set total [llength $ordered]
 set size  [expr {int(ceil(double($total) / $chain_count))}]
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP)]
@@ -152,11 +180,13 @@ set listing [open $reports/scan_chains.tsv w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
 
-  # A chain never ends on the first stage of a synchroniser
-  set last [lindex $members end 1]
-  if {[regexp {(sync|rst)_q1} [$last getName]] && [llength $members] > 1} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-  }
+  # The first stage of a synchroniser feeds one flip-flop of its own clock
+  # and nothing else, so its scan output goes to a flop of the same clock:
+  # never to a lockup latch, which the crossing check counts as a load on
+  # the stage (the APB acknowledge synchroniser in front of chain 0's
+  # lockup, run 55), nor to the chain's tail. Such a stage trades places
+  # with the flop before it, until none is left in front of a clock change.
+  set members [sync_first_stages_inside $members]
 
   # Head: the scan input port, or at the top the last slice's scan output
   set head_bterm [$block findBTerm "scan_in\[$chain\]"]
