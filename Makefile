@@ -57,6 +57,20 @@ check-floorplan-selftest:
 	fi
 	@grep -q "^FAIL  signal layers end at M6" $(SLICE_BUILD)/logs/check_floorplan_selftest.log
 	@echo "check_floorplan rejects a slice routed on M6, as it must"
+	@env CHECK_DB=$(SLICE_BUILD)/$(CHECK_STAGE).odb SPARE_IDLE_DB=$(SLICE_BUILD)/spare_idle.odb \
+	  SPARE_USED_DB=$(SLICE_BUILD)/spare_used.odb $(OPENROAD) -no_splash -exit tests/cases/floorplan_spare_flops.tcl \
+	  > $(SLICE_BUILD)/logs/check_floorplan_spares.log 2>&1
+	@CHECK_SETTINGS="flow/config.mk flow/slice.mk" env CHECK_LEVEL=slice CHECK_DB=$(SLICE_BUILD)/spare_idle.odb \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(SLICE_BUILD)/logs/check_floorplan_spare_idle.log 2>&1 || true
+	@grep -q "^ok    every scan flop is on a chain (.*, 1 idle spares aside)" $(SLICE_BUILD)/logs/check_floorplan_spare_idle.log \
+	  || { echo "check_floorplan did not set an idle spare flop aside"; exit 1; }
+	@CHECK_SETTINGS="flow/config.mk flow/slice.mk" env CHECK_LEVEL=slice CHECK_DB=$(SLICE_BUILD)/spare_used.odb \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(SLICE_BUILD)/logs/check_floorplan_spare_used.log 2>&1 || true
+	@grep -q "^FAIL  every scan flop is on a chain (.*, 0 idle spares aside)" $(SLICE_BUILD)/logs/check_floorplan_spare_used.log \
+	  || { echo "check_floorplan passed a spare flop that drives logic off the chains"; exit 1; }
+	@echo "check_floorplan sets an idle spare flop aside and rejects one in use, as it must"
 
 # ----------------------------------------------------------------------------
 # Landing tests

@@ -480,9 +480,30 @@ proc chain_next {net chain} {
   return $found
 }
 
+# A spare flop stays off the chains while its output drives nothing
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[idle_spare $inst]} {
+    incr spares
+  } else {
     incr flops
   }
 }
@@ -535,7 +556,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 expect {[llength $lengths] == 8} "eight chains run from scan_in to scan_out"
-expect {$chained == $flops} "every scan flop is on a chain ($chained of $flops)"
+expect {$chained == $flops} "every scan flop is on a chain ($chained of $flops, $spares idle spares aside)"
 if {[llength $lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

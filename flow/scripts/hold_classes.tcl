@@ -103,7 +103,9 @@ proc sum_area {insts} {
 # Cells on the clock nets by the names that the builder and the tree stage
 # give them. Registers, RAMs and blocks end the tree.
 set tree_rule {
+  {port register delay buffers}   {^clkport_[0-9]+$}
   {clock port buffer}             {^clkport}
+  {clock wire repeaters}          {^(wire|max_length)[0-9]+$}
   {clock tree buffers}            {^(clkbuf_|clkclone_|clksplit_|clkrep_|clkram_|clkmacro_)}
   {clock builder delay buffers}   {^delaybuf_}
   {clock balancing delay buffers} {^clkdelay_}
