@@ -127,35 +127,6 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$clock_port getNet] getNam
   -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
   -buffer_name clkport -net_name clknet_port
 
-# The port buffer's net runs on to the builder's root buffer at the centre
-# of the registers, 98.7 um from the pin on the stepped outline, and left
-# 63.2 ps at that buffer's input in flat timing at SS (run 55). The global
-# route stage's clock session repeats whole nets only, and this net has a
-# second load beside the pin. Each load of the port buffer's net more than
-# 60 um from it gets a repeater halfway.
-set port_buffer ""
-foreach iterm [[$clock_port getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-if {$port_buffer eq ""} {
-  error "the clock port's buffer is missing"
-}
-set port_net [[$port_buffer findITerm Y] getNet]
-lassign [$port_buffer getLocation] px py
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [[$iterm getInst] getLocation] lx ly
-  set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double($dbu)}]
-  if {$distance <= 60.0} continue
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$port_net getName] -load_pins [list [pin_name $iterm]] \
-    -location [list [expr {($px + $lx) / 2.0 / $dbu}] [expr {($py + $ly) / 2.0 / $dbu}]] \
-    -buffer_name clkport_rep -net_name clknet_port_rep
-  puts [format "clock port net: repeater halfway to %s, %.1f um from the port buffer" [pin_name $iterm] $distance]
-}
-
 detailed_placement
 
 # ----------------------------------------------------------------------------
