@@ -22,49 +22,6 @@ estimate_parasitics -placement
 read_built_constraints
 set_max_transition -clock_path 60 [all_clocks]
 
-# Clock port net
-# The slice's port buffer stands at the pin, and its net runs on to the
-# builder's root buffer at the registers' centre, 98.7 um away on the
-# stepped outline, which read 63.2 ps at SS in flat timing (run 55). The
-# rounds below repeat whole nets only, and this net has a second load
-# beside the pin. A load of the port buffer's net more than 60 um from it
-# gets a repeater halfway here. At the tree stage the same repeater moved
-# the tree's common delay cut and left the fabric valid bit 17.9 ps short
-# of hold at global route (run 57's first pass).
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set port_buffer ""
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match clkport* [[$iterm getInst] getName]]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-if {$port_buffer ne ""} {
-  set port_net [[$port_buffer findITerm Y] getNet]
-  lassign [$port_buffer getLocation] px py
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] lx ly
-    set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double($dbu)}]
-    if {$distance <= 60.0} continue
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkport_rep]
-    set output   [odb::dbNet_create $block clknet_port_rep]
-    if {$repeater eq "NULL" || $output eq "NULL"} {
-      error "clock port repeater clkport_rep exists already"
-    }
-    $output setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $output
-    [$repeater findITerm A] connect $port_net
-    [$repeater findITerm Y] connect $output
-    $repeater setLocation [expr {round(($px + $lx) / 2.0)}] [expr {round(($py + $ly) / 2.0)}]
-    $repeater setPlacementStatus PLACED
-    puts [format "clock port net: repeater halfway to %s, %.1f um from the port buffer" [pin_name $iterm] $distance]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 pin_access
 tee -quiet -file $reports/groute_tree_first.txt "global_route -congestion_iterations 50 -verbose"
 estimate_parasitics -global_routing
