@@ -28,7 +28,8 @@ and the tree rebuilds of runs 44 to 47, DR-46 and DR-47 in the top's
 rebuild of run 48, DR-48 and DR-49 in the slice's tree trial of run
 51, and DR-50 to DR-56 in the cases worked through the plan of release 1.4,
 the hold-buffer count of run 53, the slice trials of run 54 and the top's
-hand-off views. Each finding is listed below with its failing case, its severity, the fix or the reason
+hand-off views, and DR-57 to DR-61 in the top trial of run 55, its analysis
+in run 56 and the release run of release 1.4 (run 57). Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -345,7 +346,7 @@ DR-47  low       The top's ECO met the received RAM's        Fixed. The top's EC
                  margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
                  then took 1.1 ps from the gate enable: the  which borrows.
                  final top missed setup by 1.1 ps (run 48).
-DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54 and 55
+DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54, 55 and 57
                  least 40 ps of delay buffers more than its  the balancing delay common to every clock
                  slowest branch needs: the routed slice's    path out (trim_clock_delay), which cut a
                  registers stand at 441.2 ps mean at SS,     slice without spares to 391.7 ps (run 51).
@@ -353,8 +354,8 @@ DR-48  low       Every clock path of the slice carries at    Open at its figure.
                  reach at most 386.8 ps (run 51).            outline it takes 48.2 ps at the tree
                                                              stage, and the global route stage's clock
                                                              session brings the routed slice back to
-                                                             430.5 ps (run 54, pass d). The top on it
-                                                             stands at 679.5 ps against 660.6 (run 55).
+                                                             430.4 ps in release 1.4 (run 57). The top
+                                                             stands at 674.7 ps against 660.6.
 DR-49  low       The tree stage's slew repair, run on the    None needed in the flow: its slew repair    Run 51, passes a and b
                  clock port's net after the port's buffer    never runs on that net once the port's
                  is in, splits that net again in every       buffer is in, and the global route stage
@@ -396,7 +397,7 @@ DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at
                                                              misses setup at SS by up to 4.2 ps on 18
                                                              fabric data bits of slices 2 and 3 (open,
                                                              not traced).
-DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53 and 54
+DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53, 54 and 57
                  the hold-buffer totals. Of the slice's      above the stated one: the uncredited early
                  3,277 hold buffers, 1,493 sit on scan       and late spread below the last shared
                  links between branches and 1,112 on input   clock pin, the fabric's minimum input
@@ -406,7 +407,11 @@ DR-53  medium    The scan-order and fabric classes bound     Open. Each class's 
                                                              scan class but broke the route (run 29).
                                                              Moving hold repair from the tree stage to
                                                              global route inserted as many buffers (run
-                                                             54, pass c).
+                                                             54, pass c). Release 1.4 holds 2,876 in
+                                                             the slice and 2,450 at the top, and 444 of
+                                                             the top's 1,957 input-port buffers meet
+                                                             hold at both corners without their chain
+                                                             in the routed top (run 57).
 DR-54  low       Spare flops clocked from the clock port's   Fixed. Each spare flop takes the clock net  Run 54
                  net spread the ungated branch over the      of the nearest register.
                  whole slice, and the builder's balance put
@@ -430,6 +435,56 @@ DR-56  low       write_timing_model ranks the clock pins by  Fixed in the hand-o
                  registers were the earliest (runs 32 and    for the minimum, against 237.1, 179.4 and
                  43).                                        146.5 ps before. Run 50's top never hit
                                                              the fault.
+DR-57  medium    The top's scan stitch orders the APB flops  Fixed in the stitch. A first stage in       Order check of run 56; top
+                 ahead of the core flops and joins the       front of a clock change or a chain's tail   sign-off crossings in run 57
+                 clocks through a lockup latch. Where a      takes the nearest flop before it of its
+                 synchroniser's first stage was the last     own clock, not a first stage itself,
+                 pclk flop of a chain, it fed the latch      behind it, and the stitch stops if there
+                 besides its second stage, and the top's     is none. The floorplan check still rejects
+                 sign-off failed crossings (run 55,          a chain that ends on a first stage.
+                 u_apb.u_acknowledge_sync.sync_q1).
+DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in run 57
+                 pin on the placement estimate. The routed   A slice more than 20 ps before the
+                 top of run 55 clocked slices 2 and 3 40.9   register mean on the global route's
+                 and 29.4 ps before the register mean and    parasitics gets one more BUFx4 in front of
+                 slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moved a
+                 timing missed setup at SS by up to 4.2 ps   slice by 25 to 30 ps there (run 56).
+                 on 18 fabric bits of slices 2 and 3.
+DR-59  medium    The slice's clock port buffer stands at     Open, listed in the pending list. A         make flat-timing in run 57;
+                 the pin on the north edge, and its net      BUFx16f halfway to the root buffer mends    runs 56 and 57
+                 runs 98.7 um to the builder's root buffer   the slew, but at the tree stage it moved
+                 at the registers' centre. The root          the common delay cut and fabric valid
+                 buffer's input read 63.2 ps at SS in flat   missed hold by 17.9 ps at global route,
+                 timing against 60 ps (run 55). The global   and in the global route stage's clock
+                 route stage's clock session repeats whole   session the tree came out otherwise and
+                 nets only, and this net has a second load   setup missed by 47.6 ps there, past the
+                 beside the pin.                             floor for detailed routing (run 57's
+                                                             second and third passes). Neither stayed,
+                                                             and the root buffer's input reads 63.1 ps
+                                                             at SS in run 57.
+DR-60  medium    The slice views keep one value for each     Open. The constraints were not changed in   Runs 56 and 57 (80 to 123
+                 check, so the top's timing on them reads    release 1.4. Flat timing at SS, TT and FF   pins at each corner); make
+                 setup at the slices' inputs 17 to 122 ps    in every mode judges setup and hold across  flat-timing in run 57
+                 more optimistic than flat timing at SS, by  both levels in every make signoff, as
+                 the length of the slice's own path (runs    DR-39 set out, and met them in run 57. The
+                 56 and 57). The port lags of DR-39 have     lags and the slices' setup at their inputs
+                 also turned: in run 57 the whole design's   are to be measured and set in the top's
+                 register mean lies 26.5 ps after the top's  constraints again.
+                 own at SS, where the constraints take it
+                 32 ps before, so the fabric bits read 53.7
+                 to 55.5 ps more setup slack on the views
+                 than flat, where they meet setup by 0.6
+                 ps. Outputs and hold stay pessimistic on
+                 the views at every pin read but one,
+                 u_slice2/tti_tready, by up to 2.4 ps at
+                 more than 100 ps of slack.
+DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-
+                 flops as scan flops off the chains: run     whose output drives nothing is set aside    selftest); floorplan step of
+                 55's final layouts read 6,306 of 6,351      and counted apart, as in the scan shift     run 57
+                 flops chained at the slice and 1,370 of     check. The self-test adds one spare flop
+                 1,386 at the top, so make signoff would     to the placed slice, idle and then driving
+                 have failed on the spares alone.            an inverter, and the check must pass the
+                                                             first and fail the second.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

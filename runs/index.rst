@@ -65,6 +65,8 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 53  both   analysis of run 50     n/a       n/a        n/a        n/a       n/a    n/a         r53_release13_baseline
 54  slice  trials, sign-off       +6.4      0.0        +5.1       0         0      5144.5      r54_release14_slice_trials
 55  top    trial, sign-off        0.0       0.0        +0.6       0         0      2102.3      r55_release14_top_trial
+56  both   analysis of run 55     n/a       n/a        n/a        n/a       n/a    n/a         r56_release14_misses
+57  both   make signoff, empty    0.0       0.0        +4.9       0         0      n/a         r57_release14_signoff
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

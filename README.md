@@ -2,47 +2,63 @@
 
 burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. It taps the four 448 Gb/s fabric ports, places every byte of every 64-byte cell in its ODU frame, checks BIP-8 per frame and context, processes the PM overhead (BEI, BDI, STAT, trail trace), keeps per-context error counters and defects, and sends backward indications to the transmit framer. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one slice partition, `oht_slice`, hardened once and placed four times, under a top level, `oht_top`, with 15 SRAM macros.
 
-![Top level after routing (run 48)](doc/images/oht_top_final.png)
+![Top level after routing (run 57)](doc/images/oht_top_final.png)
 
-**Release 1.3: the slice is signed off, the top's sign-off is open on its die-area goal alone, and the project's own checks pass.** `make signoff THREADS=8` at commit ec414c7, in a fresh clone with an empty build folder, built both levels from synthesis and ran the sign-off and the project's own checks in 3 h 49 min (run 50, record `runs/r50_clean_signoff.rst`). It gave the slice of run 45 and the top of run 48 byte for byte, and every sign-off figure of run 49. The slice is **SIGNOFF PASS**. The top is **SIGNOFF OPEN** with only its die-area goal open (design review DR-34). Each level passes 27 checks in that clone, where the lock check finds no locked copy beside the checkout and reads not applicable; in the working checkout it passes, and run 49 counted 28 at each level. `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode and reads no clock-tree pin over 60 ps (worst 57.9 ps at SS; release 1.2: 76 pins over, worst 95.2 ps). Since release 1.2 the flow sizes and repeats both clock trees on the global route's parasitics, gives each slice's clock pin a buffer of its own, and brings the registers on the top's port paths to the register mean at the tree stage and again on the global route, since the repeaters had put them up to 62.1 ps from it against the sign-off's 50 ps (runs 44 to 48, DR-38, DR-44 to DR-47). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
+**Release 1.4: the slice is signed off, the top's sign-off is open on its die-area goal alone, and every project check passes but the clock-tree slew of flat timing, at 63.1 ps on the slice's root buffer input against 60 ps.** `make signoff THREADS=8` at commit ec106ca, in a fresh clone with an empty build folder, built both levels from synthesis and ran the sign-off and the project's own checks in 2 h 58 min (run 57, record `runs/r57_release14_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode, and reads 4 of 42,013 clock-tree pins over 60 ps, one in each slice at `clkbuf_0_clk/A` (63.1 ps at SS, 61.1 ps at TT, 60.7 ps at FF). That pin is listed in `signoff/pending` (DR-59). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
-**Since release 1.3 the flow on main carries the changes for release 1.4, which is not cut yet.** `make signoff` at main's head therefore builds another slice and top than release 1.3, and the table below stays that of release 1.3 until a clean run of the new flow gives its own. The changes are these:
+Release 1.4 changes the flow, not the RTL or the testbench:
 
-- The tree stage takes out the balancing delay that every clock path of the slice carries (DR-48).
-- Both levels carry spare-cell groups for metal-only changes (integration notes, section 8.3).
-- The slice's north-to-south side grows in steps of 2.16 um where the square leaves the utilisation outside 47.5% to 48.5%, and the width stays 114.48 um (DR-50, DR-51).
+- The tree stage takes out the balancing delay that every clock path of the slice carried (DR-48).
+- Both levels carry spare-cell groups for metal-only changes, on a grid of 15.1 um in the slice and 37.2 um at the top (integration notes, section 8.3).
+- The slice's north-to-south side grows in steps of 2.16 um where the square leaves the utilisation outside 47.5% to 48.5%, and its width stays 114.48 um (DR-50, DR-51).
 - No repair at the top puts a cell on a slice's `fab*_tvalid` net. The slice meets that hold behind its fork to the ingress gate (DR-52).
-- The hand-off views carry the whole clock tree path (DR-56), and `make test` runs the bench test `bist_defect`.
+- The top's scan stitch keeps each synchroniser's first stage in front of a flop of its own clock (DR-57), and the top brings each slice's clock pin back to the register mean on the global route's parasitics (DR-58).
+- The hand-off views carry the whole clock tree path (DR-56), and `make test` runs the testbench test `bist_defect`.
 
-Run 53 counts release 1.3's hold buffers by class and cause (DR-53), and run 54 records the slice trials of the new flow.
+The table compares release 1.3 (run 50) with release 1.4 (run 57). Cells exclude taps and fill, hold buffers are those that the flow names for them, and latency is the sign-off's mean register latency at SS.
+
+| Figure | Slice 1.3 | Slice 1.4 | Top 1.3 | Top 1.4 |
+|---|---|---|---|---|
+| Cells | 32,846 | 32,473 | 15,721 | 16,446 |
+| Cell area (um2) | 5,262.5 | 5,144.3 | 1,999.6 | 2,101.2 |
+| Hold buffers | 3,277 (333.2 um2) | 2,876 (293.5 um2) | 2,121 (198.2 um2) | 2,450 (246.5 um2) |
+| Spare cells | none | 45 groups, 540 cells | none | 16 groups, 192 cells |
+| Mean clock latency at SS (ps) | 441.2 | 430.4 | 660.6 | 674.7 |
+| Clock power, sign-off (mW) | 4.10 | 3.85 | 2.12 | 2.55 |
+| Standard-cell power at full load, own check (mW) | 12.93 | 12.35 | 4.92 | 5.39 |
+| Idle and quarter load, share of full (all levels) | 11.4%, 34.0% | 12.3%, 34.8% | | |
+| Worst setup / hold in the sign-off (ps) | +5.1 / +4.8 | +5.8 / +5.0 | worst register path +11.3 / +4.6 | worst register path +28.7 / +4.9 |
+| Static IR drop, sign-off | 0.48% | 0.47% | 0.91% | 0.85% |
+| Die (um) | 114.48 x 114.48 | 114.48 x 116.64 | 524.016 x 167.94 | 524.016 x 167.94 |
+| Utilisation | 48.7% | 46.9% | 26.4% outside the slices | 27.5% outside the slices |
 
 ## Targets and measured results
 
-The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 50, `make signoff` at commit ec414c7 from an empty build folder, whose layouts are those of runs 45 (slice) and 48 (top) byte for byte; the sign-off's figures are recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
+The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 57, `make signoff` at commit ec106ca from an empty build folder; the sign-off's figures are recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.1 ps; top: no endpoint fails, worst register path +11.3 ps at the received trace RAM's gate enable (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 50 |
-| Hold at FF, every mode | 8 ps uncertainty | slice +4.8 ps; top +4.6 ps | sign-off, run 50 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.8 ps; top: no endpoint fails, worst register path +28.7 ps from `ev_tready` to the event merge's skid register (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 57 |
+| Hold at FF, every mode | 8 ps uncertainty | slice +5.0 ps; top +4.9 ps | sign-off, run 57 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
-| SLVT share of cells | at most 25% per level | slice 3.25%, top 2.00% | `make floorplan-final`, run 50 |
-| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 114.48 um (13,106 um2), 48.7% | run 50 |
-| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.4% (open, DR-34) | run 50 |
-| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 50 |
-| Clock slew | 60 ps | at the clock pins at TT: slice 27.7 ps, top 45.5 ps; at every tree pin at SS: 0 of 42,059 pins over, worst 57.9 ps at `u_slice0/clkbuf_leaf_36_clk_root_regs/A` | sign-off; `make flat-timing`, run 50 |
-| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 50 |
-| Full-load power (estimate) | | 72.79 mW at TT: 56.59 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 118.00 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 50 |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.4% (6.45 of 56.59 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 50 |
-| Quarter-load standard-cell power | at most 40% of full load | 34.0% (19.26 of 56.59 mW) | `make power-workloads`, run 50 |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.48% VDD and 0.47% VSS, top 0.91% and 0.83%, together 1.73% and 1.61% at 1.25 x full load; own, with every clock gate open: top 1.56% of its 1.6%, together 2.30% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 50 |
-| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +15.0 ps at SS, +10.9 ps at TT, +5.2 ps at FF | `make flat-timing`, run 50 |
-| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 50 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 50 |
-| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 50 |
-| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 50 |
+| SLVT share of cells | at most 25% per level | slice 2.73%, top 1.83% | `make floorplan-final`, run 57 |
+| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 116.64 um (13,353 um2), 46.9%, the nearest to 48% that steps of 2.16 um allow (DR-51) | run 57 |
+| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 27.5% (open, DR-34) | run 57 |
+| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 57 |
+| Clock slew | 60 ps | at the clock pins at TT: slice 27.8 ps, top 36.8 ps; at every tree pin: 4 of 42,013 pins over, 63.1 ps at SS at each slice's `clkbuf_0_clk/A` (open, DR-59) | sign-off; `make flat-timing`, run 57 |
+| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 57 |
+| Full-load power (estimate) | | 70.96 mW at TT: 54.76 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 116.14 mW, of which 45.27 mW are the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 57 |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 12.3% (6.73 of 54.76 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 57 |
+| Quarter-load standard-cell power | at most 40% of full load | 34.8% (19.03 of 54.76 mW) | `make power-workloads`, run 57 |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.47% VDD and 0.45% VSS, top 0.85% and 0.78%, together 1.66% and 1.54% at 1.25 x full load; own, with every clock gate open: top 1.47% of its 1.6%, together 2.27% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 57 |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode at every corner: hold +18.2 ps at SS, +11.8 ps at TT, +4.9 ps at FF (release 1.3: +5.2 ps; the path is the top's scan shift link from `u_mbist.fail_q[0]` to `u_trace.tim_defect[61]`); setup +14.0 ps at TT, +74.3 ps at FF, and at SS no endpoint fails | `make flat-timing`, run 57 |
+| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 57 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 57 |
+| Gate-level runs | every run passes from every start | 24 of 24 at both levels | sign-off `gatesim`, run 57 |
+| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 57 |
 
-The die of the slice holds 5,262.5 um2 of standard cells and 829.3 um2 of macros over 12,616 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,999.6 um2 of cells and 7,125.1 um2 of macros take 26.4% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
+The die of the slice holds 5,144.3 um2 of standard cells and 829.3 um2 of macros over 12,858 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 2,101.2 um2 of cells and 7,125.1 um2 of macros take 27.5% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
 
 ## Test
 
@@ -104,17 +120,17 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 
 ## Open items
 
-The first item below is open after the release run and stands in the sign-off's pending list, `signoff/pending`, with its figures and causes. The others are open on main's flow.
+The first two items below are open after the release run and stand in the sign-off's pending list, `signoff/pending`, with their figures and causes. The others are targets of release 1.4's plan that it did not reach.
 
 | Item | State |
 |---|---|
-| Top utilisation and die | 26.4% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Release 1.4 | the flow on main is built as a trial only (runs 54 and 55), whose top fails `crossings` and flat setup and slew; no clean `make signoff` of it has run |
-| Slice latency | 430.5 ps at SS in run 54 against the 400 ps planned for release 1.4 (DR-48) |
-| Hold buffers | slice 2,877 and top 2,451 in runs 54 and 55, against 2,180 and 1,150 planned (DR-53) |
+| Top utilisation and die | 27.5% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
+| Clock-tree slew at the slice's root buffer | 63.1 ps at SS at `clkbuf_0_clk/A` of each slice against 60 ps: the slice's port buffer at the pin drives 98.7 um of wire to the root buffer at the registers' centre, and a repeater on that wire moved the slice's timing past the floor for detailed routing at both places it was tried (DR-59, runs 56 and 57) |
+| Slice latency | 430.4 ps at SS against the 400 ps planned (DR-48) |
+| Hold buffers | slice 2,876 and top 2,450 against 2,180 and 1,150 planned; 444 of the top's 1,957 buffers on its input ports meet hold at both corners without their chain in the routed top (DR-53, run 57) |
 
-The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The top's hold at FF is met by 4.6 ps in the sign-off, and its worst register setup path by 11.3 ps. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
+The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The slice's clock tree of release 1.3 carries at least 40 ps of delay buffers on every clock path more than its slowest branch needs, at 441.2 ps mean at SS (design review DR-48). Main's tree stage takes the common part out. With the spare cells and the stepped outline the routed slice stands at 430.5 ps with 2,877 hold buffers, against 441.2 ps and 3,277, and its sign-off passes every check but `record`, whose figures are release 1.3's (run 54, pass f). Run 51's trial slice without spares reached 391.7 ps. The top built on it (run 55) meets setup and hold in the flow's own sessions with 2,451 hold buffers against 2,121, and its mean latency rose from 660.6 to 679.5 ps. On that build the top's sign-off fails `crossings` on a scan chain stitched through the APB acknowledge synchroniser's first stage, and flat timing misses setup at SS by up to 4.2 ps on 18 fabric bits of slices 2 and 3 and the clock slew limit by 3.2 ps at the slice's root buffer, so main's flow is not ready for a release run. Neither the 400 ps nor the third fewer hold buffers of the plan for release 1.4 is reached, and the causes of the hold-buffer classes are recorded in run 53 (DR-53).
+The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. On run 55 they read setup at the slices' inputs 17 to 120 ps more optimistic than flat timing at SS (DR-60, run 56), so flat timing at every corner and mode judges the paths across the two levels.
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
