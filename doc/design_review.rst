@@ -469,13 +469,15 @@ DR-60  medium    The slice views keep one value for each     Open. The constrain
                  the length of the slice's own path (runs    DR-39 set out, and met them in run 57. The
                  56 and 57). The port lags of DR-39 have     lags and the slices' setup at their inputs
                  also turned: in run 57 the whole design's   are to be measured and set in the top's
-                 register mean lies 26.5 ps after the top's  constraints again.
-                 own at SS, where the constraints take it
-                 32 ps before, so the fabric bits read 53.7
-                 to 55.5 ps more setup slack on the views
-                 than flat, where they meet setup by 0.6
-                 ps. Outputs and hold stay pessimistic on
-                 the views at every pin read but one,
+                 register mean lies 21.2 ps after the top's  constraints again.
+                 own at SS (26.5 ps on the fabric inputs'
+                 launch reference with its late derate),
+                 where the constraints take it 32 ps
+                 before, so the fabric bits read 53.7 to
+                 55.5 ps more setup slack on the views than
+                 flat, where they meet setup by 0.6 ps.
+                 Outputs and hold stay pessimistic on the
+                 views at every pin read but one,
                  u_slice2/tti_tready, by up to 2.4 ps at
                  more than 100 ps of slack.
 DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-

@@ -16,20 +16,15 @@ south edge, the top's own logic and three SRAM macros, and each slice holds
 three more. The ports and registers are given in the interface specification
 and the behaviour in the specification.
 
-The figures below come from the slice of run 30 and the top of run 32, built
-on it from a clean checkout at commit ad90d33, and from their sign-off at
-commit b6aa7ef, and from the project's own checks on those databases,
-unless a table names a later run. The release is the slice of run 45 (run
-41's synthesis, its tree sized on the global route's parasitics and a
-buffer at its clock pin) and the top of run 48, built on it from synthesis
-with the trace RAMs flipped north to south and its port registers brought
-to the register mean, with their sign-off and own checks in run 49. The
-slice's sign-off is PASS and the top's is OPEN on its die-area goal alone,
-and the open items are listed in section 11. The top's pins, outline and
-supply are those of run 32, the trace RAMs' places those of run 42; its
-clock latency, port timing and power differ and are given for run 49 in
-section 11 where they bear on integration. Every figure that rests on SRAM
-power or on SRAM timing is an estimate, because the macros count at the
+The figures below come from release 1.4, which is run 57: both levels built
+from synthesis by ``make signoff`` from a clean checkout at commit ec106ca,
+their sign-off and the project's own checks on those databases. Where a
+table or a sentence names an earlier run, the figure is that run's. Release
+1.4 adds groups of spare cells at both levels (section 8.3), and its slice
+is 116.64 um tall, where that of release 1.3 was 114.48 um. The slice's
+sign-off is PASS and the top's is OPEN on its die-area goal alone, and the
+open items are listed in section 11. Every figure that rests on SRAM power
+or on SRAM timing is an estimate, because the macros count at the
 specification's fixed power over typical-only views.
 
 2 Outline and Pins
@@ -41,23 +36,23 @@ Coordinates are in um from the south-west corner of the die.
 =====================  =====================================================  ======
 Item                   Value                                                  Run
 =====================  =====================================================  ======
-Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      32
-Core                   524.016 x 166.860 um, rows of 0.27 um                  32
-``u_sliceN``           114.48 x 114.48 um, R0, at (32.400 + 114.912 N,        30, 32
+Die of ``oht_top``     524.016 x 167.940 um (88,003 um2)                      57
+Core                   524.016 x 166.860 um, rows of 0.27 um                  57
+``u_sliceN``           114.48 x 116.64 um, R0, at (32.400 + 114.912 N,        57
                        4.320)
-``u_ram_received``     fakeram7_2048x39, R180, at (0.000, 0.560)              42
-``u_ram_expected``     fakeram7_2048x39, MX, at (503.686, 0.560)              42
-``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             32
-Cells                  12,765 in the top and 32,910 in each slice, taps and   30, 32
-                       fill aside (144,405 in all)
-Signal layers          M1 to M7, with M8 and M9 for power only                32
+``u_ram_received``     fakeram7_2048x39, R180, at (0.000, 0.560)              57
+``u_ram_expected``     fakeram7_2048x39, MX, at (503.686, 0.560)              57
+``u_ram_defect``       fakeram7_256x32, R0, at (295.304, 125.376)             57
+Cells                  16,446 in the top and 32,473 in each slice, taps and   57
+                       fill aside (146,338 in all)
+Signal layers          M1 to M7, with M8 and M9 for power only                57
 =====================  =====================================================  ======
 
 Every signal pin is a rectangle of 0.024 x 0.192 um on M5 at the die edge.
 The fabric ports lie on the south edge, each under its own slice in port and
 byte-lane order, so the fabric must approach from the south. All other ports
-lie on the north edge. The pin spans of run 32, as its abstract gives them,
-are listed below from west to east.
+lie on the north edge. The pin spans of run 57, as its final layout gives
+them, are listed below from west to east.
 
 =====  ===================================================  ===================
 Edge   Ports                                                x (um)
@@ -84,7 +79,8 @@ south  ``fab3_tdata``, ``fab3_tvalid``                      378.300 to 480.444
 
 Each slice has a 10 x 10 um keep-out at its south-east corner, beside its
 fabric port, which is reserved for one of the chip's process and voltage
-monitors. The four keep-outs lie at the following coordinates of the block.
+monitors. The four keep-outs lie at the following coordinates of the block
+(run 57).
 
 =============  =========================  ==================
 Slice          x (um)                     y (um)
@@ -96,11 +92,11 @@ Slice          x (um)                     y (um)
 =============  =========================  ==================
 
 No cell, wire, pin or row of either level lies in a keep-out on any layer,
-supply straps included (``make floorplan-final`` on runs 30 and 32). The
-lowest bump pads end at y = 23.97 um, clear of them. The block's abstract
+supply straps included (``make floorplan-final`` on run 57). The lowest bump
+pads end at y = 23.97 um, clear of them. The block's abstract of run 57
 obstructs M1 to M9 over the whole block, keep-outs included, and adds the
-four keep-outs as obstructions on the bump layer (Pad), where the rest of the
-block is left open for bumps. A monitor placed in a keep-out therefore
+four keep-outs as obstructions on the bump layer (Pad), where the rest of
+the block is left open for bumps. A monitor placed in a keep-out therefore
 overlaps the block's outline, and the block leaves no routing channel to it
 on any layer. Its connection must be agreed with the chip's monitor plan.
 
@@ -116,13 +112,13 @@ directions, centred on the die with the first bump (``VDD``) at (12.008,
 33.970) um. ``VDD`` and ``VSS`` alternate along every row and column, which
 gives 17 ``VDD`` and 16 ``VSS`` bumps. Each pad of 20 um feeds the M9 straps
 of its own net beneath it. The list is handed off as ``oht_top_bumps.txt``
-(run 32).
+(run 57).
 
 The grid of each level is built from the straps below. The pitch is that of
 one net, and every strap of the level's top layer is a supply pin.
 
 ======  ==========================================  ==========================================
-Layer   ``oht_top`` (run 32)                        ``oht_slice`` (run 30)
+Layer   ``oht_top`` (run 57)                        ``oht_slice`` (run 57)
 ======  ==========================================  ==========================================
 M1, M2  rails of 0.018 um on every row              rails of 0.018 um on every row
 M5      0.12 um, pitch 4.32 um in the top's own     0.12 um, pitch 2.16 um
@@ -134,8 +130,8 @@ M8      1.6 um, pitch 10 um
 M9      1.6 um, pitch 10 um, supply pins
 ======  ==========================================  ==========================================
 
-The top's abstract also lists its M6 and M8 straps among the supply pins.
-The chip connects to the M9 straps only.
+The top's abstract of run 57 also lists its M6 and M8 straps among the
+supply pins. The chip connects to the M9 straps only.
 
 4.2 Static IR Drop
 ------------------
@@ -150,26 +146,22 @@ clock pin at its clock's full rate.
 ================================  =========  =========  =========  =============================
 Level and load                    Share      ``VDD``    ``VSS``    Run
 ================================  =========  =========  =========  =============================
-``oht_slice``, full load          0.8%       0.476%     0.465%     sign-off of run 30
-``oht_top``, full load            1.6%       0.911%     0.826%     sign-off of run 32
-together, 1.25 x full load        3%         1.733%     1.614%     ``make ir-levels`` on the
-                                                                   sign-off of runs 30 and 32
-``oht_slice``, gates open         0.8%       0.280%     0.266%     ``make ir-workloads``, runs
-                                                                   30 and 32
-``oht_top``, gates open           1.6%       1.557%     1.424%     ``make ir-workloads``, runs
-                                                                   30 and 32
-together, 1.25 x gates open       3%         2.296%     2.113%     ``make ir-levels``, runs 30
-                                                                   and 32
+``oht_slice``, full load          0.8%       0.473%     0.453%     sign-off of run 57
+``oht_top``, full load            1.6%       0.854%     0.781%     sign-off of run 57
+together, 1.25 x full load        3%         1.659%     1.543%     ``make ir-levels`` on the
+                                                                   sign-off of run 57
+``oht_slice``, gates open         0.8%       0.341%     0.410%     ``make ir-workloads``, run 57
+``oht_top``, gates open           1.6%       1.471%     1.366%     ``make ir-workloads``, run 57
+together, 1.25 x gates open       3%         2.266%     2.220%     ``make ir-levels``, run 57
 ================================  =========  =========  =========  =============================
 
-The slice's sign-off drop is fed from its 26 M6 pin shapes of each net, and
+The slice's sign-off drop is fed from its 27 M6 pin shapes of each net, and
 the top's from its 58 ``VDD`` and 59 ``VSS`` pin shapes on M9. The worst
 drop lies at ``u_regfile0`` in the slice and over ``u_slice1`` in the top
-(runs 30 and 32). The project's own analysis feeds the top from points
-every 2 um on the M9 straps under each pad, and reads 0.903% and 0.816% for
-the top at full load (runs 30 and 32). With every gate open the top keeps
-0.043 points of its share on ``VDD``. All these drops rest on SRAM power and
-are estimates.
+(run 57). The project's own analysis feeds the top from points every 2 um on
+the M9 straps under each pad, and reads 0.844% and 0.769% for the top at
+full load (run 57). With every gate open the top keeps 0.129 points of its
+share on ``VDD``. All these drops rest on SRAM power and are estimates.
 
 5 Clocks
 ========
@@ -205,14 +197,14 @@ which chip-level timing reads.
 =============================================  =========  =========  =========  ======================
 Figure                                         SS         TT         FF         Run
 =============================================  =========  =========  =========  ======================
-``clk`` mean arrival, top registers            682.5 ps   512.3 ps   416.7 ps   sign-off of run 32
-``clk`` tree path in the top's views, min      567.1 ps   424.3 ps   342.3 ps   ``make handoff``, 50
-``clk`` tree path in the top's views, max      871.3 ps   620.3 ps   486.6 ps   ``make handoff``, 50
-``clk`` skew at the top's 108 port registers   44.0 ps    38.0 ps    34.0 ps    sign-off of run 32
-``pclk`` mean arrival, top registers           71.8 ps    52.5 ps    41.9 ps    sign-off of run 32
-``pclk`` skew at the 82 port registers         0.9 ps     0.9 ps     1.0 ps     sign-off of run 32
-``clk`` mean arrival, slice registers          452.1 ps   334.7 ps   269.5 ps   sign-off of run 30
-``clk`` skew at the slice's 778 port           26.0 ps    19.9 ps    16.0 ps    sign-off of run 30
+``clk`` mean arrival, top registers            674.7 ps   506.4 ps   411.3 ps   sign-off of run 57
+``clk`` tree path in the top's views, min      522.0 ps   391.1 ps   316.9 ps   ``make handoff``, 57
+``clk`` tree path in the top's views, max      972.6 ps   714.3 ps   572.9 ps   ``make handoff``, 57
+``clk`` skew at the top's 107 port registers   35.5 ps    27.1 ps    22.3 ps    sign-off of run 57
+``pclk`` mean arrival, top registers           69.3 ps    50.5 ps    40.0 ps    sign-off of run 57
+``pclk`` skew at the 82 port registers         0.5 ps     0.5 ps     0.5 ps     sign-off of run 57
+``clk`` mean arrival, slice registers          430.4 ps   327.1 ps   268.8 ps   sign-off of run 57
+``clk`` skew at the slice's 782 port           43.6 ps    36.3 ps    32.5 ps    sign-off of run 57
 registers
 =============================================  =========  =========  =========  ======================
 
@@ -226,14 +218,26 @@ were 371.1 ps short at SS for that reason (237.1 ps for 608.2 ps). Those of
 run 32 (213.0, 174.5 and 360.7 ps) fit a slice's pin at SS and TT and a top
 register at FF, though they were not read again. The hand-off script therefore
 writes each path again with the whole latency, as
-``report_clock_latency -include_internal_latency`` gives it. In run 50 the
-top's own registers are the earliest and the latest at every corner, so its
-views are the same with and without this step.
+``report_clock_latency -include_internal_latency`` gives it. In run 57 the
+step leaves all 24 tree paths of the top's views as they were, because the
+top's own registers are the earliest and the latest at every corner.
+
+The slice's tree stage takes out the delay that the tree builder puts in
+common in front of every branch once the branches are balanced (48.2 ps of
+53.2 ps in run 57). The top's tree stage balances each slice's clock pin
+against the register mean on the placement estimate, and the global route
+stage measures it again on its own parasitics. A slice whose registers are
+clocked more than 20 ps before the register mean there gets one more BUFx4
+in front of its clock pin, one round at a time. In run 57 slices 0, 2 and 3
+took one each, at 22.3, 34.1 and 20.4 ps before the mean, after which the
+four slices lay between 16.4 ps before and 5.4 ps after it.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
-clock slew at the register clock pins is at most 43.6 ps in the top and 28.7
-ps in the slice at TT, against 60 ps (sign-off of runs 32 and 30). At the
-inner pins of the top's tree it is not met (section 11).
+clock slew at the register clock pins is at most 36.8 ps in the top and
+27.8 ps in the slice at TT, against 60 ps (sign-off of run 57). Flat timing
+reads the slew at every pin of both levels' trees. In run 57 it finds 4 of
+42,013 pins over 60 ps at SS, the input of each slice's root buffer
+(``clkbuf_0_clk/A``) at 63.1 ps, so the limit is not met there (section 11).
 
 6 Port Timing
 =============
@@ -261,20 +265,27 @@ APB inputs and outputs on ``pclk``      in/out  4.5 ns            4.5 ns
 ======================================  ======  ================  ================
 
 The slice's views hide most of the registers on ``clk``, so the top's own
-mean arrival lies after that of the whole design. The top's constraints move
-the fabric and ``ev_tready`` minimum delays and the event and BI output
+mean arrival differs from that of the whole design. The top's constraints
+move the fabric and ``ev_tready`` minimum delays and the event and BI output
 budgets by 32, 23 and 18 ps at SS, TT and FF to allow for it, as measured on
-runs 16 and 26. Each SDC holds its corner's figures.
+runs 16 and 26, where the top's mean lay after the whole design's. Each SDC
+holds its corner's figures. In run 57 the top's own mean lies 21.2, 20.3 and
+18.9 ps before that of the whole design at SS, TT and FF (1,304 of 26,720
+registers are the top's), not after it as the correction assumes. The
+constraints are unchanged, and flat timing across both levels judges these
+paths at every corner in every mode (design review DR-60).
 
-In the sign-off of run 32, which reads these constraints, every port met its
-budget. The worst input at SS is ``ev_tready`` to the event merge with +17.4
-ps of setup, and the worst output ``scan_out[2]`` with +87.2 ps. Output hold
-is at least +53.3 ps at FF, on ``pready``. At FF the worst input hold is +1.5
-ps on ``fab0_tvalid`` into ``u_slice0``, ``ev_tready`` to the event merge
-holds with +8.6 ps, and the top's BI registers fed by the slices with +5.5
-ps. Flat timing across the hierarchy of runs 30 and 32 meets hold in every
-mode, with at least +5.0 ps at FF, and misses setup only on the top's path
-of section 11.
+In the sign-off of run 57, which reads these constraints, every port met its
+budget. The worst input at SS is ``ev_tready`` to the event merge with
++28.7 ps of setup, and the worst output ``scan_out[2]`` with +57.3 ps.
+Output hold is at least +39.9 ps at FF, on ``ev_tdata[62]``. At FF the worst
+input hold is +5.5 ps on ``scan_in[1]`` into ``u_slice0``, the worst fabric
+input holds with +6.3 ps (``fab0_tdata[358]`` into ``u_slice0``),
+``ev_tready`` to the event merge with +8.7 ps, and the top's BI registers
+fed by the slices with +26.5 ps. Each ``fabN_tvalid`` passes through the
+top's input buffer alone, and no other cell of the top lies on its way to
+the slice. Flat timing across the hierarchy of run 57 meets setup and hold
+at SS, TT and FF in every mode, hold with at least +4.9 ps at FF.
 
 7 Resets
 ========
@@ -316,24 +327,26 @@ Every flip-flop is a scan flip-flop. The block has eight chains from
 series and then through the top's own chains. Chain 0 passes from ``clk`` to
 ``pclk`` flip-flops through two lockup latches. Shift runs at 10 ns on both
 clocks with ``scan_en`` at 1, which also opens every clock gate. Every scan
-flip-flop inverts, and every chain has an odd length, so each chain delivers
-its pattern inverted. The chains of the final netlists are listed below
-(``make scan-final`` on runs 30 and 32, which shifted 160 bits through every
+flip-flop inverts, and every chain has an even length, so each chain
+delivers its pattern as shifted in. The stitch keeps the first stage of
+every synchroniser in front of a flip-flop of its own clock, so no first
+stage drives a lockup latch. The chains of the final netlists are listed
+below (``make scan-final`` on run 57, which shifted 160 bits through every
 chain).
 
-==================  ===========  ==================  =========
+==================  ===========  ==================  =============
 Chains              Length       Lockup latches      Output
-==================  ===========  ==================  =========
-0                   3,327        2                   inverted
-1 to 6              3,327        0                   inverted
-7                   3,301        0                   inverted
-==================  ===========  ==================  =========
+==================  ===========  ==================  =============
+0                   3,328        2                   as shifted in
+1 to 6              3,328        0                   as shifted in
+7                   3,298        0                   as shifted in
+==================  ===========  ==================  =============
 
-Each chain holds 789 flip-flops of each slice (783 in chain 7) and 171 of the
-top (169 in chain 7). One load takes 3,327 shift cycles, 33.3 us at 10 ns.
-The modes are ``func``, ``shift`` and ``mbist``. The block has no test-mode
-port, and capture cycles are timed as ``func``, with ``scan_en`` at 0. No
-ATPG patterns are handed off.
+Each chain holds 789 flip-flops of each slice (783 in chain 7) and 172 of
+the top (166 in chain 7). One load takes 3,328 shift cycles, 33.3 us at
+10 ns. The modes are ``func``, ``shift`` and ``mbist``. The block has no
+test-mode port, and capture cycles are timed as ``func``, with ``scan_en``
+at 0. No ATPG patterns are handed off.
 
 8.2 Memory BIST
 ---------------
@@ -393,8 +406,8 @@ nothing.
 =====  ======  ===========  =====================================
 Level  Groups  Pitch (um)   Run
 =====  ======  ===========  =====================================
-Slice  45      15.1         run 54, pass f
-Top    16      37.2         run 55
+Slice  45      15.1         run 57
+Top    16      37.2         run 57
 =====  ======  ===========  =====================================
 
 9 Power
@@ -409,27 +422,28 @@ it.
 ==========  ==============  ==============  ===========  ===========  ================================
 Workload    Window (ns)     Standard cells  SRAMs        Total        Run
 ==========  ==============  ==============  ===========  ===========  ================================
-full        3,390 to                                     27.03 mW     sign-off of run 30, one slice
+full        3,390 to                                     26.45 mW     sign-off of run 57, one slice
             18,391
-full        3,390 to                                     116.9 mW     sign-off of run 32
+full        3,390 to                                     116.14 mW    sign-off of run 57
             18,391
-full        3,390 to        55.46 mW        16.2 mW      71.66 mW     ``make power-workloads``, runs
-            18,391                          (15 of 15)                30 and 32
-quarter     1,223 to        18.24 mW        7.5 mW       25.74 mW     ``make power-workloads``, runs
-            13,224                          (6 of 15)                 30 and 32
-idle        16,671 to       5.52 mW         0 mW         5.52 mW      ``make power-workloads``, runs
-            18,671                          (0 of 15)                 30 and 32
-gates open  3,390 to        105.05 mW       16.2 mW      121.25 mW    ``make power-workloads``, runs
-            18,391                          (15 of 15)                30 and 32
+full        3,390 to        54.76 mW        16.2 mW      70.96 mW     ``make power-workloads``, run 57
+            18,391                          (15 of 15)
+quarter     1,223 to        19.03 mW        7.5 mW       26.53 mW     ``make power-workloads``, run 57
+            13,224                          (6 of 15)
+idle        16,671 to       6.73 mW         0 mW         6.73 mW      ``make power-workloads``, run 57
+            18,671                          (0 of 15)
+gates open  3,390 to        105.64 mW       16.2 mW      121.84 mW    ``make power-workloads``, run 57
+            18,391                          (15 of 15)
 ==========  ==============  ==============  ===========  ===========  ================================
 
 The sign-off of the top counts each slice at the power of its own sign-off
 run, and counts the SRAMs by their views' own power tables as well as the
 stated figures, where the project's own figures take the stated figures
-alone. Their standard-cell power at full load agrees (55.46 mW in both, the
-top's own cells 1.1% higher in the project's figures). Standard-cell power
-at idle is 10.0% and at quarter load 32.9% of full load, against the
-specification's 15% and 40% (runs 30 and 32).
+alone. Their standard-cell power at full load agrees within 0.2% (54.67 mW
+in the sign-off, 54.76 mW in the project's figures), and the top's own cells
+read 2.89% higher in the project's figures. Standard-cell power at idle is
+12.3% and at quarter load 34.8% of full load, against the specification's
+15% and 40% (run 57).
 
 10 Hand-off Files
 =================
@@ -467,53 +481,58 @@ File                               Content
 Each SDC is written in a session of its own corner, because the port delays
 count from the register nearest that corner's mean clock arrival
 (``-reference_pin``). The ``func`` and ``mbist`` files are equal. Read in
-OpenSTA with the level's netlist and parasitics of runs 16 and 26, and at the
-top with the slice's timing views, each ``func`` file gave the setup slack
-of the sign-off at its corner. This reading has not been repeated on runs 30
-and 32, whose sign-off gives +5.9, +111.4 and +161.2 ps for the slice and
--23.3, +127.6 and +157.0 ps for the top at SS, TT and FF. In the views of
-run 50 every delay, transition and clock tree path is ordered fast,
-typical, slow, and so is every hold check on ``clk``. A check is the data
-path inside less the clock tree, plus the register's own setup or hold
-time, so it follows the longer of the two paths. The setup checks on
-``clk`` inputs where the tree is longer, and the hold checks on the APB
-inputs, where the data path is, fall as the corner slows. Where the two
-paths are almost equal, the check is in no order. This holds for the top's
-``presetn`` setup when falling (-14.8, -16.4 and -14.6 ps) and the slice's
-setup at ``ev_tready``, ``tti_tready`` and 13 of the 128 ``tim_defect``
-checks, each within 6 ps across the corners. The top's clock-to-output at
-``pready`` is 188, 135 and 104 ps at SS, TT and FF, at the smallest load of
-2.88 fF.
+OpenSTA with the level's netlist and parasitics of runs 16 and 26, and at
+the top with the slice's timing views, each ``func`` file gave the setup
+slack of the sign-off at its corner. This reading has not been repeated
+since. The sign-off of run 57 gives +5.8, +102.2 and +146.7 ps for the slice
+and +0.0, +5.8 and +68.3 ps for the top at SS, TT and FF. The top's figures
+at every corner are those of the scan lockup latch ``scan_lockup_0_0``,
+which borrows the time it needs at SS. Its worst setup between registers is
++45.8 ps at SS. In the views of run 57 every delay, transition and clock
+tree path is ordered fast, typical, slow, and so is every hold check on
+``clk``. A check is the data path inside less the clock tree, plus the
+register's own setup or hold time, so it follows the longer of the two
+paths. The setup checks on ``clk`` inputs where the tree is longer, and the
+hold checks on the APB inputs, where the data path is, fall as the corner
+slows. Where the two paths are almost equal, the check is in no order. This
+holds for the top's ``presetn`` setup (-8.0, -11.0 and -9.7 ps falling,
+-7.1, -8.0 and -7.1 ps rising) and the slice's setup at ``scan_in[7]`` and
+13 of the 128 ``tim_defect`` checks, each within 3.2 ps across the corners.
+The top's clock-to-output at ``pready`` is 192, 136 and 104 ps at SS, TT and
+FF, at the smallest load of 2.88 fF.
 
 11 Open Items
 =============
 
-The items below are open on runs 45 and 48. Both stand in the sign-off's
-pending list.
+The items below are open in run 57, and each stands in the sign-off's
+pending list. The third is a miss of the project's own flat timing, whose
+step failed in ``make signoff`` of run 57 on it alone.
 
 =====================  ====================================================================  ============
 Item                   Figure                                                                Run
 =====================  ====================================================================  ============
-Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   49 sign-off
+Top die area           88,003 um2 against the goal of 70,400 um2, set by the upright trace   57 sign-off
                        RAMs
-Top utilisation        26.4% outside the slices against 55%                                  48
+Top utilisation        27.5% outside the slices against 55%                                  57
+Clock slew, flat       63.1, 61.1 and 60.7 ps at SS, TT and FF at the input of each slice's  57 flat
+                       root buffer (``clkbuf_0_clk/A``), 4 pins at SS, against 60 ps         timing
 =====================  ====================================================================  ============
 
-The top of run 48 meets setup and hold in its sign-off (worst register
-setup +11.3 ps at SS, hold +4.6 ps at FF) and has no slew, capacitance or
-fanout violation. Its 108 port registers lie within 28.1 ps of the register
-mean at SS, against 50 ps. Flat timing across both levels meets setup and
-hold at SS, TT and FF in every mode, and no clock-tree pin of either level
-is over 60 ps at SS (worst 57.9 ps, inside the slices). The top's clock
-latency at SS is 660.6 ps at its register mean. The trace RAMs are
-balanced 50 ps after that mean at the tree stage; once routed, the received
-RAM is clocked 45.5 ps after it, the defect RAM 27.6 ps and the expected RAM
-25.2 ps, behind a repeater that went in after the balance (design review
-DR-45). Full-load power is
-118.00 mW in the sign-off, 56.53 mW of it in standard cells, and the top's
-static drop is 0.91% of ``VDD`` (run 49).
+The top of run 57 meets setup and hold in its sign-off (worst setup between
+registers +45.8 ps at SS, hold +4.9 ps at FF) and has no slew, capacitance
+or fanout violation. Its 107 port registers lie within 35.5 ps of the
+register mean at SS, against 50 ps. Flat timing across both levels meets
+setup and hold at SS, TT and FF in every mode, and finds 4 clock-tree pins
+over 60 ps at SS (worst 63.1 ps, at the input of each slice's root buffer).
+The top's clock latency at SS is 674.7 ps at its register mean. The trace
+RAMs are balanced 50 ps after that mean at the tree stage. Once routed, the
+received RAM is clocked 24.1 ps after it, the defect RAM 20.4 ps after it
+and the expected RAM 3.7 ps before it (run 57, read on the final database
+and parasitics). Full-load power is 116.14 mW in the sign-off, 54.67 mW of
+it in standard cells, and the top's static drop is 0.85% of ``VDD`` (run
+57).
 
 The gate-level runs pass, 24 of 24 at each level, and the mutant check
-passes at both levels (sign-off of run 49). The bench test ``bist_defect``
+passes at both levels (sign-off of run 57). The bench test ``bist_defect``
 passes on the RTL since the fix of design review DR-35. The sign-off takes
 at most twelve bench runs, so it runs in the landing tests instead.

@@ -1,13 +1,14 @@
 =====================================================
-Power and IR Drop of the Workloads (Runs 16 and 26)
+Power and IR Drop of the Workloads (Run 57)
 =====================================================
 
-The figures below were made by ``make power-workloads``, ``make
-ir-workloads`` and ``make ir-levels`` at commit 63e2c2f, on the final
-databases of slice run 16 and top run 26 (the sign-off runs hashed them as
-``afcb33fa34bc`` and ``b72ec12a63cb``), with ``POWER_JOBS=4``. Every figure
-that includes SRAM power is an estimate, because each enabled SRAM counts
-at the fixed figure of the specification, section 12.
+The figures below were made by ``make power-workloads``,
+``make ir-workloads`` and ``make ir-levels`` in ``make signoff`` of run 57
+(release 1.4) at commit ec106ca, on the final databases of both levels of
+that run (the sign-off hashed them as ``a0d02e871bd9`` and
+``fe53b1dc9e54``), with ``POWER_JOBS=4``. Every figure that includes SRAM
+power is an estimate, because each enabled SRAM counts at the fixed figure
+of the specification, section 12.
 
 1 Method
 ========
@@ -29,7 +30,7 @@ idle       16,671 to 18,671    2,000      every context provisioned, no
 
 OpenSTA reads the same netlists, the top's SPEF and the slice's SPEF under
 each instance, the top's constraints in ``func`` and the SAIF, at TT, the
-corner of the sign-off's power check. 98.62% of the leaf pins carry
+corner of the sign-off's power check. 98.42% of the leaf pins carry
 simulated activity. The rest, mostly SRAM read-data outputs and nets that
 Verilator merges, take OpenSTA's propagated activity. The SRAM views are
 read without their power tables, and an SRAM whose ``ce_in``, ``ren_in`` or
@@ -37,12 +38,12 @@ read without their power tables, and an SRAM whose ``ce_in``, ``ren_in`` or
 
 The ``open`` case takes the ``full`` activity and sets every leaf pin that
 carries a clock (tree buffers and inverters, both pins of each of the 1,073
-clock gates, register and macro clock pins, 40,841 pins in all) to two
+clock gates, register and macro clock pins, 42,013 pins in all) to two
 transitions per period of its clock at a duty of one half. Data pins keep
 the full load's activity, and every SRAM counts. This is the full load's
-data with every gated clock at the rate of its ungated clock. The
-registers' data is not simulated again, so the case holds the data
-switching of the full load and adds all the clock switching.
+data with every gated clock at the rate of its ungated clock. The registers'
+data is not simulated again, so the case holds the data switching of the
+full load and adds all the clock switching.
 
 2 Power
 =======
@@ -53,10 +54,10 @@ buffers, inverters and gates, and is part of the standard cells.
 =========  ========  =========  =======  =======  ==========  =========  ===========
 Case       Internal  Switching  Leakage  Clock    Std. cells  SRAMs on   SRAM, total
 =========  ========  =========  =======  =======  ==========  =========  ===========
-full       34.566    18.003     0.294    16.101   52.864      15 of 15   16.2, 69.06
-quarter    11.781    5.464      0.316    6.580    17.560      6 of 15    7.5, 25.06
-idle       3.985     1.209      0.324    3.238    5.517       0 of 15    0.0, 5.52
-open       72.369    29.677     0.275    48.905   102.321     15 of 15   16.2, 118.52
+full       36.348    18.113     0.296    17.954   54.757      15 of 15   16.2, 70.96
+quarter    13.027    5.685      0.317    8.007    19.029      6 of 15    7.5, 26.53
+idle       4.968     1.438      0.326    4.410    6.732       0 of 15    0.0, 6.73
+open       74.988    30.372     0.277    52.073   105.637     15 of 15   16.2, 121.84
 =========  ========  =========  =======  =======  ==========  =========  ===========
 
 The targets of the specification are met with the margins below.
@@ -64,8 +65,8 @@ The targets of the specification are met with the margins below.
 =========================  ===========  =======================
 Target                     Limit        Measured
 =========================  ===========  =======================
-Idle standard cells        15% of full  10.4% (5.517 mW)
-Quarter standard cells     40% of full  33.2% (17.560 mW)
+Idle standard cells        15% of full  12.3% (6.732 mW)
+Quarter standard cells     40% of full  34.8% (19.029 mW)
 SRAMs enabled in idle      none         none of 15 in 2,000 cycles
 =========================  ===========  =======================
 
@@ -88,27 +89,29 @@ u_trace.u_ram_received            210       984      0
 3 Full Load Against the Sign-off
 ================================
 
-The sign-off's power check gives 114.33 mW for the top at full load over the
+The sign-off's power check gives 116.14 mW for the top at full load over the
 same window. It is compared with the own figure below, in mW.
 
 ===================================  ========================  ========================
 Part                                 Sign-off                  Own
 ===================================  ========================  ========================
-Top's standard cells                 3.69                      3.72
-Standard cells of each slice         12.29 (u_slice0, counted  12.26 to 12.30 (each
+Top's standard cells                 5.24                      5.39
+Standard cells of each slice         12.36 (u_slice0, counted  12.32 to 12.36 (each
                                      for all four)             instance)
-All standard cells                   52.87                     52.86
+All standard cells                   54.67                     54.76
 SRAMs at their fixed figures         16.20 (all 15)            16.20 (15 enabled)
 SRAM views' own power tables         45.27                     not counted
-Total                                114.33                    69.06 (estimate)
+Total                                116.14                    70.96 (estimate)
 ===================================  ========================  ========================
 
-The standard cells agree within 0.01%, and the top's own cells within 1%.
-The whole difference of 45.27 mW lies in the SRAMs. The sign-off reads the
-fakeram views with their power tables, which state 1.345 pJ a clock edge
-(about 5.5 mW for each regfile at 1 GHz), and adds the fixed figure of each
-SRAM on top. The specification counts each SRAM at its fixed figure alone,
-so the own total of 69.06 mW is the full load in the specification's terms.
+The standard cells differ by +0.16% and the top's own cells by +2.89% (the
+project's figures against the sign-off's). Of the difference of 45.18 mW
+between the totals, the SRAM views' tables make 45.27 mW and the standard
+cells the rest. The sign-off reads the fakeram views with their power
+tables, which state 1.345 pJ a clock edge (about 5.4 mW for each regfile at
+1 GHz), and adds the fixed figure of each SRAM on top. The specification
+counts each SRAM at its fixed figure alone, so the own total of 70.96 mW is
+the full load in the specification's terms.
 
 4 IR Drop
 =========
@@ -123,27 +126,27 @@ sum by 1.25.
 Case       Slice VDD  Slice VSS  Top VDD    Top VSS    Sum VDD      Sum VSS
                                                        x 1.25       x 1.25
 =========  =========  =========  =========  =========  ===========  ===========
-full       0.260      0.234      0.877      0.783      1.421        1.271
-quarter    0.260      0.234      0.774      0.776      1.293        1.263
-idle       0.079      0.071      0.403      0.493      0.602        0.705
-open       0.284      0.237      1.514      1.390      2.248        2.034
-sign-off   0.476      0.465      0.889      0.807      1.706        1.590
+full       0.340      0.407      0.844      0.769      1.480        1.470
+quarter    0.340      0.407      0.747      0.760      1.359        1.459
+idle       0.093      0.099      0.371      0.289      0.581        0.485
+open       0.341      0.410      1.471      1.366      2.266        2.220
+sign-off   0.473      0.453      0.854      0.781      1.659        1.543
 =========  =========  =========  =========  =========  ===========  ===========
 
 Every case holds the slice's share of 0.8%, the top's share of 1.6% and 3%
 for the sum at 1.25 times its power. The open case is judged at 1.25 times
-its own power, and the top's VDD keeps 0.086 points of its share there. The
-worst points are the regfile gates beside ``u_regfile1`` in the slice (69.0,
-69.4 um), the fabric input buffers on the top's south row (198.4, 0.8 um) at
-full load, the supply pins of ``u_slice1`` (204.2, 61.3 um) with every gate
-open, and a clock delay cell at the top's north-east corner (501.2, 166.1
-um) in idle. The quarter load drives slice 0 at line rate, so its slice
-drop equals the full load's.
+its own power, and the top's VDD keeps 0.129 points of its share there. The
+worst ``VDD`` points of run 57 are the clock buffer
+``clkbuf_0_clk_root_regs`` (68.1, 68.3 um) in the slice, the hold buffer
+``hold8165`` on the top's south row (198.7, 0.8 um) at full load, the supply
+pins of ``u_slice1`` (204.2, 63.4 um) with every gate open, and the clock
+delay cell ``clkdelay_85014`` (292.8, 166.6 um) in idle. The quarter load
+drives slice 0 at line rate, so its slice drop equals the full load's.
 
 The sign-off row reads the ``ir`` check of each level's own run. Its slice
 drop is higher because its regfiles draw their views' tables as well, at
 the very place of the worst drop. Its top drop is close to the own figure
-although its slices draw 26.39 mW each against 15.19 mW here, because it
+although its slices draw 26.45 mW each against 15.25 mW here, because it
 takes the kit's layer resistances and feeds the top over its M9 pin shapes,
 where the own analysis takes the platform's resistances and feeds points
 under the pads.
@@ -153,28 +156,29 @@ under the pads.
 
 From ``make power-workloads``::
 
-    POWER open    every clock gate open: 1073 gates, 40841 clock pins at their clock's full rate
-    POWER PASS  quarter standard-cell power 17.560 mW is 33.2% of full load 52.864 mW, target 40%
-    POWER PASS  idle standard-cell power 5.517 mW is 10.4% of full load 52.864 mW, target 15%
+    POWER open    every clock gate open: 1073 gates, 42013 clock pins at their clock's full rate
+    POWER PASS  quarter standard-cell power 19.029 mW is 34.8% of full load 54.757 mW, target 40%
+    POWER PASS  idle standard-cell power 6.732 mW is 12.3% of full load 54.757 mW, target 15%
     POWER PASS  idle has 0 of 15 SRAMs enabled over 2000 cycles (2000 ns), target none
-    Sign-off full load 114.33 mW: standard cells 52.87 mW (top 3.69, slice 12.29 four times), SRAMs 61.47 mW
+    Sign-off full load 116.14 mW: standard cells 54.67 mW (top 5.24, slice 12.36 four times), SRAMs 61.47 mW
       of which 16.20 mW are the fixed figures of all 15 SRAMs and 45.27 mW the fakeram views' own tables
-    POWER NOTE  standard cells -0.00% against the sign-off (top +0.98%, slice -0.01%)
+    POWER NOTE  standard cells +0.16% against the sign-off (top +2.89%, slice -0.08%)
 
 From ``make ir-workloads`` and ``make ir-levels``::
 
-    IR PASS  open    top   VDD drop 10.60 mV, 1.514% of 0.70 V, share 1.6%, parasitics extracted
-    IR PASS  full     VDD  slice 0.260% + top 0.877% = 1.137%, 1.421% at 1.25 times, limit 3.0%
-    IR PASS  open     VDD  slice 0.284% + top 1.514% = 1.799%, 2.248% at 1.25 times, limit 3.0%
+    IR PASS  open    top   VDD drop 10.30 mV, 1.471% of 0.70 V, share 1.6%, parasitics extracted
+    IR PASS  full     VDD  slice 0.340% + top 0.844% = 1.184%, 1.480% at 1.25 times, limit 3.0%
+    IR PASS  open     VDD  slice 0.341% + top 1.471% = 1.813%, 2.266% at 1.25 times, limit 3.0%
 
 The self-tests fail on their cases in ``tests/cases``::
 
     POWER FAIL  idle enables u_slice2/u_regfile1.u_macro in 3 cycles (ren_in 3 wen_in 0)
     IR FAIL  open     VDD  slice 0.900% + top 1.700% = 2.600%, 3.250% at 1.25 times, limit 3.0%
 
-The three targets took 20 min 22 s, 5 min 25 s and under a second. The
-Verilator build takes 8.6 min of the first and the full run's simulation
-about 8 min. The self-tests took 2 min 35 s.
+In run 57 the three targets took 17 min 53 s, 4 min 29 s and under a second.
+The Verilator build takes 7.6 min of the first and the full run's simulation
+about 8 min. The self-test step took 2 min 48 s, including the four-state,
+scan and VT self-tests that it also runs.
 
 6 Limits
 ========
@@ -185,9 +189,9 @@ The following was not measured or stays open.
   left out, as in the sign-off.
 - Verilator's SAIF counts one transition at the start of the window on
   every net that is high there. With one transition taken off every net,
-  idle reads 5.484 mW instead of 5.517 mW, so the idle figure is at most
-  0.033 mW high. The full and quarter windows are longer, and their error
-  is smaller.
+  idle reads 6.700 mW instead of 6.732 mW, so the idle figure is at most
+  0.032 mW high. The full and quarter windows are longer, and their error is
+  smaller.
 - Each simulation ends with its window, so the testbench's own verdict is
   not reached in these runs.
 - The open case does not simulate the registers' data again with the gates
@@ -198,29 +202,29 @@ The following was not measured or stays open.
 7 Release Run
 =============
 
-The same targets ran in ``make signoff`` of the release (runs 30 and 32,
-record of run 33, commit b6aa7ef), over the same windows. The figures of
-that run are given below, and every figure with SRAM power is an estimate.
+Release 1.4 is run 57 itself, at commit ec106ca, so the figures above are
+the release's. They are summarised below over the same windows, and every
+figure with SRAM power is an estimate.
 
 =====================  ===================  ================  ==================
 Case                   Standard cells (mW)  SRAMs (mW)        Share of full load
 =====================  ===================  ================  ==================
-Full load              55.460               16.2, 15 of 15    n/a
-Quarter                18.236               7.5, 6 of 15      32.9%
-Idle                   5.523                0.0, 0 of 15      10.0%
-Every gate open        105.047              16.2, 15 of 15    n/a
+Full load              54.757               16.2, 15 of 15    n/a
+Quarter                19.029               7.5, 6 of 15      34.8%
+Idle                   6.732                0.0, 0 of 15      12.3%
+Every gate open        105.637              16.2, 15 of 15    n/a
 =====================  ===================  ================  ==================
 
-The standard cells read +0.01% against the sign-off's figure over the same
-window (top +1.13%, slice -0.03%). The drops of that run are listed below
-in percent of 0.70 V, with the sum of both levels at 1.25 times against 3%.
+The standard cells read +0.16% against the sign-off's figure over the same
+window (top +2.89%, slice -0.08%). The drops of that run are listed below in
+percent of 0.70 V, with the sum of both levels at 1.25 times against 3%.
 
 =====================  ==============  ==============  ==================
 Case                   Slice VDD/VSS   Top VDD/VSS     Sum x 1.25 VDD/VSS
 =====================  ==============  ==============  ==================
-Full load              0.271 / 0.257   0.903 / 0.816   1.468 / 1.341
-Quarter                0.271 / 0.257   0.806 / 0.809   1.346 / 1.332
-Idle                   0.071 / 0.076   0.313 / 0.353   0.480 / 0.536
-Every gate open        0.280 / 0.266   1.557 / 1.424   2.296 / 2.113
-Sign-off's drops       0.476 / 0.465   0.911 / 0.826   1.733 / 1.614
+Full load              0.340 / 0.407   0.844 / 0.769   1.480 / 1.470
+Quarter                0.340 / 0.407   0.747 / 0.760   1.359 / 1.459
+Idle                   0.093 / 0.099   0.371 / 0.289   0.581 / 0.485
+Every gate open        0.341 / 0.410   1.471 / 1.366   2.266 / 2.220
+Sign-off's drops       0.473 / 0.453   0.854 / 0.781   1.659 / 1.543
 =====================  ==============  ==============  ==================

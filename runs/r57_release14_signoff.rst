@@ -57,7 +57,8 @@ every mode and corner, latency at SS) and from the flow's final report.
 Figure                              oht_slice           oht_top
 ==================================  ==================  ==============================
 Setup (ps)                          +5.8                0.0 (scan lockup latch); worst
-                                                        register path +28.7
+                                                        path into a register +28.7,
+                                                        between registers +45.8
 Hold (ps)                           +5.0                +4.9
 Port skew (ps)                      43.6                35.5
 Mean clock latency at SS (ps)       430.4               674.7
@@ -74,8 +75,9 @@ Mutants caught, all / control       26 of 30, 19 of 20  28 of 30, 18 of 20
 Gate-level runs                     24 of 24            24 of 24
 ==================================  ==================  ==============================
 
-The top's worst register path is ``ev_tready`` to ``u_merge.skid_word[6]``
-at SS. The sign-off's 0.0 ps is the scan lockup latch that borrows, as in
+The top's worst path into a register is the input ``ev_tready`` to
+``u_merge.skid_word[6]`` at SS, and its worst path between registers has
++45.8 ps. The sign-off's 0.0 ps is the scan lockup latch that borrows, as in
 release 1.3.
 
 3. Own Checks
@@ -108,9 +110,10 @@ cell to ``u_trace.tim_defect[61]/SI``, the same endpoint and slack as the
 top's own sign-off. Flat setup on the fabric bits is +0.6 ps at SS
 (``fab1_tdata[254]`` into slice 1), against -4.2 ps in run 55. The top's
 timing on the slice views reads those bits 53.7 to 55.5 ps more optimistic,
-since the whole design's register mean now lies 26.5 ps after the top's
-own at SS (742.5 against 716.0 ps), where the constraints' lags assume it
-32 ps before (DR-60).
+since the whole design's register mean now lies 21.2 ps after the top's
+own at SS, and the launch reference of the fabric inputs 26.5 ps later
+with its late derate (742.5 against 716.0 ps), where the constraints' lags
+assume the whole design's mean 32 ps before the top's (DR-60).
 
 4. Hold Buffers and Latency
 ---------------------------

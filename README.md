@@ -27,7 +27,7 @@ The table compares release 1.3 (run 50) with release 1.4 (run 57). Cells exclude
 | Clock power, sign-off (mW) | 4.10 | 3.85 | 2.12 | 2.55 |
 | Standard-cell power at full load, own check (mW) | 12.93 | 12.35 | 4.92 | 5.39 |
 | Idle and quarter load, share of full (all levels) | 11.4%, 34.0% | 12.3%, 34.8% | | |
-| Worst setup / hold in the sign-off (ps) | +5.1 / +4.8 | +5.8 / +5.0 | worst register path +11.3 / +4.6 | worst register path +28.7 / +4.9 |
+| Worst setup / hold in the sign-off (ps) | +5.1 / +4.8 | +5.8 / +5.0 | worst path into a register +11.3 / +4.6 | worst path into a register +28.7 / +4.9 |
 | Static IR drop, sign-off | 0.48% | 0.47% | 0.91% | 0.85% |
 | Die (um) | 114.48 x 114.48 | 114.48 x 116.64 | 524.016 x 167.94 | 524.016 x 167.94 |
 | Utilisation | 48.7% | 46.9% | 26.4% outside the slices | 27.5% outside the slices |
@@ -38,7 +38,7 @@ The table compares each target of the specification with the measured figure and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.8 ps; top: no endpoint fails, worst register path +28.7 ps from `ev_tready` to the event merge's skid register (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 57 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +5.8 ps; top: no endpoint fails, worst path into a register +28.7 ps from the input `ev_tready` to the event merge's skid register, worst path between registers +45.8 ps (the sign-off's 0.0 ps is a scan lockup latch that borrows) | sign-off, run 57 |
 | Hold at FF, every mode | 8 ps uncertainty | slice +5.0 ps; top +4.9 ps | sign-off, run 57 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
@@ -131,6 +131,6 @@ The first two items below are open after the release run and stand in the sign-o
 
 The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. On run 55 they read setup at the slices' inputs 17 to 120 ps more optimistic than flat timing at SS (DR-60, run 56), so flat timing at every corner and mode judges the paths across the two levels.
+The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. On runs 55 and 57 they read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS, and in run 57 the whole design's register mean lies 21.2 ps after the top's own at SS, where the top's constraints take it 32 ps before (DR-60, runs 56 and 57). Flat timing at every corner and mode judges the paths across the two levels, and meets them in run 57 with +0.6 ps on the thinnest fabric bit at SS.
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
