@@ -124,7 +124,34 @@ set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_S
 # port net and its own wires are routed again, and the repair below then
 # works on the extracted wires of the changed tree. A load of a clock port
 # buffer's net over ECO_PORT_SLEW at SS gets a repeater halfway between
-# the buffer and the load. Without ECO_PORT_SLEW (the top) nothing changes.
+# the buffer and the load. The repeater delayed the register mean by 8.3 ps
+# against the net's other load, a delay buffer beside the pin that clocks
+# the early port registers, and the slice's port skew went from 43.6 to
+# 52.7 ps against 50 (run 58's first trial). The loads left by the buffer
+# therefore go behind a repeater of the same cell of their own, so that
+# both branches take a buffer's delay. Without ECO_PORT_SLEW (the top)
+# nothing changes.
+proc add_port_repeater {master port_net iterms x y name} {
+  set block    [ord::get_db_block]
+  set repeater [odb::dbInst_create $block $master $name]
+  set output   [odb::dbNet_create $block clknet_$name]
+  if {$repeater eq "NULL" || $output eq "NULL"} {
+    error "clock port repeater $name exists already"
+  }
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $port_net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+  $repeater setPlacementStatus PLACED
+  puts [format "clock port repeater %s (%s) at (%.1f, %.1f) in front of %s" $name [$master getName] \
+    [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}] \
+    [join [lmap iterm $iterms {pin_name $iterm}] ", "]]
+}
+
 proc repeat_clock_port_loads {target} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -138,11 +165,14 @@ proc repeat_clock_port_loads {target} {
         set buffer [$port_in getInst]
         if {![$port_in isInputSignal] || ![string match clkport* [$buffer getName]]} continue
         set port_net [[$buffer findITerm Y] getNet]
-        set master   [[$buffer getMaster] getName]
-        if {![regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
-          error "clock port buffer [$buffer getName] is not a kit cell: $master"
+        set type     [[$buffer getMaster] getName]
+        if {![regexp {_ASAP7_75t_(\w+)$} $type -> flavour]} {
+          error "clock port buffer [$buffer getName] is not a kit cell: $type"
         }
+        set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
         set driver_box [[$buffer findITerm Y] getBBox]
+        set far  {}
+        set near {}
         foreach iterm [$port_net getITerms] {
           if {![$iterm isInputSignal]} continue
           set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
@@ -154,28 +184,30 @@ proc repeat_clock_port_loads {target} {
             }
             set slew [expr {max($slew, $value)}]
           }
-          puts [format "clock port load %s: %.1f ps at SS" [pin_name $iterm] $slew]
-          if {$slew <= $target} continue
-          set index    [llength $added]
-          set name     clkport_rep_$index
-          set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour] $name]
-          set output   [odb::dbNet_create $block clknet_port_rep_$index]
-          if {$repeater eq "NULL" || $output eq "NULL"} {
-            error "clock port repeater $name exists already"
+          set box [$iterm getBBox]
+          puts [format "clock port load %s: %.1f ps at SS, %.1f um from the port buffer" [pin_name $iterm] $slew \
+            [expr {(abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])) / double($dbu)}]]
+          if {$slew > $target} {
+            lappend far $iterm
+          } else {
+            lappend near $iterm
           }
-          $output setSigType CLOCK
-          set load_box [$iterm getBBox]
-          $iterm disconnect
-          $iterm connect $output
-          [$repeater findITerm A] connect $port_net
-          [$repeater findITerm Y] connect $output
-          $repeater setLocation [expr {round(([$driver_box xCenter] + [$load_box xCenter]) / 2.0)}] \
-                                [expr {round(([$driver_box yCenter] + [$load_box yCenter]) / 2.0)}]
-          $repeater setPlacementStatus PLACED
+        }
+        if {[llength $far] == 0} continue
+        foreach iterm $far {
+          set box  [$iterm getBBox]
+          set name clkport_rep_[llength $added]
+          add_port_repeater $master $port_net [list $iterm] \
+            [expr {([$driver_box xCenter] + [$box xCenter]) / 2.0}] [expr {([$driver_box yCenter] + [$box yCenter]) / 2.0}] $name
           lappend added $name
-          puts [format "clock port repeater %s (%s) halfway to %s, %.1f um from the port buffer" $name \
-            [[$repeater getMaster] getName] [pin_name $iterm] \
-            [expr {(abs([$load_box xCenter] - [$driver_box xCenter]) + abs([$load_box yCenter] - [$driver_box yCenter])) / double($dbu)}]]
+        }
+        if {[llength $near] > 0} {
+          set xs [lmap iterm $near {[$iterm getBBox] xCenter}]
+          set ys [lmap iterm $near {[$iterm getBBox] yCenter}]
+          set name clkport_rep_[llength $added]
+          add_port_repeater $master $port_net $near \
+            [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $name
+          lappend added $name
         }
       }
     }
