@@ -128,8 +128,13 @@ set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_S
 # against the net's other load, a delay buffer beside the pin that clocks
 # the early port registers, and the slice's port skew went from 43.6 to
 # 52.7 ps against 50 (run 58's first trial). The loads left by the buffer
-# therefore go behind a repeater of the same cell of their own, so that
-# both branches take a buffer's delay. Without ECO_PORT_SLEW (the top)
+# therefore go behind a repeater of their own, so that both branches take
+# a buffer's delay. The far branch's repeater delays the root buffer by
+# 10.1 ps at SS and 4.0 ps at FF, where a BUFx16f on the short near
+# branch took 21.8 ps at SS and left the port registers 11 ps later than
+# before against the rest (second trial). The near one is therefore a
+# BUFx6f, the kit's fastest buffer on a light load at SS (15.9 ps at 2 fF
+# against 20.2 ps of the BUFx16f). Without ECO_PORT_SLEW (the top)
 # nothing changes.
 proc add_port_repeater {master port_net iterms x y name} {
   set block    [ord::get_db_block]
@@ -170,6 +175,7 @@ proc repeat_clock_port_loads {target} {
           error "clock port buffer [$buffer getName] is not a kit cell: $type"
         }
         set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+        set near_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
         set driver_box [[$buffer findITerm Y] getBBox]
         set far  {}
         set near {}
@@ -205,7 +211,7 @@ proc repeat_clock_port_loads {target} {
           set xs [lmap iterm $near {[$iterm getBBox] xCenter}]
           set ys [lmap iterm $near {[$iterm getBBox] yCenter}]
           set name clkport_rep_[llength $added]
-          add_port_repeater $master $port_net $near \
+          add_port_repeater $near_master $port_net $near \
             [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $name
           lappend added $name
         }
