@@ -28,8 +28,9 @@ and the tree rebuilds of runs 44 to 47, DR-46 and DR-47 in the top's
 rebuild of run 48, DR-48 and DR-49 in the slice's tree trial of run
 51, and DR-50 to DR-56 in the cases worked through the plan of release 1.4,
 the hold-buffer count of run 53, the slice trials of run 54 and the top's
-hand-off views, and DR-57 to DR-61 in the top trial of run 55, its analysis
-in run 56 and the release run of release 1.4 (run 57). Each finding is listed below with its failing case, its severity, the fix or the reason
+hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
+in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
+release trial with the clock port repeaters (run 58). Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -450,18 +451,20 @@ DR-58  medium    The tree stage balances each slice's clock  Fixed in the port s
                  slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moved a
                  timing missed setup at SS by up to 4.2 ps   slice by 25 to 30 ps there (run 56).
                  on 18 fabric bits of slices 2 and 3.
-DR-59  medium    The slice's clock port buffer stands at     Open, listed in the pending list. A         make flat-timing in run 57;
-                 the pin on the north edge, and its net      BUFx16f halfway to the root buffer mends    runs 56 and 57
-                 runs 98.7 um to the builder's root buffer   the slew, but at the tree stage it moved
-                 at the registers' centre. The root          the common delay cut and fabric valid
-                 buffer's input read 63.2 ps at SS in flat   missed hold by 17.9 ps at global route,
-                 timing against 60 ps (run 55). The global   and in the global route stage's clock
-                 route stage's clock session repeats whole   session the tree came out otherwise and
-                 nets only, and this net has a second load   setup missed by 47.6 ps there, past the
-                 beside the pin.                             floor for detailed routing (run 57's
-                                                             second and third passes). Neither stayed,
-                                                             and the root buffer's input reads 63.1 ps
-                                                             at SS in run 57.
+DR-59  medium    The slice's clock port buffer stands at     Open, listed in the pending list. A         make flat-timing in runs 57
+                 the pin on the north edge, and its net      BUFx16f halfway to the root buffer mends    and 58; runs 56 and 58
+                 runs 98.7 um to the builder's root buffer   the slew, but at the tree stage fabric
+                 at the registers' centre. The root          valid then missed hold by 17.9 ps at
+                 buffer's input read 63.2 ps at SS in flat   global route, and in the global route
+                 timing against 60 ps (run 55). The global   stage's clock session setup missed by 47.6
+                 route stage's clock session repeats whole   ps there (run 57's second and third
+                 nets only, and this net has a second load   passes). On the routed database, in the
+                 beside the pin.                             ECO stage, it brought every flat tree pin
+                                                             under 60 ps (57.4 ps worst at SS) and kept
+                                                             the slice signed off, but flat setup
+                                                             failed (DR-62). The root buffer's input
+                                                             reads 63.1 ps at SS in release 1.4 (run
+                                                             57).
 DR-60  medium    The slice views keep one value for each     Open. The constraints were not changed in   Runs 56 and 57 (80 to 123
                  check, so the top's timing on them reads    release 1.4. Flat timing at SS, TT and FF   pins at each corner); make
                  setup at the slices' inputs 17 to 122 ps    in every mode judges setup and hold across  flat-timing in run 57
@@ -487,6 +490,18 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  1,386 at the top, so make signoff would     to the placed slice, idle and then driving
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
+DR-62  medium    The ECO repeaters of DR-59 raise the        Open. The repeaters were taken out of the   make flat-timing in run 58;
+                 slices' register mean by 11.3 ps at SS (a   flow again, and release 1.4 keeps run       slice sign-off of run 58's
+                 BUFx16f halfway to the root buffer, and a   57's. A fix has to keep the register mean   first trial
+                 BUFx6f on the near load so that the early   where it was or move the ingress registers
+                 port registers keep their place, where      with it, and the top's sign-off on the
+                 without it the slice's port skew read 52.7  slice views does not see the miss (DR-60).
+                 ps against 50). The top's mean rose by
+                 19.9 ps, the fabric inputs' flat launch
+                 reference by 17.0 ps, and the ingress
+                 registers' clock stayed where it was: flat
+                 setup at SS missed by up to 15.6 ps on 48
+                 fabric bits of slice 2 (run 58).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold
