@@ -30,7 +30,8 @@ rebuild of run 48, DR-48 and DR-49 in the slice's tree trial of run
 the hold-buffer count of run 53, the slice trials of run 54 and the top's
 hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
-release trial with the clock port repeaters (run 58). Each finding is listed below with its failing case, its severity, the fix or the reason
+release trial with the clock port repeaters and its top trial (runs 58 and
+59). Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -490,17 +491,17 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  1,386 at the top, so make signoff would     to the placed slice, idle and then driving
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
-DR-62  medium    The ECO repeaters of DR-59 raise the        Open. The repeaters were taken out of the   make flat-timing in run 58;
-                 slices' register mean by 11.3 ps at SS (a   flow again, and release 1.4 keeps run       slice sign-off of run 58's
-                 BUFx16f halfway to the root buffer, and a   57's. A fix has to keep the register mean   first trial
-                 BUFx6f on the near load so that the early   where it was or move the ingress registers
-                 port registers keep their place, where      with it, and the top's sign-off on the
-                 without it the slice's port skew read 52.7  slice views does not see the miss (DR-60).
-                 ps against 50). The top's mean rose by
-                 19.9 ps, the fabric inputs' flat launch
-                 reference by 17.0 ps, and the ingress
-                 registers' clock stayed where it was: flat
-                 setup at SS missed by up to 15.6 ps on 48
+DR-62  medium    The ECO repeaters of DR-59 raise the        Open. The repeaters were taken out of the   make flat-timing in runs 58
+                 slices' register mean by 11.3 ps at SS (a   flow again, and release 1.4 keeps run       and 59; slice sign-off of
+                 BUFx16f halfway to the root buffer, and a   57's. Slice 2 was also the only slice left  run 58's first trial
+                 BUFx6f on the near load so that the early   without a BUFx4 by the top's port session
+                 port registers keep their place, where      (15.2 ps early, under DR-58's 20 ps). With
+                 without it the slice's port skew read 52.7  15 ps there, on run 58's slices, flat
+                 ps against 50). The top's mean rose by      timing passed at every corner with +1.1 ps
+                 19.9 ps, the fabric inputs' flat launch     on the thinnest fabric bit (run 59, a
+                 reference by 17.0 ps, and the ingress       trial not in the flow). The top's sign-off
+                 registers' clock stayed where it was: flat  on the slice views does not see the miss
+                 setup at SS missed by up to 15.6 ps on 48   (DR-60).
                  fabric bits of slice 2 (run 58).
 =====  ========  ==========================================  ==========================================  ============================
 

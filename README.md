@@ -125,7 +125,7 @@ The first two items below are open after the release run and stand in the sign-o
 | Item | State |
 |---|---|
 | Top utilisation and die | 27.5% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew at the slice's root buffer | 63.1 ps at SS at `clkbuf_0_clk/A` of each slice against 60 ps: the slice's port buffer at the pin drives 98.7 um of wire to the root buffer at the registers' centre, and a repeater on that wire moved the slice's timing past the floor for detailed routing at the tree stage and at global route (DR-59, runs 56 and 57). Put in on the routed database it met the slew, but it raised the register mean by 11.3 ps, and flat setup at SS then missed by 15.6 ps on 48 fabric bits of slice 2, so the flow keeps run 57's (DR-62, run 58) |
+| Clock-tree slew at the slice's root buffer | 63.1 ps at SS at `clkbuf_0_clk/A` of each slice against 60 ps: the slice's port buffer at the pin drives 98.7 um of wire to the root buffer at the registers' centre, and a repeater on that wire moved the slice's timing past the floor for detailed routing at the tree stage and at global route (DR-59, runs 56 and 57). Put in on the routed database it met the slew, but it raised the register mean by 11.3 ps, and flat setup at SS then missed by 15.6 ps on 48 fabric bits of slice 2, so the flow keeps run 57's (DR-62, run 58). With the top's slice clock balance at 15 ps instead of 20 ps, that build passed flat timing with +1.1 ps on the thinnest fabric bit (run 59, a trial that is not in the flow) |
 | Slice latency | 430.4 ps at SS against the 400 ps planned (DR-48) |
 | Hold buffers | slice 2,876 and top 2,450 against 2,180 and 1,150 planned; 444 of the top's 1,957 buffers on its input ports meet hold at both corners without their chain in the routed top (DR-53, run 57) |
 
