@@ -56,9 +56,13 @@ slice-route: slice-groute
 	  -- $(OPENROAD) -no_splash -exit $(SCRIPTS)/detail_route.tcl
 	@cat $(SLICE_BUILD)/reports/route_summary.txt
 
+# A load of the slice's clock port net over this slew at SS (ps) gets a
+# repeater on the routed database, 5 ps inside the clock path's 60 ps
+SLICE_ECO_PORT_SLEW := 55
+
 slice-eco: slice-route
-	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) 8_eco \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS) \
+	@env $(SLICE_ENV) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) $(STAGE) $(SLICE_BUILD) 8_eco \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS ECO_PORT_SLEW) \
 	  -o $(SLICE_BUILD)/8_eco.odb -o $(SLICE_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(SLICE_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt

@@ -3,7 +3,7 @@
 # eco.sh  Runs the ECO again after a pin without access
 # ============================================================================
 
-# The first attempt repairs and routes. Where the router stops on pins
+# Attempt 1 repairs and routes. Where the router stops on pins
 # without an access point (DRT-1231), the next attempt starts from the
 # repaired database with those pins' nets unrouted as well.
 
@@ -13,6 +13,16 @@ build=$1
 shift
 no_access=$build/reports/eco_no_access.txt
 rm -f "$no_access"
+
+# Attempt 0 repeats a clock port net whose far load is over the slew target
+# (ECO_PORT_SLEW), in a session of its own, and passes the routed database
+# on to the repair, changed or not.
+log=$build/logs/8_eco_attempt_0.log
+ECO_ATTEMPT=0 "$@" 2>&1 | tee "$log"
+status=${PIPESTATUS[0]}
+if [[ $status -ne 0 ]]; then
+  exit "$status"
+fi
 
 for attempt in 1 2 3; do
   log=$build/logs/8_eco_attempt_$attempt.log

@@ -110,12 +110,230 @@ set mend_first [expr {[info exists ::env(ECO_MEND_FIRST)] ? $::env(ECO_MEND_FIRS
 # top asks for more.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
-if {$attempt == 1} {
+# ----------------------------------------------------------------------------
+# Clock port net (attempt 0, a session of its own)
+# ----------------------------------------------------------------------------
+
+# The slice's port buffer stands at the clock pin on the north edge, and its
+# net runs 98.7 um to the tree builder's root buffer at the registers'
+# centre, whose input read 63.1 ps at SS routed against the 60 ps of
+# set_max_transition -clock_path (make flat-timing in run 57). The same
+# repeater at the tree stage or in the global route's clock session moved
+# the timing that the later stages build on past the floor for detailed
+# routing (DR-59). Here it goes in on the routed database, where only the
+# port net and its own wires are routed again, and the repair below then
+# works on the extracted wires of the changed tree. A load of a clock port
+# buffer's net over ECO_PORT_SLEW at SS gets a repeater halfway between
+# the buffer and the load. The repeater delayed the register mean by 8.3 ps
+# against the net's other load, a delay buffer beside the pin that clocks
+# the early port registers, and the slice's port skew went from 43.6 to
+# 52.7 ps against 50 (run 58's first trial). The loads left by the buffer
+# therefore go behind a repeater of their own, so that both branches take
+# a buffer's delay. The far branch's repeater delays the root buffer by
+# 10.1 ps at SS and 4.0 ps at FF, where a BUFx16f on the short near
+# branch took 21.8 ps at SS and left the port registers 11 ps later than
+# before against the rest (second trial). The near one is therefore a
+# BUFx6f, the kit's fastest buffer on a light load at SS (15.9 ps at 2 fF
+# against 20.2 ps of the BUFx16f). Without ECO_PORT_SLEW (the top)
+# nothing changes.
+proc add_port_repeater {master port_net iterms x y name} {
+  set block    [ord::get_db_block]
+  set repeater [odb::dbInst_create $block $master $name]
+  set output   [odb::dbNet_create $block clknet_$name]
+  if {$repeater eq "NULL" || $output eq "NULL"} {
+    error "clock port repeater $name exists already"
+  }
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $port_net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+  $repeater setPlacementStatus PLACED
+  puts [format "clock port repeater %s (%s) at (%.1f, %.1f) in front of %s" $name [$master getName] \
+    [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}] \
+    [join [lmap iterm $iterms {pin_name $iterm}] ", "]]
+}
+
+proc repeat_clock_port_loads {target} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set scene  [list [sta::find_scene ss]]
+  set added  {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+      foreach port_in [[$bterm getNet] getITerms] {
+        set buffer [$port_in getInst]
+        if {![$port_in isInputSignal] || ![string match clkport* [$buffer getName]]} continue
+        set port_net [[$buffer findITerm Y] getNet]
+        set type     [[$buffer getMaster] getName]
+        if {![regexp {_ASAP7_75t_(\w+)$} $type -> flavour]} {
+          error "clock port buffer [$buffer getName] is not a kit cell: $type"
+        }
+        set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+        set near_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+        set driver_box [[$buffer findITerm Y] getBBox]
+        set far  {}
+        set near {}
+        foreach iterm [$port_net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+          set slew 0.0
+          foreach edge {rise fall} {
+            set value [$vertex slew_scenes_string $edge $scene max 0 2]
+            if {![string is double -strict $value]} {
+              error "no slew at SS on clock port load [pin_name $iterm]"
+            }
+            set slew [expr {max($slew, $value)}]
+          }
+          set box [$iterm getBBox]
+          puts [format "clock port load %s: %.1f ps at SS, %.1f um from the port buffer" [pin_name $iterm] $slew \
+            [expr {(abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])) / double($dbu)}]]
+          if {$slew > $target} {
+            lappend far $iterm
+          } else {
+            lappend near $iterm
+          }
+        }
+        if {[llength $far] == 0} continue
+        foreach iterm $far {
+          set box  [$iterm getBBox]
+          set name clkport_rep_[llength $added]
+          add_port_repeater $master $port_net [list $iterm] \
+            [expr {([$driver_box xCenter] + [$box xCenter]) / 2.0}] [expr {([$driver_box yCenter] + [$box yCenter]) / 2.0}] $name
+          lappend added $name
+        }
+        if {[llength $near] > 0} {
+          set xs [lmap iterm $near {[$iterm getBBox] xCenter}]
+          set ys [lmap iterm $near {[$iterm getBBox] yCenter}]
+          set name clkport_rep_[llength $added]
+          add_port_repeater $near_master $port_net $near \
+            [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $name
+          lappend added $name
+        }
+      }
+    }
+  }
+  return $added
+}
+
+# Wires of every net of a cell that is new, resized or moved since the
+# snapshot are removed, so that the router connects them afresh
+proc unroute_changed {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}
+
+proc placement_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+# Legalisation moves only the cells that are new or resized since the snapshot
+proc legalise_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc router_markers {report} {
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  return $markers
+}
+
+if {$attempt == 0} {
   open_checkpoint 8_route
   set_layers
-
-  # The route stage wrote its SPEF before extraction could touch its database
   read_corner_spef $build/8_route.spef
+  read_built_constraints
+  set port_slew [expr {[info exists ::env(ECO_PORT_SLEW)] ? $::env(ECO_PORT_SLEW) : ""}]
+  set added {}
+  if {$port_slew ne ""} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    set added [repeat_clock_port_loads $port_slew]
+  }
+  if {[llength $added] == 0} {
+    puts "clock port nets: no load over the target, the routed database goes on as it is"
+    save_checkpoint 8_eco_port
+    file copy -force $build/8_route.spef $build/8_eco_port.spef
+    exit
+  }
+  legalise_changed $before
+  puts "[unroute_changed $before] nets rerouted for [llength $added] clock port repeaters"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/eco_port_drc.rpt -verbose 1
+  set markers [router_markers $reports/eco_port_drc.rpt]
+  if {$markers > 0} {
+    error "$markers router violations left after the clock port repeaters"
+  }
+  set violations [check_antennas -report_file $reports/eco_port_antennas.txt]
+  if {$violations > 0} {
+    error "$violations antenna violations after the clock port repeaters"
+  }
+  save_checkpoint 8_eco_port
+  extract_spef $build/8_eco_port.spef
+  set scene [list [sta::find_scene ss]]
+  foreach name $added {
+    foreach pin [list $name/A $name/Y] {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+        puts [format "after the repeaters: %s %s ps at SS" [pin_name $iterm] [$vertex slew_scenes_string rise $scene max 0 2]]
+      }
+    }
+  }
+  exit
+}
+
+if {$attempt == 1} {
+  open_checkpoint 8_eco_port
+  set_layers
+
+  # The route stage wrote its SPEF before extraction could touch its
+  # database; attempt 0 passes it on or extracts its own
+  read_corner_spef $build/8_eco_port.spef
   read_built_constraints
 
   set setup_wns  [sta::worst_slack -max]
@@ -126,7 +344,7 @@ if {$attempt == 1} {
   if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
     puts "no ECO needed, the routed database is kept as it is"
     save_checkpoint 8_eco
-    file copy -force $build/8_route.spef $build/8_eco.spef
+    file copy -force $build/8_eco_port.spef $build/8_eco.spef
     write_figures eco
     exit
   }
@@ -136,10 +354,7 @@ if {$attempt == 1} {
   # --------------------------------------------------------------------------
 
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-  }
+  set before [placement_snapshot]
 
   # Slew and capacitance first, by buffering and sizing on the
   # extracted wires. Setup is then repaired by sizing and threshold voltage
@@ -168,43 +383,11 @@ if {$attempt == 1} {
   repair_hold 5 20
   mend_hold 5 $mend_setup
 
-  # Only new and resized cells may move in legalisation
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Wires of every net whose pins were added, resized or moved are removed,
-  # so that the router connects them afresh.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "[dict size $touched] nets rerouted"
+  # Only new and resized cells may move in legalisation, and the wires of
+  # every net whose pins were added, resized or moved are removed, so that
+  # the router connects them afresh.
+  legalise_changed $before
+  puts "[unroute_changed $before] nets rerouted"
   # The incremental route counts the routed wires of the whole design
   # against the grid and stopped on congestion (GRT-0116) for the 102 nets
   # of run 42's ECO, where the global route stage had no overflow. The
@@ -255,12 +438,7 @@ if {$attempt == 1} {
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set markers [router_markers $reports/eco_drc.rpt]
 if {$markers > 0} {
   error "$markers router violations left after the ECO"
 }

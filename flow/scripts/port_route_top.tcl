@@ -38,8 +38,12 @@ proc route_again {} {
 # 3 40.9 and 29.4 ps before it, and flat timing missed setup at SS by up
 # to 4.2 ps on 18 fabric bits of slices 2 and 3. On this session's
 # parasitics one more BUFx4 in front of a slice's pin delayed its registers
-# by 25 to 30 ps (run 56, on run 55's database), so a slice more than 20 ps
-# early gets one more delay buffer a round.
+# by 25 to 30 ps (run 56, on run 55's database), so a slice more than
+# 12.5 ps early, half the smaller figure, gets one more delay buffer a
+# round: the buffer then brings it nearer the mean. At 20 ps run 58 left
+# slice 2 15.2 ps before the mean and flat setup at SS missed by 15.6 ps on
+# 48 of its fabric bits; with the buffer (run 59) it stood 5.3 ps after the
+# mean and flat timing passed.
 proc balance_block_clocks {reestimate} {
   set insertion [block_insertion_delay]
   for {set round 0} {$round < 4} {incr round} {
@@ -50,7 +54,7 @@ proc balance_block_clocks {reestimate} {
       set early [expr {$mean - $registers}]
       puts [format "block clock round %d: %s registers at %.1f ps, %.1f ps before the register mean %.1f ps" \
         $round [pin_name $iterm] $registers $early $mean]
-      if {$early > 20.0} {
+      if {$early > 12.5} {
         delay_register_clock $iterm
         incr added
       }
