@@ -91,16 +91,11 @@ if {$slices_as_blocks} {
   set_clock_uncertainty -hold [expr {8 + [dict get {FF 17 TT 21 SS 29} $hold_corner]}] [get_pins u_slice*/clk]
 }
 
-# The views also hide 25,224 of the 26,520 registers on clk, so the mean
-# arrival of the top's own registers, from which the core port budgets
-# count, lies 17.0, 22.5 and 31.1 ps after that of the whole design at FF,
-# TT and SS. The input minimum and the output maximum move by that much.
-set hold_lag  0
-set setup_lag 0
-if {$slices_as_blocks} {
-  set hold_lag  [dict get {FF 18 TT 23 SS 32} $hold_corner]
-  set setup_lag [dict get {FF 18 TT 23 SS 32} $setup_corner]
-}
+# The views also hide most of the slices' registers, so the mean arrival of
+# the top's own registers, from which the core port budgets count, lies 16
+# to 28 ps before that of the whole design (runs 57, 58 and 60). The sign-off
+# holds the budgets at that mean too. Flat timing, which counts them from
+# the whole design's mean, judges the ports across the levels.
 
 # ----------------------------------------------------------------------------
 # Core ports
@@ -122,18 +117,18 @@ if {$mode eq "shift"} {
 
 set fabric_ports [get_ports {fab*_tvalid fab*_tdata[*]}]
 set_input_delay {*}$core_clock -max $fabric_budget $fabric_ports
-set_input_delay {*}$core_clock -min [expr {-$hold_lag}] $fabric_ports
+set_input_delay {*}$core_clock -min 0 $fabric_ports
 
 set event_ports [get_ports {ev_tvalid ev_tdata[*]}]
-set_output_delay {*}$core_clock -max [expr {$event_budget + $setup_lag}] $event_ports
+set_output_delay {*}$core_clock -max $event_budget $event_ports
 set_output_delay {*}$core_clock -min 0 $event_ports
 
 set bi_ports [get_ports {bi*_tvalid bi*_tdata[*]}]
-set_output_delay {*}$core_clock -max [expr {$bi_budget + $setup_lag}] $bi_ports
+set_output_delay {*}$core_clock -max $bi_budget $bi_ports
 set_output_delay {*}$core_clock -min 0 $bi_ports
 
 set_input_delay {*}$core_clock -max $core_budget [get_ports {ev_tready rst_n}]
-set_input_delay {*}$core_clock -min [expr {-$hold_lag}] [get_ports {ev_tready rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ev_tready rst_n}]
 
 # ----------------------------------------------------------------------------
 # APB ports

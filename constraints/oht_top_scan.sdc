@@ -15,11 +15,8 @@ if {$scan_mode eq "shift"} {
   set scan_budget 500
 }
 
-# Counted from the whole design's mean arrival, as the core ports are: the
-# top's own mean lies hold_lag and setup_lag after it where the slices are
-# read as blocks (oht_top.sdc).
 set scan_clock [at_mean_arrival clk]
 set_input_delay {*}$scan_clock -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$scan_clock -min [expr {-$hold_lag}] [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$scan_clock -max [expr {$scan_budget + $setup_lag}] [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$scan_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]

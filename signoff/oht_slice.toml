@@ -40,6 +40,13 @@ name       = ["bi_tvalid", "bi_tdata*"]
 modes      = ["func", "mbist"]
 output_ns  = [0.0, 0.55]
 
+# The top's register file delivers these up to 668 ps after the slice's
+# mean clock arrival at SS
+[[timing.port]]
+name      = ["cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.67]
+
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "mbist"]

@@ -33,17 +33,13 @@ proc route_again {} {
 # The tree stage brings each slice's registers, at the insertion delay of
 # its slow view behind the pin, within 15 ps of the register mean on the
 # placement estimate. The slices' clock wires are the longest of the top,
-# and the estimate ran them short unevenly: on the route's parasitics of
-# run 55 slices 0 and 1 stood 8.8 and 1.0 ps before the mean, slices 2 and
-# 3 40.9 and 29.4 ps before it, and flat timing missed setup at SS by up
-# to 4.2 ps on 18 fabric bits of slices 2 and 3. On this session's
-# parasitics one more BUFx4 in front of a slice's pin delayed its registers
-# by 25 to 30 ps (run 56, on run 55's database), so a slice more than
-# 12.5 ps early, half the smaller figure, gets one more delay buffer a
-# round: the buffer then brings it nearer the mean. At 20 ps run 58 left
-# slice 2 15.2 ps before the mean and flat setup at SS missed by 15.6 ps on
-# 48 of its fabric bits; with the buffer (run 59) it stood 5.3 ps after the
-# mean and flat timing passed.
+# and the estimate runs them short unevenly, so a slice can stand 30 to 40
+# ps before the mean on the route's parasitics, and flat setup at SS then
+# misses on its fabric bits. One BUFx4 in front of a slice's pin delays its
+# registers by 25 to 30 ps. A slice more than 12.5 ps early gets one a
+# round, which leaves every slice at most 12.5 ps early, and one that got
+# a buffer at most 17.5 ps late. Late is the safer side, because the
+# slice's fabric inputs gain setup, and the top's hold repair sees the pin.
 proc balance_block_clocks {reestimate} {
   set insertion [block_insertion_delay]
   for {set round 0} {$round < 4} {incr round} {

@@ -183,9 +183,15 @@ module oht_event_buffer (
     end
   end
 
+  // A skid event held through BIST or initialisation keeps its defects but
+  // loses bit 5, because the top's defect words restart empty. It is not
+  // offered yet, so the change is allowed. The merge clears bit 5 of the
+  // offered word.
   always_ff @(posedge clk_root) begin
     if (load) begin
       skid_data <= load_data;
+    end else if (clear_all) begin
+      skid_data[5] <= 1'b0;
     end
   end
 

@@ -157,8 +157,10 @@ module oht_pm_processor (
   // Reads see a marked entry as empty, and its next update rewrites it.
   assign live = ~cleared;
 
+  // Markers survive initialisation and BIST, because CTX_CFG takes clears
+  // then too.
   always_ff @(posedge clk_root) begin
-    if (clear_all) begin
+    if (!rst_n) begin
       cleared <= '0;
     end else begin
       cleared <= (cleared & ~(a_update ? a_onehot : 64'd0)) | prov_onehot;

@@ -62,11 +62,28 @@ module oht_event_merge (
   // Source entries
   // ==========================================================================
 
+  // A word that a slice offered through BIST was made before it. The slice
+  // keeps it unchanged, so its defect change is dropped here when it is
+  // taken. The slice clears bit 5 of the event waiting behind it.
   for (genvar s = 0; s < 4; s++) begin : g_slice_entry
     logic [15:0] word;
+    logic        stale;
+    logic        change;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale <= 1'b0;
+      end else if (bist_run) begin
+        stale <= 1'b1;
+      end else if (!slice_ev_tvalid[s] || source_ready[s]) begin
+        stale <= 1'b0;
+      end
+    end
+
     assign word              = slice_ev_tdata[16*s +: 16];
+    assign change            = word[5] & !stale;
     assign source_valid[s]   = slice_ev_tvalid[s];
-    assign source_entry[s]   = {word[5], 2'd0, 2'(s), word[15:10], word[9:0]};
+    assign source_entry[s]   = {change, 2'd0, 2'(s), word[15:10], word[9:6], change, word[4:0]};
     assign slice_ev_tready[s] = source_ready[s];
   end
 
@@ -95,14 +112,16 @@ module oht_event_merge (
     end
 
     // While BIST runs, every event here or on its way from a slice was made
-    // before BIST, and its defect change is dropped, because BIST and the
-    // initialisation after it empty every defect word. The event still leaves.
+    // before BIST, and its defect change and bit 5 are dropped, because BIST
+    // and the initialisation after it empty every defect word. The event
+    // still leaves.
     always_ff @(posedge clk) begin
       if (!head_valid[s] && source_valid[s]) begin
         head_entry[s] <= source_entry[s];
       end
       if (bist_run) begin
         head_entry[s][ENTRY_W-1] <= 1'b0;
+        head_entry[s][5]         <= 1'b0;
       end
     end
   end
