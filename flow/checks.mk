@@ -89,24 +89,27 @@ vt-share-selftest:
 	@echo "vt-share rejects a netlist with 37.5% SLVT, as it must"
 
 # ----------------------------------------------------------------------------
-# Bench test outside the sign-off's runs
+# Bench tests outside the sign-off's runs
 # ----------------------------------------------------------------------------
 
-# The sign-off takes at most twelve bench runs, so bist_defect runs here, on
-# the RTL with the sign-off's Verilator options and plusargs. The clock gate
-# cell gets a latch model, since the kit's Verilog model relies on timing
-# checks that Verilator drops. The C++ is built without optimisation: at -O1
-# the bench takes over six minutes to build, and the run then 30 seconds.
+# The sign-off takes at most twelve bench runs, so these tests run here, on
+# the RTL with the sign-off's Verilator options and plusargs. The bench is
+# built once and each test of BENCH_TESTS runs on it. The clock gate cell
+# gets a latch model, since the kit's Verilog model relies on timing checks
+# that Verilator drops. The C++ is built without optimisation: at -O1 the
+# bench takes over six minutes to build, and a run then 30 seconds.
+BENCH_TESTS     ?= bist_defect clear_report bist_held_events bist_event_flag
 BENCH_TEST      ?= bist_defect
-BENCH_BUILD     := $(CHECKS_BUILD)/bench_$(BENCH_TEST)
+BENCH_BUILD     := $(CHECKS_BUILD)/bench
+BENCH_RUN       := $(BENCH_BUILD)/$(BENCH_TEST)
 BENCH_DESIGN    := designs/oht_top.json
 BENCH_MODELS    := $(wildcard model/macros/*.sv)
 BENCH_FIELDS    := d = json.load(open(sys.argv[1])); \
                    print(d["bench"]["top"], "%g" % d["clocks"][0]["period_ns"], *d["files"], *d["bench"]["files"])
 
-.PHONY: bench-bist-defect
+.PHONY: bench-build bench-test bench-extra bench-list bench-bist-defect
 
-bench-bist-defect:
+bench-build:
 	@rm -rf $(BENCH_BUILD) && mkdir -p $(BENCH_BUILD)
 	@printf '%s\n' 'module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
 	  '  logic enable_latched;' '  always_latch if (!CLK) enable_latched = ENA | SE;' \
@@ -122,15 +125,38 @@ bench-bist-defect:
 	  --output-groups 4 --output-split-cfuncs 1000 -j $(THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 --Mdir $(BENCH_BUILD)/obj -o bench \
 	  --top-module $$top $(BENCH_BUILD)/cells.v $(BENCH_MODELS) $$files > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_BUILD)/build.log; echo "TEST FAIL  Verilator could not build the bench (log $(BENCH_BUILD)/build.log)"; exit 1; }; \
-	timeout 600 prlimit --stack=1000000000 $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$(BENCH_TEST) +period_ns=$$period \
-	  > $(BENCH_BUILD)/run.log 2>&1; \
+	echo $$period > $(BENCH_BUILD)/period; \
+	echo "TEST PASS  bench built in $(BENCH_BUILD)"
+
+# One test of the bench built by bench-build
+bench-test:
+	@[ -x $(BENCH_BUILD)/obj/bench ] && [ -s $(BENCH_BUILD)/period ] \
+	  || { echo "TEST FAIL  $(BENCH_TEST) has no bench to run (make bench-build)"; exit 1; }
+	@rm -rf $(BENCH_RUN) && mkdir -p $(BENCH_RUN)
+	@timeout 600 prlimit --stack=1000000000 $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$(BENCH_TEST) \
+	  +period_ns=$$(cat $(BENCH_BUILD)/period) > $(BENCH_RUN)/run.log 2>&1; \
 	status=$$?; \
-	grep -E "^$(BENCH_TEST): |^FIGURE |BENCH|%Error|%Fatal|Assertion failed" $(BENCH_BUILD)/run.log | head -n 20; \
-	[ $$status -eq 0 ] || { echo "TEST FAIL  $(BENCH_TEST) stopped with exit $$status (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
-	! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" $(BENCH_BUILD)/run.log \
-	  || { echo "TEST FAIL  $(BENCH_TEST) reported an error (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
-	grep -qE "^$(BENCH_TEST): [0-9]+ check words" $(BENCH_BUILD)/run.log \
-	  || { echo "TEST FAIL  $(BENCH_TEST) printed no summary (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
-	[ "$$(grep -vE '^(- |$$)' $(BENCH_BUILD)/run.log | tail -n 1)" = "BENCH PASS" ] \
-	  || { echo "TEST FAIL  the last line of $(BENCH_TEST) is not BENCH PASS (log $(BENCH_BUILD)/run.log)"; exit 1; }; \
+	grep -E "^$(BENCH_TEST): |^FIGURE |BENCH|%Error|%Fatal|Assertion failed" $(BENCH_RUN)/run.log | head -n 20; \
+	[ $$status -eq 0 ] || { echo "TEST FAIL  $(BENCH_TEST) stopped with exit $$status (log $(BENCH_RUN)/run.log)"; exit 1; }; \
+	! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" $(BENCH_RUN)/run.log \
+	  || { echo "TEST FAIL  $(BENCH_TEST) reported an error (log $(BENCH_RUN)/run.log)"; exit 1; }; \
+	grep -qE "^$(BENCH_TEST): [0-9]+ check words" $(BENCH_RUN)/run.log \
+	  || { echo "TEST FAIL  $(BENCH_TEST) printed no summary (log $(BENCH_RUN)/run.log)"; exit 1; }; \
+	[ "$$(grep -vE '^(- |$$)' $(BENCH_RUN)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "TEST FAIL  the last line of $(BENCH_TEST) is not BENCH PASS (log $(BENCH_RUN)/run.log)"; exit 1; }; \
 	echo "TEST PASS  $(BENCH_TEST) on the RTL"
+
+# Every test runs even when an earlier one failed
+bench-extra: bench-build
+	@[ -n "$(strip $(BENCH_TESTS))" ] || { echo "TEST FAIL  BENCH_TESTS names no test"; exit 1; }
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory bench-test BENCH_TEST=$$test || failed="$$failed $$test"; \
+	done; \
+	[ -z "$$failed" ] || { echo "TEST FAIL  failed:$$failed"; exit 1; }
+
+bench-list:
+	@echo $(BENCH_TESTS)
+
+bench-bist-defect: bench-build
+	@$(MAKE) --no-print-directory bench-test BENCH_TEST=bist_defect

@@ -238,9 +238,14 @@ package oht_ref_pkg;
       reset();
     endfunction
 
-    // Core reset: provisioning and status counters are lost too
+    // Core reset: provisioning, status counters and the reports of
+    // provisioning clears are lost too. Initialisation and BIST keep a
+    // report, because CTX_CFG takes clears while they run.
     function void reset();
-      for (int c = 0; c < CONTEXTS; c++) provisioned[c] = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        provisioned[c] = 1'b0;
+        report[c]      = 1'b0;
+      end
       for (int i = 0; i < 8; i++) status[i] = 0;
       initialise();
     endfunction
@@ -277,7 +282,6 @@ package oht_ref_pkg;
       d_ais[c] = 1'b0;
       d_oci[c] = 1'b0;
       d_lck[c] = 1'b0;
-      report[c] = 1'b0;
     endfunction
 
     // CTX_CFG write

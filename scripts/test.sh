@@ -48,14 +48,23 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants, coverage, bist_defect
+# Function: lock, design, bench, mutants, coverage, bench tests outside them
 # ----------------------------------------------------------------------------
 
 step slice_function signoff_step "$OUT/slice_function" run signoff/oht_slice.toml -j "$THREADS" \
   --only lock,design,bench,coverage --out "$BUILD/signoff/ci_slice_function"
 step top_function signoff_step "$OUT/top_function" run signoff/oht_top.toml -j "$THREADS" \
   --only lock,design,bench,mutants,coverage --out "$BUILD/signoff/ci_top_function"
-step bist_defect make THREADS="$THREADS" bench-bist-defect
+
+# The bench is built once, and each test of make's list is a step
+bench_tests=$(make -s --no-print-directory bench-list 2>/dev/null)
+if [ -z "$bench_tests" ]; then
+  step bench_list sh -c 'echo "make bench-list names no bench test"; exit 1'
+fi
+step bench_build make THREADS="$THREADS" bench-build
+for test in $bench_tests; do
+  step "$test" make THREADS="$THREADS" bench-test BENCH_TEST="$test"
+done
 
 # ----------------------------------------------------------------------------
 # Flow through global placement of the slice with its floorplan and scan

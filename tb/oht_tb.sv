@@ -22,6 +22,7 @@ module oht_tb;
   localparam int     RESET_ACT_CYCLES   = 12;
   localparam int     RESET_EXIT_CYCLES  = 12;
   localparam int     SLICE_INIT_CYCLES  = 128;
+  localparam int     SLICE_READY_CYCLES = 134;
   localparam int     BDI_BOUND_CYCLES   = 325;
   localparam int     TIM_SETTLE_CYCLES  = 10;
   localparam int     APB_TIMEOUT        = 8000;
@@ -167,6 +168,10 @@ module oht_tb;
   // Accumulator overflows whose timing the bench cannot know
   bit              overflow_watch;
 
+  // Event words taken at the port, kept for a test to judge
+  bit              event_watch;
+  bit [63:0]       watched_words [$];
+
   function automatic void fail(string message);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
     $fatal(1, "%s", message);
@@ -231,6 +236,7 @@ module oht_tb;
       if (message != "") fail(message);
       if (int'(ev_tdata[63:61]) == order_source) order_seen.push_back(int'(ev_tdata[55:48]) % CONTEXTS);
       if (merge_watch && ev_tdata[63:61] < 3'd4) merge_seen.push_back(int'(ev_tdata[63:61]));
+      if (event_watch) watched_words.push_back(ev_tdata);
       if (ev_tdata[63:61] == 3'd4 && ev_tdata[60:56] == 5'(KIND_TIM)) begin
         int g;
         g = int'(ev_tdata[55:48]);
@@ -520,7 +526,8 @@ module oht_tb;
     wait (!provisioning);
   endtask
 
-  task automatic start(bit provision_all);
+  // Both resets, released with rst_n first; the slices still initialise
+  task automatic power_up();
     checking = 1'b0;
     rst_n    = 1'b0;
     presetn  = 1'b0;
@@ -535,6 +542,10 @@ module oht_tb;
     presetn = 1'b1;
     quiet_until = cycle + 2;
     checking = 1'b1;
+  endtask
+
+  task automatic start(bit provision_all);
+    power_up();
     wait_ready();
     if (provision_all) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -2038,10 +2049,7 @@ module oht_tb;
       blind       = 1'b1;
       quiet_until = WATCHDOG_CYCLES;
     end
-    // BIST can reach the ports before the write completes
-    model.bist(cycle);
-    trace_ready_cycle = WATCHDOG_CYCLES;
-    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    start_bist();
     if (through_traffic) begin
       blind = 1'b0;
       cycles(64);
@@ -2084,8 +2092,6 @@ module oht_tb;
   task automatic test_bist_defect();
     oht_stream stream;
     oht_stream plug;
-    bit [31:0] value;
-    int        polls;
 
     start(1'b0);
     for (int c = 5; c < 8; c++) provision(0, c, 1'b1);
@@ -2110,18 +2116,10 @@ module oht_tb;
     end
     wait_scripts();
     cycles(30);
-    model.bist(cycle);
-    trace_ready_cycle = WATCHDOG_CYCLES;
-    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    start_bist();
     ev_hold = 1'b0;
 
-    polls = 0;
-    do begin
-      cycles(2000);
-      apb_read(ADDRESS_BIST_STATUS, value);
-      polls++;
-      if (polls > 60) fail("BIST never finished");
-    end while (!value[16]);
+    wait_bist();
     wait_ready();
     wait_trace_ready();
     drain();
@@ -2131,6 +2129,267 @@ module oht_tb;
     stream = new_stream(0, 6, 20, 0);
     push_stream(0, stream, 2 * 274 + 140);
     drain();
+  endtask
+
+  // BIST can reach the ports before the write completes
+  task automatic start_bist();
+    model.bist(cycle);
+    board.bist(cycle);
+    trace_ready_cycle = WATCHDOG_CYCLES;
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_bist();
+    bit [31:0] value;
+    int        polls;
+    polls = 0;
+    do begin
+      cycles(2000);
+      apb_read(ADDRESS_BIST_STATUS, value);
+      polls++;
+      if (polls > 60) fail("BIST never finished");
+    end while (!value[16]);
+  endtask
+
+  // ==========================================================================
+  // clear_report: provisioning clears during initialisation and BIST
+  // ==========================================================================
+
+  // The first STAT byte after a provisioning clear gives an event with bit 5
+  // and the cleared defects (interface, sections 4.3 and 5.1). The clears
+  // are written while slice 0 initialises after reset, while BIST runs, and
+  // just before BIST with no STAT byte until after it. Every context is
+  // tried before the test fails, so that each case shows.
+  int report_misses;
+
+  task automatic expect_report(int s, int c, int frame);
+    oht_stream stream;
+    int        g;
+    int        found;
+    g = s * CONTEXTS + c;
+    watched_words.delete();
+    event_watch = 1'b1;
+    stream = new_stream(s, c, frame, 0);
+    push(s, overhead_cell(stream, frame));
+    wait_scripts();
+    cycles(100);
+    event_watch = 1'b0;
+    found = 0;
+    foreach (watched_words[i]) begin
+      if (watched_words[i][63:61] == 3'(s) && int'(watched_words[i][55:48]) == g) begin
+        found++;
+        if (!watched_words[i][FLAG_DEFECT] || watched_words[i][9:6] != '0) begin
+          $display("clear_report: context %0d.%0d gives event %016h for its first STAT byte after a provisioning clear, expected bit 5 set and bits 9:6 at 0",
+                   s, c, watched_words[i]);
+          report_misses++;
+        end
+      end
+    end
+    if (found != 1) begin
+      $display("clear_report: context %0d.%0d gives %0d events for its first STAT byte after a provisioning clear, expected one with bit 5 set",
+               s, c, found);
+      report_misses++;
+    end
+  endtask
+
+  task automatic test_clear_report();
+    localparam int INIT_CONTEXT = 9;
+    longint release_cycle;
+    longint bist_cycle;
+
+    // Clear written as rst_n rises
+    report_misses = 0;
+    power_up();
+    release_cycle = trace_ready_cycle - TRACE_INIT_CYCLES;
+    provision(0, INIT_CONTEXT, 1'b1);
+    if (apb_end > release_cycle + SLICE_READY_CYCLES)
+      fail($sformatf("the CTX_CFG write ended %0d cycles after rst_n rose, after slice 0 initialised", apb_end - release_cycle));
+    wait_ready();
+    wait_trace_ready();
+    expect_report(0, INIT_CONTEXT, 40);
+
+    // Clears before and during BIST, cells after it
+    for (int s = 0; s < SLICES; s++) provision(s, 30, 1'b1);
+    start_bist();
+    bist_cycle = apb_end;
+    while (cycle < bist_cycle + 1000) @(posedge clk);
+    for (int s = 0; s < SLICES; s++) provision(s, 20, 1'b1);
+    provision(0, INIT_CONTEXT, 1'b1);
+    if (apb_end > bist_cycle + 6000) fail("the CTX_CFG writes during BIST took over 6,000 cycles");
+    wait_bist();
+    wait_ready();
+    wait_trace_ready();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_report(s, 20, 100);
+      expect_report(s, 30, 100);
+    end
+    expect_report(0, INIT_CONTEXT, 100);
+    if (report_misses > 0) fail($sformatf("%0d of %0d provisioning clears were not reported", report_misses, 2 * SLICES + 2));
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      check_context(s, 20);
+      check_context(s, 30);
+    end
+    check_context(0, INIT_CONTEXT);
+    $display("clear_report: %0d contexts reported their cleared defects", 2 * SLICES + 2);
+
+    // One check for the latency figure
+    latency_stream(0, INIT_CONTEXT);
+  endtask
+
+  task automatic latency_stream(int s, int c);
+    oht_stream stream;
+    stream = new_stream(s, c, 20, 0);
+    push_stream(s, stream, 2 * 274 + 140);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // bist_held_events and bist_event_flag: slice events held across BIST
+  // ==========================================================================
+
+  // Three to six contexts a slice with one STAT value each, dAIS, dOCI or
+  // dLCK, or no defect for a quarter of those after the first two. The
+  // events of the first STAT bytes leave at once, and the event port then
+  // stalls, so the events that wait are the defect changes of the third
+  // frame. Frames 40 onwards carry no trace byte, so only slice events wait.
+  int held_contexts [SLICES][$];
+
+  task automatic hold_defect_events(int frames, bit defects_only);
+    bit [2:0] codes [3] = '{3'b111, 3'b110, 3'b101};
+    oht_stream stream [SLICES][$];
+
+    wait_trace_ready();
+    for (int s = 0; s < SLICES; s++) begin
+      int first;
+      held_contexts[s].delete();
+      first = $urandom_range(CONTEXTS - 1);
+      repeat ($urandom_range(6, 3)) begin
+        oht_stream context_stream;
+        bit [2:0]  code;
+        int        c;
+        c = (first + 9 * held_contexts[s].size()) % CONTEXTS;
+        provision(s, c, 1'b1);
+        held_contexts[s].push_back(c);
+        code = (!defects_only && held_contexts[s].size() > 2 && $urandom_range(3) == 0) ? 3'b001 : codes[$urandom_range(2)];
+        context_stream = new_stream(s, c, 40, 0);
+        for (int f = 40; f < 40 + frames; f++) context_stream.stat[f] = {5'd0, code};
+        stream[s].push_back(context_stream);
+      end
+    end
+
+    // A cell every four cycles on each port
+    for (int f = 40; f < 40 + frames; f++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (stream[s][i]) begin
+          push(s, overhead_cell(stream[s][i], f));
+          push_idle(s, 3);
+        end
+      end
+      if (f == 40) begin
+        wait_scripts();
+        cycles(100);
+        ev_hold = 1'b1;
+      end
+    end
+    wait_scripts();
+    cycles(100);
+  endtask
+
+  // Every DEFECT word restarts empty after BIST, even with ev_tready low
+  // through BIST and the initialisation after it (specification, section
+  // 7.2; interface, section 6).
+  task automatic test_bist_held_events();
+    int        flagged;
+    int        wrong;
+    bit [31:0] value;
+
+    start(1'b0);
+    hold_defect_events(8, 1'b0);
+    start_bist();
+    board.discard_pending();
+    wait_bist();
+    wait_ready();
+    wait_trace_ready();
+    watched_words.delete();
+    event_watch = 1'b1;
+    ev_hold = 1'b0;
+    drain();
+    event_watch = 1'b0;
+    flagged = 0;
+    foreach (watched_words[i]) flagged += int'(watched_words[i][FLAG_DEFECT]);
+
+    // Every word is read before the test fails
+    wrong = 0;
+    for (int g = 0; g < TRACE_CONTEXTS; g++) begin
+      apb_read(defect_address(g), value);
+      if (value[3:0] != '0 || value != model.trace.defect_word(g)) begin
+        $display("bist_held_events: DEFECT[%0d] reads %08h after BIST, expected %08h", g, value, model.trace.defect_word(g));
+        wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%0d DEFECT words keep a defect from before BIST", wrong));
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (held_contexts[s][i]) check_context(s, held_contexts[s][i]);
+    end
+    $display("bist_held_events: %0d events left after BIST, %0d with bit 5, 256 DEFECT words empty",
+             watched_words.size(), flagged);
+
+    latency_stream(0, held_contexts[0][0]);
+  endtask
+
+  // Events that reach the merge's input registers while BIST runs leave
+  // with bit 5 cleared, because their defect writes are dropped (interface,
+  // sections 4.4 and 8.3). Only the two words in the merge's output and skid
+  // registers when BIST starts, already offered on ev_tdata, keep it.
+  task automatic test_bist_event_flag();
+    localparam int OFFERED = 2;
+    longint    bist_cycle;
+    longint    ready_cycle;
+    int        slice_events;
+    int        flagged;
+    bit [31:0] value;
+
+    start(1'b0);
+    hold_defect_events(4, 1'b1);
+    bist_cycle = cycle;
+    start_bist();
+    board.discard_pending();
+    ready_cycle = bist_cycle + $urandom_range(12000, 2000);
+    while (cycle < ready_cycle) @(posedge clk);
+    watched_words.delete();
+    event_watch = 1'b1;
+    ev_hold = 1'b0;
+    cycles(300);
+    event_watch = 1'b0;
+    apb_read(ADDRESS_BIST_STATUS, value);
+    if (!value[17]) fail("BIST ended before the events held through it had left");
+
+    slice_events = 0;
+    flagged      = 0;
+    foreach (watched_words[i]) begin
+      if (watched_words[i][63:61] < 3'd4) slice_events++;
+      if (i >= OFFERED && watched_words[i][63:61] < 3'd4 && watched_words[i][FLAG_DEFECT]) begin
+        $display("bist_event_flag: event %016h left as word %0d during BIST with bit 5 set, although its defect write is dropped",
+                 watched_words[i], i + 1);
+        flagged++;
+      end
+    end
+    if (flagged > 0)
+      fail($sformatf("%0d events left with bit 5 after ev_tready rose %0d cycles into BIST", flagged, ready_cycle - bist_cycle));
+    if (slice_events <= OFFERED) fail($sformatf("only %0d slice events were held through BIST", slice_events));
+
+    wait_bist();
+    wait_ready();
+    wait_trace_ready();
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (held_contexts[s][i]) check_context(s, held_contexts[s][i]);
+    end
+    $display("bist_event_flag: %0d slice events left during BIST, ev_tready rose %0d cycles into it",
+             slice_events, ready_cycle - bist_cycle);
+
+    latency_stream(0, held_contexts[0][0]);
   endtask
 
   // ==========================================================================
@@ -2558,6 +2817,7 @@ module oht_tb;
     ev_hold       = 1'b0;
     order_source  = -1;
     merge_watch   = 1'b0;
+    event_watch   = 1'b0;
     trace_hold    = 1'b0;
     overflow_watch = 1'b0;
     window_open   = 1'b0;
@@ -2585,20 +2845,23 @@ module oht_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "full";
 
     case (test_name)
-      "full":         test_full(1'b0);
-      "quarter":      test_full(1'b1);
-      "idle":         test_idle();
-      "window":       test_window();
-      "pm":           test_pm();
-      "trace":        test_trace();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
-      "mbist":        test_mbist();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "bist_defect":  test_bist_defect();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "full":             test_full(1'b0);
+      "quarter":          test_full(1'b1);
+      "idle":             test_idle();
+      "window":           test_window();
+      "pm":               test_pm();
+      "trace":            test_trace();
+      "reset_core":       test_reset_core();
+      "reset_apb":        test_reset_apb();
+      "reset_both":       test_reset_both();
+      "mbist":            test_mbist();
+      "backpressure":     test_backpressure();
+      "config":           test_config();
+      "bist_defect":      test_bist_defect();
+      "clear_report":     test_clear_report();
+      "bist_held_events": test_bist_held_events();
+      "bist_event_flag":  test_bist_event_flag();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     print_latency();

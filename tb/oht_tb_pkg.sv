@@ -202,6 +202,9 @@ package oht_tb_pkg;
     int          events;
     int          trace_events_seen;
 
+    // Last BIST start, whose earlier defect flags may be dropped
+    longint      bist_cycle;
+
     // Trace unit events predicted, per global context
     int          trace_kind  [TRACE_CONTEXTS][$];
     bit          trace_value [TRACE_CONTEXTS][$];
@@ -214,6 +217,7 @@ package oht_tb_pkg;
       flags_required = 1'b1;
       events         = 0;
       trace_events_seen = 0;
+      bist_cycle     = -1;
       reset();
     endfunction
 
@@ -261,6 +265,32 @@ package oht_tb_pkg;
       trace_kind[record.ctx].push_back(record.kind);
       trace_value[record.ctx].push_back(record.value);
       trace_cycle[record.ctx].push_back(now);
+    endfunction
+
+    // BIST drops the defect flag of the events made before it, so that
+    // flag is no longer owed. The occurrences stay as causes of the events
+    // already on their way.
+    function void bist(longint now);
+      bist_cycle = now;
+      for (int g = 0; g < TRACE_CONTEXTS; g++) last_occurrence[g][FLAG_DEFECT] = -1;
+    endfunction
+
+    // Events still pending in the slices when BIST starts are lost with
+    // their memories, so none of their flags or defects are owed
+    function void discard_pending();
+      for (int g = 0; g < TRACE_CONTEXTS; g++) begin
+        for (int b = 0; b < 6; b++) last_occurrence[g][b] = -1;
+        any_occurrence[g] = 1'b0;
+      end
+    endfunction
+
+    // An event of g made before BIST could have carried the defect flag
+    function bit defect_dropped(int g, longint low);
+      foreach (occurrence_cycle[g][i]) begin
+        if (occurrence_cycle[g][i] > low && occurrence_cycle[g][i] <= bist_cycle && occurrence_flags[g][i][FLAG_DEFECT])
+          return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // Earliest cycle whose occurrences may be in an event of g accepted now
@@ -314,10 +344,10 @@ package oht_tb_pkg;
         return $sformatf("event %016h has source %0d kind %0d context %0d", word, source, kind, g);
       flags   = word[5:0];
       defects = word[9:6];
-      if (flags_required && flags == '0)
+      low     = window_start(g);
+      high    = now - latency_min;
+      if (flags_required && flags == '0 && !defect_dropped(g, low))
         return $sformatf("event %016h of context %0d carries no flag", word, g);
-      low  = window_start(g);
-      high = now - latency_min;
       for (int b = 0; b < 6; b++) begin
         if (flags[b]) begin
           found = 1'b0;
