@@ -19,7 +19,8 @@ the RTL, DR-26 in the pin access trial of the placed top, and DR-27 in the
 first clock tree of the slice. DR-28 to DR-34 come from the review of the
 changed plan, with the trace RAMs upright and the slice inputs registered
 before the gate enables. DR-35 was found by the testbench's cases of requests
-that meet on one resource (interface specification, section 8), DR-36 to
+that meet on one resource (interface specification, section 8) and by cases
+worked through the event and defect path after release 1.4, DR-36 to
 DR-39 in the sign-off and flat timing of runs 16 and 26 and the rebuild after
 them, DR-40 and DR-41 in the sign-off of runs 30 and 32 and the runs
 after them, and DR-42 and DR-43 in the top's tree trials and the slice's
@@ -71,7 +72,7 @@ DR-5   high      A synchronous reset does not reach          Every gate whose re
                  random values after power-up.               the gate latch.
 DR-6   medium    A BDI change finds no free cycle on the BI  A pending bit per context, a BDI word in    Testbench run pm, dTIM and
                  port during a 64-context burst and is       the first cycle with no check word, and a   defect changes during the
-                 lost, displaces a check word or waits a     check word that carries the current BDI.    in-phase burst
+                 lost, displaces a check word or waits a     check word that carries the BDI as well.    in-phase burst
                  whole frame.                                The delay is bounded at 260 cycles at
                                                              WINDOW 3 (325 at 4), and 106 were
                                                              measured in run pm.
@@ -222,17 +223,23 @@ DR-34  low       The utilisation figures of the plan rested  One basis, the scan
                  slices.                                     the slices, and the outline as built
                                                              24.3%. The 55% target is listed as open
                                                              (top_utilisation).
-DR-35  low       The event port stalls while context 5 of    Fixed after run 32. While bist_run is       Testbench test bist_defect
-                 slice 0 declares dAIS, and its event waits  high, the merge clears the defect change    on the RTL and on the
-                 at the merge when BIST starts. Its defect   of every event that it holds and empties    synthesised netlist from
-                 write is taken once the trace unit has      its defect register, and the trace unit     four starts, run by hand
-                 initialised again, so DEFECT reads dAIS     drops an update that it still holds. The    since the bench has at most
-                 while CTX_CFG reads no defect, and keeps    event still leaves on the port              twelve runs; sign-off
-                 it until the context's defects change.      (specification, sections 7.2 and 15.4). A   gatesim of the twelve runs
-                 The specification, section 7.2, has every   defect change still held in a slice's       on that netlist. No run
-                 defect word restart empty after BIST.       output stage when BIST ends is written,     reaches the trace unit's
-                                                             which needs ev_tready low for nearly the    drop. The routed top of run
-                                                             whole BIST.                                 32 predates the fix.
+DR-35  medium    The event port stalls while context 5 of    While bist_run is high, the merge clears    Testbench tests bist_defect,
+                 slice 0 declares dAIS, and its event waits  bit 5 and the defect change of every event  clear_report,
+                 at the merge when BIST starts. Its defect   in its input registers and empties its      bist_held_events and
+                 write is taken once the trace unit has      defect register, and the trace unit drops   bist_event_flag on the RTL,
+                 initialised again, so DEFECT reads dAIS     an update that it still holds. The merge    run by make test since the
+                 while CTX_CFG reads no defect, and keeps    does the same to the word that a slice      bench has at most twelve
+                 it until the context's defects change. The  offered through BIST when it takes it, and  runs, and bist_defect also
+                 same follows from an event that a slice     the slice clears bit 5 of the event in its  on the synthesised netlist
+                 still holds in its event output or skid     skid register while it initialises or runs  from four starts; sign-off
+                 register when BIST ends, with ev_tready     BIST. The events still leave on the port.   gatesim of the twelve runs.
+                 low through BIST. An event whose defect     Only an event already in the merge's        No test reaches the trace
+                 change is dropped during BIST leaves with   output stage when BIST starts keeps bit 5   unit's drop.
+                 bit 5 set, and a provisioning clear made    (interface specification, section 8.3).
+                 while a slice initialises or runs BIST      The PM processor keeps its provisioning
+                 gives no event with bit 5. The              clear markers through initialisation and
+                 specification, section 7.2, has every       BIST, and only reset clears them
+                 defect word restart empty after BIST.       (specification, section 15.4).
 DR-36  medium    The gate-level and RTL runs of the top's    Fixed. The assertions of the context        Sign-off gatesim of runs 30
                  sign-off start from random and all-ones     engine and of the trace event queue start   and 32 (24 of 24 at each
                  states, in which the slice's synchronised   at the first reset (specification, section  level)

@@ -55,27 +55,27 @@ APB ports on the north edge.
 The ports of ``oht_slice`` are listed below. Their budgets are derived in the
 specification, section 13.
 
-=======================================  ======  ======  ================================================
-Port                                     Dir     Budget  Function
-=======================================  ======  ======  ================================================
-``clk``                                  in              core clock
-``rst_n``                                in      500 ps  reset from the top's pipeline, at least 1 cycle
-``fab_tvalid``, ``fab_tdata[511:0]``     in      600 ps  fabric cell
-``bi_tvalid``, ``bi_tdata[11:0]``        out     550 ps  BI word, registered again by the top
-``ev_tvalid``, ``ev_tdata[15:0]``        out     500 ps  slice event word (section 4.3)
-``ev_tready``                            in      500 ps  event ready
-``tti_tvalid``, ``tti_tdata[18:0]``      out     500 ps  trace byte (section 4.5)
-``tti_tready``                           in      500 ps  trace byte ready
-``cfg_req``, ``cfg_we``                  in      500 ps  configuration request, one-cycle pulse
-``cfg_addr[9:0]``, ``cfg_wdata[31:0]``   in      500 ps  configuration address and write data
-``cfg_ack``, ``cfg_rdata[31:0]``         out     500 ps  configuration response, one-cycle pulse
-``tim_defect[63:0]``                     in      500 ps  dTIM of each context, level
-``bist_run``                             in      500 ps  BIST request, level
-``bist_done``                            out     500 ps  BIST ended, held while ``bist_run`` is 1
-``bist_fail[2:0]``                       out     500 ps  {counter RAM, regfile 1, regfile 0}
-``scan_en``                              in              scan enable
-``scan_in[7:0]``, ``scan_out[7:0]``      in/out          chains, stitched by the flow
-=======================================  ======  ======  ================================================
+==================================================  ======  ======  ===================================================
+Port                                                Dir     Budget  Function
+==================================================  ======  ======  ===================================================
+``clk``                                             in              core clock
+``rst_n``                                           in      500 ps  reset from the top's pipeline, at least 1 cycle
+``fab_tvalid``, ``fab_tdata[511:0]``                in      600 ps  fabric cell
+``bi_tvalid``, ``bi_tdata[11:0]``                   out     550 ps  BI word, registered again by the top
+``ev_tvalid``, ``ev_tdata[15:0]``                   out     500 ps  slice event word (section 4.3)
+``ev_tready``                                       in      500 ps  event ready
+``tti_tvalid``, ``tti_tdata[18:0]``                 out     500 ps  trace byte (section 4.5)
+``tti_tready``                                      in      500 ps  trace byte ready
+``cfg_req``                                         in      500 ps  configuration request, one-cycle pulse
+``cfg_we``, ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``  in      670 ps  configuration write enable, address and write data
+``cfg_ack``, ``cfg_rdata[31:0]``                    out     500 ps  configuration response, one-cycle pulse
+``tim_defect[63:0]``                                in      500 ps  dTIM of each context, level
+``bist_run``                                        in      500 ps  BIST request, level
+``bist_done``                                       out     500 ps  BIST ended, held while ``bist_run`` is 1
+``bist_fail[2:0]``                                  out     500 ps  {counter RAM, regfile 1, regfile 0}
+``scan_en``                                         in              scan enable
+``scan_in[7:0]``, ``scan_out[7:0]``                 in/out          chains, stitched by the flow
+==================================================  ======  ======  ===================================================
 
 ``ev`` and ``tti`` transfer a word when valid and ready are both 1 at a rising
 edge. A word offered on ``ev_tdata`` or ``tti_tdata`` stays offered,
@@ -127,11 +127,12 @@ Bits        Field       Content
 A slice keeps one pending event per context. Bits 5 to 0 are ORed in and
 cleared when the event leaves for the slice's output stage, and bits 9 to 6
 carry the latest defect values. Events are sent round-robin over the contexts.
-Only a cell with a STAT byte moves the defect persistence, and the event of
-any other cell (a late, incomplete or check-only cell) carries the stored
-defects. After a provisioning clear, bit 5 is set in the event of the first
-STAT byte of the context, even when no defect changes, so the top learns the
-cleared state.
+Only a cell with a STAT byte moves the defect persistence. An event is made
+only for a cell or an overflow that sets one of bits 5 to 0, and the event of
+a cell without a STAT byte carries the stored defects. After a provisioning
+clear, bit 5 is set in the event of the first STAT byte of the context, even
+when no defect changes, so the top learns the cleared state. This holds also
+for a clear made while the slice initialises or runs BIST.
 
 ==========  ================================================================
 Bits        Field
@@ -163,12 +164,13 @@ Bits        Field
 60:56       kind: 0 slice event, 1 dTIM changed, 2 trace accepted
 55:48       global context {slice[1:0], context[5:0]}
 47:10       0
-9:0         slice event bits 9:0, or for kind 1 bit 0 = new dTIM
+9:0         slice event bits 9:0 (kind 0), new dTIM in bit 0 and 0 in bits 9:1
+            (kind 1), or 0 (kind 2)
 ==========  ================================================================
 
 A slice event with bit 5 set is also written into the defect word of its
-context (section 6), and it is taken from the slice only when both the event
-port and that write can take it.
+context (section 6), and it leaves the merge only when the event port and the
+merge's defect register can take it.
 
 4.5 Trace Byte
 --------------
@@ -241,7 +243,9 @@ Address            Name                Access  Content
                                                to the expected trace RAM, then clear
 0x0010             ECC_STATUS          RW      bits 15:0 corrected single errors, bits 31:16
                                                uncorrectable errors, both trace RAMs, saturating;
-                                               any write clears both
+                                               any write clears both. Each word read from a trace
+                                               RAM with an error counts once, whether an APB read
+                                               or a trace byte reads it.
 0x0400 to 0x07FC   DEFECT[256]         RO      defect word of global context paddr[9:2] (section 6)
 0x2000 to 0x3FFC   TTI_EXPECTED[2048]  RW      expected trace, word {context[7:0], word[2:0]} =
                                                paddr[12:2], byte j of the word = trace byte 4 x word
@@ -281,9 +285,10 @@ uncorrectable error counts as differing. The count moves as follows.
 * Index 0 starts a multiframe and bits 8 and 9 start again from its byte. If
   another index was expected, the previous multiframe lost its tail and the
   count is set to 0.
-* An index other than the expected one is a skipped index. It sets bit 8,
-  sets the count to 0, and the rest of the multiframe is ignored until the
-  next index 0.
+* An index other than the expected one is a skipped index. It sets bit 8 and
+  sets the count to 0. Until the next index 0 no byte moves the count and
+  bits 14:10 read 0, but each byte is still compared (bits 8 and 9) and
+  stored in TTI_RECEIVED.
 * At index 31 of a multiframe with no skipped index, the count is set to 1 if
   bit 8 is 1 and is otherwise incremented, saturating at 3.
 
@@ -322,8 +327,10 @@ The slice configuration map is given below. Addresses are word addresses.
                                        32 bits, wrapping
 0x100 to 0x13F   CTX_CFG       RW      bit 0 provisioned, a write with bit 0 = 1 also clears the
                                        context's window and PM state; bits 4:1 read {dBDI, dLCK,
-                                       dOCI, dAIS}
-0x140            CELLS         RO      cells accepted
+                                       dOCI, dAIS}. The context's COUNTER words, and the
+                                       increments waiting for them, are kept.
+0x140            CELLS         RO      cells past the header and initialisation checks, late
+                                       cells included
 0x141            DROP_HEADER   RO      cells dropped for the header or an unprovisioned context
 0x142            DROP_INIT     RO      cells dropped during initialisation or BIST
 0x143            LATE          RO      late cells dropped
@@ -345,8 +352,9 @@ below, or the order is stated to be free. The last column of each table names
 the testbench run that checks the outcome. Where the two requests can meet in
 one cycle, that run makes them meet in exactly that cycle, either with cells
 in every cycle or with a sweep of one request over the cycles around the
-other. The test ``bist_defect`` is not among the sign-off's runs, which are
-at most twelve, and runs on the RTL in the landing tests.
+other. The tests ``bist_defect``, ``clear_report``, ``bist_held_events``
+and ``bist_event_flag`` are not among the sign-off's runs, which are at most
+twelve, and run on the RTL in the landing tests.
 
 8.1 Registers, Counters and Defect Words
 ----------------------------------------
@@ -408,15 +416,23 @@ Requests                          Outcome                                       
 Events of two or more sources at  Each event is sent, one per cycle at most, round-robin in   ``backpressure``
 the merge in one cycle            the order slice 0, 1, 2, 3, trace unit, from the source
                                   after the one sent last.
-Slice event with bit 5 while the  The event waits at the merge, and the other sources wait    ``backpressure``,
-defect write cannot be taken      behind it, until the trace unit takes the write. The trace  ``config``
-                                  unit takes none while it initialises or runs BIST.
+Slice event with bit 5 while the  The merge holds one defect write in a register of its own.  ``backpressure``,
+defect write cannot be taken      An event with bit 5 leaves when that register is free, and  ``config``
+                                  the next waits at the merge, with the other sources behind
+                                  it, until the trace unit takes the held write, which it
+                                  does not while it initialises. After a core reset one such
+                                  event therefore leaves while the trace unit initialises.
+                                  BIST is given in section 8.3.
 Trace bytes of two or more        Order free, because they belong to different contexts.      ``trace``
 slices at the trace unit in one   Register accesses are granted first, then the slices and
 cycle                             the defect updates round-robin.
 Trace byte while the trace unit   The byte waits in the slice. A byte that finds no room for  ``config``
 initialises                       its context is lost, counted in OVERFLOW and flagged in
                                   bit 0 of its context's event.
+Trace byte while the event port   While three or more trace-unit events wait for the event    none
+is stalled                        port, the trace unit takes no trace byte, so a long stall
+                                  of ``ev_tready`` can cost trace bytes, which are counted
+                                  in OVERFLOW and flagged in bit 0 of their context's event.
 Two checks in one cycle (one      Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first    ``window``
 cell)                             check word leaves at once and the second from the queue in
                                   the next cycle without a newer check word. Both are
@@ -432,32 +448,42 @@ BDI change in one cycle           second check, then a BDI word, round-robin ove
 Initialisation and BIST take every memory of the slices and of the trace
 unit, while cells can arrive in every cycle. The outcomes are listed below.
 
-================================  ==========================================================  ===============
+================================  ==========================================================  =====================
 Requests                          Outcome                                                     Run
-================================  ==========================================================  ===============
+================================  ==========================================================  =====================
 Access during initialisation or   Counter accesses are held, with ``cfg_ack`` deferred,       ``config``,
-BIST                              until the slice's memories are ready. Trace and defect      ``mbist``
-                                  accesses are held until the trace unit is ready. Every
-                                  other access is answered at once (section 5.1).
+BIST                              until the slice's memories are ready. Trace and defect      ``mbist``,
+                                  accesses are held until the trace unit is ready. Every      ``clear_report``
+                                  other access is answered at once (section 5.1), and a
+                                  provisioning clear is kept through initialisation and
+                                  BIST (section 4.3).
 Cells when a slice starts BIST    A cell that reaches the ingress in the first cycle of BIST  ``mbist``
                                   or later is dropped and counted in DROP_INIT until
                                   initialisation ends. Cells accepted before it are counted
                                   in CELLS, and their window, counter, event and trace
-                                  updates are discarded with the memories. A check word
-                                  already on its way to the BI port still leaves.
-Event or trace byte that a slice  It stays offered (section 3). An event leaves through the   ``mbist``,
-offers when BIST starts           merge with its defect flag cleared while BIST runs, so      ``bist_defect``
-                                  every defect word restarts empty (design review, DR-35).
-                                  An event still in a slice's output stage when BIST ends
-                                  (up to two a slice, with ``ev_tready`` held low for the
-                                  whole BIST) writes its defect word after initialisation,
-                                  a case that no test reaches.
-                                  A trace byte in the output or skid register is
-                                  taken once the trace unit has initialised after BIST, and
-                                  is the first byte of the restarted trace. The bytes behind
-                                  it, in the context slots and the spare, are lost and not
+                                  updates are discarded with the memories. The two cells
+                                  that reach the ingress just before the first cell dropped
+                                  get no check word and no CHECKS count. Earlier cells keep
+                                  theirs, and a check word already on its way to the BI port
+                                  still leaves.
+Event or trace byte that a slice  It stays offered, unchanged (section 3). While BIST runs,   ``mbist``,
+offers when BIST starts           the merge clears bit 5 and drops the defect write of every  ``bist_defect``,
+                                  event in its input registers, and empties its defect        ``bist_held_events``,
+                                  register. A word that a slice offered through BIST gets     ``bist_event_flag``
+                                  the same when the merge takes it, also after BIST, and the
+                                  slice clears bit 5 of the event in its skid register while
+                                  it initialises or runs BIST. These events leave with their
+                                  bits 9:6 as made and bit 5 at 0, and every defect word
+                                  restarts empty. An event that had already passed to the
+                                  merge's output or skid register when BIST started keeps
+                                  bit 5, and its defect write is dropped unless the trace
+                                  unit had started it by then. A trace byte in the trace
+                                  unit's intake register, or in a slice's output or skid
+                                  register, is taken once the trace unit has initialised,
+                                  and starts the restarted trace. The bytes behind it, in
+                                  the context slots and the spare, are lost and not
                                   counted.
-================================  ==========================================================  ===============
+================================  ==========================================================  =====================
 
 8.4 Resets in Mid-Transfer
 --------------------------

@@ -195,7 +195,7 @@ travels in frames f + 1 and f + 2, which the old source never sends.
 3.5 Reorder Tolerance
 ---------------------
 
-A cell is accepted unless a cell of its context that touches frame f +
+A cell is placed unless a cell of its context that touches frame f +
 ``WINDOW`` or later has already arrived. The received BIP-8 is the tightest
 case, because it lies two frames after the frame that it checks. The BIP-8 byte
 of frame g sits 2 x 3824 + 10 = 7658 bytes into frame g + 2, and it must
@@ -232,7 +232,10 @@ They lie outside the reorder tolerance and are specified as follows.
   (counterexample M-1).
 * A backward jump of fewer than 2 x ``WINDOW`` frames below the newest frame
   held looks like late cells. Its first frames are dropped as late, and later
-  bytes can fall into slots of the old frames (counterexample M-5).
+  bytes can fall into slots of the old frames (counterexample M-5). A slot
+  that takes bytes twice counts on modulo 2^14, so it can be checked with
+  bytes of both sources, or leave as checked, without INCOMPLETE, when its
+  count lands on 3FFF hex.
 * A forward jump of one or two frames looks like lost frames. The received
   BIP-8 of the new source is then compared with frames f - 1 and f of the old
   one, and up to two checks can report errors that are not there
@@ -314,19 +317,22 @@ the PM processor.
 The PM processor keeps the defect persistence of each context in registers.
 dBDI is set after 5 consecutive frames with BDI = 1 and cleared after 5 with
 BDI = 0. dAIS, dOCI and dLCK are set after 3 consecutive frames with STAT 111,
-110 and 101 and cleared after 3 frames without that value. Frames are counted
-by their STAT bytes in arrival order. A BEI of 1 to 8 counts one far-end block
-error and adds its value to the BEI total. BEI values 0 and 9 to 15 count as
-none. A check with one or more errors counts one near-end block error and adds
-its errors to the BIP-8 violation count.
+110 and 101 and cleared after 3 consecutive frames without that value. Frames
+are counted by their STAT bytes in arrival order. A BEI of 1 to 8 counts one
+far-end block error and adds its value to the BEI total. BEI values 0 and 9 to
+15 count as none. A check with one or more errors counts one near-end block
+error and adds its errors to the BIP-8 violation count.
 
 5.2 BI Word
 -----------
 
 The BI port carries one word per cycle at most. Its BDI is dAIS, dOCI, dLCK or
-``tim_defect`` of the context. The PM processor keeps the BDI last sent for
-each context, and a context whose BDI differs from it is pending. Words are
-sent in this priority:
+``tim_defect`` of the context. A check word carries the BDI as it stood before
+the STAT bytes of its own cell and of the cell one cycle ahead of it. A change
+that these make follows as a BDI word. The PM processor keeps the BDI last
+sent for each context, and a context whose BDI differs from it is pending. A
+provisioning clear keeps the BDI last sent, so a BDI that it changes is sent
+as a BDI word. Words are sent in this priority:
 
 1. the check word of the cell now in stage 4;
 2. at ``WINDOW`` 4 only, a queued second check from a 64-entry queue;
@@ -402,13 +408,13 @@ output stage, one in its slot and one in the spare. An event leaves its
 entry, and its sticky flags are cleared, when it is loaded into the output
 stage.
 
-The accumulator fields are 2 bits of near-end block errors, 5 of BIP-8
-errors, 2 of far-end block errors and 5 of BEI. An accumulator that would
-exceed a field saturates, and the loss is counted in OVERFLOW and flagged in
-the event of its context. A trace byte that finds its slot and the spare full
-is counted in the same way. At line rate in normal operation neither can
-happen, because a context at full rate adds at most 3 checks (24 errors) and
-2 STAT bytes while it waits.
+The accumulator fields are 2 bits of near-end block errors, 5 of BIP-8 errors,
+2 of far-end block errors and 5 of BEI. An accumulator that would exceed a
+field saturates. An update that saturates one or more fields counts one
+overflow in OVERFLOW, which is flagged in the event of its context. A trace
+byte that finds its slot and the spare full is counted in the same way. At line
+rate in normal operation neither can happen, because a context at full rate
+adds at most 3 checks (24 errors) and 2 STAT bytes while it waits.
 
 Trace bytes can overflow after a core reset. The slices accept cells about
 134 cycles after ``rst_n`` rises, but the trace unit takes no trace byte until
@@ -446,7 +452,10 @@ accesses to a memory are held until it is. Counted from the rising edge of
 ``rst_n`` at the top's pin, a slice accepts cells after 2 + 2 + 2 + 128 = 134
 cycles (synchroniser, reset pipeline at the top, reset pipeline in the slice,
 initialisation), and the trace unit takes trace bytes, defect updates and
-accesses after 2 + 2,048 = 2,050 cycles. Both figures are derived.
+accesses after 2 + 2,048 = 2,050 cycles. Both figures are derived. Counted in
+rising ``clk`` edges after ``rst_n`` rises at the pin, the cells sampled at
+edges 1 to 6 are ignored, those at edges 7 to 133 are counted in DROP_INIT,
+and the cell sampled at edge 134 is the first accepted.
 
 BIST runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
 down) at core rate, one operation per cycle and 10 operations per word, on all
@@ -465,14 +474,18 @@ A BIST therefore takes about 20,500 cycles, followed by 2,048 cycles of
 initialisation at the top. A slice registers ``bist_run`` before use, so its
 test starts two cycles after ``bist_run`` rises and ``bist_done`` falls two
 cycles after ``bist_run`` falls. Memory contents after BIST are undefined, so
-the windows, counters, traces and defect words restart empty.
+the windows, counters, traces and defect words restart empty. BIST keeps the
+provisioning bits and the status counters, and clears every context's
+defects and dTIM.
 
 No slice makes an event while ``bist_run`` is high, so every defect change
-that the event merge or the trace unit holds in that time was made before
-BIST. It is dropped, and its event still leaves on the event port. A defect
-change that a slice still holds in its event output stage when ``bist_run``
-falls is written once the trace unit has initialised. That can happen only
-if ``ev_tready`` stays low for nearly the whole BIST.
+that the event merge, the trace unit or a slice's event output stage holds in
+that time was made before BIST, and none is written after BIST. The merge and
+the trace unit drop the changes that they hold while BIST runs. A slice
+clears bit 5 of the event in its skid register while it initialises or runs
+BIST, and the merge drops the change of the word that a slice offered through
+BIST when it takes that word. These events still leave on the event port,
+with bit 5 at 0 (interface specification, section 8.3).
 
 8 Clocks and Gating
 ===================
@@ -852,15 +865,19 @@ The slice's ports are timed against budgets derived from the top's floorplan
 and its own port budgets, counted from the mean clock arrival at the port
 registers.
 
-==============================  ======  =================================================
-Slice ports                     Budget  Derivation
-==============================  ======  =================================================
-``fab_tvalid``, ``fab_tdata``   600 ps  top input 500 ps + 100 ps for the band buffer and
-                                        the few um to the slice pin directly above
-``bi_tvalid``, ``bi_tdata``     550 ps  the top registers the word again above the slice,
-                                        which leaves 450 ps for the strip wire and setup
-all other inputs and outputs    500 ps  registers of the top's units, half the cycle each
-==============================  ======  =================================================
+=======================================  ======  =================================================
+Slice ports                              Budget  Derivation
+=======================================  ======  =================================================
+``fab_tvalid``, ``fab_tdata``            600 ps  top input 500 ps + 100 ps for the band buffer and
+                                                 the few um to the slice pin directly above
+``bi_tvalid``, ``bi_tdata``              550 ps  the top registers the word again above the slice,
+                                                 which leaves 450 ps for the strip wire and setup
+``cfg_we``, ``cfg_addr``, ``cfg_wdata``  670 ps  the top's register file delivers them up to 668 ps
+                                                 after the slice's mean clock arrival at SS (flat
+                                                 timing of runs 16 and 26), which leaves the slice
+                                                 330 ps
+all other inputs and outputs             500 ps  registers of the top's units, half the cycle each
+=======================================  ======  =================================================
 
 The top's own budgets are 500 ps on the fabric inputs, 400 ps on the event
 port, 450 ps on the BI ports and 4.5 ns each way on APB.
@@ -1061,4 +1078,20 @@ while BIST runs (section 7.2)      BIST started was written after the trace unit
                                    initialised again, so DEFECT read dAIS where every defect
                                    word must restart empty. The top of run 38 is the first
                                    built with this change.
+Clear markers of the PM processor  The testbench test clear_report failed (design review
+cleared by reset alone             DR-35). The markers were cleared while the slice
+                                   initialised or ran BIST, so a provisioning clear made then
+                                   gave no event with bit 5 at the context's first STAT byte
+                                   (interface specification, section 4.3).
+Bit 5 of the slice's event skid    The testbench test bist_held_events failed (design review
+register cleared during            DR-35). With ``ev_tready`` low through BIST, the events
+initialisation and BIST, and the   that a slice held in its event output and skid registers
+defect change of a word offered    were written into their defect words after BIST, so DEFECT
+through BIST dropped by the event  kept a defect that the context no longer had.
+merge
+Bit 5 cleared with the defect      The testbench test bist_event_flag failed (design review
+change by the event merge while    DR-35). Events whose defect change the merge dropped while
+BIST runs                          BIST ran still left with bit 5 set, although no defect word
+                                   was written for them (interface specification, section
+                                   4.4).
 =================================  ==========================================================

@@ -64,7 +64,7 @@ The die of the slice holds 5,144.3 um2 of standard cells and 829.3 um2 of macros
 
     make test
 
-It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench test `bist_defect` on the RTL, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
+It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench tests outside the sign-off's runs (`bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag`) on the RTL, each as a step of its own, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It takes about three hours at `THREADS=8` and runs outside CI. The stages record `THREADS`, so a later `make` with another count routes again.
 
@@ -97,7 +97,9 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 | `make ir-levels` | the two levels' static drops added per rail at 1.25 times the power, from the sign-off and from each workload |
 | `make flat-timing` | setup and hold across both levels at SS, TT and FF, and the slew at every pin of the clock tree, in every mode |
 | `make fourstate` | four-state reset simulation of `oht_top` in Icarus |
-| `make bench-bist-defect` | the testbench test `bist_defect`, which the sign-off's twelve runs leave out, on the RTL in Verilator |
+| `make bench-extra` | the testbench tests that the sign-off's twelve runs leave out (`BENCH_TESTS`), on the RTL in Verilator, with the bench built once |
+| `make bench-build`, `make bench-test BENCH_TEST=name` | the same bench built, and one of its tests run and judged |
+| `make bench-bist-defect` | the bench built and `bist_defect` run |
 | `make pictures` | the layout pictures in `doc/images/` from the final DEFs |
 | `make model` | the two Murphi models |
 | `make test` | the landing tests above |
@@ -129,7 +131,7 @@ The first two items below are open after the release run and stand in the sign-o
 | Slice latency | 430.4 ps at SS against the 400 ps planned (DR-48) |
 | Hold buffers | slice 2,876 and top 2,450 against 2,180 and 1,150 planned; 444 of the top's 1,957 buffers on its input ports meet hold at both corners without their chain in the routed top (DR-53, run 57) |
 
-The testbench test `bist_defect` is not among the sign-off's bench runs, which are at most twelve. `make test` runs it on the RTL with the sign-off's Verilator options (`make bench-bist-defect`), and it passes since the RTL fix of DR-35. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
+The testbench tests `bist_defect`, `clear_report`, `bist_held_events` and `bist_event_flag` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`). `bist_defect` passes since the RTL fix of DR-35. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
 The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. On runs 55 and 57 they read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS, and in run 57 the whole design's register mean lies 21.2 ps after the top's own at SS, where the top's constraints take it 32 ps before (DR-60, runs 56 and 57). Flat timing at every corner and mode judges the paths across the two levels, and meets them in run 57 with +0.6 ps on the thinnest fabric bit at SS.
 
