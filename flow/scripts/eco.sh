@@ -16,13 +16,27 @@ rm -f "$no_access"
 
 # Attempt 0 repeats a clock port net whose far load is over the slew target
 # (ECO_PORT_SLEW), in a session of its own, and passes the routed database
-# on to the repair, changed or not.
-log=$build/logs/8_eco_attempt_0.log
-ECO_ATTEMPT=0 "$@" 2>&1 | tee "$log"
-status=${PIPESTATUS[0]}
-if [[ $status -ne 0 ]]; then
-  exit "$status"
-fi
+# on to the repair, changed or not. It retries on pins without access in
+# the same way as the repair below.
+port_no_access=$build/reports/eco_port_no_access.txt
+rm -f "$port_no_access"
+for retry in 0 1 2 3; do
+  log=$build/logs/8_eco_attempt_0.log
+  if [[ $retry -gt 0 ]]; then
+    log=$build/logs/8_eco_attempt_0_retry_$retry.log
+  fi
+  ECO_ATTEMPT=0 ECO_PORT_RETRY=$retry "$@" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [[ $status -eq 0 ]]; then
+    break
+  fi
+  pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{print $3}' | sort -u)
+  if [[ -z $pins || $retry -eq 3 ]]; then
+    exit "$status"
+  fi
+  echo "eco.sh: the clock port session stopped on $(wc -w <<< "$pins") pins without access"
+  echo "$pins" >> "$port_no_access"
+done
 
 for attempt in 1 2 3; do
   log=$build/logs/8_eco_attempt_$attempt.log

@@ -281,7 +281,47 @@ proc router_markers {report} {
   return $markers
 }
 
-if {$attempt == 0} {
+# The router prints a pin's name as the database holds it, brackets escaped
+proc unroute_pins_without_access {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin $pins {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "pin $pin named by the router is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [llength $pins]
+}
+
+# The router can stop on a pin without an access point here too. The
+# session then runs again from the placed repeaters, as the repair's attempts
+# 2 and on do below (ECO_PORT_RETRY).
+set port_retry [expr {[info exists ::env(ECO_PORT_RETRY)] ? $::env(ECO_PORT_RETRY) : 0}]
+
+if {$attempt == 0 && $port_retry > 0} {
+  open_checkpoint 8_eco_port_placed
+  set_layers
+  read_built_constraints
+  set removed [unroute_pins_without_access $reports/eco_port_no_access.txt]
+  puts "clock port session, retry $port_retry: wires of $removed nets with a pin without access removed"
+  set added {}
+  foreach cell [get_cells clkport_rep_*] {
+    lappend added [get_full_name $cell]
+  }
+} elseif {$attempt == 0} {
   open_checkpoint 8_route
   set_layers
   read_corner_spef $build/8_route.spef
@@ -302,6 +342,10 @@ if {$attempt == 0} {
   legalise_changed $before
   puts "[unroute_changed $before] nets rerouted for [llength $added] clock port repeaters"
   global_route -end_incremental -allow_congestion
+  save_checkpoint 8_eco_port_placed
+}
+
+if {$attempt == 0} {
   detailed_route -output_drc $reports/eco_port_drc.rpt -verbose 1
   set markers [router_markers $reports/eco_port_drc.rpt]
   if {$markers > 0} {
@@ -409,27 +453,8 @@ if {$attempt == 1} {
   open_checkpoint 8_eco_placed
   set_layers
   set block [ord::get_db_block]
-  set channel [open $reports/eco_no_access.txt]
-  set pins [split [string trim [read $channel]] "\n"]
-  close $channel
-  foreach pin $pins {
-    set split [string last / $pin]
-    # The router prints the name as the database holds it, brackets escaped
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "pin $pin named by the router is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "attempt $attempt: wires of [llength $pins] nets with a pin without access removed"
+  set removed [unroute_pins_without_access $reports/eco_no_access.txt]
+  puts "attempt $attempt: wires of $removed nets with a pin without access removed"
 }
 
 # ----------------------------------------------------------------------------
