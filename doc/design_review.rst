@@ -32,7 +32,7 @@ the hold-buffer count of run 53, the slice trials of run 54 and the top's
 hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
 release trial with the clock port repeaters and its top trial (runs 58 and
-59). Each finding is listed below with its failing case, its severity, the fix or the reason
+59), and DR-63 in the release trial of run 60. Each finding is listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The
 design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
 4 are marked as such.
@@ -268,14 +268,14 @@ DR-38  medium    The clock-slew repair of the tree stage     Fixed. Both trees a
                                                              against their neighbours (runs 31 and 37),
                                                              and clock changes in the ECO broke the
                                                              slice's hold (DR-43).
-DR-39  medium    The top read the slices through their       Fixed in the constraints. The top's         make flat-timing on runs 30
-                 timing views. Its port budgets counted      budgets move by the lag, the slices' arcs   and 32; run record on flat
-                 from the mean of its own 1,281 registers,   take an early derate of 0.89 and their      timing
-                 17 to 31 ps after the whole design's, and   clock pins a larger hold uncertainty, and
-                 the views lost the early side of the        the slice's fabric and configuration
-                 slices' spread, so ev_tready to the event   budgets follow flat timing. Flat hold is
-                 merge met hold at the top and missed it by  met at every corner.
-                 10.5 ps flat.
+DR-39  medium    The top read the slices through their       Fixed in the constraints. The slices' arcs  make flat-timing on runs 30
+                 timing views. Its port budgets counted      take an early derate of 0.89 and their      and 32; run record on flat
+                 from the mean of its own 1,281 registers,   clock pins a larger hold uncertainty, and   timing
+                 17 to 31 ps after the whole design's, and   the slice's fabric and configuration
+                 the views lost the early side of the        budgets follow flat timing. The top's port
+                 slices' spread, so ev_tready to the event   budgets count from its own mean, where the
+                 merge met hold at the top and missed it by  sign-off holds them (DR-60). Flat hold is
+                 10.5 ps flat.                               met at every corner.
 DR-40  medium    The top's placement buffers drive 120 to    Fixed. The trace RAMs are flipped north to  ECO trials of run 34; runs
                  180 um of wire from the expected trace RAM  south, so their read data leave at the      35 and 38; placements of
                  at the die's east end to the trace strip,   strip's height, and the band is closed to   run 40; run 42 and its
@@ -452,43 +452,51 @@ DR-57  medium    The top's scan stitch orders the APB flops  Fixed in the stitch
                  besides its second stage, and the top's     is none. The floorplan check still rejects
                  sign-off failed crossings (run 55,          a chain that ends on a first stage.
                  u_apb.u_acknowledge_sync.sync_q1).
-DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in run 57
-                 pin on the placement estimate. The routed   A slice more than 20 ps before the
+DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 57
+                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        and 60
                  top of run 55 clocked slices 2 and 3 40.9   register mean on the global route's
                  and 29.4 ps before the register mean and    parasitics gets one more BUFx4 in front of
-                 slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moved a
-                 timing missed setup at SS by up to 4.2 ps   slice by 25 to 30 ps there (run 56).
-                 on 18 fabric bits of slices 2 and 3.
-DR-59  medium    The slice's clock port buffer stands at     Open, listed in the pending list. A         make flat-timing in runs 57
-                 the pin on the north edge, and its net      BUFx16f halfway to the root buffer mends    and 58; runs 56 and 58
-                 runs 98.7 um to the builder's root buffer   the slew, but at the tree stage fabric
-                 at the registers' centre. The root          valid then missed hold by 17.9 ps at
-                 buffer's input read 63.2 ps at SS in flat   global route, and in the global route
-                 timing against 60 ps (run 55). The global   stage's clock session setup missed by 47.6
-                 route stage's clock session repeats whole   ps there (run 57's second and third
-                 nets only, and this net has a second load   passes). On the routed database, in the
-                 beside the pin.                             ECO stage, it brought every flat tree pin
-                                                             under 60 ps (57.4 ps worst at SS) and kept
-                                                             the slice signed off, but flat setup
-                                                             failed (DR-62). The root buffer's input
-                                                             reads 63.1 ps at SS in release 1.4 (run
-                                                             57).
-DR-60  medium    The slice views keep one value for each     Open. The constraints were not changed in   Runs 56 and 57 (80 to 123
-                 check, so the top's timing on them reads    release 1.4. Flat timing at SS, TT and FF   pins at each corner); make
-                 setup at the slices' inputs 17 to 122 ps    in every mode judges setup and hold across  flat-timing in run 57
-                 more optimistic than flat timing at SS, by  both levels in every make signoff, as
-                 the length of the slice's own path (runs    DR-39 set out, and met them in run 57. The
-                 56 and 57). The port lags of DR-39 have     lags and the slices' setup at their inputs
-                 also turned: in run 57 the whole design's   are to be measured and set in the top's
-                 register mean lies 21.2 ps after the top's  constraints again.
-                 own at SS (26.5 ps on the fabric inputs'
-                 launch reference with its late derate),
-                 where the constraints take it 32 ps
-                 before, so the fabric bits read 53.7 to
-                 55.5 ps more setup slack on the views than
-                 flat, where they meet setup by 0.6 ps.
-                 Outputs and hold stay pessimistic on the
-                 views at every pin read but one,
+                 slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moves a
+                 timing missed setup at SS by up to 4.2 ps   slice by 25 to 30 ps (run 56), so every
+                 on 18 fabric bits of slices 2 and 3.        slice ends at most 12.5 ps early, and one
+                                                             that took a buffer at most 17.5 ps late,
+                                                             the side on which its fabric inputs gain
+                                                             setup. In run 64 slices 1, 2 and 3 took
+                                                             one each at 31.8, 22.1 and 12.6 ps before
+                                                             the mean, after which the four lay between
+                                                             11.4 ps before and 11.9 ps after it.
+DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO stage. Its first session   make flat-timing in runs 58
+                 the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   and 60
+                 runs 98.7 um to the builder's root buffer   and a BUFx6f on the near load on the
+                 at the registers' centre. The root          routed database, routes only those nets
+                 buffer's input read 63.2 ps at SS in flat   again, and retries from the placed
+                 timing against 60 ps (run 55). The global   repeaters on a pin without access. The
+                 route stage's clock session repeats whole   tree stage and the global route's clock
+                 nets only, and this net has a second load   session keep the net as it was, since a
+                 beside the pin.                             repeater there moved the slice's timing
+                                                             past the floor for detailed routing (runs
+                                                             56 and 57). In run 64 the repeaters took
+                                                             the root buffer's input from 66.7 to 25.7
+                                                             ps at SS on the slice's extracted wires,
+                                                             after the second retry. Flat timing of run
+                                                             60 read no tree pin over 60 ps (56.3 ps
+                                                             worst at SS).
+DR-60  medium    The slice views keep one value for each     Fixed in the constraints. Runs 57, 58 and   Runs 56, 57 and 61
+                 check, so the top's timing on them reads    60 measure the top's own mean 16.2 to 21.2
+                 setup at the slices' inputs 17 to 122 ps    ps before the whole design's at FF, 16.7
+                 more optimistic than flat timing at SS, by  to 23.9 ps at TT and 17.0 to 27.8 ps at
+                 the length of the slice's own path (runs    SS. Lags of that size pass flat timing but
+                 56 and 57). The port lags of DR-39 have     loosen the budgets against the mean at
+                 also turned: in run 57 the whole design's   which the sign-off holds them, and its sdc
+                 register mean lies 21.2 ps after the top's  check fails (run 61). The budgets
+                 own at SS (26.5 ps on the fabric inputs'    therefore count from the top's own mean
+                 launch reference with its late derate),     with no lag, which keeps the views' input
+                 where the constraints take it 32 ps         hold and output setup at least as
+                 before, so the fabric bits read 53.7 to     pessimistic as flat timing. Flat timing at
+                 55.5 ps more setup slack on the views than  every corner and mode judges the paths
+                 flat, where they meet setup by 0.6 ps.      across the levels in every make signoff.
+                 Outputs and hold stay pessimistic on the    No build with these constraints has
+                 views at every pin read but one,            reached flat timing yet (run 64).
                  u_slice2/tti_tready, by up to 2.4 ps at
                  more than 100 ps of slack.
 DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-
@@ -498,18 +506,27 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  1,386 at the top, so make signoff would     to the placed slice, idle and then driving
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
-DR-62  medium    The ECO repeaters of DR-59 raise the        Open. The repeaters were taken out of the   make flat-timing in runs 58
-                 slices' register mean by 11.3 ps at SS (a   flow again, and release 1.4 keeps run       and 59; slice sign-off of
-                 BUFx16f halfway to the root buffer, and a   57's. Slice 2 was also the only slice left  run 58's first trial
-                 BUFx6f on the near load so that the early   without a BUFx4 by the top's port session
-                 port registers keep their place, where      (15.2 ps early, under DR-58's 20 ps). With
-                 without it the slice's port skew read 52.7  15 ps there, on run 58's slices, flat
-                 ps against 50). The top's mean rose by      timing passed at every corner with +1.1 ps
-                 19.9 ps, the fabric inputs' flat launch     on the thinnest fabric bit (run 59, a
-                 reference by 17.0 ps, and the ingress       trial not in the flow). The top's sign-off
-                 registers' clock stayed where it was: flat  on the slice views does not see the miss
-                 setup at SS missed by up to 15.6 ps on 48   (DR-60).
+DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 and DR-63. Slice 2 now     make flat-timing in runs 58,
+                 slices' register mean by 11.3 ps at SS (a   takes its buffer at 12.5 ps (run 60: 13.6   59 and 60
+                 BUFx16f halfway to the root buffer, and a   ps early, 12.3 ps after the mean after
+                 BUFx6f on the near load so that the early   it). Run 60 still missed flat setup at SS
+                 port registers keep their place, where      by 3.4 ps on 6 fabric bits of slice 3,
+                 without it the slice's port skew read 52.7  which DR-63 traces to the top's hold
+                 ps against 50). The top's mean rose by      repair on the views.
+                 19.9 ps, the fabric inputs' flat launch
+                 reference by 17.0 ps, and the ingress
+                 registers' clock stayed where it was: flat
+                 setup at SS missed by up to 15.6 ps on 48
                  fabric bits of slice 2 (run 58).
+DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60 and 61
+                 the fabric inputs' hold about 38 ps more    the lags measured (run 61) no fabric bit
+                 pessimistically than flat timing            took a hold cell, and flat timing met
+                 (fab0_tdata[213]: +0.6 ps on the views at   fabric setup at SS with +75.8 ps and
+                 FF, +38.3 ps flat), and the top's hold      fabric hold at FF with +11.4 ps. No build
+                 repair put a HB4 on 1,989 fabric bits,      with these constraints has reached flat
+                 each adding 101.6 ps at SS for 33.2 ps at   timing yet (run 64).
+                 FF. Flat setup at SS then missed by 3.4 ps
+                 on 6 fabric bits of slice 3 (run 60).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

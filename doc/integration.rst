@@ -19,11 +19,15 @@ and the behaviour in the specification.
 The figures below come from release 1.4, which is run 57: both levels built
 from synthesis by ``make signoff`` from a clean checkout at commit ec106ca,
 their sign-off and the project's own checks on those databases. Where a
-table or a sentence names an earlier run, the figure is that run's. Release
+table or a sentence names another run, the figure is that run's. Release
 1.4 adds groups of spare cells at both levels (section 8.3), and its slice
 is 116.64 um tall, where that of release 1.3 was 114.48 um. The slice's
 sign-off is PASS and the top's is OPEN on its die-area goal alone, and the
-open items are listed in section 11. Every figure that rests on SRAM power
+open items are listed in section 11. The design as it now stands differs
+from release 1.4 in three RTL repairs of the event and defect path
+(specification, section 15.4) and in the flow changes of sections 5.2 and 6,
+and no build of it from an empty folder has reached its sign-off yet. Every
+figure that rests on SRAM power
 or on SRAM timing is an estimate, because the macros count at the
 specification's fixed power over typical-only views.
 
@@ -223,21 +227,31 @@ step leaves all 24 tree paths of the top's views as they were, because the
 top's own registers are the earliest and the latest at every corner.
 
 The slice's tree stage takes out the delay that the tree builder puts in
-common in front of every branch once the branches are balanced (48.2 ps of
-53.2 ps in run 57). The top's tree stage balances each slice's clock pin
-against the register mean on the placement estimate, and the global route
-stage measures it again on its own parasitics. A slice whose registers are
-clocked more than 20 ps before the register mean there gets one more BUFx4
-in front of its clock pin, one round at a time. In run 57 slices 0, 2 and 3
-took one each, at 22.3, 34.1 and 20.4 ps before the mean, after which the
-four slices lay between 16.4 ps before and 5.4 ps after it.
+common in front of every branch once the branches are balanced (21.4 ps of
+26.4 ps in run 64). The slice's clock port buffer stands at the pin
+on the north edge, far from the root buffer at the registers' centre. The
+ECO stage therefore puts a repeater halfway to every load of the port
+buffer's net whose slew exceeds 55 ps at SS, and a repeater of its own in
+front of the loads left near the buffer, so that both branches take one
+buffer's delay (design review DR-59). In run 64 they took the root
+buffer's input from 66.7 to 25.7 ps at SS on the slice's extracted wires.
+
+The top's tree stage balances each slice's clock pin against the register
+mean on the placement estimate, and the global route stage measures it
+again on its own parasitics. A slice whose registers are clocked more than
+12.5 ps before the register mean there gets one more BUFx4 in front of its
+clock pin, one round at a time. In run 64 slices 1, 2 and 3 took one each,
+at 31.8, 22.1 and 12.6 ps before the mean, after which the four slices lay
+between 11.4 ps before and 11.9 ps after it.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
 clock slew at the register clock pins is at most 36.8 ps in the top and
 27.8 ps in the slice at TT, against 60 ps (sign-off of run 57). Flat timing
 reads the slew at every pin of both levels' trees. In run 57 it finds 4 of
 42,013 pins over 60 ps at SS, the input of each slice's root buffer
-(``clkbuf_0_clk/A``) at 63.1 ps, so the limit is not met there (section 11).
+(``clkbuf_0_clk/A``) at 63.1 ps, so release 1.4 misses the limit there
+(section 11). With the ECO stage's repeaters, flat timing of run 60 read no
+tree pin over 60 ps (56.3 ps worst at SS).
 
 6 Port Timing
 =============
@@ -246,8 +260,7 @@ The budgets at the top's ports are listed below by mode. An input budget is
 the latest time at which data may reach the pin, and an output budget the
 time that the logic outside takes from the pin to its register, both counted
 from the mean clock arrival of section 5.2. The minimum delay is 0 at every
-port. The SDC files of section 10 hold these budgets, with the corrections
-for the hierarchy described below.
+port. The SDC files of section 10 hold these budgets.
 
 ======================================  ======  ================  ================
 Ports                                   Dir     ``func``,         ``shift``
@@ -264,16 +277,12 @@ APB inputs and outputs on ``pclk``      in/out  4.5 ns            4.5 ns
                                                 no hold           no hold
 ======================================  ======  ================  ================
 
-The slice's views hide most of the registers on ``clk``, so the top's own
-mean arrival differs from that of the whole design. The top's constraints
-move the fabric and ``ev_tready`` minimum delays and the event and BI output
-budgets by 32, 23 and 18 ps at SS, TT and FF to allow for it, as measured on
-runs 16 and 26, where the top's mean lay after the whole design's. Each SDC
-holds its corner's figures. In run 57 the top's own mean lies 21.2, 20.3 and
-18.9 ps before that of the whole design at SS, TT and FF (1,304 of 26,720
-registers are the top's), not after it as the correction assumes. The
-constraints are unchanged, and flat timing across both levels judges these
-paths at every corner in every mode (design review DR-60).
+The budgets count from the mean clock arrival at the top's own registers,
+the one at which the sign-off holds them. The slice's views hide most of
+the registers on ``clk``, so this mean lies before that of the whole design
+(16 to 28 ps in runs 57, 58 and 60). Flat timing, which counts the
+budgets from the whole design's mean, judges these paths across both levels
+at every corner in every mode (design review DR-60).
 
 In the sign-off of run 57, which reads these constraints, every port met its
 budget. The worst input at SS is ``ev_tready`` to the event merge with
@@ -524,6 +533,10 @@ or fanout violation. Its 107 port registers lie within 35.5 ps of the
 register mean at SS, against 50 ps. Flat timing across both levels meets
 setup and hold at SS, TT and FF in every mode, and finds 4 clock-tree pins
 over 60 ps at SS (worst 63.1 ps, at the input of each slice's root buffer).
+Run 60, with the ECO stage's clock port repeaters, met the clock slew in
+flat timing and missed setup at SS by 3.4 ps on six fabric bits of slice 3,
+behind hold cells that the port lags of its constraints caused. The design
+now counts the top's budgets without those lags (design review DR-63).
 The top's clock latency at SS is 674.7 ps at its register mean. The trace
 RAMs are balanced 50 ps after that mean at the tree stage. Once routed, the
 received RAM is clocked 24.1 ps after it, the defect RAM 20.4 ps after it
@@ -533,6 +546,7 @@ it in standard cells, and the top's static drop is 0.85% of ``VDD`` (run
 57).
 
 The gate-level runs pass, 24 of 24 at each level, and the mutant check
-passes at both levels (sign-off of run 57). The bench test ``bist_defect``
-passes on the RTL since the fix of design review DR-35. The sign-off takes
-at most twelve bench runs, so it runs in the landing tests instead.
+passes at both levels (sign-off of run 57). The bench tests ``bist_defect``,
+``clear_report``, ``bist_held_events`` and ``bist_event_flag`` pass on the
+RTL (design review DR-35). The sign-off takes at most twelve bench runs, so
+they run in the landing tests instead.

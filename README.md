@@ -6,6 +6,15 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 
 **Release 1.4: the slice is signed off, the top's sign-off is open on its die-area goal alone, and every project check passes but the clock-tree slew of flat timing, at 63.1 ps on the slice's root buffer input against 60 ps.** `make signoff THREADS=8` at commit ec106ca, in a fresh clone with an empty build folder, built both levels from synthesis and ran the sign-off and the project's own checks in 2 h 58 min (run 57, record `runs/r57_release14_signoff.rst`). The slice is **SIGNOFF PASS** with 28 checks passed. The top is **SIGNOFF OPEN** with 28 checks passed and only its die-area goal open (design review DR-34). `make flat-timing` meets setup and hold across both levels at SS, TT and FF in every mode, and reads 4 of 42,013 clock-tree pins over 60 ps, one in each slice at `clkbuf_0_clk/A` (63.1 ps at SS, 61.1 ps at TT, 60.7 ps at FF). That pin is listed in `signoff/pending` (DR-59). The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
+**The head is not a release.** It repairs three RTL faults of the event and defect path, each with a testbench test that failed before its repair (specification, section 15.4, design review DR-35), and it changes the flow and the sign-off configuration:
+
+- The slice's ECO stage puts repeaters on the clock port net on the routed database and routes them again, retrying on pins without access (DR-59).
+- The top gives a slice one more clock buffer when its registers stand more than 12.5 ps before the register mean on the global route's parasitics (DR-58).
+- The top's port budgets count from its own mean clock arrival, without the lags of DR-39 (DR-60, DR-63).
+- The slice's sign-off gives `cfg_we`, `cfg_addr` and `cfg_wdata` 0.67 ns, the budget of its constraints.
+
+No `make signoff` from an empty build folder has reached its end at the head. Run 64 started so at commit f7b73c3 and stopped at the slice's ECO stage on pins without access. Commit 276954d retries that route, and the run went on in the same folder from the ECO stage; run 65, from an empty folder at 276954d, was stopped early (record `runs/r64_head_build.rst`). The figures in the rest of this file are those of release 1.4 at commit ec106ca (run 57), whose RTL lacks the three repairs, unless a row names another run.
+
 Release 1.4 changes the flow, not the RTL or the testbench:
 
 - The tree stage takes out the balancing delay that every clock path of the slice carried (DR-48).
@@ -122,17 +131,18 @@ The project needs these installed tools and reads the ASAP7 platform where it li
 
 ## Open items
 
-The first two items below are open after the release run and stand in the sign-off's pending list, `signoff/pending`, with their figures and causes. The others are targets of release 1.4's plan that it did not reach.
+The items below stand in the sign-off's pending list, `signoff/pending`, with their figures and causes where a check fails on them, or are targets of the plan that the builds did not reach.
 
 | Item | State |
 |---|---|
 | Top utilisation and die | 27.5% outside the slices against 55%, and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew at the slice's root buffer | 63.1 ps at SS at `clkbuf_0_clk/A` of each slice against 60 ps: the slice's port buffer at the pin drives 98.7 um of wire to the root buffer at the registers' centre, and a repeater on that wire moved the slice's timing past the floor for detailed routing at the tree stage and at global route (DR-59, runs 56 and 57). Put in on the routed database it met the slew, but it raised the register mean by 11.3 ps, and flat setup at SS then missed by 15.6 ps on 48 fabric bits of slice 2, so the flow keeps run 57's (DR-62, run 58). With the top's slice clock balance at 15 ps instead of 20 ps, that build passed flat timing with +1.1 ps on the thinnest fabric bit (run 59, a trial that is not in the flow) |
+| Clock-tree slew at the slice's root buffer | Release 1.4 reads 63.1 ps at SS at `clkbuf_0_clk/A` of each slice against 60 ps (run 57). The head's ECO stage puts repeaters on that net, and run 60 met every tree pin with 56.3 ps at worst at SS. In run 64 the repeaters took the root buffer's input from 66.7 to 25.7 ps at SS on the slice's extracted wires (DR-59, DR-62) |
+| Flat setup on the fabric bits | Run 60 missed flat setup at SS by 3.4 ps on 6 fabric bits of slice 3, behind hold cells that the top's repair put on 1,989 fabric bits because of the port lags. The head's constraints drop the lags (DR-60, DR-63), and with no fabric bit holding a cell trial 61 met fabric setup at SS with +75.8 ps. No build with these constraints has reached flat timing yet (run 64). |
 | Slice latency | 430.4 ps at SS against the 400 ps planned (DR-48) |
-| Hold buffers | slice 2,876 and top 2,450 against 2,180 and 1,150 planned; 444 of the top's 1,957 buffers on its input ports meet hold at both corners without their chain in the routed top (DR-53, run 57) |
+| Hold buffers | slice 2,876 and top 2,450 against 2,180 and 1,150 planned; 444 of the top's 1,957 buffers on its input ports meet hold at both corners without their chain in the routed top (DR-53, run 57). Run 60: slice 2,875 and top 2,446; trial 61, without the port lags: top 418. |
 
 The testbench tests `bist_defect`, `clear_report`, `bist_held_events` and `bist_event_flag` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`). `bist_defect` passes since the RTL fix of DR-35. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. On runs 55 and 57 they read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS, and in run 57 the whole design's register mean lies 21.2 ps after the top's own at SS, where the top's constraints take it 32 ps before (DR-60, runs 56 and 57). Flat timing at every corner and mode judges the paths across the two levels, and meets them in run 57 with +0.6 ps on the thinnest fabric bit at SS.
+The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. They read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS (runs 55 and 57), and the top's own register mean lies 16 to 28 ps before the whole design's (runs 57, 58 and 60). At the head the top's port budgets count from its own mean, where its sign-off holds them, and flat timing at every corner and mode judges the paths across the two levels (DR-60).
 
 The project's own checks (`make fourstate`, `make scan-shift`, `make vt-share`, `make check-floorplan`, `make power-workloads`, `make ir-workloads`, `make ir-levels`, `make flat-timing`) each have a self-test that must fail on a bad case in `tests/cases/`. The sign-off checks are described in `doc/signoff.rst`.
