@@ -224,22 +224,27 @@ DR-34  low       The utilisation figures of the plan rested  One basis, the scan
                                                              24.3%. The 55% target is listed as open
                                                              (top_utilisation).
 DR-35  medium    The event port stalls while context 5 of    While bist_run is high, the merge clears    Testbench tests bist_defect,
-                 slice 0 declares dAIS, and its event waits  bit 5 and the defect change of every event  clear_report,
-                 at the merge when BIST starts. Its defect   in its input registers and empties its      bist_held_events and
-                 write is taken once the trace unit has      defect register, and the trace unit drops   bist_event_flag on the RTL,
-                 initialised again, so DEFECT reads dAIS     an update that it still holds. The merge    run by make test since the
-                 while CTX_CFG reads no defect, and keeps    does the same to the word that a slice      bench has at most twelve
-                 it until the context's defects change. The  offered through BIST when it takes it, and  runs, and bist_defect also
-                 same follows from an event that a slice     the slice clears bit 5 of the event in its  on the synthesised netlist
-                 still holds in its event output or skid     skid register while it initialises or runs  from four starts; sign-off
-                 register when BIST ends, with ev_tready     BIST. The events still leave on the port.   gatesim of the twelve runs.
-                 low through BIST. An event whose defect     Only an event already in the merge's        No test reaches the trace
-                 change is dropped during BIST leaves with   output stage when BIST starts keeps bit 5   unit's drop.
-                 bit 5 set, and a provisioning clear made    (interface specification, section 8.3).
-                 while a slice initialises or runs BIST      The PM processor keeps its provisioning
-                 gives no event with bit 5. The              clear markers through initialisation and
-                 specification, section 7.2, has every       BIST, and only reset clears them
-                 defect word restart empty after BIST.       (specification, section 15.4).
+                 slice 0 declares dAIS, and its event waits  bit 5 and the defect change of every slice  clear_report,
+                 at the merge when BIST starts. Its defect   event in its input registers and empties    bist_held_events,
+                 write is taken once the trace unit has      its defect register, and the trace unit     bist_event_flag and
+                 initialised again, so DEFECT reads dAIS     drops an update that it still holds. The    bist_trace_events on the
+                 while CTX_CFG reads no defect, and keeps    merge does the same to the word that a      RTL, run by make test since
+                 it until the context's defects change. The  slice offered through BIST when it takes    the bench has at most twelve
+                 same follows from an event that a slice     it, and the slice clears bit 5 of the       runs, and bist_defect also
+                 still holds in its event output or skid     event in its skid register while it         on the synthesised netlist
+                 register when BIST ends, with ev_tready     initialises or runs BIST. The slice events  from four starts; sign-off
+                 low through BIST. An event whose defect     still leave on the port. The trace unit     gatesim of the twelve runs.
+                 change is dropped during BIST leaves with   empties its event queue until it is ready   No test reaches the trace
+                 bit 5 set, and a provisioning clear made    again, and the merge drops a trace-unit     unit's drop of a defect
+                 while a slice initialises or runs BIST      event from its input register while         update.
+                 gives no event with bit 5. A dTIM change    bist_run is high. Only an event already in
+                 and an accepted trace that wait in the      the merge's output stage when BIST starts
+                 trace unit's event queue when BIST starts   keeps bit 5 or leaves as a trace-unit
+                 leave after it, or during it once           event (interface specification, section
+                 ev_tready rises, and report a dTIM and a    8.3). The PM processor keeps its
+                 trace that BIST has cleared. The            provisioning clear markers through
+                 specification, section 7.2, has every       initialisation and BIST, and only reset
+                 defect word restart empty after BIST.       clears them (specification, section 15.4).
 DR-36  medium    The gate-level and RTL runs of the top's    Fixed. The assertions of the context        Sign-off gatesim of runs 30
                  sign-off start from random and all-ones     engine and of the trace event queue start   and 32 (24 of 24 at each
                  states, in which the slice's synchronised   at the first reset (specification, section  level)

@@ -469,20 +469,23 @@ Cells when a slice starts BIST    A cell that reaches the ingress in the first c
 Event or trace byte that a slice  It stays offered, unchanged (section 3). While BIST runs,   ``mbist``,
 offers when BIST starts           the merge clears bit 5 and drops the defect write of every  ``bist_defect``,
                                   event in its input registers, and empties its defect        ``bist_held_events``,
-                                  register. A word that a slice offered through BIST gets     ``bist_event_flag``
-                                  the same when the merge takes it, also after BIST, and the
+                                  register. A word that a slice offered through BIST gets     ``bist_event_flag``,
+                                  the same when the merge takes it, also after BIST, and the  ``bist_trace_events``
                                   slice clears bit 5 of the event in its skid register while
                                   it initialises or runs BIST. These events leave with their
                                   bits 9:6 as made and bit 5 at 0, and every defect word
                                   restarts empty. An event that had already passed to the
                                   merge's output or skid register when BIST started keeps
                                   bit 5, and its defect write is dropped unless the trace
-                                  unit had started it by then. A trace byte in the trace
-                                  unit's intake register, or in a slice's output or skid
-                                  register, is taken once the trace unit has initialised,
-                                  and starts the restarted trace. The bytes behind it, in
-                                  the context slots and the spare, are lost and not
-                                  counted.
+                                  unit had started it by then. A trace-unit event (kind 1
+                                  or 2) that waits in the trace unit or in the merge's input
+                                  register when BIST starts, or that the trace unit makes
+                                  before it is ready again, is dropped and never leaves. A
+                                  trace byte in the trace unit's intake register, or in a
+                                  slice's output or skid register, is taken once the trace
+                                  unit has initialised, and starts the restarted trace. The
+                                  bytes behind it, in the context slots and the spare, are
+                                  lost and not counted.
 ================================  ==========================================================  =====================
 
 8.4 Resets in Mid-Transfer

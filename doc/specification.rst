@@ -485,7 +485,10 @@ the trace unit drop the changes that they hold while BIST runs. A slice
 clears bit 5 of the event in its skid register while it initialises or runs
 BIST, and the merge drops the change of the word that a slice offered through
 BIST when it takes that word. These events still leave on the event port,
-with bit 5 at 0 (interface specification, section 8.3).
+with bit 5 at 0 (interface specification, section 8.3). A trace-unit event
+(a dTIM change or an accepted trace) that waits in the trace unit or in the
+merge's input register when BIST starts is dropped, and so is every one that
+the trace unit makes before it is ready again.
 
 8 Clocks and Gating
 ===================
@@ -1094,4 +1097,10 @@ change by the event merge while    DR-35). Events whose defect change the merge 
 BIST runs                          BIST ran still left with bit 5 set, although no defect word
                                    was written for them (interface specification, section
                                    4.4).
+Trace unit's event queue emptied   The testbench test bist_trace_events failed (design review
+until the unit is ready, and the   DR-35). The queue was cleared by reset alone, so a dTIM
+merge's trace-unit register        change and an accepted trace that waited when BIST started
+dropped while BIST runs            left after it, or during it once ``ev_tready`` rose, and
+                                   reported a dTIM and a trace that BIST had cleared
+                                   (section 7.2).
 =================================  ==========================================================

@@ -98,7 +98,7 @@ vt-share-selftest:
 # gets a latch model, since the kit's Verilog model relies on timing checks
 # that Verilator drops. The C++ is built without optimisation: at -O1 the
 # bench takes over six minutes to build, and a run then 30 seconds.
-BENCH_TESTS     ?= bist_defect clear_report bist_held_events bist_event_flag
+BENCH_TESTS     ?= bist_defect clear_report bist_held_events bist_event_flag bist_trace_events
 BENCH_TEST      ?= bist_defect
 BENCH_BUILD     := $(CHECKS_BUILD)/bench
 BENCH_RUN       := $(BENCH_BUILD)/$(BENCH_TEST)

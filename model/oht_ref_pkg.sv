@@ -1016,7 +1016,9 @@ package oht_ref_pkg;
       hold_trace();
     endfunction
 
-    // BIST wipes every memory but keeps provisioning and status counters
+    // BIST wipes every memory but keeps provisioning and status counters.
+    // Trace unit events not yet taken from the model are dropped, because
+    // BIST undoes the acceptance and dTIM changes that they report.
     function void bist(longint now);
       for (int s = 0; s < SLICES; s++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
@@ -1029,6 +1031,8 @@ package oht_ref_pkg;
         slices[s].mem_ready = 1'b0;
       end
       trace.initialise();
+      trace_events.delete();
+      trace_event_cycle.delete();
       keep_staged_trace();
     endfunction
 

@@ -209,6 +209,10 @@ module oht_tb;
     if (result.accepted) board.occurrence(g, cycle, result.event_flags);
     if (overflow_watch && s == 0 && result.accepted && (result.event_flags[FLAG_NEAR_END] || result.event_flags[FLAG_FAR_END]))
       board.possible(g, cycle, {result.event_flags[9:6], 6'(1 << FLAG_OVERFLOW)});
+    take_trace_events();
+  endfunction
+
+  function automatic void take_trace_events();
     while (model.trace_events.size() > 0) begin
       board.trace_event(model.trace_events.pop_front(), model.trace_event_cycle.pop_front());
     end
@@ -261,6 +265,7 @@ module oht_tb;
       for (int s = 0; s < SLICES; s++)
         trace_free_from[s] = cycle + TRACE_GUARD_CYCLES + TRACE_BYTE_CYCLES * model.trace_waiting(s);
       model.release_trace(cycle);
+      take_trace_events();
     end
 
     // Cells of the new cycle
@@ -2137,6 +2142,7 @@ module oht_tb;
     board.bist(cycle);
     trace_ready_cycle = WATCHDOG_CYCLES;
     apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    board.bist_written();
   endtask
 
   task automatic wait_bist();
@@ -2390,6 +2396,166 @@ module oht_tb;
              slice_events, ready_cycle - bist_cycle);
 
     latency_stream(0, held_contexts[0][0]);
+  endtask
+
+  // ==========================================================================
+  // bist_trace_events: trace unit events held across BIST
+  // ==========================================================================
+
+  // Context c of slice 1 accepts a trace that differs in one byte from its
+  // expected trace while ev_tready is low, so its acceptance and dTIM
+  // events wait when BIST starts. BIST undoes both changes, so neither
+  // event may leave after it (specification, section 7.2; interface,
+  // section 8.3). ev_tready returns after BIST and its initialisation in
+  // one round and while BIST runs in the other. The same trace sent again
+  // must then give both events once more.
+  localparam int TRACE_SLICE = 1;
+
+  // One cell a frame, every 16 cycles, for whole multiframes
+  task automatic send_multiframes(oht_stream stream, int first_frame, int count);
+    for (int f = first_frame; f < first_frame + 64 * count; f++) begin
+      push(TRACE_SLICE, overhead_cell(stream, f));
+      push_idle(TRACE_SLICE, 15);
+    end
+    wait_scripts();
+    cycles(200);
+  endtask
+
+  task automatic wait_trace_free();
+    while (trace_uncertain(TRACE_SLICE)) @(posedge clk);
+  endtask
+
+  // Trace unit words of context g among the words taken at the port
+  function automatic string trace_words(int g);
+    string text;
+    text = "";
+    for (int i = 0; i < watched_words.size(); i++) begin
+      if (watched_words[i][63:61] == 3'd4 && int'(watched_words[i][55:48]) == g)
+        text = {text, $sformatf(" %016h", watched_words[i])};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic bist_trace_round(int c, bit during_bist);
+    oht_stream stream;
+    oht_stream expected;
+    string     round;
+    int        g;
+    int        index;
+    bit [31:0] value;
+    bit [63:0] offered;
+    longint    bist_cycle;
+    longint    ready_cycle;
+    int        misses;
+
+    round = during_bist ? "ev_tready back during BIST" : "ev_tready back after BIST";
+    g     = TRACE_SLICE * CONTEXTS + c;
+    index = $urandom_range(31);
+    provision(TRACE_SLICE, c, 1'b1);
+    stream   = new_stream(TRACE_SLICE, c, 0, 0);
+    expected = new_stream(TRACE_SLICE, c, 0, 0);
+    expected.trace[index] ^= 8'h40;
+    write_expected_trace(TRACE_SLICE, c, expected);
+    wait_trace_free();
+    ev_hold = 1'b1;
+    cycles(4);
+
+    // Acceptance after the third multiframe, with dTIM
+    send_multiframes(stream, 0, 4);
+    apb_read(defect_address(g), value);
+    if (value != model.trace.defect_word(g) || value[7:4] != 4'b1111)
+      fail($sformatf("DEFECT[%0d] reads %08h before BIST, expected %08h with dTIM, acceptance and a count of 3",
+                     g, value, model.trace.defect_word(g)));
+    if (board.trace_kind[g].size() != 2 || board.trace_kind[g][0] != KIND_ACCEPTED || board.trace_kind[g][1] != KIND_TIM
+        || board.trace_value[g][1] != 1'b1)
+      fail($sformatf("context %0d waits with %0d trace events, expected an acceptance and dTIM 1", g, board.trace_kind[g].size()));
+    if (!ev_tvalid || ev_tdata[63:61] == 3'd4)
+      fail("no slice event is offered on ev_tdata when BIST starts");
+    offered = ev_tdata;
+
+    // ev_tready stays low from before BIST until it returns, and the
+    // merge's output and skid registers pass their words in order. A word
+    // in either register when BIST starts is therefore among the first two
+    // taken afterwards, the first being the one offered when BIST started.
+    // Only those two may be trace unit words made before BIST, and since
+    // no trace byte reaches the trace unit from then until the trace is
+    // sent again, every later trace unit word would be one too.
+    watched_words.delete();
+    event_watch = 1'b1;
+    bist_cycle  = cycle;
+    start_bist();
+    board.discard_pending();
+    if (during_bist) begin
+      ready_cycle = bist_cycle + $urandom_range(12000, 2000);
+      while (cycle < ready_cycle) @(posedge clk);
+      ev_hold = 1'b0;
+      cycles(300);
+      apb_read(ADDRESS_BIST_STATUS, value);
+      if (!value[17]) fail("BIST ended before the events held through it had left");
+    end
+    wait_bist();
+    wait_ready();
+    wait_trace_ready();
+    apb_expect(defect_address(g), 32'h0, "DEFECT after BIST and its initialisation");
+    if (!during_bist) ready_cycle = cycle;
+    ev_hold = 1'b0;
+    drain();
+    event_watch = 1'b0;
+    apb_expect(defect_address(g), 32'h0, "DEFECT after the events held through BIST");
+    if (watched_words.size() == 0 || watched_words[0] != offered)
+      fail($sformatf("the first event after BIST is not %016h, which was offered when BIST started", offered));
+    misses = 0;
+    for (int i = 2; i < watched_words.size(); i++) begin
+      if (watched_words[i][63:61] == 3'd4) begin
+        $display("bist_trace_events: %s, trace unit event %016h made before BIST left as word %0d",
+                 round, watched_words[i], i + 1);
+        misses++;
+      end
+    end
+    if (misses > 0) fail($sformatf("%0d trace unit events made before BIST left after it, %s", misses, round));
+    $display("bist_trace_events: %s (context %0d, %0d cycles into BIST), %0d words left, first two %016h %016h, trace unit words%s",
+             round, g, ready_cycle - bist_cycle, watched_words.size(), watched_words[0],
+             watched_words.size() > 1 ? watched_words[1] : 64'h0, trace_words(g));
+
+    // The same trace again: the expected trace restarted empty
+    write_expected_trace(TRACE_SLICE, c, expected);
+    wait_trace_free();
+    watched_words.delete();
+    event_watch = 1'b1;
+    send_multiframes(stream, 256, 4);
+    drain();
+    if (trace_words(g) != $sformatf(" %016h %016h", 64'h8200_0000_0000_0000 | (64'(g) << 48),
+                                    64'h8100_0000_0000_0001 | (64'(g) << 48)))
+      fail($sformatf("the trace sent again after BIST gives trace unit words%s, expected an acceptance and dTIM 1", trace_words(g)));
+    apb_read(defect_address(g), value);
+    if (value != model.trace.defect_word(g) || value[7:4] != 4'b1111)
+      fail($sformatf("DEFECT[%0d] reads %08h after the trace was sent again, expected %08h", g, value, model.trace.defect_word(g)));
+
+    // dTIM falls once the expected trace matches
+    write_expected_trace(TRACE_SLICE, c, stream);
+    wait_trace_free();
+    watched_words.delete();
+    send_multiframes(stream, 512, 1);
+    drain();
+    event_watch = 1'b0;
+    if (trace_words(g) != $sformatf(" %016h", 64'h8100_0000_0000_0000 | (64'(g) << 48)))
+      fail($sformatf("a matching expected trace gives trace unit words%s, expected dTIM 0", trace_words(g)));
+    check_context(TRACE_SLICE, c);
+    $display("bist_trace_events: %s, context %0d accepted its trace again with dTIM 1, then dTIM 0", round, g);
+  endtask
+
+  task automatic test_bist_trace_events();
+    int c;
+
+    start(1'b0);
+    wait_trace_ready();
+    c = $urandom_range(CONTEXTS - 1);
+    bist_trace_round(c, 1'b0);
+    bist_trace_round((c + 32) % CONTEXTS, 1'b1);
+
+    // One check for the latency figure
+    provision(0, c, 1'b1);
+    latency_stream(0, c);
   endtask
 
   // ==========================================================================
@@ -2861,6 +3027,7 @@ module oht_tb;
       "clear_report":     test_clear_report();
       "bist_held_events": test_bist_held_events();
       "bist_event_flag":  test_bist_event_flag();
+      "bist_trace_events": test_bist_trace_events();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -210,6 +210,12 @@ package oht_tb_pkg;
     bit          trace_value [TRACE_CONTEXTS][$];
     longint      trace_cycle [TRACE_CONTEXTS][$];
 
+    // Trace unit events made before the last BIST, which are not owed
+    int          stale_kind  [TRACE_CONTEXTS][$];
+    bit          stale_value [TRACE_CONTEXTS][$];
+    bit          bist_writing;
+    longint      words_after_bist;
+
     function new();
       latency_min    = 6;
       latency_in     = 12;
@@ -223,6 +229,8 @@ package oht_tb_pkg;
 
     function void reset();
       accepted_cycle.delete();
+      bist_writing     = 1'b0;
+      words_after_bist = 0;
       for (int g = 0; g < TRACE_CONTEXTS; g++) begin
         occurrence_cycle[g].delete();
         occurrence_flags[g].delete();
@@ -230,6 +238,8 @@ package oht_tb_pkg;
         trace_kind[g].delete();
         trace_value[g].delete();
         trace_cycle[g].delete();
+        stale_kind[g].delete();
+        stale_value[g].delete();
         for (int b = 0; b < 6; b++) begin
           last_occurrence[g][b] = -1;
           last_flag[g][b]       = -1;
@@ -269,10 +279,28 @@ package oht_tb_pkg;
 
     // BIST drops the defect flag of the events made before it, so that
     // flag is no longer owed. The occurrences stay as causes of the events
-    // already on their way.
+    // already on their way. A trace unit event made before BIST reports a
+    // change that BIST undoes, so it is not owed either, and only a word
+    // already in the merge's output or skid register may still leave. BIST
+    // runs by the end of the BIST_CTRL write, since pready follows the
+    // core's answer, so such a word leaves before then or as one of the
+    // first two words after it.
     function void bist(longint now);
       bist_cycle = now;
-      for (int g = 0; g < TRACE_CONTEXTS; g++) last_occurrence[g][FLAG_DEFECT] = -1;
+      for (int g = 0; g < TRACE_CONTEXTS; g++) begin
+        last_occurrence[g][FLAG_DEFECT] = -1;
+        stale_kind[g]  = trace_kind[g];
+        stale_value[g] = trace_value[g];
+        trace_kind[g].delete();
+        trace_value[g].delete();
+        trace_cycle[g].delete();
+      end
+      bist_writing     = 1'b1;
+      words_after_bist = 0;
+    endfunction
+
+    function void bist_written();
+      bist_writing = 1'b0;
     endfunction
 
     // Events still pending in the slices when BIST starts are lost with
@@ -301,6 +329,10 @@ package oht_tb_pkg;
       return accepted_cycle[position] - latency_in;
     endfunction
 
+    function bit trace_head(int kinds [$], bit values [$], int kind, bit value);
+      return kinds.size() > 0 && kinds[0] == kind && (kind != KIND_TIM || values[0] == value);
+    endfunction
+
     // One accepted event word; an empty string means it is allowed
     function string accept(longint now, bit [63:0] word);
       int       source;
@@ -315,6 +347,7 @@ package oht_tb_pkg;
       source = int'(word[63:61]);
       kind   = int'(word[60:56]);
       g      = int'(word[55:48]);
+      if (!bist_writing) words_after_bist++;
       if (word[47:10] != '0)
         return $sformatf("event %016h has bits 47:10 set", word);
 
@@ -324,6 +357,17 @@ package oht_tb_pkg;
           return $sformatf("trace unit event %016h of kind %0d", word, kind);
         if (kind == KIND_TIM && word[9:1] != '0)
           return $sformatf("dTIM event %016h has bits 9:1 set", word);
+        if (!trace_head(trace_kind[g], trace_value[g], kind, word[0])
+            && trace_head(stale_kind[g], stale_value[g], kind, word[0])) begin
+          if (!bist_writing && words_after_bist > 2)
+            return $sformatf("trace event %016h of context %0d was made before BIST and left as word %0d after the BIST_CTRL write",
+                             word, g, words_after_bist);
+          void'(stale_kind[g].pop_front());
+          void'(stale_value[g].pop_front());
+          accepted_cycle.push_back(now);
+          trace_events_seen++;
+          return "";
+        end
         if (trace_kind[g].size() == 0)
           return $sformatf("trace event %016h of context %0d was not predicted", word, g);
         if (trace_kind[g][0] != kind || (kind == KIND_TIM && trace_value[g][0] != word[0]))

@@ -44,6 +44,7 @@ module oht_event_merge (
   logic [SOURCES-1:0]              head_valid;
   logic [SOURCES-1:0][ENTRY_W-1:0] head_entry;
 
+  logic [SOURCES-1:0]              request;
   logic [SOURCES-1:0]              masked_request;
   logic [SOURCES-1:0]              winner;
   logic [SOURCES-1:0]              grant;
@@ -104,6 +105,8 @@ module oht_event_merge (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[s] <= 1'b0;
+      end else if (s == TRACE && bist_run) begin
+        head_valid[s] <= 1'b0;
       end else if (!head_valid[s]) begin
         head_valid[s] <= source_valid[s];
       end else if (grant[s]) begin
@@ -114,7 +117,7 @@ module oht_event_merge (
     // While BIST runs, every event here or on its way from a slice was made
     // before BIST, and its defect change and bit 5 are dropped, because BIST
     // and the initialisation after it empty every defect word. The event
-    // still leaves.
+    // still leaves, whereas a trace-unit event is dropped.
     always_ff @(posedge clk) begin
       if (!head_valid[s] && source_valid[s]) begin
         head_entry[s] <= source_entry[s];
@@ -137,10 +140,14 @@ module oht_event_merge (
   assign dfct_free   = !dfct_valid || dfct_ready;
   assign merge_ready = !skid_valid;
 
+  // A trace-unit event reports a dTIM or trace change that BIST undoes, so
+  // one that waits here when BIST starts is dropped instead of sent.
+  assign request = {head_valid[TRACE] & !bist_run, head_valid[TRACE-1:0]};
+
   // priority_mask marks the sources at and above the one that has priority.
-  assign masked_request = head_valid & priority_mask;
+  assign masked_request = request & priority_mask;
   assign winner         = (masked_request != '0) ? (masked_request & (~masked_request + 1'b1))
-                                                 : (head_valid & (~head_valid + 1'b1));
+                                                 : (request & (~request + 1'b1));
 
   always_comb begin
     merge_source = '0;
@@ -153,7 +160,7 @@ module oht_event_merge (
     end
   end
 
-  assign merge_fire = (head_valid != '0) && merge_ready && (dfct_free || !merge_entry[ENTRY_W-1]);
+  assign merge_fire = (request != '0) && merge_ready && (dfct_free || !merge_entry[ENTRY_W-1]);
   assign grant      = merge_fire ? winner : '0;
 
   always_ff @(posedge clk) begin

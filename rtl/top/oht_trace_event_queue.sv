@@ -5,6 +5,7 @@
 module oht_trace_event_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       flush,
   input  logic       push_accepted,
   input  logic       push_tim,
   input  logic [7:0] push_context,
@@ -55,7 +56,7 @@ module oht_trace_event_queue (
 
   // Pointers and fill level
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       count         <= 4'd0;

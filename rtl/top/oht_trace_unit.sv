@@ -745,9 +745,12 @@ module oht_trace_unit (
   // Event queue and dTIM
   // ==========================================================================
 
+  // Events made before BIST report changes that BIST and the
+  // initialisation after it undo, so the queue is emptied until READY.
   oht_trace_event_queue u_events (
     .clk           (clk_pipe),
     .rst_n         (rst_n),
+    .flush         (state != READY),
     .push_accepted (s4_valid & s4_push_accepted),
     .push_tim      (s4_valid & s4_push_tim),
     .push_context  (s3_context),
