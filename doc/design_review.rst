@@ -32,10 +32,11 @@ the hold-buffer count of run 53, the slice trials of run 54 and the top's
 hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
 release trial with the clock port repeaters and its top trial (runs 58 and
-59), and DR-63 in the release trial of run 60. Each finding is listed below with its failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. The
-design is built at ``WINDOW`` 3, and the fixes that apply only at ``WINDOW``
-4 are marked as such.
+59), DR-63 in the release trial of run 60, and DR-64 in the clean sign-off
+of run 66. Each finding is listed below with its failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. The design is built at ``WINDOW`` 3, and the fixes that apply only at
+``WINDOW`` 4 are marked as such.
 
 =====  ========  ==========================================  ==========================================  ============================
 No.    Severity  Failing case                                Fix, or reason for none                     Covered by
@@ -360,16 +361,16 @@ DR-47  low       The top's ECO met the received RAM's        Fixed. The top's EC
                  margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
                  then took 1.1 ps from the gate enable: the  which borrows.
                  final top missed setup by 1.1 ps (run 48).
-DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54, 55 and 57
+DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54, 57 and 66
                  least 40 ps of delay buffers more than its  the balancing delay common to every clock
                  slowest branch needs: the routed slice's    path out (trim_clock_delay), which cut a
                  registers stand at 441.2 ps mean at SS,     slice without spares to 391.7 ps (run 51).
-                 and without their delay buffers they would  With the spare cells and the stepped
-                 reach at most 386.8 ps (run 51).            outline it takes 48.2 ps at the tree
-                                                             stage, and the global route stage's clock
-                                                             session brings the routed slice back to
-                                                             430.4 ps in release 1.4 (run 57). The top
-                                                             stands at 674.7 ps against 660.6.
+                 and without their delay buffers they would  It took 48.2 ps in release 1.4 and 21.4 ps
+                 reach at most 386.8 ps (run 51).            of 26.4 ps in run 66, whose tree stage
+                                                             built a later tree (DR-64). The routed
+                                                             slice stands at 437.8 ps at SS in run 66,
+                                                             and the top at 709.3 ps against 674.7 ps
+                                                             in release 1.4.
 DR-49  low       The tree stage's slew repair, run on the    None needed in the flow: its slew repair    Run 51, passes a and b
                  clock port's net after the port's buffer    never runs on that net once the port's
                  is in, splits that net again in every       buffer is in, and the global route stage
@@ -385,8 +386,8 @@ DR-50  low       A narrower slice, which square steps of     Fixed. The slice ke
                                                              columns and its height of 167.94 um, since
                                                              the slice row and the defect RAM above it
                                                              still fit under the trace RAMs.
-DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure. A step of one side      Run 54, passes d and e
-                 hold 48% within half a point: one step on   moves it by about 0.9 points, and the
+DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure. A step of one side      Run 54, passes d and e; run
+                 hold 48% within half a point: one step on   moves it by about 0.9 points, and the       66
                  both sides moves the slice's utilisation    outline steps only where the square leaves
                  by about 1.9 points, and run 50's 114.48    the utilisation outside 47.5% to 48.5%.
                  um square gave 48.7%, which the spare       With the spare cells the square stood at
@@ -394,7 +395,10 @@ DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure.
                                                              e), and one step gives 46.9% once routed
                                                              (pass d), which is outside the band on the
                                                              other side: no outline of these steps
-                                                             holds 48% within half a point.
+                                                             holds 48% within half a point. Run 66
+                                                             keeps the outline of release 1.4 at 49.4%,
+                                                             raised by the hold buffers of DR-64 (run
+                                                             66).
 DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at the top puts a cell on  Runs 54 and 55; make flat-
                  enable's setup through the slice's view,    a slice's fab*_tvalid net or on the port's  timing on run 55
                  which flat timing showed 3.2 ps             net in front of its input buffer: both are
@@ -411,7 +415,7 @@ DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at
                                                              misses setup at SS by up to 4.2 ps on 18
                                                              fabric data bits of slices 2 and 3 (open,
                                                              not traced).
-DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53, 54 and 57
+DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53, 54, 57 and 66
                  the hold-buffer totals. Of the slice's      above the stated one: the uncredited early
                  3,277 hold buffers, 1,493 sit on scan       and late spread below the last shared
                  links between branches and 1,112 on input   clock pin, the fabric's minimum input
@@ -421,11 +425,10 @@ DR-53  medium    The scan-order and fabric classes bound     Open. Each class's 
                                                              scan class but broke the route (run 29).
                                                              Moving hold repair from the tree stage to
                                                              global route inserted as many buffers (run
-                                                             54, pass c). Release 1.4 holds 2,876 in
-                                                             the slice and 2,450 at the top, and 444 of
-                                                             the top's 1,957 input-port buffers meet
-                                                             hold at both corners without their chain
-                                                             in the routed top (run 57).
+                                                             54, pass c). Run 66 holds 4,174 in the
+                                                             slice (DR-64) and 534 at the top, where
+                                                             the budgets without lags left 22 on its
+                                                             input ports (run 66).
 DR-54  low       Spare flops clocked from the clock port's   Fixed. Each spare flop takes the clock net  Run 54
                  net spread the ungated branch over the      of the nearest register.
                  whole slice, and the builder's balance put
@@ -457,8 +460,8 @@ DR-57  medium    The top's scan stitch orders the APB flops  Fixed in the stitch
                  besides its second stage, and the top's     is none. The floorplan check still rejects
                  sign-off failed crossings (run 55,          a chain that ends on a first stage.
                  u_apb.u_acknowledge_sync.sync_q1).
-DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 57
-                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        and 60
+DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 60
+                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        and 66
                  top of run 55 clocked slices 2 and 3 40.9   register mean on the global route's
                  and 29.4 ps before the register mean and    parasitics gets one more BUFx4 in front of
                  slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moves a
@@ -466,12 +469,12 @@ DR-58  medium    The tree stage balances each slice's clock  Fixed in the port s
                  on 18 fabric bits of slices 2 and 3.        slice ends at most 12.5 ps early, and one
                                                              that took a buffer at most 17.5 ps late,
                                                              the side on which its fabric inputs gain
-                                                             setup. In run 64 slices 1, 2 and 3 took
-                                                             one each at 31.8, 22.1 and 12.6 ps before
-                                                             the mean, after which the four lay between
-                                                             11.4 ps before and 11.9 ps after it.
-DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO stage. Its first session   make flat-timing in runs 58
-                 the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   and 60
+                                                             setup. In run 66 slices 2 and 3 took one
+                                                             each at 30.2 and 27.8 ps before the mean,
+                                                             after which the four lay between 9.0 ps
+                                                             before and 0.5 ps after it.
+DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO stage. Its first session   make flat-timing in runs 58,
+                 the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   60 and 66
                  runs 98.7 um to the builder's root buffer   and a BUFx6f on the near load on the
                  at the registers' centre. The root          routed database, routes only those nets
                  buffer's input read 63.2 ps at SS in flat   again, and retries from the placed
@@ -480,13 +483,13 @@ DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO st
                  nets only, and this net has a second load   session keep the net as it was, since a
                  beside the pin.                             repeater there moved the slice's timing
                                                              past the floor for detailed routing (runs
-                                                             56 and 57). In run 64 the repeaters took
-                                                             the root buffer's input from 66.7 to 25.7
-                                                             ps at SS on the slice's extracted wires,
-                                                             after the second retry. Flat timing of run
-                                                             60 read no tree pin over 60 ps (56.3 ps
-                                                             worst at SS).
-DR-60  medium    The slice views keep one value for each     Fixed in the constraints. Runs 57, 58 and   Runs 56, 57 and 61
+                                                             56 and 57). In run 66 the repeaters took
+                                                             the root buffer's input from 67.6 to 25.9
+                                                             ps at SS on the slice's extracted wires at
+                                                             the first attempt, and flat timing read no
+                                                             pin of the port net over 60 ps. The tree
+                                                             of DR-64 leaves other pins over.
+DR-60  medium    The slice views keep one value for each     Fixed in the constraints. Runs 57, 58 and   Runs 56, 57, 61 and 66
                  check, so the top's timing on them reads    60 measure the top's own mean 16.2 to 21.2
                  setup at the slices' inputs 17 to 122 ps    ps before the whole design's at FF, 16.7
                  more optimistic than flat timing at SS, by  to 23.9 ps at TT and 17.0 to 27.8 ps at
@@ -499,9 +502,9 @@ DR-60  medium    The slice views keep one value for each     Fixed in the constr
                  where the constraints take it 32 ps         hold and output setup at least as
                  before, so the fabric bits read 53.7 to     pessimistic as flat timing. Flat timing at
                  55.5 ps more setup slack on the views than  every corner and mode judges the paths
-                 flat, where they meet setup by 0.6 ps.      across the levels in every make signoff.
-                 Outputs and hold stay pessimistic on the    No build with these constraints has
-                 views at every pin read but one,            reached flat timing yet (run 64).
+                 flat, where they meet setup by 0.6 ps.      across the levels in every make signoff,
+                 Outputs and hold stay pessimistic on the    and in run 66 it met setup and hold at SS,
+                 views at every pin read but one,            TT and FF in every mode.
                  u_slice2/tti_tready, by up to 2.4 ps at
                  more than 100 ps of slack.
 DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-
@@ -511,27 +514,46 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  1,386 at the top, so make signoff would     to the placed slice, idle and then driving
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
-DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 and DR-63. Slice 2 now     make flat-timing in runs 58,
-                 slices' register mean by 11.3 ps at SS (a   takes its buffer at 12.5 ps (run 60: 13.6   59 and 60
-                 BUFx16f halfway to the root buffer, and a   ps early, 12.3 ps after the mean after
-                 BUFx6f on the near load so that the early   it). Run 60 still missed flat setup at SS
-                 port registers keep their place, where      by 3.4 ps on 6 fabric bits of slice 3,
-                 without it the slice's port skew read 52.7  which DR-63 traces to the top's hold
-                 ps against 50). The top's mean rose by      repair on the views.
-                 19.9 ps, the fabric inputs' flat launch
+DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 and DR-63. A slice more    make flat-timing in runs 58,
+                 slices' register mean by 11.3 ps at SS (a   than 12.5 ps early takes its buffer (run    59, 60 and 66
+                 BUFx16f halfway to the root buffer, and a   66: slices 2 and 3 at 30.2 and 27.8 ps).
+                 BUFx6f on the near load so that the early   Run 60 still missed flat setup at SS by
+                 port registers keep their place, where      3.4 ps on 6 fabric bits of slice 3, which
+                 without it the slice's port skew read 52.7  DR-63 traces to the top's hold repair on
+                 ps against 50). The top's mean rose by      the views. Run 66 met flat setup at SS in
+                 19.9 ps, the fabric inputs' flat launch     every mode.
                  reference by 17.0 ps, and the ingress
                  registers' clock stayed where it was: flat
                  setup at SS missed by up to 15.6 ps on 48
                  fabric bits of slice 2 (run 58).
-DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60 and 61
+DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60, 61 and 66
                  the fabric inputs' hold about 38 ps more    the lags measured (run 61) no fabric bit
                  pessimistically than flat timing            took a hold cell, and flat timing met
                  (fab0_tdata[213]: +0.6 ps on the views at   fabric setup at SS with +75.8 ps and
-                 FF, +38.3 ps flat), and the top's hold      fabric hold at FF with +11.4 ps. No build
-                 repair put a HB4 on 1,989 fabric bits,      with these constraints has reached flat
-                 each adding 101.6 ps at SS for 33.2 ps at   timing yet (run 64).
-                 FF. Flat setup at SS then missed by 3.4 ps
-                 on 6 fabric bits of slice 3 (run 60).
+                 FF, +38.3 ps flat), and the top's hold      fabric hold at FF with +11.4 ps. With no
+                 repair put a HB4 on 1,989 fabric bits,      lag the top's repair left 22 hold buffers
+                 each adding 101.6 ps at SS for 33.2 ps at   on its input ports, and flat timing met
+                 FF. Flat setup at SS then missed by 3.4 ps  setup and hold at every corner and mode
+                 on 6 fabric bits of slice 3 (run 60).       (run 66).
+DR-64  medium    The slice's tree stage of run 66 built a    Open. The gates are already the kit's       make flat-timing and
+                 clock tree whose gated and ungated          largest (ICGx8DC), and the global route     hold_classes.tcl on the
+                 registers met at 452.2 ps, where those of   stage's slew rounds left 44 tree pins over  final slice of run 66
+                 release 1.4's flow stood at 397.6 and       42 ps. The tree repairs hold before the
+                 430.7 ps (run 54, pass f). Its slew repair  global route stage's clock session
+                 cloned the buffers below the classifier's   reshapes the tree, and the buffers stay.
+                 stage clock gates onto the gates' outputs,  The slice meets its sign-off with them, at
+                 10 BUFx24 on u_classifier.clk_stage2 and 7  49.4% utilisation and 56.5 ps at the
+                 on clk_stage3, and flat timing reads their  register clock pins at TT. Why the netlist
+                 inputs at up to 152.8 ps at SS, 108 tree    of run 66 gives a tree so different from
+                 pins over 60 ps. The tree stage repaired    release 1.4's was not traced. No stage yet
+                 hold at 2,670 ends on the placement         splits a gate's load in place of cloning
+                 estimate (worst -185.6 ps) with about       onto it, or removes a hold chain that the
+                 3,940 cells. The routed slice holds 4,174   routed slice does not need.
+                 hold buffers against 2,876, and 2,268 of
+                 them meet hold at both corners without
+                 their chain, 886 of these between
+                 u_ingress.cell_data and
+                 u_classifier.s2_payload (run 66).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold
