@@ -379,7 +379,11 @@ Step        Register            Action
 A write to ``BIST_CTRL`` while BIST runs is ignored. Cells are dropped and
 counted in ``DROP_INIT`` while BIST and the following initialisation run.
 Memory contents after BIST are undefined, so the windows, counters, traces
-and defect words restart empty.
+and defect words restart empty. BIST also clears every context's defects and
+dTIM, and no event reports that. Events made before BIST leave with their
+change dropped, and the trace unit's are not sent at all (interface
+specification, section 8.3), so software that follows the event port must
+set its image of the defects, dTIM and accepted traces to zero at BIST.
 
 8.3 Spare Cells
 ---------------

@@ -137,6 +137,17 @@ The items below stand in the sign-off's pending list, `signoff/pending`, with th
 
 The testbench tests `bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag` and `bist_trace_events` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`). The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
+These five tests have known weaknesses:
+
+- Each runs at seed 1 in `make test`, with one start and one context at a time. `bist_trace_events` also passed at seeds 2 to 4 when it was written.
+- None of them is among the sign-off's bench runs, so the sign-off's mutants and coverage do not count them. The trace unit's queue flush and the merge's trace-unit drop during BIST are reached only by `bist_trace_events`, and their mutants would probably survive the sign-off's draw.
+- `bist_event_flag` tries one ready time, and it and `bist_trace_events` exempt the first two words after ready returns without proving that both were in the merge's output and skid registers when BIST started. `bist_trace_events` proves it for the first word only, and no test reaches a trace-unit word that is itself in those registers at BIST.
+- The initialisation case of `clear_report` covers slice 0 only.
+- Without the repair, `bist_trace_events` fails in the scoreboard before its own check, so that check has not been seen to fail.
+- The `mbist` run's scoreboard accepts an event with no bit 5 for a context that had a bit-5 cause before BIST, which is looser than an exact prediction.
+
+A dTIM change to 0 that waits when BIST starts is dropped like any other trace-unit event, although BIST leaves dTIM at 0 as well. Software that follows the event port must therefore clear its image of dTIM at BIST (integration notes, section 8.2). The BDI that dTIM drives stays as it was through BIST and falls when the trace unit initialises after it, so the bench reads a BDI change up to 20,517 cycles after the BIST_CTRL write. The specification gives no bound for it.
+
 The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. They read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS (runs 55 and 57), and the top's own register mean lies 16 to 28 ps before the whole design's (runs 57, 58 and 60). The top's port budgets count from its own mean, where its sign-off holds them, and flat timing at every corner and mode judges the paths across the two levels (DR-60).
 
 The integration notes give the figures of the hand-off views of run 57, since `make handoff` was not run on run 66.
