@@ -535,24 +535,24 @@ DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constr
                  each adding 101.6 ps at SS for 33.2 ps at   on its input ports, and flat timing met
                  FF. Flat setup at SS then missed by 3.4 ps  setup and hold at every corner and mode
                  on 6 fabric bits of slice 3 (run 60).       (run 66).
-DR-64  medium    The slice's tree stage of run 66 built a    Open. The gates are already the kit's       make flat-timing and
-                 clock tree whose gated and ungated          largest (ICGx8DC), and the global route     hold_classes.tcl on the
-                 registers met at 452.2 ps, where those of   stage's slew rounds left 44 tree pins over  final slice of run 66
-                 release 1.4's flow stood at 397.6 and       42 ps. The tree repairs hold before the
-                 430.7 ps (run 54, pass f). Its slew repair  global route stage's clock session
-                 cloned the buffers below the classifier's   reshapes the tree, and the buffers stay.
-                 stage clock gates onto the gates' outputs,  The slice meets its sign-off with them, at
-                 10 BUFx24 on u_classifier.clk_stage2 and 7  49.4% utilisation and 56.5 ps at the
-                 on clk_stage3, and flat timing reads their  register clock pins at TT. Why the netlist
-                 inputs at up to 152.8 ps at SS, 108 tree    of run 66 gives a tree so different from
-                 pins over 60 ps. The tree stage repaired    release 1.4's was not traced. No stage yet
-                 hold at 2,670 ends on the placement         splits a gate's load in place of cloning
-                 estimate (worst -185.6 ps) with about       onto it, or removes a hold chain that the
-                 3,940 cells. The routed slice holds 4,174   routed slice does not need.
-                 hold buffers against 2,876, and 2,268 of
-                 them meet hold at both corners without
-                 their chain, 886 of these between
-                 u_ingress.cell_data and
+DR-64  medium    The slice's tree stage of run 66 built a    Open. Cause (run 68): slow_clock_nets in    make flat-timing and
+                 clock tree whose gated and ungated          flow/scripts/backend.tcl reads pin slews    hold_classes.tcl on the
+                 registers met at 452.2 ps, where those of   without updating timing, so after its       final slice of run 66; tree
+                 release 1.4's flow stood at 397.6 and       first round the tree stage's slew repair    stage trial run 68
+                 430.7 ps (run 54, pass f). Its slew repair  cloned already cloned buffers onto the
+                 cloned the buffers below the classifier's   gates' outputs and never upsized the
+                 stage clock gates onto the gates' outputs,  gates. The global route stage's clock
+                 10 BUFx24 on u_classifier.clk_stage2 and 7  session then grew the gates to ICGx8DC and
+                 on clk_stage3, and flat timing reads their  reshaped the tree, and the clones and hold
+                 inputs at up to 152.8 ps at SS, 108 tree    chains stayed. The slice meets its
+                 pins over 60 ps. The tree stage repaired    sign-off with them, at 49.4% utilisation
+                 hold at 2,670 ends on the placement         and 56.5 ps at the register clock pins at
+                 estimate (worst -185.6 ps) with about       TT. With a timing update in
+                 3,940 cells. The routed slice holds 4,174   slow_clock_nets, run 68 ended the tree
+                 hold buffers against 2,876, and 2,268 of    stage with no tree pin over 60 ps, 3,127
+                 them meet hold at both corners without      hold cells against 3,944 and 48.3% against
+                 their chain, 886 of these between           49.1%; the flow does not carry that change
+                 u_ingress.cell_data and                     until a build through route confirms it.
                  u_classifier.s2_payload (run 66).
 =====  ========  ==========================================  ==========================================  ============================
 

@@ -130,7 +130,7 @@ The items below stand in the sign-off's pending list, `signoff/pending`, with th
 | Item | State |
 |---|---|
 | Top utilisation and die | 26.9% outside the slices against 55% (run 66), and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew in the slice | 108 of 43,981 tree pins over 60 ps at SS, 152.8 ps at worst, at the inputs of the buffers that the slice's tree stage cloned onto the classifier's stage clock gates, which are already the kit's largest (run 66, DR-64). The ECO stage's repeaters took the root buffer's input from 67.6 to 25.9 ps at SS (DR-59). |
+| Clock-tree slew in the slice | 108 of 43,981 tree pins over 60 ps at SS, 152.8 ps at worst, at the inputs of the buffers that the slice's tree stage cloned onto the classifier's stage clock gates, which are already the kit's largest (run 66, DR-64). The tree stage's slew repair read stale slews; with a timing update the tree stage trial of run 68 left no tree pin over 60 ps and 817 fewer hold cells, and the flow takes that change once a build through route confirms it. The ECO stage's repeaters took the root buffer's input from 67.6 to 25.9 ps at SS (DR-59). |
 | Slice utilisation | 49.4% at the final layout against 48%, with 4,174 hold buffers of which 2,268 meet hold at both corners without their chain (run 66, DR-51, DR-64) |
 | Slice latency | 437.8 ps at SS against the 400 ps planned (run 66, DR-48) |
 | Hold buffers | slice 4,174 and top 534 against 2,180 and 1,150 planned (run 66) |
