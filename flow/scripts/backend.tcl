@@ -145,9 +145,12 @@ proc clock_tree_pins {} {
 
 # Nets of the tree with a load pin over the target slew at the slow corner.
 # Every pin of the tree counts, since a long net between two tree buffers
-# can lose its edge before the registers see it.
+# can lose its edge before the registers see it. A vertex gives the slew of
+# the last timing update, so the timing is updated first: the caller has
+# changed the tree and its parasitics since.
 proc slow_clock_nets {target} {
   set scene [list [sta::find_scene ss]]
+  sta::worst_slack_cmd max
   set nets [dict create]
   foreach iterm [clock_tree_pins] {
     set pin [get_pins -quiet [pin_name $iterm]]
@@ -656,9 +659,11 @@ proc balance_macro_clocks {} {
   }
 }
 
-# Worst clock-pin slew (ps) of the registers, macros and blocks at a corner
+# Worst clock-pin slew (ps) of the registers, macros and blocks at a corner,
+# after a timing update
 proc clock_pin_slew {corner} {
   set scene [list [sta::find_scene $corner]]
+  sta::worst_slack_cmd max
   set worst 0.0
   foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]

@@ -24,9 +24,11 @@ read_constraints
 # the tree went wrong on its 500 um trunks: clones loaded the nets above
 # them up to 535 ps of slew at SS, and repeaters and splits delayed the core
 # reset synchroniser's clock by 400 ps, which left setup 50.8 ps short at
-# global route (run 31). Slew at the inner pins stays open.
+# global route (run 31). Slew at the inner pins stays open. The slews are
+# read after a timing update, since a vertex keeps those of the last one.
 proc slow_clock_pins {target} {
   set scene [list [sta::find_scene ss]]
+  sta::worst_slack_cmd max
   set pins [all_registers -clock_pins]
   foreach iterm [concat [sram_clock_pins] [block_clock_pins]] {
     lappend pins [get_pins [pin_name $iterm]]

@@ -161,6 +161,8 @@ proc repeat_clock_port_loads {target} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set scene  [list [sta::find_scene ss]]
+  # A vertex keeps the slews of the last timing update
+  sta::worst_slack_cmd max
   set added  {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -358,6 +360,7 @@ if {$attempt == 0} {
   save_checkpoint 8_eco_port
   extract_spef $build/8_eco_port.spef
   set scene [list [sta::find_scene ss]]
+  sta::worst_slack_cmd max
   foreach name $added {
     foreach pin [list $name/A $name/Y] {
       set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
