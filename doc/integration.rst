@@ -381,9 +381,12 @@ counted in ``DROP_INIT`` while BIST and the following initialisation run.
 Memory contents after BIST are undefined, so the windows, counters, traces
 and defect words restart empty. BIST also clears every context's defects and
 dTIM, and no event reports that. Events made before BIST leave with their
-change dropped, and the trace unit's are not sent at all (interface
-specification, section 8.3), so software that follows the event port must
-set its image of the defects, dTIM and accepted traces to zero at BIST.
+change dropped, and the trace unit's are not sent at all, except the words
+already offered on ``ev_tdata`` when BIST starts (at most two, in the
+merge's output and skid registers), which leave first and as made (interface
+specification, section 8.3). Software that follows the event port applies
+those words first and then sets its image of the defects, dTIM and accepted
+traces to zero.
 
 8.3 Spare Cells
 ---------------

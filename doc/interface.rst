@@ -477,15 +477,16 @@ offers when BIST starts           the merge clears bit 5 and drops the defect wr
                                   restarts empty. An event that had already passed to the
                                   merge's output or skid register when BIST started keeps
                                   bit 5, and its defect write is dropped unless the trace
-                                  unit had started it by then. A trace-unit event (kind 1
-                                  or 2) that waits in the trace unit or in the merge's input
-                                  register when BIST starts, or that the trace unit makes
-                                  before it is ready again, is dropped and never leaves. A
-                                  trace byte in the trace unit's intake register, or in a
-                                  slice's output or skid register, is taken once the trace
-                                  unit has initialised, and starts the restarted trace. The
-                                  bytes behind it, in the context slots and the spare, are
-                                  lost and not counted.
+                                  unit had started it by then. A trace-unit event in one of
+                                  these two registers leaves as made as well. A trace-unit
+                                  event (kind 1 or 2) that waits in the trace unit or in the
+                                  merge's input register when BIST starts, or that the trace
+                                  unit makes before it is ready again, is dropped and never
+                                  leaves. A trace byte in the trace unit's intake register,
+                                  or in a slice's output or skid register, is taken once the
+                                  trace unit has initialised, and starts the restarted
+                                  trace. The bytes behind it, in the context slots and the
+                                  spare, are lost and not counted.
 ================================  ==========================================================  =====================
 
 8.4 Resets in Mid-Transfer

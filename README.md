@@ -146,7 +146,7 @@ These five tests have known weaknesses:
 - Without the repair, `bist_trace_events` fails in the scoreboard before its own check, so that check has not been seen to fail.
 - The `mbist` run's scoreboard accepts an event with no bit 5 for a context that had a bit-5 cause before BIST, which is looser than an exact prediction.
 
-A dTIM change to 0 that waits when BIST starts is dropped like any other trace-unit event, although BIST leaves dTIM at 0 as well. Software that follows the event port must therefore clear its image of dTIM at BIST (integration notes, section 8.2). The BDI that dTIM drives stays as it was through BIST and falls when the trace unit initialises after it, so the bench reads a BDI change up to 20,517 cycles after the BIST_CTRL write. The specification gives no bound for it.
+A dTIM change to 0 that waits when BIST starts is dropped like any other trace-unit event, although BIST leaves dTIM at 0 as well. The integration notes, section 8.2, tell software that follows the event port when to clear its image of dTIM. The BDI that dTIM drives stays as it was through BIST and falls when the trace unit initialises after it, so the bench reads a BDI change up to 20,517 cycles after the BIST_CTRL write. The specification gives no bound for it.
 
 The top is timed on the slices' views, which keep one value for each check and lose the 5% spread on the slice's own tree and paths. They read setup at the slices' inputs 17 to 122 ps more optimistic than flat timing at SS (runs 55 and 57), and the top's own register mean lies 16 to 28 ps before the whole design's (runs 57, 58 and 60). The top's port budgets count from its own mean, where its sign-off holds them, and flat timing at every corner and mode judges the paths across the two levels (DR-60).
 
