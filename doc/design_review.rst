@@ -32,10 +32,10 @@ the hold-buffer count of run 53, the slice trials of run 54 and the top's
 hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
 release trial with the clock port repeaters and its top trial (runs 58 and
-59), DR-63 in the release trial of run 60, and DR-64 in the clean sign-off
-of run 66. Each finding is listed below with its failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. The design is built at ``WINDOW`` 3, and the fixes that apply only at
+59), DR-63 in the release trial of run 60, DR-64 in the clean sign-off of
+run 66, and DR-65 and DR-66 in the release run of run 69. Each finding is
+listed below with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. The design is built at ``WINDOW`` 3, and the fixes that apply only at
 ``WINDOW`` 4 are marked as such.
 
 =====  ========  ==========================================  ==========================================  ============================
@@ -361,16 +361,15 @@ DR-47  low       The top's ECO met the received RAM's        Fixed. The top's EC
                  margin, and the nets that it routed again   at +0.0 ps being the scan lockup latch,
                  then took 1.1 ps from the gate enable: the  which borrows.
                  final top missed setup by 1.1 ps (run 48).
-DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54, 57 and 66
+DR-48  low       Every clock path of the slice carries at    Open at its figure. The tree stage takes    Runs 51, 54, 57 and 69
                  least 40 ps of delay buffers more than its  the balancing delay common to every clock
                  slowest branch needs: the routed slice's    path out (trim_clock_delay), which cut a
                  registers stand at 441.2 ps mean at SS,     slice without spares to 391.7 ps (run 51).
-                 and without their delay buffers they would  It took 48.2 ps in release 1.4 and 21.4 ps
-                 reach at most 386.8 ps (run 51).            of 26.4 ps in run 66, whose tree stage
-                                                             built a later tree (DR-64). The routed
-                                                             slice stands at 437.8 ps at SS in run 66,
-                                                             and the top at 709.3 ps against 674.7 ps
-                                                             in release 1.4.
+                 and without their delay buffers they would  It took 48.2 ps in release 1.4 and 53.8 of
+                 reach at most 386.8 ps (run 51).            58.8 ps in run 69. The routed slice stands
+                                                             at 430.8 ps at SS in run 69, and the top
+                                                             at 705.2 ps against 674.7 ps in release
+                                                             1.4.
 DR-49  low       The tree stage's slew repair, run on the    None needed in the flow: its slew repair    Run 51, passes a and b
                  clock port's net after the port's buffer    never runs on that net once the port's
                  is in, splits that net again in every       buffer is in, and the global route stage
@@ -386,8 +385,8 @@ DR-50  low       A narrower slice, which square steps of     Fixed. The slice ke
                                                              columns and its height of 167.94 um, since
                                                              the slice row and the defect RAM above it
                                                              still fit under the trace RAMs.
-DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure. A step of one side      Run 54, passes d and e; run
-                 hold 48% within half a point: one step on   moves it by about 0.9 points, and the       66
+DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure. A step of one side      Run 54, passes d and e; make
+                 hold 48% within half a point: one step on   moves it by about 0.9 points, and the       floorplan-final in run 69
                  both sides moves the slice's utilisation    outline steps only where the square leaves
                  by about 1.9 points, and run 50's 114.48    the utilisation outside 47.5% to 48.5%.
                  um square gave 48.7%, which the spare       With the spare cells the square stood at
@@ -395,10 +394,8 @@ DR-51  low       Square outlines in steps of 2.16 um cannot  Open at its figure.
                                                              e), and one step gives 46.9% once routed
                                                              (pass d), which is outside the band on the
                                                              other side: no outline of these steps
-                                                             holds 48% within half a point. Run 66
-                                                             keeps the outline of release 1.4 at 49.4%,
-                                                             raised by the hold buffers of DR-64 (run
-                                                             66).
+                                                             holds 48% within half a point. Run 69
+                                                             keeps the outline of release 1.4 at 48.5%.
 DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at the top puts a cell on  Runs 54 and 55; make flat-
                  enable's setup through the slice's view,    a slice's fab*_tvalid net or on the port's  timing on run 55
                  which flat timing showed 3.2 ps             net in front of its input buffer: both are
@@ -415,7 +412,7 @@ DR-52  medium    The top's tree stage read the ingress gate  Fixed. No repair at
                                                              misses setup at SS by up to 4.2 ps on 18
                                                              fabric data bits of slices 2 and 3 (open,
                                                              not traced).
-DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53, 54, 57 and 66
+DR-53  medium    The scan-order and fabric classes bound     Open. Each class's cause leaves a target    Runs 53, 54, 57 and 69
                  the hold-buffer totals. Of the slice's      above the stated one: the uncredited early
                  3,277 hold buffers, 1,493 sit on scan       and late spread below the last shared
                  links between branches and 1,112 on input   clock pin, the fabric's minimum input
@@ -425,10 +422,10 @@ DR-53  medium    The scan-order and fabric classes bound     Open. Each class's 
                                                              scan class but broke the route (run 29).
                                                              Moving hold repair from the tree stage to
                                                              global route inserted as many buffers (run
-                                                             54, pass c). Run 66 holds 4,174 in the
-                                                             slice (DR-64) and 534 at the top, where
-                                                             the budgets without lags left 22 on its
-                                                             input ports (run 66).
+                                                             54, pass c). Run 69 holds 3,284 in the
+                                                             slice (DR-64) and 1,994 at the top, where
+                                                             1,399 sit on input ports, 1,388 of them on
+                                                             the fabric bits (run 69).
 DR-54  low       Spare flops clocked from the clock port's   Fixed. Each spare flop takes the clock net  Run 54
                  net spread the ungated branch over the      of the nearest register.
                  whole slice, and the builder's balance put
@@ -460,8 +457,8 @@ DR-57  medium    The top's scan stitch orders the APB flops  Fixed in the stitch
                  besides its second stage, and the top's     is none. The floorplan check still rejects
                  sign-off failed crossings (run 55,          a chain that ends on a first stage.
                  u_apb.u_acknowledge_sync.sync_q1).
-DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 60
-                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        and 66
+DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 60,
+                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        66 and 69
                  top of run 55 clocked slices 2 and 3 40.9   register mean on the global route's
                  and 29.4 ps before the register mean and    parasitics gets one more BUFx4 in front of
                  slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moves a
@@ -469,12 +466,12 @@ DR-58  medium    The tree stage balances each slice's clock  Fixed in the port s
                  on 18 fabric bits of slices 2 and 3.        slice ends at most 12.5 ps early, and one
                                                              that took a buffer at most 17.5 ps late,
                                                              the side on which its fabric inputs gain
-                                                             setup. In run 66 slices 2 and 3 took one
-                                                             each at 30.2 and 27.8 ps before the mean,
-                                                             after which the four lay between 9.0 ps
-                                                             before and 0.5 ps after it.
+                                                             setup. In run 69 all four slices took one,
+                                                             at 14.4 to 39.2 ps before the mean, after
+                                                             which they lay between 10.2 ps before and
+                                                             15.4 ps after it.
 DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO stage. Its first session   make flat-timing in runs 58,
-                 the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   60 and 66
+                 the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   60, 66 and 69
                  runs 98.7 um to the builder's root buffer   and a BUFx6f on the near load on the
                  at the registers' centre. The root          routed database, routes only those nets
                  buffer's input read 63.2 ps at SS in flat   again, and retries from the placed
@@ -483,13 +480,11 @@ DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO st
                  nets only, and this net has a second load   session keep the net as it was, since a
                  beside the pin.                             repeater there moved the slice's timing
                                                              past the floor for detailed routing (runs
-                                                             56 and 57). In run 66 the repeaters took
-                                                             the root buffer's input from 67.6 to 25.9
+                                                             56 and 57). In run 69 the repeaters took
+                                                             the root buffer's input from 69.1 to 27.2
                                                              ps at SS on the slice's extracted wires at
-                                                             the first attempt, and flat timing read no
-                                                             pin of the port net over 60 ps. The tree
-                                                             of DR-64 leaves other pins over.
-DR-60  medium    The slice views keep one value for each     Fixed in the constraints. Runs 57, 58 and   Runs 56, 57, 61 and 66
+                                                             the second attempt.
+DR-60  medium    The slice views keep one value for each     Fixed in the constraints. Runs 57, 58 and   Runs 56, 57, 61, 66 and 69
                  check, so the top's timing on them reads    60 measure the top's own mean 16.2 to 21.2
                  setup at the slices' inputs 17 to 122 ps    ps before the whole design's at FF, 16.7
                  more optimistic than flat timing at SS, by  to 23.9 ps at TT and 17.0 to 27.8 ps at
@@ -502,11 +497,11 @@ DR-60  medium    The slice views keep one value for each     Fixed in the constr
                  where the constraints take it 32 ps         hold and output setup at least as
                  before, so the fabric bits read 53.7 to     pessimistic as flat timing. Flat timing at
                  55.5 ps more setup slack on the views than  every corner and mode judges the paths
-                 flat, where they meet setup by 0.6 ps.      across the levels in every make signoff,
-                 Outputs and hold stay pessimistic on the    and in run 66 it met setup and hold at SS,
-                 views at every pin read but one,            TT and FF in every mode.
-                 u_slice2/tti_tready, by up to 2.4 ps at
-                 more than 100 ps of slack.
+                 flat, where they meet setup by 0.6 ps.      across the levels in every make signoff.
+                 Outputs and hold stay pessimistic on the    It met setup and hold at SS, TT and FF in
+                 views at every pin read but one,            every mode in run 66, and in run 69 it
+                 u_slice2/tti_tready, by up to 2.4 ps at     misses setup at SS by up to 56.7 ps on 259
+                 more than 100 ps of slack.                  endpoints (not traced).
 DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-
                  flops as scan flops off the chains: run     whose output drives nothing is set aside    selftest); floorplan step of
                  55's final layouts read 6,306 of 6,351      and counted apart, as in the scan shift     run 57
@@ -515,18 +510,18 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
 DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 and DR-63. A slice more    make flat-timing in runs 58,
-                 slices' register mean by 11.3 ps at SS (a   than 12.5 ps early takes its buffer (run    59, 60 and 66
+                 slices' register mean by 11.3 ps at SS (a   than 12.5 ps early takes its buffer (run    59, 60, 66 and 69
                  BUFx16f halfway to the root buffer, and a   66: slices 2 and 3 at 30.2 and 27.8 ps).
                  BUFx6f on the near load so that the early   Run 60 still missed flat setup at SS by
                  port registers keep their place, where      3.4 ps on 6 fabric bits of slice 3, which
                  without it the slice's port skew read 52.7  DR-63 traces to the top's hold repair on
                  ps against 50). The top's mean rose by      the views. Run 66 met flat setup at SS in
-                 19.9 ps, the fabric inputs' flat launch     every mode.
-                 reference by 17.0 ps, and the ingress
+                 19.9 ps, the fabric inputs' flat launch     every mode, and run 69 misses it by up to
+                 reference by 17.0 ps, and the ingress       56.7 ps on 259 endpoints (not traced).
                  registers' clock stayed where it was: flat
                  setup at SS missed by up to 15.6 ps on 48
                  fabric bits of slice 2 (run 58).
-DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60, 61 and 66
+DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60, 61, 66 and 69
                  the fabric inputs' hold about 38 ps more    the lags measured (run 61) no fabric bit
                  pessimistically than flat timing            took a hold cell, and flat timing met
                  (fab0_tdata[213]: +0.6 ps on the views at   fabric setup at SS with +75.8 ps and
@@ -534,26 +529,47 @@ DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constr
                  repair put a HB4 on 1,989 fabric bits,      lag the top's repair left 22 hold buffers
                  each adding 101.6 ps at SS for 33.2 ps at   on its input ports, and flat timing met
                  FF. Flat setup at SS then missed by 3.4 ps  setup and hold at every corner and mode
-                 on 6 fabric bits of slice 3 (run 60).       (run 66).
-DR-64  medium    The slice's tree stage of run 66 built a    Open. Cause (run 68): slow_clock_nets in    make flat-timing and
-                 clock tree whose gated and ungated          flow/scripts/backend.tcl reads pin slews    hold_classes.tcl on the
-                 registers met at 452.2 ps, where those of   without updating timing, so after its       final slice of run 66; tree
-                 release 1.4's flow stood at 397.6 and       first round the tree stage's slew repair    stage trial run 68
-                 430.7 ps (run 54, pass f). Its slew repair  cloned already cloned buffers onto the
-                 cloned the buffers below the classifier's   gates' outputs and never upsized the
-                 stage clock gates onto the gates' outputs,  gates. The global route stage's clock
-                 10 BUFx24 on u_classifier.clk_stage2 and 7  session then grew the gates to ICGx8DC and
-                 on clk_stage3, and flat timing reads their  reshaped the tree, and the clones and hold
-                 inputs at up to 152.8 ps at SS, 108 tree    chains stayed. The slice meets its
-                 pins over 60 ps. The tree stage repaired    sign-off with them, at 49.4% utilisation
-                 hold at 2,670 ends on the placement         and 56.5 ps at the register clock pins at
-                 estimate (worst -185.6 ps) with about       TT. With a timing update in
-                 3,940 cells. The routed slice holds 4,174   slow_clock_nets, run 68 ended the tree
-                 hold buffers against 2,876, and 2,268 of    stage with no tree pin over 60 ps, 3,127
-                 them meet hold at both corners without      hold cells against 3,944 and 48.3% against
-                 their chain, 886 of these between           49.1%; the flow does not carry that change
-                 u_ingress.cell_data and                     until a build through route confirms it.
-                 u_classifier.s2_payload (run 66).
+                 on 6 fabric bits of slice 3 (run 60).       (run 66). In run 69 the top holds 1,388
+                                                             hold buffers on the fabric bits and flat
+                                                             setup at SS misses by up to 56.7 ps on 259
+                                                             endpoints. Whether these endpoints are the
+                                                             fabric bits was not traced.
+DR-64  medium    The slice's tree stage of run 66 built a    Fixed in the flow. Every read of a          Tree stage trial run 68;
+                 clock tree whose gated and ungated          vertex's slews follows a timing update:     make floorplan-final and
+                 registers met at 452.2 ps, where those of   slow_clock_nets, the top's                  make flat-timing in run 69
+                 release 1.4's flow stood at 397.6 and       slow_clock_pins, clock_pin_slew and the
+                 430.7 ps (run 54, pass f). Its slew repair  ECO stage's clock port repeaters. In run
+                 cloned the buffers below the classifier's   69 the slice's tree stage upsized 4 clock
+                 stage clock gates onto the gates' outputs,  drivers, the final slice holds 1 cloned
+                 10 BUFx24 on u_classifier.clk_stage2 and 7  clock buffer against 45 in run 66, and the
+                 on clk_stage3, and flat timing reads their  tree stage took 53.8 of 58.8 ps of common
+                 inputs at up to 152.8 ps at SS, 108 tree    balancing delay out. The routed slice
+                 pins over 60 ps. The tree stage repaired    stands at 48.5% with 3,284 hold buffers
+                 hold at 2,670 ends on the placement         and 430.8 ps at SS, and make
+                 estimate (worst -185.6 ps) with about       floorplan-final passes. Its hold buffers,
+                 3,940 cells. The routed slice holds 4,174   430.8 ps and clock power of 4.44 mW stay
+                 hold buffers against 2,876, and 2,268 of    above release 1.4's 2,876, 430.4 ps and
+                 them meet hold at both corners without      3.85 mW: 1,171 buffers sit on input ports,
+                 their chain, 886 of these between           against 673, and 1,205 chains meet hold
+                 u_ingress.cell_data and                     without their buffers (run 69, not traced
+                 u_classifier.s2_payload (run 66).           further).
+DR-65  medium    The top's gate-level runs on its            Open. Either the pipeline takes the core    Top sign-off gatesim in run
+                 synthesised netlist fail from the third     reset as an asynchronous reset, so that     69
+                 random start, at 1 ns, on the assertion of  every slice enters reset with the core, or
+                 slice 3's event buffer that compares the    the slice's assertions wait for a first
+                 contexts of its three write sources (run    reset. The first changes the reset scheme
+                 69). The top's reset pipeline in front of   (specification, section 9) and rebuilds
+                 each slice, u_reset.slice_rst_q1 and        the top, the second rebuilds both levels.
+                 slice_rst_q2, has no reset, so at power-up  The cause was read from the netlist and
+                 a slice can see rst_n high for up to two    the assertion, without a waveform.
+                 cycles while its registers hold their
+                 random start. Run 66 passed the same runs.
+DR-66  low       The top's ECO stage repaired hold to its 5  Open. The ECO stage reports timing on the   Top sign-off slack in run 69
+                 ps margin on its own extracted wires, and   wires of its own route but does not repair
+                 the nets that it routed again then took     hold on them again.
+                 5.05 ps from u_trace.hold_data[0][8] to
+                 u_trace.tim_defect[74]/SI: hold at FF
+                 misses by 0.045 ps in every mode (run 69).
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

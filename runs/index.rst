@@ -7,7 +7,7 @@ THREADS 8 unless the record says otherwise. The table gives the last stage
 that each run reached and its figures at that stage. Slack is at the SS
 corner in the func mode, with ideal clocks before the clock tree. Hold is
 given once the tree exists. Area is the standard-cell area without taps.
-Runs 1 to 33 are of 2026-12-25, runs 34 to 49 of 2026-12-26, runs 50 to 57 of 2026-12-27, runs 58 to 62 of 2026-12-28, runs 63 to 65 of 2026-12-28 and 29, and runs 66 to 68 of 2026-12-29. Runs 1 to 4 and 6 are at WINDOW 4, the others
+Runs 1 to 33 are of 2026-12-25, runs 34 to 49 of 2026-12-26, runs 50 to 57 of 2026-12-27, runs 58 to 62 of 2026-12-28, runs 63 to 65 of 2026-12-28 and 29, runs 66 to 68 of 2026-12-29, and run 69 of 2026-12-29 and 30. Runs 1 to 4 and 6 are at WINDOW 4, the others
 at WINDOW 3.
 
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
@@ -76,8 +76,9 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 64  slice  final, resumed         +4.8      0.0        +1.7       0         n/a    5465.6      r64_head_build
 65  both   stopped, slice tree    n/a       n/a        n/a        n/a       n/a    n/a         r64_head_build
 66  both   make signoff, empty    0.0       0.0        +2.8       0         0      n/a         r66_clean_signoff
-67  both   make signoff, empty    n/a       n/a        n/a        n/a       n/a    n/a         none yet, running
+67  both   stopped, top route     +3.3      0.0        +3.3       0         0      5465.5      r67_stopped_release_run
 68  slice  tree trial             -33.7     n/a        -63.7      n/a       n/a    n/a         r68_slice_tree_slew_trial
+69  both   make signoff, empty    0.0       0.0        -0.05      0         0      n/a         r69_release_run
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted
