@@ -501,7 +501,7 @@ DR-60  medium    The slice views keep one value for each     Fixed in the constr
                  Outputs and hold stay pessimistic on the    It met setup and hold at SS, TT and FF in
                  views at every pin read but one,            every mode in run 66, and in run 69 it
                  u_slice2/tti_tready, by up to 2.4 ps at     misses setup at SS by up to 56.7 ps on 259
-                 more than 100 ps of slack.                  endpoints (not traced).
+                 more than 100 ps of slack.                  fabric bits (DR-63).
 DR-61  low       The floorplan check counted the spare       Fixed in the check. A flop named spare_*    make test (check-floorplan-
                  flops as scan flops off the chains: run     whose output drives nothing is set aside    selftest); floorplan step of
                  55's final layouts read 6,306 of 6,351      and counted apart, as in the scan shift     run 57
@@ -517,7 +517,7 @@ DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 an
                  without it the slice's port skew read 52.7  DR-63 traces to the top's hold repair on
                  ps against 50). The top's mean rose by      the views. Run 66 met flat setup at SS in
                  19.9 ps, the fabric inputs' flat launch     every mode, and run 69 misses it by up to
-                 reference by 17.0 ps, and the ingress       56.7 ps on 259 endpoints (not traced).
+                 reference by 17.0 ps, and the ingress       56.7 ps on 259 fabric bits (DR-63).
                  registers' clock stayed where it was: flat
                  setup at SS missed by up to 15.6 ps on 48
                  fabric bits of slice 2 (run 58).
@@ -530,10 +530,11 @@ DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constr
                  each adding 101.6 ps at SS for 33.2 ps at   on its input ports, and flat timing met
                  FF. Flat setup at SS then missed by 3.4 ps  setup and hold at every corner and mode
                  on 6 fabric bits of slice 3 (run 60).       (run 66). In run 69 the top holds 1,388
-                                                             hold buffers on the fabric bits and flat
+                                                             hold buffers on the fabric bits, and flat
                                                              setup at SS misses by up to 56.7 ps on 259
-                                                             endpoints. Whether these endpoints are the
-                                                             fabric bits was not traced.
+                                                             fabric bits of slices 0 and 1 where one or
+                                                             two of the top's cells stand in series
+                                                             with one or two of the slice's (open).
 DR-64  medium    The slice's tree stage of run 66 built a    Fixed in the flow. Every read of a          Tree stage trial run 68;
                  clock tree whose gated and ungated          vertex's slews follows a timing update:     make floorplan-final and
                  registers met at 452.2 ps, where those of   slow_clock_nets, the top's                  make flat-timing in run 69

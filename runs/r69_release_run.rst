@@ -117,11 +117,42 @@ Flat timing::
     FLAT PASS  tt func  setup WNS      0.0 ps TNS        0.0 ps on 0 endpoints, hold WNS      6.2 ps TNS        0.0 ps on 0 endpoints, parasitics extracted
     FLAT FAIL  ff func  setup WNS     43.5 ps TNS        0.0 ps on 0 endpoints, hold WNS     -0.0 ps TNS       -0.0 ps on 1 endpoints, parasitics extracted
 
-The failing setup endpoints and the slow tree pins were not traced. The
-worst slew sits on the top's trace-unit clock tree, where release 1.4 read
-4 pins over at 63.1 ps, all at the slices' root buffer input. The top's
-1,388 hold buffers on the fabric bits (section 1) are the likely cost of
-the setup at SS, as in run 60 (DR-63), but that was not shown.
+A second flat session at SS in func on this build, with full path reports,
+traced both failures. Every one of the 259 setup endpoints is a fabric data
+bit into ``u_ingress.cell_data`` of slice 0 or 1, where a hold cell of the
+top stands in series with the slice's own. Each HB4 costs 104 to 122 ps at
+SS:
+
+=============================================  =========  ==========
+Cells on the fabric bit                        Endpoints  Worst (ps)
+=============================================  =========  ==========
+Top HB4 and two slice HB4                      103        -56.7
+Top HB4, top ECO HB1 and one slice HB4         150        -23.2
+Two top HB4 and one slice HB4 (bit 17)         2          -38.6
+Top HB4, one slice HB4, three BUFx4 on the     4          -14.4
+slice's path
+=============================================  =========  ==========
+
+The worst path is ``fab1_tdata[503]`` to
+``u_slice1/u_ingress.cell_data[503]``, through ``hold8356`` (119.1 ps),
+``u_slice1/hold4305`` (122.5 ps) and ``u_slice1/hold4306`` (113.0 ps). In
+run 66 the slice carried two HB4 on 332 fabric bits and the top about 10
+hold cells on each fabric port. In run 69 the slice carries two on 138 bits
+and the top 1,388, and the two repairs, which neither level sees of the
+other, add up in series. Hold at FF and TT on these bits without one of
+the cells was not checked.
+
+The 28 tree pins over 60 ps sit on three nets, each driven by a BUFx24 with
+an output slew of 21 to 28 ps and losing its edge along the wire:
+
+- ``clknet_3_4_0_u_trace.clk_tim`` at the top: 9 pins, 78.8 um of mostly
+  M4 to 10 leaves 52 to 77 um from the driver, 73.2 ps at worst.
+- ``clknet_3_5_0_u_trace.clk_tim`` at the top: 7 pins, 115.3 um to 10
+  loads, 64.1 ps at worst. In run 66 a BUFx12 repeater stood on each of
+  these two nets with 3 or 4 loads.
+- ``clknet_3_7__leaf_clk_root_regs`` in each slice: 3 pins in each of the
+  four copies, the northern loads 23 to 31 um from the driver, 64.3 ps at
+  worst (74 to 78 ps in run 66).
 
 3. Slice Stages
 ---------------
@@ -193,8 +224,9 @@ in release 1.4 was not traced.
 - ``make handoff`` was not run on this build, so the integration notes keep
   the tree paths of the hand-off views of run 57.
 - The cause of the larger input-port hold class was not traced (section 4).
-- The flat setup failures at SS, the slow tree pins at the top and the
-  top's fabric hold buffers were not traced (sections 1 and 2).
+- The flat session was traced at SS in func only. Why the top's tree stage
+  left the trace-unit nets without their repeaters, and why the top's
+  repair put 1,388 hold cells on the fabric bits, were not traced.
 - The gate-level failure's cause was read from the netlist and the
   assertion, without a waveform (DR-65).
 - The lock check was not applicable in the clone. ``signoff lock`` was run

@@ -18,7 +18,7 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 - `slack`: hold at FF misses by 0.045 ps in every mode on one scan link into `u_trace.tim_defect[74]`, which the ECO stage repaired to its margin before routing the changed nets again (DR-66).
 - `gatesim`: every test on the synthesised netlist fails from the third random start on an assertion of slice 3's event buffer, because the top's reset pipeline in front of each slice has no reset and a slice can leave its first cycles out of reset with random registers (DR-65). The final netlist passes from every start.
 
-Of the project's own checks, `make flat-timing` fails. Setup at SS misses by up to 56.7 ps on 259 endpoints in the func and mbist modes, hold at FF misses by less than 0.1 ps on the path of DR-66, and 28 of 43,841 clock-tree pins exceed 60 ps at SS, at worst 73.2 ps at the top's `clkbuf_leaf_25_u_trace.clk_tim/A`, where release 1.4 had 4 pins at 63.1 ps. These paths and pins were not traced. The other own checks pass: power, IR drop per workload and per level, floorplan (the slice at 48.5%), four-state reset, scan shift and the self-tests.
+Of the project's own checks, `make flat-timing` fails. Setup at SS misses by up to 56.7 ps on 259 endpoints in the func and mbist modes, hold at FF misses by less than 0.1 ps on the path of DR-66, and 28 of 43,841 clock-tree pins exceed 60 ps at SS, at worst 73.2 ps at the top's `clkbuf_leaf_25_u_trace.clk_tim/A`, where release 1.4 had 4 pins at 63.1 ps. Every failing setup endpoint is a fabric bit of slice 0 or 1 on which a hold cell of the top stands in series with one or two of the slice's, and the slow tree pins lie on two long trace-unit nets of the top and one net of the slice's tree (record of run 69, section 2). The other own checks pass: power, IR drop per workload and per level, floorplan (the slice at 48.5%), four-state reset, scan shift and the self-tests.
 
 The slice's tree no longer carries the clones of run 66, but four of its figures stay above release 1.4's: 3,284 hold buffers against 2,876, 430.8 ps of mean clock latency at SS against 430.4 ps, 4.44 mW of clock power in the sign-off against 3.85 mW, and 13.45 mW of standard-cell power at full load against 12.35 mW (DR-64). At the top the mean latency (705.2 against 674.7 ps), the clock power (2.63 against 2.55 mW) and the standard-cell power (5.42 against 5.39 mW) are above release 1.4's as well.
 
@@ -54,13 +54,13 @@ The table compares each target of the specification with the measured figure and
 | Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 116.64 um (13,353 um2), 48.5% (the floorplan check allows 49%, DR-51) | `make floorplan-final`, run 69 |
 | Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 27.1% (open, DR-34) | run 69 |
 | Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 69 |
-| Clock slew | 60 ps | at the register clock pins at TT: slice 36.6 ps, top 36.1 ps; at every tree pin: 28 of 43,841 pins over at SS, 73.2 ps at `clkbuf_leaf_25_u_trace.clk_tim/A` (fails, not traced) | sign-off; `make flat-timing`, run 69 |
+| Clock slew | 60 ps | at the register clock pins at TT: slice 36.6 ps, top 36.1 ps; at every tree pin: 28 of 43,841 pins over at SS, 73.2 ps at `clkbuf_leaf_25_u_trace.clk_tim/A` (fails) | sign-off; `make flat-timing`, run 69 |
 | Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 69 |
 | Full-load power (estimate) | | 75.38 mW at TT: 59.18 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 120.53 mW, which counts the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 69 |
 | Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.8% (6.96 of 59.18 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 69 |
 | Quarter-load standard-cell power | at most 40% of full load | 34.4% (20.34 of 59.18 mW) | `make power-workloads`, run 69 |
 | Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.47% VDD and 0.45% VSS, top 0.89% and 0.81%, together 1.70% and 1.58% at 1.25 x full load; own, with every clock gate open: top 1.53% of its 1.6%, together 2.22% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 69 |
-| Flat timing across both levels | setup and hold met at SS, TT and FF | fails: setup at SS misses by up to 56.7 ps on 259 endpoints in func and mbist (not traced); at TT and FF setup is met, hold +8.0 ps at SS and +6.2 ps at TT, and at FF the one scan link of DR-66 misses by less than 0.1 ps | `make flat-timing`, run 69 |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | fails: setup at SS misses by up to 56.7 ps on 259 fabric bits in func and mbist (DR-63); at TT and FF setup is met, hold +8.0 ps at SS and +6.2 ps at TT, and at FF the one scan link of DR-66 misses by less than 0.1 ps | `make flat-timing`, run 69 |
 | Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 69 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 69 |
 | Gate-level runs | every run passes from every start | slice 24 of 24; top 12 of 24, the synthesised netlist fails from the third random start (open, DR-65) | sign-off `gatesim`, run 69 |
@@ -135,8 +135,8 @@ The items below stand in the sign-off's pending list, `signoff/pending`, with th
 | Item | State |
 |---|---|
 | Top utilisation and die | 27.1% outside the slices against 55% (run 69), and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew | 28 of 43,841 tree pins over 60 ps at SS, 73.2 ps at worst at the top's `clkbuf_leaf_25_u_trace.clk_tim/A`, against release 1.4's 4 pins at 63.1 ps (run 69, not traced). The slice's tree stage now reads current slews (DR-64), and the ECO stage's repeaters took the slice's root buffer input from 69.1 to 27.2 ps at SS (DR-59). |
-| Flat setup at SS | up to 56.7 ps short on 259 endpoints in the func and mbist modes (run 69, not traced) |
+| Clock-tree slew | 28 of 43,841 tree pins over 60 ps at SS, 73.2 ps at worst at the top's `clkbuf_leaf_25_u_trace.clk_tim/A`, against release 1.4's 4 pins at 63.1 ps, on two trace-unit nets of the top that lost their repeaters and one net of the slice's tree (run 69). The slice's tree stage now reads current slews (DR-64), and the ECO stage's repeaters took the slice's root buffer input from 69.1 to 27.2 ps at SS (DR-59). |
+| Flat setup at SS | up to 56.7 ps short on 259 fabric bits of slices 0 and 1 in the func and mbist modes, each with hold cells of the top and of the slice in series (run 69, DR-63) |
 | Slice latency | 430.8 ps at SS against the 400 ps planned (run 69, DR-48) |
 | Hold buffers | slice 3,284 and top 1,994 against 2,180 and 1,150 planned (run 69, DR-53) |
 
