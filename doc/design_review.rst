@@ -554,16 +554,16 @@ DR-64  medium    The slice's tree stage of run 66 built a    Fixed in the flow. 
                  their chain, 886 of these between           against 673, and 1,205 chains meet hold
                  u_ingress.cell_data and                     without their buffers (run 69, not traced
                  u_classifier.s2_payload (run 66).           further).
-DR-65  medium    The top's gate-level runs on its            Open. Either the pipeline takes the core    Top sign-off gatesim in run
-                 synthesised netlist fail from the third     reset as an asynchronous reset, so that     69
-                 random start, at 1 ns, on the assertion of  every slice enters reset with the core, or
-                 slice 3's event buffer that compares the    the slice's assertions wait for a first
-                 contexts of its three write sources (run    reset. The first changes the reset scheme
-                 69). The top's reset pipeline in front of   (specification, section 9) and rebuilds
-                 each slice, u_reset.slice_rst_q1 and        the top, the second rebuilds both levels.
-                 slice_rst_q2, has no reset, so at power-up  The cause was read from the netlist and
-                 a slice can see rst_n high for up to two    the assertion, without a waveform.
-                 cycles while its registers hold their
+DR-65  medium    The top's gate-level runs on its            Fixed in the RTL's assertions. The event    Top sign-off gatesim in runs
+                 synthesised netlist fail from the third     buffer's two checks and the PM processor's  69 and 75
+                 random start, at 1 ns, on the assertion of  queue check start at the first reset, as
+                 slice 3's event buffer that compares the    those of the context engine and the trace
+                 contexts of its three write sources (run    event queue do. The reset pipeline keeps
+                 69). The top's reset pipeline in front of   its synchronous stages, since the scan
+                 each slice, u_reset.slice_rst_q1 and        flops have no asynchronous clear
+                 slice_rst_q2, has no reset, so at power-up  (specification, section 9). The sign-off's
+                 a slice can see rst_n high for up to two    gate-level runs on run 69's top netlists
+                 cycles while its registers hold their       then passed 24 of 24 (run 75).
                  random start. Run 66 passed the same runs.
 DR-66  low       The top's ECO stage repaired hold to its 5  Open. The ECO stage reports timing on the   Top sign-off slack in run 69
                  ps margin on its own extracted wires, and   wires of its own route but does not repair

@@ -1068,10 +1068,13 @@ The changes after the freeze are listed below, each with its reason.
 =================================  ==========================================================
 Change                             Reason
 =================================  ==========================================================
-Assertions of the context engine   The gate-level and RTL runs of the sign-off start from
-and the trace event queue start    random and all-ones states, where the synchronised reset
-at the first reset                 is already high. The assertion on the BIP-8 cell and frame
-                                   f+1 fired before the reset arrived (top sign-off, run 26).
+Assertions of the context engine,  The gate-level and RTL runs of the sign-off start from
+the trace event queue, the event   random and all-ones states, where the synchronised reset
+buffer and the PM processor start  is already high. The assertion on the BIP-8 cell and frame
+at the first reset                 f+1 fired before the reset arrived (top sign-off, run 26),
+                                   and so did the event buffer's check of its three write
+                                   sources on the top's synthesised netlist (top sign-off,
+                                   run 69, design review DR-65).
 Assertion of one check a cycle at  At WINDOW 3 no check held the context engine to one BIP-8
 WINDOW 3                           check a cycle, since the queue for a second check is built
                                    only at WINDOW 4 (design review DR-15).

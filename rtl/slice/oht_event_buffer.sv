@@ -57,12 +57,22 @@ module oht_event_buffer (
                        :                tti_overflow_context;
   assign write_onehot  = write_valid ? (64'd1 << write_context) : 64'd0;
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. Before it, a random start state can
+  // hold any source registers while rst_n is already high.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_root) begin
-    if (rst_n) begin
-      assert (!(evt_valid && cnt_overflow && evt_context != cnt_overflow_context));
-      assert (!(evt_valid && tti_overflow && evt_context != tti_overflow_context));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  assert property (@(posedge clk_root) disable iff (!rst_n || !reset_seen)
+    !(evt_valid && cnt_overflow && evt_context != cnt_overflow_context));
+  assert property (@(posedge clk_root) disable iff (!rst_n || !reset_seen)
+    !(evt_valid && tti_overflow && evt_context != tti_overflow_context));
+`endif
 
   always_comb begin
     write_read = '0;

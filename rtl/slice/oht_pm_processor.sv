@@ -406,13 +406,22 @@ module oht_pm_processor (
     end
   end
 
-  // In any interval a context completes at most one check more than it has
-  // cells, so 64 queued checks and the head register always suffice.
+`ifndef SYNTHESIS
+  // The check starts at the first reset, since a random start state can
+  // hold any queue count while rst_n is already high.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_root) begin
-    if (rst_n) begin
-      assert (!(queue_push && queue_count == 7'd64));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // In any interval a context completes at most one check more than it has
+  // cells, so 64 queued checks and the head register always suffice.
+  assert property (@(posedge clk_root) disable iff (!rst_n || !reset_seen)
+    !(queue_push && queue_count == 7'd64));
+`endif
 
   // ==========================================================================
   // BI word
