@@ -38,20 +38,51 @@ for retry in 0 1 2 3; do
   echo "$pins" >> "$port_no_access"
 done
 
-for attempt in 1 2 3; do
-  log=$build/logs/8_eco_attempt_$attempt.log
-  ECO_ATTEMPT=$attempt "$@" 2>&1 | tee "$log"
-  status=${PIPESTATUS[0]}
-  if [[ $status -eq 0 ]]; then
+# Attempt 1 of round 0 repairs the routed database. Each later round
+# repairs setup and hold again on the round before's extracted wires, while
+# they leave either short (ECO_RECHECK).
+repair() {
+  local round=$1
+  shift
+  local suffix=""
+  if [[ $round -gt 0 ]]; then
+    suffix=_round_$round
+  fi
+  rm -f "$no_access"
+  for attempt in 1 2 3; do
+    log=$build/logs/8_eco_attempt_$attempt$suffix.log
+    ECO_ATTEMPT=$attempt ECO_RECHECK=$round "$@" 2>&1 | tee "$log"
+    status=${PIPESTATUS[0]}
+    if [[ $status -eq 0 ]]; then
+      return 0
+    fi
+    pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{print $3}' | sort -u)
+    if [[ -z $pins ]]; then
+      return "$status"
+    fi
+    echo "eco.sh: attempt $attempt stopped on $(wc -w <<< "$pins") pins without access"
+    echo "$pins" >> "$no_access"
+  done
+  echo "eco.sh: the router still finds pins without access after three attempts"
+  return 1
+}
+
+slack_file=$build/reports/eco_slack.txt
+for round in 0 1 2 3; do
+  rm -f "$slack_file"
+  repair "$round" "$@" || exit $?
+  setup=$(sed -n 's/^setup WNS on the extracted wires (ps) //p' "$slack_file" 2>/dev/null)
+  hold=$(sed -n 's/^hold WNS on the extracted wires (ps) //p' "$slack_file" 2>/dev/null)
+  if [[ -z $setup || -z $hold ]]; then
+    echo "eco.sh: no setup or hold figure in $slack_file"
+    exit 1
+  fi
+  if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then
     exit 0
   fi
-  pins=$(grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{print $3}' | sort -u)
-  if [[ -z $pins ]]; then
-    exit "$status"
-  fi
-  echo "eco.sh: attempt $attempt stopped on $(wc -w <<< "$pins") pins without access"
-  echo "$pins" >> "$no_access"
+  echo "eco.sh: setup WNS $setup ps and hold WNS $hold ps on the extracted wires after round $round"
 done
 
-echo "eco.sh: the router still finds pins without access after three attempts"
-exit 1
+# The sign-off judges what three rounds leave
+echo "eco.sh: setup or hold still short after three re-check rounds"
+exit 0

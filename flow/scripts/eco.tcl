@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/hold_trim.tcl
 
 # The SDC sets no fanout limit, and the fanout count crashes without one
 proc electrical_violations {} {
@@ -79,9 +80,13 @@ proc mend_hold {margin setup_margin} {
         lappend pins $pin
       }
     }
+    set block [ord::get_db_block]
     foreach pin $pins {
       set box   [[sta::sta_to_db_pin $pin] getBBox]
       set index [incr ::hold_mends]
+      while {[$block findInst holdmend_$index] ne "NULL"} {
+        set index [incr ::hold_mends]
+      }
       insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
         -buffer_name holdmend_$index -net_name holdmend_net_$index
@@ -94,8 +99,28 @@ proc mend_hold {margin setup_margin} {
 
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
+# Round N of the re-check (eco.sh) repairs setup and hold again on the
+# routed and extracted database of the round before
+set recheck [expr {[info exists ::env(ECO_RECHECK)] ? $::env(ECO_RECHECK) : 0}]
+
+# eco.sh reads these lines to decide on another round
+proc write_routed_slack {} {
+  set channel [open $::reports/eco_slack.txt w]
+  puts $channel [format "setup WNS on the extracted wires (ps) %.4f" [sta::worst_slack -max]]
+  puts $channel [format "hold WNS on the extracted wires (ps) %.4f" [sta::worst_slack -min]]
+  close $channel
+}
+
+# Sizing and threshold voltage alone left u_counters.g_entry[56].entry[8]
+# 0.4 ps short of setup in the session (run 77), so pin swaps and buffers
+# are allowed as well. Gate cloning stays out, because every clone moves
+# the cells around it.
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+}
+
 # The setup slack that a hold endpoint needs for a delay cell of its own:
-# 60 ps unless the stage sets less (the top, in the make file)
+# 60 ps unless the stage sets less (both levels do, in the make file)
 set mend_setup [expr {[info exists ::env(ECO_MEND_SETUP)] ? $::env(ECO_MEND_SETUP) : 60}]
 
 # With ECO_MEND_FIRST set, the delay cells also go in ahead of hold repair.
@@ -374,7 +399,40 @@ if {$attempt == 0} {
   exit
 }
 
-if {$attempt == 1} {
+if {$attempt == 1 && $recheck > 0} {
+
+  # --------------------------------------------------------------------------
+  # Re-check
+  # --------------------------------------------------------------------------
+
+  # The nets routed again after the repair lose part of its margin (5.05 ps
+  # of hold on the top's u_trace.tim_defect[74]/SI in run 69), so setup and
+  # hold are repaired again where the extracted wires leave them short.
+  open_checkpoint 8_eco
+  set_layers
+  read_corner_spef $build/8_eco.spef
+  read_built_constraints
+  puts [format "re-check round %d: setup WNS %.2f ps, hold WNS %.2f ps on the extracted wires" \
+    $recheck [sta::worst_slack -max] [sta::worst_slack -min]]
+  set block [ord::get_db_block]
+  set before [placement_snapshot]
+  freeze_clock_gates
+  global_route -start_incremental
+  if {[sta::worst_slack -max] < 0} {
+    repair_setup $eco_setup_margin
+  }
+  allow_delay_cells
+  if {$mend_first} {
+    mend_hold 5 $mend_setup
+  }
+  repair_hold 5 20
+  mend_hold 5 $mend_setup
+  legalise_changed $before
+  puts "[unroute_changed $before] nets rerouted"
+  global_route -end_incremental -allow_congestion
+  save_checkpoint 8_eco_placed
+
+} elseif {$attempt == 1} {
   open_checkpoint 8_eco_port
   set_layers
 
@@ -393,6 +451,7 @@ if {$attempt == 1} {
     save_checkpoint 8_eco
     file copy -force $build/8_eco_port.spef $build/8_eco.spef
     write_figures eco
+    write_routed_slack
     exit
   }
 
@@ -412,6 +471,7 @@ if {$attempt == 1} {
   # once routed.
   freeze_clock_gates
   global_route -start_incremental
+  trim_hold_buffers $hold_margin
 
   # A net split here has no parasitics in this session (EST-0027), so a
   # repeater is sized as if its wire were free. Run 32's BUFx2 then drove
@@ -421,8 +481,7 @@ if {$attempt == 1} {
   repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
   puts "[electrical_violations] slew or capacitance violations left by repair_design"
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -verbose
+  repair_setup $eco_setup_margin
   allow_delay_cells
   if {$mend_first} {
     mend_hold 5 $mend_setup
@@ -483,3 +542,4 @@ if {$attempt > 1} {
   read_built_constraints
 }
 write_figures eco
+write_routed_slack

@@ -34,12 +34,14 @@ proc route_again {} {
 # its slow view behind the pin, within 15 ps of the register mean on the
 # placement estimate. The slices' clock wires are the longest of the top,
 # and the estimate runs them short unevenly, so a slice can stand 30 to 40
-# ps before the mean on the route's parasitics, and flat setup at SS then
-# misses on its fabric bits. One BUFx4 in front of a slice's pin delays its
-# registers by 25 to 30 ps. A slice more than 12.5 ps early gets one a
-# round, which leaves every slice at most 12.5 ps early, and one that got
-# a buffer at most 17.5 ps late. Late is the safer side, because the
-# slice's fabric inputs gain setup, and the top's hold repair sees the pin.
+# ps before the mean on the route's parasitics. One BUFx4 in front of a
+# slice's pin delays its registers by 25 to 30 ps. A slice that ends late
+# makes the top's hold repair put a delay cell on each of its fabric bits,
+# in series with the slice's own, and flat setup at SS then misses there:
+# slices 0 and 1 of run 69, 14.0 and 15.4 ps late, took 1,388 such cells
+# and missed by up to 56.7 ps, where slices at most 2 ps late in run 66
+# took 21. A slice more than 25 ps early therefore gets one a round, which
+# leaves every slice at most 25 ps early and at most 5 ps late.
 proc balance_block_clocks {reestimate} {
   set insertion [block_insertion_delay]
   for {set round 0} {$round < 4} {incr round} {
@@ -50,7 +52,7 @@ proc balance_block_clocks {reestimate} {
       set early [expr {$mean - $registers}]
       puts [format "block clock round %d: %s registers at %.1f ps, %.1f ps before the register mean %.1f ps" \
         $round [pin_name $iterm] $registers $early $mean]
-      if {$early > 12.5} {
+      if {$early > 25.0} {
         delay_register_clock $iterm
         incr added
       }
