@@ -67,7 +67,7 @@ SLICE_ECO_MEND_SETUP := 50
 
 slice-eco: slice-route
 	@env $(SLICE_ENV) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) ECO_MEND_SETUP=$(SLICE_ECO_MEND_SETUP) $(STAGE) $(SLICE_BUILD) 8_eco \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/hold_trim.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS ECO_PORT_SLEW ECO_MEND_SETUP) \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS ECO_PORT_SLEW ECO_MEND_SETUP) \
 	  -o $(SLICE_BUILD)/8_eco.odb -o $(SLICE_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(SLICE_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
@@ -152,7 +152,7 @@ TOP_ECO_SETUP_MARGIN := 20
 top-eco: top-route
 	@env $(TOP_BACKEND_ENV) ECO_MEND_SETUP=$(TOP_ECO_MEND_SETUP) ECO_MEND_FIRST=$(TOP_ECO_MEND_FIRST) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(STAGE) $(TOP_BUILD) 8_eco \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/hold_trim.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) \
 	  $(call record,$(BACKEND_VARS) THREADS ECO_MEND_SETUP ECO_MEND_FIRST ECO_SETUP_MARGIN) \
 	  -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(TOP_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl

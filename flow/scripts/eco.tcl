@@ -5,7 +5,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
-source [file dirname [info script]]/hold_trim.tcl
 
 # The SDC sets no fanout limit, and the fanout count crashes without one
 proc electrical_violations {} {
@@ -111,12 +110,11 @@ proc write_routed_slack {} {
   close $channel
 }
 
-# Sizing and threshold voltage alone left u_counters.g_entry[56].entry[8]
-# 0.4 ps short of setup in the session (run 77), so pin swaps and buffers
-# are allowed as well. Gate cloning stays out, because every clone moves
-# the cells around it.
+# Sizing and threshold voltage alone, which move few cells. Buffers made
+# here are built from global routes, which the routed nets lack (RSZ-0074).
 proc repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -verbose
 }
 
 # The setup slack that a hold endpoint needs for a delay cell of its own:
@@ -471,7 +469,6 @@ if {$attempt == 1 && $recheck > 0} {
   # once routed.
   freeze_clock_gates
   global_route -start_incremental
-  trim_hold_buffers $hold_margin
 
   # A net split here has no parasitics in this session (EST-0027), so a
   # repeater is sized as if its wire were free. Run 32's BUFx2 then drove
