@@ -61,6 +61,36 @@ proc strengthen_drivers {} {
   puts "[llength $swapped] drivers of nets over the slew limit took the strongest size: $swapped"
 }
 
+# Sizing left the counter store's entry registers 0.4 to 1.5 ps short of
+# setup behind u_counters.u_drain_arbiter (run 77 and its ECO trials). A
+# register that still misses the margin takes the SLVT flavour of its own
+# cell, which has the same footprint and pins, so nothing moves or is
+# routed again. The swap is undone where the register's setup does not
+# improve or the design's hold falls below the margin.
+proc speed_up_capture_registers {setup_margin hold_margin} {
+  set db [ord::get_db]
+  set swapped {}
+  set ends [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {$path pin}]
+  foreach pin $ends {
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour]} continue
+    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set setup [get_property $pin slack_max]
+    set hold  [sta::worst_slack -min]
+    set own   [$inst getMaster]
+    $inst swapMaster $faster
+    if {[get_property $pin slack_max] <= $setup || [sta::worst_slack -min] < min($hold, $hold_margin)} {
+      $inst swapMaster $own
+      continue
+    }
+    lappend swapped [$inst getName]
+  }
+  puts [format "%d registers short of setup took the SLVT flavour, setup WNS %.1f ps, hold WNS %.1f ps: %s" \
+    [llength $swapped] [sta::worst_slack -max] [sta::worst_slack -min] $swapped]
+}
+
 # Hold repair can leave endpoints whose driver also feeds tight paths
 # (RSZ-0064). A delay cell goes in front of each such endpoint pin alone
 # where that pin has the setup slack to spare, up to three per pin.
@@ -418,6 +448,7 @@ if {$attempt == 1 && $recheck > 0} {
   global_route -start_incremental
   if {[sta::worst_slack -max] < 0} {
     repair_setup $eco_setup_margin
+    speed_up_capture_registers $eco_setup_margin 5
   }
   allow_delay_cells
   if {$mend_first} {
@@ -479,6 +510,7 @@ if {$attempt == 1 && $recheck > 0} {
   unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
   puts "[electrical_violations] slew or capacitance violations left by repair_design"
   repair_setup $eco_setup_margin
+  speed_up_capture_registers $eco_setup_margin 5
   allow_delay_cells
   if {$mend_first} {
     mend_hold 5 $mend_setup
