@@ -33,7 +33,7 @@ hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
 release trial with the clock port repeaters and its top trial (runs 58 and
 59), DR-63 in the release trial of run 60, DR-64 in the clean sign-off of
-run 66, and DR-65 and DR-66 in the release run of run 69. Each finding is
+run 66, DR-65 and DR-66 in the release run of run 69, and DR-67 in the build of run 77. Each finding is
 listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The design is built at ``WINDOW`` 3, and the fixes that apply only at
 ``WINDOW`` 4 are marked as such.
@@ -458,18 +458,18 @@ DR-57  medium    The top's scan stitch orders the APB flops  Fixed in the stitch
                  sign-off failed crossings (run 55,          a chain that ends on a first stage.
                  u_apb.u_acknowledge_sync.sync_q1).
 DR-58  medium    The tree stage balances each slice's clock  Fixed in the port session at global route.  make flat-timing in runs 60,
-                 pin on the placement estimate. The routed   A slice more than 12.5 ps before the        66 and 69
+                 pin on the placement estimate. The routed   A slice more than 25 ps before the          66, 69, 77 and 78
                  top of run 55 clocked slices 2 and 3 40.9   register mean on the global route's
                  and 29.4 ps before the register mean and    parasitics gets one more BUFx4 in front of
                  slices 0 and 1 within 8.8 ps, and flat      its clock pin a round. One buffer moves a
                  timing missed setup at SS by up to 4.2 ps   slice by 25 to 30 ps (run 56), so every
-                 on 18 fabric bits of slices 2 and 3.        slice ends at most 12.5 ps early, and one
-                                                             that took a buffer at most 17.5 ps late,
-                                                             the side on which its fabric inputs gain
-                                                             setup. In run 69 all four slices took one,
-                                                             at 14.4 to 39.2 ps before the mean, after
-                                                             which they lay between 10.2 ps before and
-                                                             15.4 ps after it.
+                 on 18 fabric bits of slices 2 and 3.        slice ends at most 25 ps early and at most
+                                                             5 ps late, since a late slice takes a top
+                                                             hold cell on each fabric bit (DR-63). In
+                                                             run 78 slices 0, 2 and 3 took one, at 25.0
+                                                             to 29.0 ps before the mean, and the four
+                                                             slices lay between 21.1 ps before and 5.0
+                                                             ps after it.
 DR-59  medium    The slice's clock port buffer stands at     Fixed in the ECO stage. Its first session   make flat-timing in runs 58,
                  the pin on the north edge, and its net      puts a BUFx16f halfway to the root buffer   60, 66 and 69
                  runs 98.7 um to the builder's root buffer   and a BUFx6f on the near load on the
@@ -510,31 +510,38 @@ DR-61  low       The floorplan check counted the spare       Fixed in the check.
                  have failed on the spares alone.            an inverter, and the check must pass the
                                                              first and fail the second.
 DR-62  medium    The ECO repeaters of DR-59 raise the        Fixed with DR-58 and DR-63. A slice more    make flat-timing in runs 58,
-                 slices' register mean by 11.3 ps at SS (a   than 12.5 ps early takes its buffer (run    59, 60, 66 and 69
-                 BUFx16f halfway to the root buffer, and a   66: slices 2 and 3 at 30.2 and 27.8 ps).
-                 BUFx6f on the near load so that the early   Run 60 still missed flat setup at SS by
-                 port registers keep their place, where      3.4 ps on 6 fabric bits of slice 3, which
-                 without it the slice's port skew read 52.7  DR-63 traces to the top's hold repair on
-                 ps against 50). The top's mean rose by      the views. Run 66 met flat setup at SS in
-                 19.9 ps, the fabric inputs' flat launch     every mode, and run 69 misses it by up to
-                 reference by 17.0 ps, and the ingress       56.7 ps on 259 fabric bits (DR-63).
-                 registers' clock stayed where it was: flat
-                 setup at SS missed by up to 15.6 ps on 48
+                 slices' register mean by 11.3 ps at SS (a   than 25 ps early takes its buffer (run 66:  59, 60, 66, 69, 77 and 78
+                 BUFx16f halfway to the root buffer, and a   slices 2 and 3 at 30.2 and 27.8 ps). Run
+                 BUFx6f on the near load so that the early   60 still missed flat setup at SS by 3.4 ps
+                 port registers keep their place, where      on 6 fabric bits of slice 3, which DR-63
+                 without it the slice's port skew read 52.7  traces to the top's hold repair on the
+                 ps against 50). The top's mean rose by      views. Run 66 met flat setup at SS in
+                 19.9 ps, the fabric inputs' flat launch     every mode, run 69 missed it by up to 56.7
+                 reference by 17.0 ps, and the ingress       ps on 259 fabric bits (DR-63), and run 77
+                 registers' clock stayed where it was: flat  met it on every fabric bit. Run 78 met it
+                 setup at SS missed by up to 15.6 ps on 48   in every mode, at +4.5 ps.
                  fabric bits of slice 2 (run 58).
-DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60. With   Runs 60, 61, 66 and 69
-                 the fabric inputs' hold about 38 ps more    the lags measured (run 61) no fabric bit
-                 pessimistically than flat timing            took a hold cell, and flat timing met
-                 (fab0_tdata[213]: +0.6 ps on the views at   fabric setup at SS with +75.8 ps and
-                 FF, +38.3 ps flat), and the top's hold      fabric hold at FF with +11.4 ps. With no
-                 repair put a HB4 on 1,989 fabric bits,      lag the top's repair left 22 hold buffers
-                 each adding 101.6 ps at SS for 33.2 ps at   on its input ports, and flat timing met
-                 FF. Flat setup at SS then missed by 3.4 ps  setup and hold at every corner and mode
-                 on 6 fabric bits of slice 3 (run 60).       (run 66). In run 69 the top holds 1,388
-                                                             hold buffers on the fabric bits, and flat
-                                                             setup at SS misses by up to 56.7 ps on 259
-                                                             fabric bits of slices 0 and 1 where one or
-                                                             two of the top's cells stand in series
-                                                             with one or two of the slice's (open).
+DR-63  medium    With the hold lag of DR-39, the views read  Fixed in the constraints with DR-60 and in  Runs 60, 61, 66, 69, 77 and
+                 the fabric inputs' hold about 38 ps more    the block clock balance with DR-58. With    78
+                 pessimistically than flat timing            the lags measured (run 61) no fabric bit
+                 (fab0_tdata[213]: +0.6 ps on the views at   took a hold cell, and flat timing met
+                 FF, +38.3 ps flat), and the top's hold      fabric setup at SS with +75.8 ps and
+                 repair put a HB4 on 1,989 fabric bits,      fabric hold at FF with +11.4 ps. With no
+                 each adding 101.6 ps at SS for 33.2 ps at   lag the top's repair left 22 hold buffers
+                 FF. Flat setup at SS then missed by 3.4 ps  on its input ports, and flat timing met
+                 on 6 fabric bits of slice 3 (run 60).       setup and hold at every corner and mode
+                                                             (run 66). In run 69 the balance left
+                                                             slices 0 and 1 14.0 and 15.4 ps after the
+                                                             register mean, the top put 1,388 hold
+                                                             buffers on their fabric bits in series
+                                                             with the slice's own, and flat setup at SS
+                                                             missed by up to 56.7 ps on 259 of them. A
+                                                             slice now takes a balance buffer only when
+                                                             it is more than 25 ps early, so it ends at
+                                                             most 5 ps late. In run 78 the top holds 2
+                                                             hold buffers on input ports and none on
+                                                             the fabric bits, and flat timing meets
+                                                             setup at SS in every mode (+4.5 ps).
 DR-64  medium    The slice's tree stage of run 66 built a    Fixed in the flow. Every read of a          Tree stage trial run 68;
                  clock tree whose gated and ungated          vertex's slews follows a timing update:     make floorplan-final and
                  registers met at 452.2 ps, where those of   slow_clock_nets, the top's                  make flat-timing in run 69
@@ -565,12 +572,31 @@ DR-65  medium    The top's gate-level runs on its            Fixed in the RTL's 
                  a slice can see rst_n high for up to two    gate-level runs on run 69's top netlists
                  cycles while its registers hold their       then passed 24 of 24 (run 75).
                  random start. Run 66 passed the same runs.
-DR-66  low       The top's ECO stage repaired hold to its 5  Open. The ECO stage reports timing on the   Top sign-off slack in run 69
-                 ps margin on its own extracted wires, and   wires of its own route but does not repair
-                 the nets that it routed again then took     hold on them again.
-                 5.05 ps from u_trace.hold_data[0][8] to
-                 u_trace.tim_defect[74]/SI: hold at FF
-                 misses by 0.045 ps in every mode (run 69).
+DR-66  low       The top's ECO stage repaired hold to its 5  Fixed in the ECO stage. eco.sh reads setup  Run 79; sign-off slack at
+                 ps margin on its own extracted wires, and   and hold on the ECO's own extracted wires   both levels in run 78
+                 the nets that it routed again then took     after each route and, while either is
+                 5.05 ps from u_trace.hold_data[0][8] to     short, repairs them again on those wires
+                 u_trace.tim_defect[74]/SI: hold at FF       and routes the changed nets again, up to
+                 misses by 0.045 ps in every mode (run 69).  three rounds. A register still short of
+                                                             setup after sizing takes the SLVT flavour
+                                                             of its cell, which moves no pin (run 79:
+                                                             -1.55 to +2.58 ps on the slice). In run 78
+                                                             the slice met setup and hold after its
+                                                             first round (+4.2 and +5.0 ps in the
+                                                             sign-off), and the top's route met both
+                                                             without a repair (+34.0 and +0.5 ps).
+DR-67  medium    The slice's ECO left fab_tvalid to          Fixed in the ECO stage. The slice asks 50   Run 79; slice sign-off slack
+                 u_ingress.cell_valid 3.4 ps short of hold   ps of setup for a delay cell (one HB1xp67   in run 78
+                 at FF, where the delay cell of DR-41 asked  costs about 30 ps at SS, and a net routed
+                 for 60 ps of setup and the pin had 52.1     again can lose 20 ps), and a register
+                 ps, and sizing left two counter store       still short of setup takes the SLVT
+                 registers behind                            flavour of its cell (DR-66). Run 79 met
+                 u_counters.u_drain_arbiter 0.9 ps short of  both on run 77's slice. In run 78 three
+                 setup at SS: the slice's sign-off failed    registers took the SLVT flavour and one
+                 slack (run 77).                             delay cell went in front of
+                                                             u_ingress.cell_valid, and the slice signed
+                                                             off with setup at +4.2 ps and hold at +5.0
+                                                             ps.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

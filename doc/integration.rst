@@ -239,10 +239,12 @@ buffer's input from 66.7 to 25.7 ps at SS on the slice's extracted wires.
 The top's tree stage balances each slice's clock pin against the register
 mean on the placement estimate, and the global route stage measures it
 again on its own parasitics. A slice whose registers are clocked more than
-12.5 ps before the register mean there gets one more BUFx4 in front of its
-clock pin, one round at a time. In run 64 slices 1, 2 and 3 took one each,
-at 31.8, 22.1 and 12.6 ps before the mean, after which the four slices lay
-between 11.4 ps before and 11.9 ps after it.
+25 ps before the register mean there gets one more BUFx4 in front of its
+clock pin, one round at a time, so that no slice ends more than 5 ps after
+the mean, where the top's hold repair would put a delay cell on each of
+its fabric bits. In run 78 slices 0, 2 and 3 took one each, at 25.0, 29.0
+and 26.6 ps before the mean, after which the four slices lay between 21.1
+ps before and 5.0 ps after it.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
 clock slew at the register clock pins is at most 36.8 ps in the top and
