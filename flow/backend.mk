@@ -60,14 +60,20 @@ slice-route: slice-groute
 # repeater on the routed database, 5 ps inside the clock path's 60 ps
 SLICE_ECO_PORT_SLEW := 55
 
+# A pin of the slice's clock tree over this slew at SS (ps) on the routed
+# wires has its driver upsized or its buffer moved towards the driver, 5 ps
+# inside the 60 ps that make flat-timing checks at every tree pin
+SLICE_ECO_TREE_SLEW := 55
+
 # fab_tvalid reaches u_ingress.cell_valid with 52 ps of setup and was left
 # 3.4 ps short of hold at FF (run 77). One HB1xp67 costs about 30 ps at SS
 # and a net routed again can lose 20 ps, so the slice asks for 50.
 SLICE_ECO_MEND_SETUP := 50
 
 slice-eco: slice-route
-	@env $(SLICE_ENV) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) ECO_MEND_SETUP=$(SLICE_ECO_MEND_SETUP) $(STAGE) $(SLICE_BUILD) 8_eco \
-	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SLICE_BACKEND)) $(call record,$(BACKEND_VARS) THREADS ECO_PORT_SLEW ECO_MEND_SETUP) \
+	@env $(SLICE_ENV) ECO_PORT_SLEW=$(SLICE_ECO_PORT_SLEW) ECO_TREE_SLEW=$(SLICE_ECO_TREE_SLEW) ECO_MEND_SETUP=$(SLICE_ECO_MEND_SETUP) $(STAGE) $(SLICE_BUILD) 8_eco \
+	  $(addprefix -i ,$(SLICE_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SCRIPTS)/clock_slew.tcl $(SLICE_BACKEND)) \
+	  $(call record,$(BACKEND_VARS) THREADS ECO_PORT_SLEW ECO_TREE_SLEW ECO_MEND_SETUP) \
 	  -o $(SLICE_BUILD)/8_eco.odb -o $(SLICE_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(SLICE_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
@@ -149,11 +155,14 @@ TOP_ECO_MEND_FIRST := 1
 # repair with 5 ps had met it (run 48).
 TOP_ECO_SETUP_MARGIN := 20
 
+# The top's clock tree pins are mended as the slice's (SLICE_ECO_TREE_SLEW)
+TOP_ECO_TREE_SLEW := 55
+
 top-eco: top-route
 	@env $(TOP_BACKEND_ENV) ECO_MEND_SETUP=$(TOP_ECO_MEND_SETUP) ECO_MEND_FIRST=$(TOP_ECO_MEND_FIRST) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(STAGE) $(TOP_BUILD) 8_eco \
-	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(TOP_BACKEND)) \
-	  $(call record,$(BACKEND_VARS) THREADS ECO_MEND_SETUP ECO_MEND_FIRST ECO_SETUP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_TREE_SLEW=$(TOP_ECO_TREE_SLEW) $(STAGE) $(TOP_BUILD) 8_eco \
+	  $(addprefix -i ,$(TOP_BUILD)/stamps/8_route.sha $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco.sh $(SCRIPTS)/clock_slew.tcl $(TOP_BACKEND)) \
+	  $(call record,$(BACKEND_VARS) THREADS ECO_MEND_SETUP ECO_MEND_FIRST ECO_SETUP_MARGIN ECO_TREE_SLEW) \
 	  -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.spef \
 	  -- $(SCRIPTS)/eco.sh $(TOP_BUILD) $(OPENROAD) -no_splash -exit $(SCRIPTS)/eco.tcl
 	@cat $(TOP_BUILD)/reports/eco_summary.txt

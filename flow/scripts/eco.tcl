@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/clock_slew.tcl
 
 # The SDC sets no fanout limit, and the fanout count crashes without one
 proc electrical_violations {} {
@@ -276,6 +277,107 @@ proc repeat_clock_port_loads {target} {
   return $added
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree slew (attempt 0, with the clock port net)
+# ----------------------------------------------------------------------------
+
+# make flat-timing found the input of each slice's clkclone_3 at 66.3 ps at
+# SS, 63.1 ps at TT and 63.0 ps at FF, 46.9 um from its BUFx24 driver on the
+# root net of the register tree, and two leaf buffer inputs of the
+# ungated tree at 60.7 and 60.3 ps (run 78), where the tree stages had
+# sized the tree on the placement and global route estimates. A slew that
+# hardly changes with the corner comes from the wire, not from
+# the driver, so a pin over ECO_TREE_SLEW at SS on the extracted wires is
+# mended here, on the routed database:
+#
+# - A driver that has a larger clock size takes it. A size changes every
+#   branch below the driver alike.
+# - Otherwise a clock buffer whose input is slow moves halfway along the
+#   line to its driver and takes the next clock buffer size, so that its
+#   input wire halves and its own, stronger output drives the length that
+#   it left behind. Its branch keeps its stage count, unlike a repeater,
+#   which would delay it by a buffer against its neighbours.
+# - A register, clock gate or macro pin is left as it is and listed.
+#
+# The nets of the changed cells are routed again with the port net's.
+proc next_clock_buffer {master} {
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    return ""
+  }
+  set index [lsearch -glob $::clock_buffers ${size}_*]
+  if {$index < 0 || $index == [llength $::clock_buffers] - 1} {
+    return ""
+  }
+  regsub {_ASAP7_75t_\w+$} [lindex $::clock_buffers [expr {$index + 1}]] _ASAP7_75t_$flavour next
+  if {[[ord::get_db] findMaster $next] eq "NULL"} {
+    return ""
+  }
+  return $next
+}
+
+proc repair_tree_slew {target} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set over  [clock_slew_pins $target]
+  puts "clock tree: [llength $over] pins over $target ps at SS on the extracted wires"
+  set nets [dict create]
+  foreach item $over {
+    lassign $item iterm slew
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    puts [format "  %6.1f ps  %s on %s" $slew [pin_name $iterm] [$net getName]]
+    # A net driven by a port is the constraints', and the port buffer's own
+    # net is the port session's
+    if {$driver eq "NULL" || [string match clkport* [[$driver getInst] getName]]} {
+      puts "clock tree: [pin_name $iterm] left to the port"
+      continue
+    }
+    dict lappend nets [$net getName] $iterm
+  }
+  set changed {}
+  dict for {name iterms} $nets {
+    set net    [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set next   [larger_gate $master]
+    if {$next eq ""} {
+      set next [next_clock_buffer $master]
+    }
+    if {$next ne "" && [[ord::get_db] findMaster $next] ne "NULL"} {
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      puts "clock tree: driver [$driver getName] of $name from $master to $next"
+      lappend changed [$driver getName]
+      continue
+    }
+    set out [[$driver getFirstOutput] getBBox]
+    set dx  [$out xCenter]
+    set dy  [$out yCenter]
+    foreach iterm $iterms {
+      set load  [$iterm getInst]
+      set lmaster [[$load getMaster] getName]
+      if {![regexp {^BUFx} $lmaster] || [$load getPlacementStatus] ne "PLACED" || [$load getName] in $changed} {
+        puts "clock tree: [pin_name $iterm] left as it is ($lmaster, [$load getPlacementStatus])"
+        continue
+      }
+      set box [$iterm getBBox]
+      lassign [$load getLocation] x y
+      set shift_x [expr {round(([$box xCenter] - $dx) / 2.0)}]
+      set shift_y [expr {round(([$box yCenter] - $dy) / 2.0)}]
+      $load setLocation [expr {$x - $shift_x}] [expr {$y - $shift_y}]
+      set grown [next_clock_buffer $lmaster]
+      if {$grown ne ""} {
+        $load swapMaster [[ord::get_db] findMaster $grown]
+      } else {
+        set grown $lmaster
+      }
+      puts [format "clock tree: %s moved %.1f um towards %s, %s to %s" [$load getName] \
+        [expr {(abs($shift_x) + abs($shift_y)) / double($dbu)}] [$driver getName] $lmaster $grown]
+      lappend changed [$load getName]
+    }
+  }
+  return [lsort -unique $changed]
+}
+
 # Wires of every net of a cell that is new, resized or moved since the
 # snapshot are removed, so that the router connects them afresh
 proc unroute_changed {before} {
@@ -309,12 +411,13 @@ proc placement_snapshot {} {
   return $before
 }
 
-# Legalisation moves only the cells that are new or resized since the snapshot
+# Legalisation moves only the cells that are new, resized or moved since the
+# snapshot
 proc legalise_changed {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -382,20 +485,25 @@ if {$attempt == 0 && $port_retry > 0} {
   read_corner_spef $build/8_route.spef
   read_built_constraints
   set port_slew [expr {[info exists ::env(ECO_PORT_SLEW)] ? $::env(ECO_PORT_SLEW) : ""}]
+  set tree_slew [expr {[info exists ::env(ECO_TREE_SLEW)] ? $::env(ECO_TREE_SLEW) : ""}]
+  set before [placement_snapshot]
+  global_route -start_incremental
   set added {}
+  set tree_changed {}
+  if {$tree_slew ne ""} {
+    set tree_changed [repair_tree_slew $tree_slew]
+  }
   if {$port_slew ne ""} {
-    set before [placement_snapshot]
-    global_route -start_incremental
     set added [repeat_clock_port_loads $port_slew]
   }
-  if {[llength $added] == 0} {
-    puts "clock port nets: no load over the target, the routed database goes on as it is"
+  if {[llength $added] == 0 && [llength $tree_changed] == 0} {
+    puts "clock port and tree nets: no pin over the targets, the routed database goes on as it is"
     save_checkpoint 8_eco_port
     file copy -force $build/8_route.spef $build/8_eco_port.spef
     exit
   }
   legalise_changed $before
-  puts "[unroute_changed $before] nets rerouted for [llength $added] clock port repeaters"
+  puts "[unroute_changed $before] nets rerouted for [llength $added] clock port repeaters and [llength $tree_changed] tree cells"
   global_route -end_incremental -allow_congestion
   save_checkpoint 8_eco_port_placed
 }
@@ -414,6 +522,13 @@ if {$attempt == 0} {
   extract_spef $build/8_eco_port.spef
   set scene [list [sta::find_scene ss]]
   sta::worst_slack_cmd max
+  foreach limit {60 55} {
+    set left [clock_slew_pins $limit]
+    puts "after the clock port and tree session: [llength $left] tree pins over $limit ps at SS"
+    foreach item [lsort -real -decreasing -index 1 $left] {
+      puts [format "  %6.1f ps  %s" [lindex $item 1] [pin_name [lindex $item 0]]]
+    }
+  }
   foreach name $added {
     foreach pin [list $name/A $name/Y] {
       set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
