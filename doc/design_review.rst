@@ -33,7 +33,7 @@ hand-off views, DR-57 to DR-61 in the top trial of run 55, its analysis
 in run 56 and the release run of release 1.4 (run 57), and DR-62 in the
 release trial with the clock port repeaters and its top trial (runs 58 and
 59), DR-63 in the release trial of run 60, DR-64 in the clean sign-off of
-run 66, DR-65 and DR-66 in the release run of run 69, and DR-67 in the build of run 77. Each finding is
+run 66, DR-65 and DR-66 in the release run of run 69, DR-67 in the build of run 77, and DR-68 in the flat timing of run 78. Each finding is
 listed below with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The design is built at ``WINDOW`` 3, and the fixes that apply only at
 ``WINDOW`` 4 are marked as such.
@@ -597,6 +597,16 @@ DR-67  medium    The slice's ECO left fab_tvalid to          Fixed in the ECO st
                                                              u_ingress.cell_valid, and the slice signed
                                                              off with setup at +4.2 ps and hold at +5.0
                                                              ps.
+DR-68  medium    make flat-timing read 12 tree pins over 60  Fixed in the ECO stage. Its first session   make flat-timing in run 80;
+                 ps at SS in run 78, at worst 66.3 ps at     reads every tree pin at SS on the routed    ECO logs of both levels
+                 each slice's clkclone_3/A, 46.9 um from     wires, and a pin over 55 ps has its driver
+                 its BUFx24 driver on the root net of the    upsized or, at the largest size, its
+                 register tree, and 63.1 and 63.0 ps at TT   buffer moved halfway to the driver and
+                 and FF. The slew hardly changed with the    upsized, which keeps the branch's stage
+                 corner, so it came from the routed wire,    count. In run 80 the slice's session moved
+                 which the tree stages had sized on          7 buffers and the top's 7, and flat timing
+                 estimates.                                  read no pin of 43,223 over 60 ps, 54.7 ps
+                                                             at worst at SS.
 =====  ========  ==========================================  ==========================================  ============================
 
 2 Found to Hold

@@ -242,18 +242,16 @@ again on its own parasitics. A slice whose registers are clocked more than
 25 ps before the register mean there gets one more BUFx4 in front of its
 clock pin, one round at a time, so that no slice ends more than 5 ps after
 the mean, where the top's hold repair would put a delay cell on each of
-its fabric bits. In run 78 slices 0, 2 and 3 took one each, at 25.0, 29.0
-and 26.6 ps before the mean, after which the four slices lay between 21.1
-ps before and 5.0 ps after it.
+its fabric bits. In run 80 slice 3 took one, at 27.9 ps before the mean,
+after which the four slices lay between 15.7 and 0.9 ps before it.
 
 The port skew limit of the sign-off is 50 ps in ``func`` and ``mbist``. The
-clock slew at the register clock pins is at most 36.8 ps in the top and
-27.8 ps in the slice at TT, against 60 ps (sign-off of run 57). Flat timing
-reads the slew at every pin of both levels' trees. In run 57 it finds 4 of
-42,013 pins over 60 ps at SS, the input of each slice's root buffer
-(``clkbuf_0_clk/A``) at 63.1 ps, so release 1.4 misses the limit there
-(section 11). With the ECO stage's repeaters, flat timing of run 60 read no
-tree pin over 60 ps (56.3 ps worst at SS).
+clock slew at the register clock pins is at most 44.3 ps in the top and
+47.3 ps in the slice, against 60 ps (sign-off of run 80). Flat timing reads
+the slew at every pin of both levels' trees. In run 80 no pin of 43,223 is
+over 60 ps at any corner, 54.7 ps at worst at SS, after the ECO stage's
+clock port repeaters and tree session. Release 1.4 had 4 pins at 63.1 ps
+(run 57).
 
 6 Port Timing
 =============

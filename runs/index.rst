@@ -7,7 +7,7 @@ THREADS 8 unless the record says otherwise. The table gives the last stage
 that each run reached and its figures at that stage. Slack is at the SS
 corner in the func mode, with ideal clocks before the clock tree. Hold is
 given once the tree exists. Area is the standard-cell area without taps.
-Runs 1 to 33 are of 2026-12-25, runs 34 to 49 of 2026-12-26, runs 50 to 57 of 2026-12-27, runs 58 to 62 of 2026-12-28, runs 63 to 65 of 2026-12-28 and 29, runs 66 to 68 of 2026-12-29, run 69 of 2026-12-29 and 30, and runs 70 to 79 of 2026-12-30. Runs 1 to 4 and 6 are at WINDOW 4, the others
+Runs 1 to 33 are of 2026-12-25, runs 34 to 49 of 2026-12-26, runs 50 to 57 of 2026-12-27, runs 58 to 62 of 2026-12-28, runs 63 to 65 of 2026-12-28 and 29, runs 66 to 68 of 2026-12-29, run 69 of 2026-12-29 and 30, runs 70 to 79 of 2026-12-30, and run 80 of 2026-12-30 and 31. Runs 1 to 4 and 6 are at WINDOW 4, the others
 at WINDOW 3.
 
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
@@ -89,6 +89,7 @@ No  Level  Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC 
 77  both   builds, flat timing    -0.9      -1.8       -3.8       0         0      n/a         r77_head_build
 78  both   make signoff, empty    +4.2      0.0        +0.5       0         0      n/a         r78_release_run
 79  slice  ECO trials             +2.6      0.0        +5.1       n/a       n/a    n/a         r79_eco_trials
+80  both   make signoff, empty    0.0       0.0        +2.8       0         0      n/a         r80_release_run
 ==  =====  =====================  ========  =========  =========  ========  =====  ==========  =========================
 
 Overflow is that of a trial global route after placement. DRC is counted

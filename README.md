@@ -2,71 +2,73 @@
 
 burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. It taps the four 448 Gb/s fabric ports, places every byte of every 64-byte cell in its ODU frame, checks BIP-8 per frame and context, processes the PM overhead (BEI, BDI, STAT, trail trace), keeps per-context error counters and defects, and sends backward indications to the transmit framer. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one slice partition, `oht_slice`, hardened once and placed four times, under a top level, `oht_top`, with 15 SRAM macros.
 
-![Top level after routing (run 78)](doc/images/oht_top_final.png)
+![Top level after routing (run 80)](doc/images/oht_top_final.png)
 
-**Release 1.5 is run 78 at commit 883ddd0.** It carries four repairs of the event and defect path that release 1.4 (run 57, commit ec106ca) lacks, each with a testbench test that failed before its repair (specification, section 15.4, design review DR-35), and these changes to the RTL's assertions, the flow and the sign-off configuration:
+**Release 1.5 is run 80 at commit a4a58ad.** It carries four repairs of the event and defect path that release 1.4 (run 57, commit ec106ca) lacks, each with a testbench test that failed before its repair (specification, section 15.4, design review DR-35), and these changes to the RTL's assertions, the flow and the sign-off configuration:
 
 - The event buffer's and the PM processor's assertions start at the first reset, so the gate-level runs from a random start state no longer stop on them before it (DR-65).
 - Every read of a vertex's slews in the flow follows a timing update, so the tree stages' slew repairs see the sizes and clones of their previous round (DR-64).
 - The slice's ECO stage puts repeaters on the clock port net on the routed database and routes them again, retrying on pins without access (DR-59).
+- In the same session at both levels, a clock-tree pin over 55 ps at SS on the routed wires has its driver upsized or, at the largest size, its buffer moved halfway to the driver and upsized (DR-68).
 - The top gives a slice one more clock buffer when its registers stand more than 25 ps before the register mean on the global route's parasitics, so that no slice ends more than 5 ps late and takes hold cells on its fabric bits (DR-58, DR-63).
 - The ECO stage repairs setup and hold again, up to three rounds, while its own extracted wires leave either short, and gives a register still short of setup the SLVT flavour of its cell (DR-66, DR-67). The slice mends hold with a delay cell where 50 ps of setup are left.
 - The top's port budgets count from its own mean clock arrival, without the lags of DR-39 (DR-60, DR-63).
 - The slice's sign-off gives `cfg_we`, `cfg_addr` and `cfg_wdata` 0.67 ns, the budget of its constraints.
 - `make signoff` runs the slice's sign-off beside the top's build, and the top's sign-off beside the own checks.
 
-**Run 78**, `make signoff THREADS=14` from an empty build folder, is the layout of commit 883ddd0. It started at commit 35d95db and took the ECO stage's changes of commits eb3d9db and 883ddd0 before that stage ran, and every earlier stage was up to date by content at 883ddd0 (record `runs/r78_release_run.rst`). The slice is **SIGNOFF PASS** with 27 checks passed. The top is **SIGNOFF OPEN** with 27 checks passed, open only on its die area, which the pending list holds (DR-34). `make flat-timing` meets setup and hold at SS, TT and FF in every mode, and `make floorplan-final` passes with the slice at 48.4%. The run did not end: the machine stopped during the own checks' self-tests, so `make ir-levels` and the self-tests gave no result in it, and its `--record` file was lost.
+**Run 80**, `make signoff THREADS=14` from an empty build folder, is the layout of commit a4a58ad. It was stopped once the slice's route stage had ended and started again at a4a58ad, whose changes only the ECO stage reads, so every earlier stage was up to date by content (record `runs/r80_release_run.rst`). The slice is **SIGNOFF PASS** with 27 checks passed. The top is **SIGNOFF OPEN** with 27 checks passed, open only on its die area, which the pending list holds (DR-34). Every own check passes: `make flat-timing` meets setup and hold at SS, TT and FF in every mode with no clock-tree pin over 60 ps, and `make floorplan-final` passes with the slice at 48.4%.
 
-Release 1.5 does not meet these:
+Release 1.5 does not meet these figures of release 1.4:
 
-- Clock-tree slew: `make flat-timing` finds 12 of 42,861 tree pins over 60 ps at SS, at worst 66.3 ps at the input of `clkclone_3` in each slice, 46.9 um from its BUFx24 driver on the root net of the slice's register tree. Release 1.4 had 4 pins at 63.1 ps.
-- The slice holds 3,374 hold buffers against release 1.4's 2,876, and its clock power in the sign-off (4.25 against 3.85 mW) and its standard-cell power at full load (13.34 against 12.35 mW) are above release 1.4's as well.
+- The slice holds 3,369 hold buffers against 2,876. Each of the 512 `fab_tdata` bits holds two or three, where the tree stage's repair on the placement estimate sits at the edge between one and two (run 80 record, section 4).
+- The slice's clock power in the sign-off (4.26 against 3.85 mW) and its standard-cell power at full load (13.34 against 12.35 mW) are above release 1.4's.
+- The top's mean clock latency at SS is 692.6 ps against 674.7 ps, and its clock power 2.58 against 2.55 mW.
 
-The figures in the rest of this file are those of run 78 unless a row names another run. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
+The figures in the rest of this file are those of run 80 unless a row names another run. The RTL was frozen at commit 7c164b8, and the changes after it are listed in the specification, section 15.4.
 
-The table compares release 1.4 (run 57) with release 1.5 (run 78). Cells exclude taps and fill, hold buffers are those that the flow names for them, and latency is the sign-off's mean register latency at SS.
+The table compares release 1.4 (run 57) with release 1.5 (run 80). Cells exclude taps and fill, hold buffers are those that the flow names for them, and latency is the sign-off's mean register latency at SS.
 
 | Figure | Slice 1.4 | Slice 1.5 | Top 1.4 | Top 1.5 |
 |---|---|---|---|---|
-| Cells | 32,473 | 33,207 | 16,446 | 14,194 |
-| Cell area (um2) | 5,144.3 | 5,336.5 | 2,101.2 | 1,850.7 |
-| Hold buffers | 2,876 (293.5 um2) | 3,374 (344.3 um2) | 2,450 (246.5 um2) | 476 (48.6 um2) |
-| Mean clock latency at SS (ps) | 430.4 | 410.9 | 674.7 | 637.6 |
-| Clock power, sign-off (mW) | 3.85 | 4.25 | 2.55 | 2.04 |
-| Standard-cell power at full load, own check (mW) | 12.35 | 13.34 | 5.39 | 4.59 |
-| Idle and quarter load, share of full (all levels) | 12.3%, 34.8% | 11.0%, 33.8% | | |
-| Worst setup / hold in the sign-off (ps) | +5.8 / +5.0 | +4.2 / +5.0 | worst path into a register +28.7 / +4.9 | +34.0 / +0.5 |
+| Cells | 32,473 | 33,202 | 16,446 | 14,408 |
+| Cell area (um2) | 5,144.3 | 5,335.8 | 2,101.2 | 1,869.0 |
+| Hold buffers | 2,876 (293.5 um2) | 3,369 (343.8 um2) | 2,450 (246.5 um2) | 504 (50.6 um2) |
+| Mean clock latency at SS (ps) | 430.4 | 409.9 | 674.7 | 692.6 |
+| Clock power, sign-off (mW) | 3.85 | 4.26 | 2.55 | 2.58 |
+| Standard-cell power at full load, own check (mW) | 12.35 | 13.34 | 5.39 | 5.14 |
+| Idle and quarter load, share of full (all levels) | 12.3%, 34.8% | 12.0%, 34.5% | | |
+| Worst setup / hold in the sign-off (ps) | +5.8 / +5.0 | +4.5 / +4.7 | worst path into a register +28.7 / +4.9 | worst path into a register +25.7 / +2.8 |
 | Static IR drop, sign-off | 0.47% | 0.47% | 0.85% | 0.88% |
 | Die (um) | 114.48 x 116.64 | 114.48 x 116.64 | 524.016 x 167.94 | 524.016 x 167.94 |
-| Utilisation | 46.9% | 48.4% | 27.5% outside the slices | 26.7% outside the slices |
+| Utilisation | 46.9% | 48.4% | 27.5% outside the slices | 26.8% outside the slices |
 
 ## Targets and measured results
 
-The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 78, `make signoff` at commit 883ddd0 from an empty build folder. The `runs/signoff.csv` that its `--record` wrote was lost with the build folder, so the file still holds run 69's sign-off figures. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
+The table compares each target of the specification with the measured figure and the run that gave it. The figures come from run 80, `make signoff` at commit a4a58ad from an empty build folder; the sign-off's figures are recorded in `runs/signoff.csv`. Every figure that includes SRAM power is an estimate, because the SRAMs count at the specification's fixed figures over typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +4.2 ps; top +34.0 ps from `u_trace.state[1]` to the received RAM's clock gate enable | sign-off, run 78 |
-| Hold at FF, every mode | 8 ps uncertainty | slice +5.0 ps; top +0.5 ps | sign-off, run 78 |
+| Core clock, setup at SS in func, shift and mbist | 1.000 ns, 30 ps uncertainty, 5% OCV | slice +4.5 ps; top 0.0 ps at the lockup latch behind slice 3's `scan_out[0]`, which borrows 64.2 of its 397.6 ps, and +25.7 ps into `u_trace.s4_defect_word[7]` | sign-off, run 80 |
+| Hold at FF, every mode | 8 ps uncertainty | slice +4.7 ps; top +2.8 ps | sign-off, run 80 |
 | Latency, cell arrival to backward indication | at most 12 cycles | 6 cycles | bench, every run |
 | ODU throughput, four ports at line rate | 1792 Gb/s | 1792 Gb/s | bench `+test=full` |
-| SLVT share of cells | at most 25% per level | slice 4.64%, top 1.91% | `make floorplan-final`, run 78 |
-| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 116.64 um (13,353 um2), 48.4% (the floorplan check allows 49%, DR-51) | `make floorplan-final`, run 78 |
-| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.7% (open, DR-34) | run 78 |
-| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 78 |
-| Clock slew | 60 ps | at the register clock pins at TT: slice 46.9 ps, top 37.5 ps; at every tree pin: 12 of 42,861 pins over at SS, 66.3 ps at each slice's `clkclone_3/A` (fails) | sign-off; `make flat-timing`, run 78 |
-| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 78 |
-| Full-load power (estimate) | | 74.12 mW at TT: 57.92 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 119.33 mW, which counts the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 78 |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 11.0% (6.39 of 57.92 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 78 |
-| Quarter-load standard-cell power | at most 40% of full load | 33.8% (19.57 of 57.92 mW) | `make power-workloads`, run 78 |
-| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.47% VDD, top 0.88% VDD and 0.81% VSS; `make ir-levels` did not run in run 78; own, with every clock gate open: top 1.41% of its 1.6% | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 78 |
-| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode: setup +4.5 ps at SS, hold +0.5 ps at FF, +10.5 ps at TT and +19.2 ps at SS | `make flat-timing`, run 78 |
-| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 78 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 27 of 30 and 19 of 20 | sign-off `mutants`, run 78 |
-| Gate-level runs | every run passes from every start | 24 of 24 at each level | sign-off `gatesim`, run 78 |
-| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 78 |
+| SLVT share of cells | at most 25% per level | slice 4.56%, top 1.69% | `make floorplan-final`, run 80 |
+| Slice outline and utilisation | near square, 48%, die at most 13,550 um2 | 114.48 x 116.64 um (13,353 um2), 48.4% (the floorplan check allows 49%, DR-51) | `make floorplan-final`, run 80 |
+| Top outline and utilisation outside the slices | about 3:1, 55%, die at most 70,400 um2 | 524.016 x 167.94 um (3.12:1, 88,003 um2), 26.8% (open, DR-34) | run 80 |
+| Keep-out, 10 x 10 um at each slice's south-east corner | no cells or wires | no cell, wire, pin or row in any of the five keep-outs | `make floorplan-final`, run 80 |
+| Clock slew | 60 ps | at the register clock pins: slice 47.3 ps, top 44.3 ps; at every tree pin across both levels: 0 of 43,223 over, at worst 54.7 ps at SS | sign-off; `make flat-timing`, run 80 |
+| Slew of the cells' tables | 320 ps | within at both levels | sign-off `electrical`, run 80 |
+| Full-load power (estimate) | | 74.67 mW at TT: 58.47 mW of standard cells and 16.20 mW of SRAMs; the sign-off gives 119.89 mW, which counts the fakeram views' own power tables | `make power-workloads`, sign-off `power`, run 80 |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 12.0% (6.99 of 58.47 mW), no SRAM enabled in 2,000 cycles | `make power-workloads`, run 80 |
+| Quarter-load standard-cell power | at most 40% of full load | 34.5% (20.15 of 58.47 mW) | `make power-workloads`, run 80 |
+| Static IR drop at full load (estimate) | slice 0.8%, top 1.6%, together 3% at 1.25 x full load | sign-off: slice 0.47% VDD, top 0.88% VDD, together 1.70% VDD at 1.25 times; full load: slice 0.22%, top 0.91%; own, with every clock gate open: top 1.51% of its 1.6%, together 2.16% at 1.25 times | sign-off `ir`, `make ir-workloads`, `make ir-levels`, run 80 |
+| Flat timing across both levels | setup and hold met at SS, TT and FF | met in every mode: setup 0.0 ps at SS at the same lockup latch (52.5 ps borrowed), +23.7 ps at TT; hold +2.8 ps at FF, +7.9 ps at TT, +7.5 ps at SS | `make flat-timing`, run 80 |
+| Coverage of the RTL | 90% of lines and branches | 98.7% and 97.5% | sign-off `coverage` at the top, run 80 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; slice 26 of 30 and 19 of 20 | sign-off `mutants`, run 80 |
+| Gate-level runs | every run passes from every start | 24 of 24 at each level | sign-off `gatesim`, run 80 |
+| DRC, LVS | no error | 0 violations at both levels (LVS traces metal to pins: the kit has no LVS deck) | sign-off, run 80 |
 
-The die of the slice holds 5,336.5 um2 of standard cells and 829.3 um2 of macros over 12,858 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,850.7 um2 of cells and 7,125.1 um2 of macros take 26.7% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
+The die of the slice holds 5,335.8 um2 of standard cells and 829.3 um2 of macros over 12,858 um2 of core. The top holds the four slices in a row along the south edge and the two trace RAMs upright at its ends, flipped north to south so that their read data leave at the strip's height; its 1,869.0 um2 of cells and 7,125.1 um2 of macros take 26.8% of the die outside the slices. The 55% of the plan and the die-area goal cannot be met with routable RAMs (specification, section 11.2).
 
 ## Test
 
@@ -74,7 +76,7 @@ The die of the slice holds 5,336.5 um2 of standard cells and 829.3 um2 of macros
 
 It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench tests outside the sign-off's runs (`bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag`, `bist_trace_events`) on the RTL, each as a step of its own, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It runs outside CI. At `THREADS=14` run 77 built the slice in 1 h 20 min and the top in 46 min, and the top's sign-off in run 78 took 25 min. The slice's sign-off runs beside the top's build, and the top's sign-off beside the own checks. The stages record `THREADS`, so a later `make` with another count routes again.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It runs outside CI. At `THREADS=14` run 77 built the slice in 1 h 20 min, and in run 80 the top's build took 1 h 16 min beside the slice's sign-off and the top's sign-off 21 min beside the own checks. The slice's sign-off runs beside the top's build, and the top's sign-off beside the own checks. The stages record `THREADS`, so a later `make` with another count routes again.
 
 ## Tools
 
@@ -134,12 +136,11 @@ The items below stand in the sign-off's pending list, `signoff/pending`, with th
 
 | Item | State |
 |---|---|
-| Top utilisation and die | 26.7% outside the slices against 55% (run 78), and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
-| Clock-tree slew | 12 of 42,861 tree pins over 60 ps at SS, 66.3 ps at worst at the input of each slice's `clkclone_3`, 46.9 um from its BUFx24 driver, against release 1.4's 4 pins at 63.1 ps (run 78). The top's trace-unit nets of run 69 are within 60 ps. |
-| Slice latency | 410.9 ps at SS against the 400 ps planned (run 78, DR-48) |
-| Hold buffers | slice 3,374 against 2,180 planned and release 1.4's 2,876; top 476 against 1,150 planned (run 78, DR-53) |
+| Top utilisation and die | 26.8% outside the slices against 55% (run 80), and 88,003 um2 against the 70,400 um2 goal, which upright RAMs cannot reach (design review DR-34) |
+| Slice latency | 409.9 ps at SS against the 400 ps planned (run 80, DR-48) |
+| Hold buffers | slice 3,369 against 2,180 planned and release 1.4's 2,876; top 504 against 1,150 planned (run 80, DR-53) |
 
-The slice's hold buffers, clock power and standard-cell power above release 1.4's figures are not in the pending list. They are listed as misses of release 1.5 above.
+The slice's hold buffers, clock power and standard-cell power and the top's latency and clock power above release 1.4's figures are not in the pending list. They are listed as misses of release 1.5 above.
 
 The testbench tests `bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag` and `bist_trace_events` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`). The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
