@@ -3,15 +3,15 @@ Run 80: Release Run at Commit a4a58ad
 =====================================
 
 Run 80 is ``make signoff THREADS=14`` in a fresh clone with an empty build
-folder. It started at 22:37 on 2026-12-30 at commit 86f35ca, which has the
-flow of commit 883ddd0, and was stopped at 23:28 once the slice's route
-stage had written its stamp. At 23:34 ``make signoff`` started again in the
-same folder at commit a4a58ad, which adds the clock tree session to the ECO
-stage (``eco.tcl``, ``flow/backend.mk``). No stage before the ECO reads
-those two files, and every stage from synthesis to the slice's route was up
-to date by the content of its inputs. The ECO and every later stage of both
-levels ran at a4a58ad. The run ended at 01:54 on 2026-12-31, 2 h 21 min
-after the restart:
+folder. It started at 22:37 on 2026-12-30 at commit 883ddd0 and was
+stopped at 23:28 once the slice's route stage had written its stamp. At
+23:34 ``make signoff`` started again in the same folder at commit a4a58ad,
+which adds the clock tree session to the ECO stage (``eco.tcl`` and the
+ECO's settings in ``flow/backend.mk``). No stage before the ECO takes
+either as an input, and every stage from synthesis to the slice's route
+was up to date by the content of its inputs. The ECO and every later stage
+of both levels ran at a4a58ad. The run ended at 01:54 on 2026-12-31, 2 h
+21 min after the restart:
 
 ==========================================  ========
 Step after the restart                      Time (s)
