@@ -16,7 +16,7 @@ burzil-oht is the ODU overhead terminator of a 1.6 Tb/s packet-optical switch. I
 - The slice's sign-off gives `cfg_we`, `cfg_addr` and `cfg_wdata` 0.67 ns, the budget of its constraints.
 - `make signoff` runs the slice's sign-off beside the top's build, and the top's sign-off beside the own checks.
 
-**Run 80**, `make signoff THREADS=14` from an empty build folder, is the layout of commit a4a58ad. It was stopped once the slice's route stage had ended and started again at a4a58ad, whose changes only the ECO stage reads, so every earlier stage was up to date by content (record `runs/r80_release_run.rst`). The slice is **SIGNOFF PASS** with 27 checks passed. The top is **SIGNOFF OPEN** with 27 checks passed, open only on its die area, which the pending list holds (DR-34). Every own check passes: `make flat-timing` meets setup and hold at SS, TT and FF in every mode with no clock-tree pin over 60 ps, and `make floorplan-final` passes with the slice at 48.4%.
+**Run 80**, `make signoff THREADS=14` from an empty build folder, is the layout of commit a4a58ad. It started at commit 883ddd0, was stopped once the slice's route stage had ended, and started again at a4a58ad, whose changes only the ECO stage reads, so every earlier stage was up to date by content (record `runs/r80_release_run.rst`). The slice is **SIGNOFF PASS** with 27 checks passed. The top is **SIGNOFF OPEN** with 27 checks passed, open only on its die area, which the pending list holds (DR-34). Every own check passes: `make flat-timing` meets setup and hold at SS, TT and FF in every mode with no clock-tree pin over 60 ps, and `make floorplan-final` passes with the slice at 48.4%.
 
 Release 1.5 does not meet these figures of release 1.4:
 
