@@ -352,9 +352,10 @@ below, or the order is stated to be free. The last column of each table names
 the testbench run that checks the outcome. Where the two requests can meet in
 one cycle, that run makes them meet in exactly that cycle, either with cells
 in every cycle or with a sweep of one request over the cycles around the
-other. The tests ``bist_defect``, ``clear_report``, ``bist_held_events``
-and ``bist_event_flag`` are not among the sign-off's runs, which are at most
-twelve, and run on the RTL in the landing tests.
+other. The tests ``bist_defect``, ``clear_report``, ``bist_held_events``,
+``bist_event_flag``, ``bist_trace_events`` and ``second_checks`` are not among
+the sign-off's runs, which are at most twelve, and run on the RTL in the
+landing tests, ``second_checks`` also at ``WINDOW`` 4.
 
 8.1 Registers, Counters and Defect Words
 ----------------------------------------
@@ -433,8 +434,8 @@ Trace byte while the event port   While three or more trace-unit events wait for
 is stalled                        port, the trace unit takes no trace byte, so a long stall
                                   of ``ev_tready`` can cost trace bytes, which are counted
                                   in OVERFLOW and flagged in bit 0 of their context's event.
-Two checks in one cycle (one      Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first    ``window``
-cell)                             check word leaves at once and the second from the queue in
+Two checks in one cycle (one      Cannot happen at ``WINDOW`` 3. At ``WINDOW`` 4 the first    ``window``,
+cell)                             check word leaves at once and the second from the queue in  ``second_checks``
                                   the next cycle without a newer check word. Both are
                                   counted in CHECKS and in the counters.
 BI word: check, queued check and  A new check word goes first, then at ``WINDOW`` 4 a queued  ``pm``

@@ -1055,6 +1055,20 @@ Largest BDI delay  106 cycles (bound 260)      ``pm``
 The counter drain, the initialisation times and the slice reset of one cycle
 are derived and are not measured by the testbench.
 
+The second-check queue of section 5.2 is built only at ``WINDOW`` 4, and the
+twelve runs are made at 3, where no output can show it. The run
+``second_checks`` therefore runs, outside the twelve, on the bench built at
+``WINDOW`` 3 and again on a bench built at ``WINDOW`` 4, where a copy of the
+package sets the window size (``make bench-build BENCH_WINDOW=4``). Each
+context of each slice holds back the cell of M-9 while the rest of frames F
+and F + 1 and the BIP-8 bytes of both pass, and the 64 held cells of a slice
+then arrive in consecutive cycles. At ``WINDOW`` 4 each completes two checks,
+63 second checks wait in the queue behind the head register, and each BI port
+must carry 128 check words in the order of section 5.2 with the BEI of each
+context and frame. At ``WINDOW`` 3 the held cells arrive late. The run fails
+on a PM processor whose queue count falls on a push (``make
+bench-queue-selftest``).
+
 15.4 RTL Freeze
 ---------------
 

@@ -98,9 +98,25 @@ vt-share-selftest:
 # gets a latch model, since the kit's Verilog model relies on timing checks
 # that Verilator drops. The C++ is built without optimisation: at -O1 the
 # bench takes over six minutes to build, and a run then 30 seconds.
-BENCH_TESTS     ?= bist_defect clear_report bist_held_events bist_event_flag bist_trace_events
+#
+# BENCH_WINDOW builds the bench at another window size (specification,
+# section 2: 3 as built, 4 supported). The package oht_pkg is copied into the
+# bench's build folder with WINDOW set to it and compiled in place of
+# rtl/common/oht_pkg.sv; no RTL file changes. The second-check queue of the
+# PM processor is built only at WINDOW 4, so second_checks runs there too.
+BENCH_WINDOW    ?=
+ifeq ($(BENCH_WINDOW),)
+BENCH_TESTS     ?= bist_defect clear_report bist_held_events bist_event_flag bist_trace_events second_checks
+else
+BENCH_TESTS     ?= second_checks
+endif
 BENCH_TEST      ?= bist_defect
-BENCH_BUILD     := $(CHECKS_BUILD)/bench
+BENCH_BUILD     := $(CHECKS_BUILD)/bench$(if $(BENCH_WINDOW),_window$(BENCH_WINDOW))
+# BENCH_SWAP compiles another file in place of a listed one (OLD=NEW ...),
+# for the bench's self-tests
+BENCH_SWAP      ?=
+BENCH_PACKAGE   := rtl/common/oht_pkg.sv
+BENCH_AT        := $(if $(BENCH_WINDOW), at WINDOW $(BENCH_WINDOW))
 BENCH_RUN       := $(BENCH_BUILD)/$(BENCH_TEST)
 BENCH_DESIGN    := designs/oht_top.json
 BENCH_MODELS    := $(wildcard model/macros/*.sv)
@@ -120,13 +136,30 @@ bench-build:
 	for file in $$files $(BENCH_MODELS); do \
 	  [ -f $$file ] || { echo "TEST FAIL  source $$file is missing"; exit 1; }; \
 	done; \
+	if [ -n "$(BENCH_WINDOW)" ]; then \
+	  package=$(BENCH_BUILD)/$$(basename $(BENCH_PACKAGE)); \
+	  sed -E 's/^(  localparam int WINDOW +=) [0-9]+;$$/\1 $(BENCH_WINDOW);/' $(BENCH_PACKAGE) > $$package; \
+	  [ "$$(grep -cE '^  localparam int WINDOW +=' $$package)" = 1 ] \
+	    && grep -qE '^  localparam int WINDOW += $(BENCH_WINDOW);$$' $$package \
+	    && [ "$$(diff $(BENCH_PACKAGE) $$package | grep -c '^>')" -le 1 ] \
+	    || { echo "TEST FAIL  cannot set WINDOW to $(BENCH_WINDOW) in a copy of $(BENCH_PACKAGE)"; exit 1; }; \
+	  echo " $$files " | grep -q " $(BENCH_PACKAGE) " \
+	    || { echo "TEST FAIL  $(BENCH_DESIGN) does not list $(BENCH_PACKAGE)"; exit 1; }; \
+	  files=$$(echo " $$files " | sed "s# $(BENCH_PACKAGE) # $$package #"); \
+	fi; \
+	for swap in $(BENCH_SWAP); do \
+	  old=$${swap%%=*}; new=$${swap#*=}; \
+	  echo " $$files " | grep -q " $$old " && [ -f "$$new" ] \
+	    || { echo "TEST FAIL  cannot compile $$new in place of $$old"; exit 1; }; \
+	  files=$$(echo " $$files " | sed "s# $$old # $$new #"); \
+	done; \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	  --output-groups 4 --output-split-cfuncs 1000 -j $(THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 --Mdir $(BENCH_BUILD)/obj -o bench \
 	  --top-module $$top $(BENCH_BUILD)/cells.v $(BENCH_MODELS) $$files > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_BUILD)/build.log; echo "TEST FAIL  Verilator could not build the bench (log $(BENCH_BUILD)/build.log)"; exit 1; }; \
 	echo $$period > $(BENCH_BUILD)/period; \
-	echo "TEST PASS  bench built in $(BENCH_BUILD)"
+	echo "TEST PASS  bench built in $(BENCH_BUILD)$(BENCH_AT)"
 
 # One test of the bench built by bench-build
 bench-test:
@@ -144,7 +177,7 @@ bench-test:
 	  || { echo "TEST FAIL  $(BENCH_TEST) printed no summary (log $(BENCH_RUN)/run.log)"; exit 1; }; \
 	[ "$$(grep -vE '^(- |$$)' $(BENCH_RUN)/run.log | tail -n 1)" = "BENCH PASS" ] \
 	  || { echo "TEST FAIL  the last line of $(BENCH_TEST) is not BENCH PASS (log $(BENCH_RUN)/run.log)"; exit 1; }; \
-	echo "TEST PASS  $(BENCH_TEST) on the RTL"
+	echo "TEST PASS  $(BENCH_TEST) on the RTL$(BENCH_AT)"
 
 # Every test runs even when an earlier one failed
 bench-extra: bench-build
@@ -157,6 +190,30 @@ bench-extra: bench-build
 
 bench-list:
 	@echo $(BENCH_TESTS)
+
+# second_checks must fail at WINDOW 4 on a PM processor whose queue count
+# falls on a push. The sed script of tests/cases changes one line of a copy
+# of the RTL file in the self-test's build folder.
+BENCH_SELFTEST  := $(CHECKS_BUILD)/bench_queue_selftest
+BENCH_MUTANT    := tests/cases/pm_queue_count_push.sed
+BENCH_MUTATED   := rtl/slice/oht_pm_processor.sv
+
+.PHONY: bench-queue-selftest
+
+bench-queue-selftest:
+	@rm -rf $(BENCH_SELFTEST).src && mkdir -p $(BENCH_SELFTEST).src
+	@sed -f $(BENCH_MUTANT) $(BENCH_MUTATED) > $(BENCH_SELFTEST).src/$(notdir $(BENCH_MUTATED)) \
+	  && [ "$$(diff $(BENCH_MUTATED) $(BENCH_SELFTEST).src/$(notdir $(BENCH_MUTATED)) | grep -c '^>')" = 1 ] \
+	  || { echo "TEST FAIL  $(BENCH_MUTANT) does not change exactly one line of $(BENCH_MUTATED)"; exit 1; }
+	@$(MAKE) --no-print-directory bench-build BENCH_WINDOW=4 BENCH_BUILD=$(BENCH_SELFTEST) \
+	  BENCH_SWAP=$(BENCH_MUTATED)=$(BENCH_SELFTEST).src/$(notdir $(BENCH_MUTATED))
+	@if $(MAKE) --no-print-directory bench-test BENCH_WINDOW=4 BENCH_BUILD=$(BENCH_SELFTEST) BENCH_TEST=second_checks \
+	    > $(BENCH_SELFTEST).log 2>&1; then \
+	  echo "second_checks passed a PM processor whose queue count falls on a push"; exit 1; \
+	fi
+	@grep "^BENCH FAIL second_checks: BI port 0: check word for context [0-9]* BEI [0-9]* where none is due" $(BENCH_SELFTEST).log \
+	  || { tail -n 5 $(BENCH_SELFTEST).log; echo "second_checks failed for another reason"; exit 1; }
+	@echo "second_checks rejects a PM processor whose queue count falls on a push, as it must"
 
 bench-bist-defect: bench-build
 	@$(MAKE) --no-print-directory bench-test BENCH_TEST=bist_defect

@@ -66,6 +66,18 @@ for test in $bench_tests; do
   step "$test" make THREADS="$THREADS" bench-test BENCH_TEST="$test"
 done
 
+# The bench again at WINDOW 4, where the PM processor builds its
+# second-check queue, and the self-test of its queue run
+bench_tests_window4=$(make -s --no-print-directory bench-list BENCH_WINDOW=4 2>/dev/null)
+if [ -z "$bench_tests_window4" ]; then
+  step bench_list_window4 sh -c 'echo "make bench-list BENCH_WINDOW=4 names no bench test"; exit 1'
+fi
+step bench_build_window4 make THREADS="$THREADS" bench-build BENCH_WINDOW=4
+for test in $bench_tests_window4; do
+  step "${test}_window4" make THREADS="$THREADS" bench-test BENCH_WINDOW=4 BENCH_TEST="$test"
+done
+step bench_queue_selftest make THREADS="$THREADS" bench-queue-selftest
+
 # ----------------------------------------------------------------------------
 # Flow through global placement of the slice with its floorplan and scan
 # checks, and the top's synthesis

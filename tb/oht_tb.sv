@@ -2559,6 +2559,81 @@ module oht_tb;
   endtask
 
   // ==========================================================================
+  // second_checks: cells that complete two checks, back to back
+  // ==========================================================================
+
+  // At WINDOW 4 a reordered cell that carries the last OPU bytes of frame F
+  // and the last missing ones of F + 1 completes both frames once their
+  // BIP-8 bytes are held (specification, section 3.3). Every context of every
+  // slice holds that cell back while the rest of F and F + 1 and the BIP-8
+  // cells of F + 2 and F + 3 pass, and the 64 held cells of a slice then
+  // arrive in consecutive cycles. Each slice sends 64 check words in a row
+  // while 63 second checks wait in its queue behind the head register, and
+  // then the 64 second checks (sections 5.2 and 6). The BIP-8 errors differ
+  // by context and frame, so a check word that leaves twice, too early, out
+  // of order or not at all shows at the BI port. At WINDOW 3 the held cells
+  // arrive late and complete nothing, and the run checks that outcome.
+  localparam int SECOND_FIRST = 1001;
+
+  task automatic test_second_checks();
+    oht_stream  stream [CONTEXTS];
+    bit [511:0] cells  [CONTEXTS][$];
+    bit [511:0] held   [CONTEXTS];
+    bit [511:0] data;
+    int         words_before [SLICES];
+    int         expected;
+
+    start(1'b1);
+    wait_trace_ready();
+
+    // Frames 1000 to 1004 are 40 to 44 modulo 64 and carry no trace byte
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        cells[c].delete();
+        held[c]   = '0;
+        stream[c] = new_stream(s, c, SECOND_FIRST - 1, 15168);
+        stream[c].error_mask[SECOND_FIRST + 2] = 8'(ones((c + s) % 9));
+        stream[c].error_mask[SECOND_FIRST + 3] = 8'(ones((c + s + 4) % 9));
+        while (stream[c].frame != SECOND_FIRST + 2) begin
+          data = stream[c].next_cell();
+          if (cell_frame(data) == SECOND_FIRST && cell_row(data) == 4 && cell_column(data) == 3801) held[c] = data;
+          else cells[c].push_back(data);
+        end
+        if (held[c] == '0) fail($sformatf("no cell of context %0d.%0d starts at row 4 column 3801", s, c));
+        cells[c].push_back(overhead_cell(stream[c], SECOND_FIRST + 2));
+        cells[c].push_back(overhead_cell(stream[c], SECOND_FIRST + 3));
+        if (cells[c].size() != cells[0].size()) fail("the contexts are not in phase");
+      end
+      foreach (cells[0][i]) begin
+        for (int c = 0; c < CONTEXTS; c++) push(s, cells[c][i]);
+      end
+    end
+    wait_scripts();
+    cycles(700);
+
+    for (int s = 0; s < SLICES; s++) begin
+      words_before[s] = model.bi[s].words_checked;
+      for (int c = 0; c < CONTEXTS; c++) push(s, held[c]);
+    end
+    drain();
+
+    expected = WINDOW == 4 ? 2 * CONTEXTS : 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.bi[s].words_checked - words_before[s] != expected)
+        fail($sformatf("BI port %0d carried %0d check words from the held cells, expected %0d",
+                       s, model.bi[s].words_checked - words_before[s], expected));
+    end
+    check_all_status();
+    for (int c = 0; c < CONTEXTS; c += 9) begin
+      check_counters(0, c);
+      check_counters(3, 63 - c);
+    end
+
+    // One check in order for the latency figure, which WINDOW 3 needs
+    latency_stream(0, 0);
+  endtask
+
+  // ==========================================================================
   // backpressure: long ev_tready stalls, events coalesce
   // ==========================================================================
 
@@ -3028,6 +3103,7 @@ module oht_tb;
       "bist_held_events": test_bist_held_events();
       "bist_event_flag":  test_bist_event_flag();
       "bist_trace_events": test_bist_trace_events();
+      "second_checks":    test_second_checks();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -74,7 +74,7 @@ The die of the slice holds 5,335.8 um2 of standard cells and 829.3 um2 of macros
 
     make test
 
-It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench tests outside the sign-off's runs (`bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag`, `bist_trace_events`) on the RTL, each as a step of its own, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
+It runs, for both levels, `signoff run --only lock,design,bench,coverage` (the top with mutants), the testbench tests outside the sign-off's runs (`bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag`, `bist_trace_events`, `second_checks`) on the RTL, each as a step of its own, `second_checks` again on the bench built at WINDOW 4 with its self-test, the flow through global placement of `oht_slice` with its constraint, placement and grid checks, the top's synthesis, `signoff run --early` on the placed slice and on the top's netlist, and the floorplan and scan target check with its self-tests. The last line counts the steps that passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level with `--record` and then the project's own checks. It runs outside CI. At `THREADS=14` run 77 built the slice in 1 h 20 min, and in run 80 the top's build took 1 h 16 min beside the slice's sign-off and the top's sign-off 21 min beside the own checks. The slice's sign-off runs beside the top's build, and the top's sign-off beside the own checks. The stages record `THREADS`, so a later `make` with another count routes again.
 
@@ -142,11 +142,14 @@ The items below stand in the sign-off's pending list, `signoff/pending`, with th
 
 The slice's hold buffers, clock power and standard-cell power and the top's latency and clock power above release 1.4's figures are not in the pending list. They are listed as misses of release 1.5 above.
 
-The testbench tests `bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag` and `bist_trace_events` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`). The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
+The testbench tests `bist_defect`, `clear_report`, `bist_held_events`, `bist_event_flag`, `bist_trace_events` and `second_checks` are not among the sign-off's bench runs, which are at most twelve. `make test` builds the bench once with the sign-off's Verilator options and runs each of them on the RTL (`make bench-build`, `make bench-test`).
 
-These five tests have known weaknesses:
+The PM processor's second-check queue is built only at WINDOW 4 (specification, sections 3.3 and 5.2). At WINDOW 3, as built, its push is tied to 0, so no output of either level can show a fault in the queue's count or pointers, and the sign-off's mutants are drawn at that size. `make test` therefore builds the bench a second time at WINDOW 4 (`make bench-build BENCH_WINDOW=4`): a copy of the package `oht_pkg` in the bench's build folder sets `WINDOW` to 4, and no RTL file changes. `second_checks` runs on that bench. In each slice, 64 held cells arrive in consecutive cycles and each completes two checks, so 63 second checks wait in the queue behind the head register. The BI ports must carry all 128 check words of each slice in the order of section 5.2, each with its own BEI. At seed 1 it passes in 22 s at WINDOW 4 and in 18 s at WINDOW 3, where the held cells arrive late. `make bench-queue-selftest` applies `tests/cases/pm_queue_count_push.sed` to a copy of `rtl/slice/oht_pm_processor.sv`, which lowers the queue count on a push instead of raising it, builds the bench at WINDOW 4 with that copy, and requires `second_checks` to fail on it. It fails with `BI port 0: check word for context 0 BEI 0 where none is due`. The other seventeen bench runs (the sign-off's twelve and the five BIST and clear tests) pass at seed 1 on the bench of `make bench-build BENCH_WINDOW=4` and also on the self-test's bench with the fault, so none of them shows it. Those runs are outside `make test`: they ran once on the two benches, each binary started with `+verilator+seed+1 +test=NAME +period_ns=1`. The stage stamps hash each input's path with its content, so `make` reuses a build folder only when it is named as it was built: runs 43, 49 and 50 set `BUILD_DIR` to the folder's own path.
 
-- Each runs at seed 1 in `make test`, with one start and one context at a time. `bist_trace_events` also passed at seeds 2 to 4 when it was written.
+These six tests have known weaknesses:
+
+- Each runs at seed 1 in `make test`, the five BIST and clear tests with one start and one context at a time. `bist_trace_events` also passed at seeds 2 to 4 when it was written.
+- `second_checks` fills the queue to 63 of its 64 entries with all contexts in phase, in one burst per slice. It does not reach 64 entries, the bound of the PM processor's assertion, and no BDI word and no provisioning clear meets a queued check. Only the sign-off's twelve runs and the six tests above run at WINDOW 3 in `make test`, and only `second_checks` at WINDOW 4.
 - None of them is among the sign-off's bench runs, so the sign-off's mutants and coverage do not count them. The trace unit's queue flush and the merge's trace-unit drop during BIST are reached only by `bist_trace_events`, and their mutants would probably survive the sign-off's draw.
 - `bist_event_flag` tries one ready time, and it and `bist_trace_events` exempt the first two words after ready returns without proving that both were in the merge's output and skid registers when BIST started. `bist_trace_events` proves it for the first word only, and no test reaches a trace-unit word that is itself in those registers at BIST.
 - The initialisation case of `clear_report` covers slice 0 only.
